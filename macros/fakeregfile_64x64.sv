@@ -1,0 +1,33 @@
+// Simulation model of the kit's fakeregfile_64x64 with the pins of its LEF.
+// Read and write ports are synchronous. A read of the word that is written on the
+// same edge returns the inverse of the old word, so that any design that uses such
+// a read shows wrong data instead of relying on an unspecified array behaviour.
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [0:63];
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && (waddr_in == raddr_in))
+        rdata_out <= ~mem[raddr_in];
+      else
+        rdata_out <= mem[raddr_in];
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule
