@@ -130,6 +130,7 @@ module htg_analysis #(
   logic [HISTOGRAMS-1:0][6:0]  sum_word;
   logic [HISTOGRAMS-1:0][33:0] sum_low;
   logic [HISTOGRAMS-1:0][33:0] sum_high;
+  logic [HISTOGRAMS-1:0][34:0] sum_both;
   logic [HISTOGRAMS-1:0]       visit_start;
   logic [HISTOGRAMS-1:0]       visit_end;
 
@@ -169,6 +170,7 @@ module htg_analysis #(
       .sum_word          (sum_word[index]),
       .sum_low           (sum_low[index]),
       .sum_high          (sum_high[index]),
+      .sum_both          (sum_both[index]),
       .visit_start       (visit_start[index]),
       .visit_end         (visit_end[index])
     );
@@ -204,6 +206,7 @@ module htg_analysis #(
     .sum_word          (sum_word),
     .sum_low           (sum_low),
     .sum_high          (sum_high),
+    .sum_both          (sum_both),
     .visit_start       (visit_start),
     .visit_end         (visit_end),
     .percentile_valid  (percentile_valid),

@@ -36,6 +36,7 @@ module htg_bin_counter (
   logic        preset_q;
   logic        alternate_q;
   logic        forward_hit_q;
+  logic [3:0]  scan_forward_q;
   logic [63:0] forward_q;
 
   assign read_word = hit_valid ? hit_bin[7:1] : scan_word;
@@ -59,6 +60,7 @@ module htg_bin_counter (
     preset_q <= maintain_valid && !maintain_clear;
     alternate_q <= maintain_valid || (hit_valid && same_word);
     forward_hit_q <= same_word;
+    scan_forward_q <= {4{same_word}};
   end
 
   // second cycle: increment and write back
@@ -145,6 +147,11 @@ module htg_bin_counter (
   );
 
   // scan word, from the forward register when the scan read met a write
-  assign scan_data = forward_hit_q ? forward_q : ram_data;
+  // The select has four copies of forward_hit_q of its own, to keep the 64 scan loads off
+  // the loop and each copy's load small.
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++)
+      scan_data[16*quarter +: 16] = scan_forward_q[quarter] ? forward_q[16*quarter +: 16] : ram_data[16*quarter +: 16];
+  end
 
 endmodule

@@ -52,15 +52,30 @@ module htg_hist_mapper (
   end
 
   // leading one and the three bits below it, eight bins an octave
-  logic [7:0] log_bin;
+  // The value is normalized in five halving steps, so the leading one is found in a tree.
+  logic [31:13] normal_16;
+  logic [31:21] normal_8;
+  logic [31:25] normal_4;
+  logic [31:27] normal_2;
+  logic [2:0]   mantissa;
+  logic [4:0]   leading_zeros;
+  logic [4:0]   octave;
+  logic [7:0]   log_bin;
 
-  always_comb begin
-    log_bin = {5'd0, shifted_q[2:0]};
-    for (int position = 3; position < 32; position++) begin
-      if (shifted_q[position])
-        log_bin = {5'(position - 2), shifted_q[position-1 -: 3]};
-    end
-  end
+  assign leading_zeros[4] = !(|shifted_q[31:16]);
+  assign normal_16 = leading_zeros[4] ? {shifted_q[15:0], 3'd0} : shifted_q[31:13];
+  assign leading_zeros[3] = !(|normal_16[31:24]);
+  assign normal_8 = leading_zeros[3] ? normal_16[23:13] : normal_16[31:21];
+  assign leading_zeros[2] = !(|normal_8[31:28]);
+  assign normal_4 = leading_zeros[2] ? normal_8[27:21] : normal_8[31:25];
+  assign leading_zeros[1] = !(|normal_4[31:30]);
+  assign normal_2 = leading_zeros[1] ? normal_4[29:25] : normal_4[31:27];
+  assign leading_zeros[0] = !normal_2[31];
+  assign mantissa = leading_zeros[0] ? normal_2[29:27] : normal_2[30:28];
+
+  // octave = leading one position - 2, for positions 3 to 31
+  assign octave = 5'd29 - leading_zeros;
+  assign log_bin = (|shifted_q[31:3]) ? {octave, mantissa} : {5'd0, shifted_q[2:0]};
 
   always_ff @(posedge clk) begin
     if (!reset_n)

@@ -42,6 +42,7 @@ module htg_histogram (
   output logic [6:0]  sum_word,
   output logic [33:0] sum_low,
   output logic [33:0] sum_high,
+  output logic [34:0] sum_both,
   output logic        visit_start,
   output logic        visit_end
 );
@@ -185,6 +186,7 @@ module htg_histogram (
     .sum_word          (sum_word),
     .sum_low           (sum_low),
     .sum_high          (sum_high),
+    .sum_both          (sum_both),
     .visit_start       (visit_start),
     .visit_end         (visit_end)
   );

@@ -51,16 +51,25 @@ module htg_matcher (
   // open bits and start epochs
   logic [255:0] start_hit;
   logic [255:0] open_kept;
+  logic [255:0] due;
   logic [255:0] stale;
-  logic [1:0]   stale_epoch;
+  logic [1:0]   stale_epoch_q;
 
-  assign stale_epoch = epoch - 2'd2;
+  // local copy of epoch - 2, to keep the compares off the timestamp's wide fanout
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      stale_epoch_q <= 2'd2;
+    else if (age_step)
+      stale_epoch_q <= epoch - 2'd1;
+  end
 
+  // due: open tags that an age step in this cycle would close
   always_comb begin
     for (int index = 0; index < 256; index++) begin
       start_hit[index] = is_start && (tag == 8'(index));
       open_kept[index] = open_q[index] && !resync && !(is_end && (tag == 8'(index)));
-      stale[index] = age_step && open_kept[index] && (start_epoch_q[index] == stale_epoch);
+      due[index] = open_kept[index] && (start_epoch_q[index] == stale_epoch_q);
+      stale[index] = age_step && due[index];
     end
   end
 
@@ -114,11 +123,18 @@ module htg_matcher (
     end
   end
 
+  // the select sits on the register side, so the table's data passes only the subtractor
+  logic [31:0] minuend;
+  logic [31:0] subtrahend;
+
+  assign minuend = pair_q ? timestamp_delayed : {8'd0, sample_value_q};
+  assign subtrahend = pair_q ? start_time : 32'd0;
+
   always_ff @(posedge clk) begin
     metric_q <= record[METRIC_MSB:METRIC_LSB];
     sample_value_q <= record[VALUE_MSB:0];
     match_metric <= metric_q;
-    match_value <= pair_q ? (timestamp_delayed - start_time) : {8'd0, sample_value_q};
+    match_value <= minuend - subtrahend;
   end
 
   // tags closed at once
@@ -131,7 +147,7 @@ module htg_matcher (
     .reset_n       (reset_n),
     .count_valid   (resync || age_step),
     .count_resync  (resync),
-    .closed        (resync ? open_q : stale),
+    .closed        (resync ? open_q : due),
     .result_valid  (closed_valid),
     .result_resync (closed_resync),
     .result        (closed_count)
@@ -156,10 +172,18 @@ module htg_matcher (
     end
   end
 
+  // carry select: the upper bits' increment does not wait for the low add
   function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [8:0] amount);
-    logic [32:0] sum;
-    sum = {1'b0, count} + 33'(amount);
-    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+    logic [9:0]  low;
+    logic [22:0] upper_next;
+    low = {1'b0, count[8:0]} + {1'b0, amount};
+    upper_next = count[31:9] + 23'd1;
+    if (!low[9])
+      return {count[31:9], low[8:0]};
+    else if (&count[31:9])
+      return 32'hFFFF_FFFF;
+    else
+      return {upper_next, low[8:0]};
   endfunction
 
 endmodule

@@ -160,8 +160,7 @@ module htg_output_stage (
     end
   end
 
-  // nothing is offered while the core is in reset
-  assign record_valid = output_valid_q && core_reset_n;
+  assign record_valid = output_valid_q;
   assign record_data = output_q[127:0];
   assign beat_taken = record_valid && record_ready;
   assign beat_data = output_q[127:0];

@@ -1,5 +1,5 @@
 // Scan engine of one histogram. A visit latches the total and sets a balance to minus
-// quantile times total in eight cycles. It then reads the 128 words of the four copies
+// quantile times total in eight cycles, one quantile bit a cycle. It then reads the 128 words of the four copies
 // in cycles without a hit and adds 256 times each four-copy bin sum to the balance from
 // bin 0 up; the percentile is the first bin at which the balance is no longer negative.
 module htg_scan (
@@ -30,6 +30,7 @@ module htg_scan (
   output logic [6:0]  sum_word,
   output logic [33:0] sum_low,
   output logic [33:0] sum_high,
+  output logic [34:0] sum_both,
   output logic        visit_start,
   output logic        visit_end
 );
@@ -46,8 +47,13 @@ module htg_scan (
   logic [47:0] total_q;
   logic [7:0]  quantile_q;
   logic [57:0] balance_q;
+  logic        preparing_q;
   logic        read_q;
   logic [6:0]  read_word_q;
+  logic        pair_valid_q;
+  logic [6:0]  pair_word_q;
+  logic        bins_valid_q;
+  logic [6:0]  bins_word_q;
   logic        reach_valid_q;
   logic [6:0]  reach_word_q;
   logic        reach_low_q;
@@ -59,24 +65,24 @@ module htg_scan (
   logic        finish;
 
   assign scan_read = (state_q == SCAN_READ) && free;
-  assign pipeline_busy = read_q || sum_valid || reach_valid_q;
+  assign pipeline_busy = read_q || pair_valid_q || bins_valid_q || sum_valid || reach_valid_q;
   assign start = !hold && ((state_q == SCAN_IDLE) || finish);
   assign finish = (state_q == SCAN_DRAIN) && !pipeline_busy;
 
   // visit sequence
+  // Reads start after six of the eight balance steps. The last two steps end before the
+  // first sum reaches the balance, four cycles after its read.
   always_ff @(posedge clk) begin
     if (!reset_n || hold) begin
       state_q <= SCAN_IDLE;
       scan_word <= 7'd0;
-      prepare_count_q <= 3'd0;
     end else begin
       case (state_q)
         SCAN_IDLE: begin
           state_q <= SCAN_PREPARE;
         end
         SCAN_PREPARE: begin
-          prepare_count_q <= prepare_count_q + 3'd1;
-          if (prepare_count_q == 3'd7)
+          if (prepare_count_q == 3'd5)
             state_q <= SCAN_READ;
         end
         SCAN_READ: begin
@@ -94,6 +100,20 @@ module htg_scan (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!reset_n || hold) begin
+      preparing_q <= 1'b0;
+      prepare_count_q <= 3'd0;
+    end else if (start) begin
+      preparing_q <= 1'b1;
+      prepare_count_q <= 3'd0;
+    end else if (preparing_q) begin
+      prepare_count_q <= prepare_count_q + 3'd1;
+      if (prepare_count_q == 3'd7)
+        preparing_q <= 1'b0;
+    end
+  end
+
   // minus quantile times total, most significant quantile bit first
   logic [57:0] balance_high;
   logic        low_negative;
@@ -108,7 +128,7 @@ module htg_scan (
       total_q <= total;
       quantile_q <= quantile;
       balance_q <= 58'd0;
-    end else if (state_q == SCAN_PREPARE) begin
+    end else if (preparing_q) begin
       quantile_q <= {quantile_q[6:0], 1'b0};
       balance_q <= {balance_q[56:0], 1'b0} - (quantile_q[7] ? 58'(total_q) : 58'd0);
     end else if (sum_valid) begin
@@ -120,32 +140,56 @@ module htg_scan (
   always_ff @(posedge clk) begin
     if (!reset_n || hold) begin
       read_q <= 1'b0;
+      pair_valid_q <= 1'b0;
+      bins_valid_q <= 1'b0;
       sum_valid <= 1'b0;
       reach_valid_q <= 1'b0;
     end else begin
       read_q <= scan_read;
-      sum_valid <= read_q;
+      pair_valid_q <= read_q;
+      bins_valid_q <= pair_valid_q;
+      sum_valid <= bins_valid_q;
       reach_valid_q <= sum_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     read_word_q <= scan_word;
+    pair_word_q <= read_word_q;
+    bins_word_q <= pair_word_q;
+    sum_word <= bins_word_q;
   end
 
-  // four-copy sums, two bins a word
+  // sums of the facing copies 0 and 1, 2 and 3, next to their RAMs
+  logic [1:0][32:0] pair_low_q;
+  logic [1:0][32:0] pair_high_q;
+
   always_ff @(posedge clk) begin
-    sum_word <= read_word_q;
-    sum_low <= 34'(copy_data[0][31:0]) + 34'(copy_data[1][31:0])
-             + 34'(copy_data[2][31:0]) + 34'(copy_data[3][31:0]);
-    sum_high <= 34'(copy_data[0][63:32]) + 34'(copy_data[1][63:32])
-              + 34'(copy_data[2][63:32]) + 34'(copy_data[3][63:32]);
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_low_q[pair] <= 33'(copy_data[2*pair][31:0]) + 33'(copy_data[2*pair+1][31:0]);
+      pair_high_q[pair] <= 33'(copy_data[2*pair][63:32]) + 33'(copy_data[2*pair+1][63:32]);
+    end
+  end
+
+  // four-copy sums, two bins a word, then also the sum of both bins for the balance
+  logic [33:0] bins_low_q;
+  logic [33:0] bins_high_q;
+
+  always_ff @(posedge clk) begin
+    bins_low_q <= 34'(pair_low_q[0]) + 34'(pair_low_q[1]);
+    bins_high_q <= 34'(pair_high_q[0]) + 34'(pair_high_q[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    sum_low <= bins_low_q;
+    sum_high <= bins_high_q;
+    sum_both <= 35'(bins_low_q) + 35'(bins_high_q);
   end
 
   // the quantile test 256 c >= q T, as the sign of the balance
   assign balance_low = balance_q + {16'd0, sum_low, 8'd0};
   assign low_negative = balance_low[57];
-  assign balance_high = balance_q + {16'd0, sum_low, 8'd0} + {16'd0, sum_high, 8'd0};
+  assign balance_high = balance_q + {15'd0, sum_both, 8'd0};
 
   always_ff @(posedge clk) begin
     reach_word_q <= sum_word;

@@ -16,6 +16,7 @@ module htg_trigger #(
   input  logic [HISTOGRAMS-1:0][6:0]  sum_word,
   input  logic [HISTOGRAMS-1:0][33:0] sum_low,
   input  logic [HISTOGRAMS-1:0][33:0] sum_high,
+  input  logic [HISTOGRAMS-1:0][34:0] sum_both,
   input  logic [HISTOGRAMS-1:0]       visit_start,
   input  logic [HISTOGRAMS-1:0]       visit_end,
   input  logic [HISTOGRAMS-1:0]       percentile_valid,
@@ -26,6 +27,26 @@ module htg_trigger #(
 
   localparam logic [1:0] CONDITION_PERCENTILE = 2'd1;
   localparam logic [1:0] CONDITION_RANGE = 2'd2;
+
+  // scan sums, registered once for all eight
+  // The range sums take them one cycle late, which still ends two cycles before a visit's result.
+  logic [HISTOGRAMS-1:0]       stream_valid_q;
+  logic [HISTOGRAMS-1:0][33:0] stream_low_q;
+  logic [HISTOGRAMS-1:0][33:0] stream_high_q;
+  logic [HISTOGRAMS-1:0][34:0] stream_both_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      stream_valid_q <= '0;
+    else
+      stream_valid_q <= sum_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    stream_low_q <= sum_low;
+    stream_high_q <= sum_high;
+    stream_both_q <= sum_both;
+  end
 
   for (genvar index = 0; index < 8; index++) begin : g_trigger
     logic [1:0] condition;
@@ -46,6 +67,7 @@ module htg_trigger #(
     logic [6:0]  selected_word;
     logic [33:0] selected_low;
     logic [33:0] selected_high;
+    logic [34:0] selected_both;
     logic        selected_start;
     logic        selected_end;
     logic        selected_percentile_valid;
@@ -56,16 +78,18 @@ module htg_trigger #(
       selected_word = 7'd0;
       selected_low = 34'd0;
       selected_high = 34'd0;
+      selected_both = 35'd0;
       selected_start = 1'b0;
       selected_end = 1'b0;
       selected_percentile_valid = 1'b0;
       selected_percentile_bin = 8'd0;
       for (int source = 0; source < HISTOGRAMS; source++) begin
         if (histogram == 2'(source)) begin
-          selected_sum_valid = sum_valid[source];
+          selected_sum_valid = stream_valid_q[source];
           selected_word = sum_word[source];
-          selected_low = sum_low[source];
-          selected_high = sum_high[source];
+          selected_low = stream_low_q[source];
+          selected_high = stream_high_q[source];
+          selected_both = stream_both_q[source];
           selected_start = visit_start[source];
           selected_end = visit_end[source];
           selected_percentile_valid = percentile_valid[source];
@@ -75,18 +99,31 @@ module htg_trigger #(
     end
 
     // range sum; past 2^32 it only needs to be known as over
-    logic        low_in_range;
-    logic        high_in_range;
-    logic [34:0] range_next;
+    // The range test runs on the word before the stream register, so the add takes one
+    // of four prepared addends.
+    logic        low_in_range_q;
+    logic        high_in_range_q;
+    logic [34:0] addend;
+    logic [35:0] range_next;
     logic [31:0] range_sum_q;
     logic        range_over_q;
     logic        primed_q;
 
-    assign low_in_range = ({selected_word, 1'b0} >= bin_low) && ({selected_word, 1'b0} <= bin_high);
-    assign high_in_range = ({selected_word, 1'b1} >= bin_low) && ({selected_word, 1'b1} <= bin_high);
-    assign range_next = 35'(range_sum_q)
-                      + (low_in_range ? 35'(selected_low) : 35'd0)
-                      + (high_in_range ? 35'(selected_high) : 35'd0);
+    always_ff @(posedge clk) begin
+      low_in_range_q <= ({selected_word, 1'b0} >= bin_low) && ({selected_word, 1'b0} <= bin_high);
+      high_in_range_q <= ({selected_word, 1'b1} >= bin_low) && ({selected_word, 1'b1} <= bin_high);
+    end
+
+    always_comb begin
+      case ({high_in_range_q, low_in_range_q})
+        2'b11:   addend = selected_both;
+        2'b01:   addend = 35'(selected_low);
+        2'b10:   addend = 35'(selected_high);
+        default: addend = 35'd0;
+      endcase
+    end
+
+    assign range_next = 36'(range_sum_q) + 36'(addend);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -104,7 +141,7 @@ module htg_trigger #(
         range_over_q <= 1'b0;
       end else if (selected_sum_valid) begin
         range_sum_q <= range_next[31:0];
-        range_over_q <= range_over_q || (|range_next[34:32]);
+        range_over_q <= range_over_q || (|range_next[35:32]);
       end
     end
 
