@@ -1,0 +1,48 @@
+# Command lines of the synthesis, layout and equivalence tools
+
+THREADS ?= 8
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+REFERENCE = gatesyn ref --top $(DESIGN) --threads $(THREADS)
+LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
+EQUIVALENCE_RUN = eqcheck --config
+SYNTHESIS_VERSION = gatesyn --version
+LAYOUT_VERSION = laypnr -version
+EQUIVALENCE_VERSION = eqcheck --version
+
+# Reference for the equivalence check, from the same sources
+# $(1) reference netlist, $(2) findings
+define write_reference
+	$(REFERENCE) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out -o $(1) --findings $(2) $(RTL_FILES)
+endef
+
+# Job file for the equivalence check
+# $(1) job, $(2) candidate netlist, all paths below the job's folder
+define write_equivalence_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['$(2)', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(DESIGN)" \
+	  "verilog_design2_top: $(DESIGN)" \
+	  "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(CELL_LIBS) $(MACRO_LIBS)))']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk, rx_clk0, rx_clk1, rx_clk2, rx_clk3, ring_clk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(1)
+endef
+
+# The netlist's copy without the scan outputs, which the reference leaves out
+# $(1) netlist, $(2) copy
+define remove_scan_outputs
+	sed -e 's/^\( *\)output \(\[7:0\] \)\{0,1\}scan_out *;/\1wire \2scan_out;/' \
+	    -e '/^ *scan_out,$$/d' -e 's/\([(,] *\)scan_out *,/\1/' -e 's/, *scan_out *)/)/' $(1) > $(2)
+	! grep -q 'output.*scan_out' $(2)
+endef
