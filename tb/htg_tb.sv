@@ -1,0 +1,1569 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of mapusa_htg
+module htg_tb;
+
+  import htg_tb_source_pkg::*;
+  import htg_tb_lane_tx_pkg::*;
+  import htg_tb_ready_pkg::*;
+  import htg_ref_histogram_pkg::*;
+  import htg_ref_analysis_pkg::*;
+
+  // register map
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_PARAMS = 12'h001;
+  localparam bit [11:0] REG_CONTROL = 12'h002;
+  localparam bit [11:0] REG_LANE_STATUS = 12'h003;
+  localparam bit [11:0] REG_LANE_SKEW = 12'h004;
+  localparam bit [11:0] REG_REALIGN_COUNT = 12'h005;
+  localparam bit [11:0] REG_LOST_RECORDS = 12'h006;
+  localparam bit [11:0] REG_DESKEW_OVERFLOWS = 12'h007;
+  localparam bit [11:0] REG_SKEW_ERRORS = 12'h008;
+  localparam bit [11:0] REG_AM_CHECK_FAILS = 12'h009;
+  localparam bit [11:0] REG_RING_DROPS = 12'h00A;
+  localparam bit [11:0] REG_BAD_HEADERS = 12'h00C;
+  localparam bit [11:0] REG_TIMESTAMP = 12'h010;
+  localparam bit [11:0] REG_ORPHANS = 12'h014;
+  localparam bit [11:0] REG_RESTARTS = 12'h018;
+  localparam bit [11:0] REG_STALE = 12'h01C;
+  localparam bit [11:0] REG_CLOSED_ON_RESYNC = 12'h020;
+  localparam bit [11:0] REG_TRIG_CONFIG = 12'h040;
+  localparam bit [11:0] REG_TRIG_THRESHOLD = 12'h041;
+  localparam bit [11:0] REG_TRIGGER_STATE = 12'h05F;
+  localparam bit [11:0] HIST_BASE = 12'h100;
+  localparam bit [11:0] HIST_CONFIG = 12'h00;
+  localparam bit [11:0] HIST_OFFSET = 12'h01;
+  localparam bit [11:0] HIST_QUANTILE = 12'h02;
+  localparam bit [11:0] HIST_STATUS = 12'h03;
+  localparam bit [11:0] HIST_TOTAL_LO = 12'h04;
+  localparam bit [11:0] HIST_TOTAL_HI = 12'h05;
+  localparam bit [11:0] HIST_MAX_REVISIT = 12'h06;
+  localparam bit [11:0] HIST_COMMAND = 12'h07;
+  localparam bit [11:0] HIST_PRESET_SELECT = 12'h08;
+  localparam bit [11:0] HIST_PRESET_VALUE = 12'h09;
+  localparam bit [11:0] HIST_BIN_SELECT = 12'h0A;
+  localparam bit [11:0] HIST_BIN_STATUS = 12'h0B;
+  localparam bit [11:0] HIST_BIN_DATA_LO = 12'h0C;
+  localparam bit [11:0] HIST_BIN_DATA_HI = 12'h0D;
+  localparam bit [11:0] HIST_VISITS = 12'h0E;
+  localparam bit [31:0] ID_VALUE = 32'h4854_4701;
+
+  localparam bit [3:0] OP_READ_REPLY = 4'd8;
+  localparam bit [3:0] OP_WRITE_REPLY = 4'd9;
+  localparam bit [3:0] OP_BUSY = 4'd10;
+  localparam bit [3:0] OP_ERROR = 4'd11;
+
+  localparam real RESET_NS = 40.0;
+  localparam real RING_PERIOD = 8.0;
+
+  // ports
+  logic         rx_clk0;
+  logic         rx_clk1;
+  logic         rx_clk2;
+  logic         rx_clk3;
+  logic         rx_rst_n0;
+  logic         rx_rst_n1;
+  logic         rx_rst_n2;
+  logic         rx_rst_n3;
+  logic [65:0]  rx_data0;
+  logic [65:0]  rx_data1;
+  logic [65:0]  rx_data2;
+  logic [65:0]  rx_data3;
+  logic         core_clk;
+  logic         core_rst_n;
+  logic [127:0] record_data;
+  logic         record_valid;
+  logic         record_ready;
+  logic [7:0]   trigger;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  mapusa_htg dut (
+    .rx_clk0        (rx_clk0),
+    .rx_clk1        (rx_clk1),
+    .rx_clk2        (rx_clk2),
+    .rx_clk3        (rx_clk3),
+    .rx_rst_n0      (rx_rst_n0),
+    .rx_rst_n1      (rx_rst_n1),
+    .rx_rst_n2      (rx_rst_n2),
+    .rx_rst_n3      (rx_rst_n3),
+    .rx_data0       (rx_data0),
+    .rx_data1       (rx_data1),
+    .rx_data2       (rx_data2),
+    .rx_data3       (rx_data3),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .record_data    (record_data),
+    .record_valid   (record_valid),
+    .record_ready   (record_ready),
+    .trigger        (trigger),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  htg_tb_ring_host ring (
+    .ring_clk       (ring_clk),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // bench state
+  string            test_name;
+  int unsigned      seed;
+  real              core_period;
+  real              rx_period [4];
+  real              ppm [4];
+  real              clock_phase [6];
+  bit               clocks_started;
+  int               failures;
+  int               histograms;
+  bit               debug;
+  bit [31:0]        stall_record;
+  int               skew_sent;
+  bit [7:0]         trigger_never;
+  bit               trigger_never_seen;
+
+  htg_tb_source     source;
+  htg_tb_lane_tx    tx [4];
+  htg_tb_ready      ready_pattern;
+  htg_ref_analysis  model;
+
+  // scoreboard
+  int               expected_row;
+  int               expected_beat;
+  longint           beats_taken;
+  longint           rows_delivered;
+  longint           lost_rows;
+  bit               loss_allowed;
+  bit               resync_pending;
+  bit               scoreboard_enable;
+  longint           core_cycle;
+  longint           first_beat_cycle;
+  int               core_reset_cycles;
+  bit               valid_in_reset_seen;
+
+  // drain windows after stalls
+  int               drain_left;
+  longint           drain_beats;
+  longint           drain_cycles;
+  real              drain_worst;
+  longint           window_beats;
+  longint           window_cycles;
+
+  // clocks
+  initial begin : core_clock_generator
+    real edge_time;
+    core_clk = 0;
+    wait (clocks_started);
+    edge_time = $realtime + clock_phase[4];
+    forever begin
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+      edge_time = edge_time + core_period / 2.0;
+    end
+  end
+
+  initial begin : ring_clock_generator
+    real edge_time;
+    ring_clk = 0;
+    wait (clocks_started);
+    edge_time = $realtime + clock_phase[5];
+    forever begin
+      #(edge_time - $realtime);
+      ring_clk = ~ring_clk;
+      edge_time = edge_time + RING_PERIOD / 2.0;
+    end
+  end
+
+  initial begin : rx_clock_generator_0
+    real edge_time;
+    rx_clk0 = 0;
+    wait (clocks_started);
+    edge_time = $realtime + clock_phase[0];
+    forever begin
+      #(edge_time - $realtime);
+      rx_clk0 = ~rx_clk0;
+      edge_time = edge_time + rx_period[0] / 2.0;
+    end
+  end
+
+  initial begin : rx_clock_generator_1
+    real edge_time;
+    rx_clk1 = 0;
+    wait (clocks_started);
+    edge_time = $realtime + clock_phase[1];
+    forever begin
+      #(edge_time - $realtime);
+      rx_clk1 = ~rx_clk1;
+      edge_time = edge_time + rx_period[1] / 2.0;
+    end
+  end
+
+  initial begin : rx_clock_generator_2
+    real edge_time;
+    rx_clk2 = 0;
+    wait (clocks_started);
+    edge_time = $realtime + clock_phase[2];
+    forever begin
+      #(edge_time - $realtime);
+      rx_clk2 = ~rx_clk2;
+      edge_time = edge_time + rx_period[2] / 2.0;
+    end
+  end
+
+  initial begin : rx_clock_generator_3
+    real edge_time;
+    rx_clk3 = 0;
+    wait (clocks_started);
+    edge_time = $realtime + clock_phase[3];
+    forever begin
+      #(edge_time - $realtime);
+      rx_clk3 = ~rx_clk3;
+      edge_time = edge_time + rx_period[3] / 2.0;
+    end
+  end
+
+  // lane transmitters, data 0.3 ns after each clock edge
+  always @(posedge rx_clk0)
+    rx_data0 <= #0.3 tx[0].next_block($realtime);
+
+  always @(posedge rx_clk1)
+    rx_data1 <= #0.3 tx[1].next_block($realtime);
+
+  always @(posedge rx_clk2)
+    rx_data2 <= #0.3 tx[2].next_block($realtime);
+
+  // lane 0's blocks since its AM when lane 3 sends its AM, the skew that lane 0 counts
+  always @(posedge rx_clk3) begin
+    rx_data3 <= #0.3 tx[3].next_block($realtime);
+    if (tx[3].last_kind == BLOCK_AM)
+      skew_sent = tx[0].kept_since_am;
+  end
+
+  // failures
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40)
+      $display("ERROR: %0.3f ns %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f ns %s", $realtime, message);
+  endfunction
+
+  // record stream: capture buffer and scoreboard
+  function automatic void take_beat(bit [127:0] data);
+    bit [127:0] expected;
+    int         found;
+    beats_taken++;
+    if (!scoreboard_enable)
+      return;
+    if (expected_beat == 0) begin
+      expected = source.expected_beat(expected_row, 0);
+      if (data != expected) begin
+        found = -1;
+        for (int row = expected_row + 1; row < source.rows.size() && found < 0; row++)
+          if (data == source.expected_beat(row, 0))
+            found = row;
+        if (found >= 0 && loss_allowed) begin
+          lost_rows = lost_rows + (found - expected_row);
+          expected_row = found;
+          resync_pending = 1;
+        end else begin
+          fail($sformatf("row %0d beat 0 is %h, expected %h (found at row %0d, loss %s)",
+                         expected_row, data, expected, found, loss_allowed ? "allowed" : "not allowed"));
+          for (int row = 0; row < source.rows.size() && found < 0; row++)
+            if (data == source.expected_beat(row, 0))
+              found = row;
+          if (found >= 0)
+            expected_row = found;
+          resync_pending = 1;
+        end
+      end
+      if (stall_record != 0 && data[31:0] == stall_record) begin
+        ready_pattern.add_stall(core_cycle + 2, 14);
+        stall_record = 0;
+      end
+      model.take_beat(data, 1, resync_pending);
+      resync_pending = 0;
+      expected_beat = 1;
+    end else begin
+      expected = source.expected_beat(expected_row, 1);
+      if (data != expected)
+        fail($sformatf("row %0d beat 1 is %h, expected %h", expected_row, data, expected));
+      model.take_beat(data, 0, 0);
+      expected_beat = 0;
+      expected_row++;
+      rows_delivered++;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (!core_rst_n)
+      core_reset_cycles <= core_reset_cycles + 1;
+    else
+      core_reset_cycles <= 0;
+
+    // no transfer while the core is in reset
+    if (core_reset_cycles >= 2 && record_valid !== 1'b0 && !valid_in_reset_seen) begin
+      fail("record_valid is not 0 during core reset");
+      valid_in_reset_seen <= 1;
+    end
+    if (clocks_started && core_rst_n && core_reset_cycles == 0 && core_cycle > 200) begin
+      if ($isunknown(record_valid) || (record_valid && $isunknown(record_data)))
+        fail("record stream is unknown after reset");
+      if ($isunknown(trigger))
+        fail("trigger vector is unknown after reset");
+    end
+
+    // a scan that read a half-written word would fire these
+    if ((trigger & trigger_never) != 8'd0 && !trigger_never_seen) begin
+      fail($sformatf("trigger %b fired, which no count can reach", trigger));
+      trigger_never_seen <= 1;
+    end
+
+    if (record_valid === 1'b1 && record_ready === 1'b1) begin
+      if (first_beat_cycle < 0)
+        first_beat_cycle <= core_cycle;
+      take_beat(record_data);
+    end
+
+    // drain windows
+    if (drain_left > 0) begin
+      drain_cycles++;
+      window_cycles++;
+      if (record_valid === 1'b1 && record_ready === 1'b1) begin
+        drain_beats++;
+        window_beats++;
+      end
+      if (!(record_valid === 1'b1 && record_ready === 1'b1) && debug)
+        note($sformatf("drain window: no beat %0d cycles in, valid %b ready %b", 64 - drain_left, record_valid,
+                       record_ready));
+      if (drain_left == 1 && window_cycles > 0) begin
+        if (4.0 * window_beats / window_cycles < drain_worst)
+          drain_worst = 4.0 * window_beats / window_cycles;
+      end
+      drain_left <= drain_left - 1;
+    end else if (ready_pattern != null && ready_pattern.stalled(core_cycle - 1) && !ready_pattern.stalled(core_cycle)
+                 && scoreboard_enable && first_beat_cycle >= 0) begin
+      drain_left <= 64;
+      window_beats = 0;
+      window_cycles = 0;
+    end
+
+    record_ready <= (ready_pattern == null) ? 1'b1 : ready_pattern.next(core_cycle + 1);
+  end
+
+  // register access
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    bit [3:0] opcode;
+    ring.read(address, opcode, data);
+    if (opcode != OP_READ_REPLY)
+      fail($sformatf("read of %h gave opcode %0d", address, opcode));
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data);
+    bit [3:0] opcode;
+    ring.write(address, data, opcode);
+    if (opcode != OP_WRITE_REPLY)
+      fail($sformatf("write of %h gave opcode %0d", address, opcode));
+  endtask
+
+  task automatic reg_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask, string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s (%h) reads %h, expected %h", what, address, data & mask, expected & mask));
+  endtask
+
+  function automatic bit [11:0] hist_address(int index, bit [11:0] offset);
+    return HIST_BASE + 12'(32 * index) + offset;
+  endfunction
+
+  task automatic configure_histogram(int index, bit enable, bit log_linear, bit [5:0] metric, bit [4:0] shift,
+                                     bit [31:0] offset, bit [7:0] quantile);
+    model.histogram[index].enable = enable;
+    model.histogram[index].log_linear = log_linear;
+    model.histogram[index].metric = metric;
+    model.histogram[index].shift = shift;
+    model.histogram[index].offset = offset;
+    model.histogram[index].quantile = quantile;
+    reg_write(hist_address(index, HIST_OFFSET), offset);
+    reg_write(hist_address(index, HIST_QUANTILE), {24'd0, quantile});
+    reg_write(hist_address(index, HIST_CONFIG), model.histogram[index].config_word());
+  endtask
+
+  task automatic configure_trigger(int index, int histogram_index, int condition, int low, int high, bit [31:0] threshold);
+    model.trigger_config[index] = {8'd0, 8'(high), 8'(low), 4'd0, 2'(histogram_index), 2'(condition)};
+    model.trigger_threshold[index] = threshold;
+    reg_write(REG_TRIG_THRESHOLD + 12'(2 * index), threshold);
+    reg_write(REG_TRIG_CONFIG + 12'(2 * index), model.trigger_config[index]);
+  endtask
+
+  task automatic read_bin(int index, int bin, output bit [33:0] value);
+    bit [31:0] status;
+    bit [31:0] low;
+    bit [31:0] high;
+    int tries;
+    reg_write(hist_address(index, HIST_BIN_SELECT), bin);
+    tries = 0;
+    status = 0;
+    while (tries < 60 && !(status[0] && status[15:8] == bin)) begin
+      #(200.0);
+      reg_read(hist_address(index, HIST_BIN_STATUS), status);
+      tries++;
+    end
+    if (!(status[0] && status[15:8] == bin))
+      fail($sformatf("bin %0d of histogram %0d never captured (status %h)", bin, index, status));
+    reg_read(hist_address(index, HIST_BIN_DATA_LO), low);
+    reg_read(hist_address(index, HIST_BIN_DATA_HI), high);
+    value = {high[1:0], low};
+  endtask
+
+  // Compares what the model says at a quiet point
+  task automatic check_analysis(string where, bit with_counters);
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] status;
+    bit [31:0] expected;
+    bit [7:0]  vector;
+    for (int index = 0; index < histograms; index++) begin
+      reg_read(hist_address(index, HIST_TOTAL_LO), low);
+      reg_read(hist_address(index, HIST_TOTAL_HI), high);
+      if ({high[15:0], low} != model.histogram[index].total)
+        fail($sformatf("%s: histogram %0d total %0d, model %0d", where, index, {high[15:0], low},
+                       model.histogram[index].total));
+      reg_read(hist_address(index, HIST_STATUS), status);
+      expected = model.hist_status(index);
+      if (status[0] != expected[0] || status[1] != 1'b0 || status[2] != expected[2]
+          || (expected[2] && status[15:8] != expected[15:8]))
+        fail($sformatf("%s: histogram %0d status %h, model %h", where, index, status, expected));
+    end
+    vector = model.trigger_vector();
+    if (debug)
+      for (int index = 0; index < histograms; index++)
+        note($sformatf("%s: model histogram %0d total %0d status %h, triggers %b", where, index,
+                       model.histogram[index].total, model.hist_status(index), vector));
+    if (trigger !== vector)
+      fail($sformatf("%s: trigger port %b, model %b", where, trigger, vector));
+    reg_expect(REG_TRIGGER_STATE, {24'd0, vector}, 32'hFF, {where, ": TRIGGER_STATE"});
+    if (with_counters) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        reg_expect(REG_ORPHANS + 12'(slot), model.matcher[slot].orphans, '1, $sformatf("%s: ORPHANS_%0d", where, slot));
+        reg_expect(REG_RESTARTS + 12'(slot), model.matcher[slot].restarts, '1, $sformatf("%s: RESTARTS_%0d", where, slot));
+        reg_expect(REG_STALE + 12'(slot), model.matcher[slot].stale, '1, $sformatf("%s: STALE_%0d", where, slot));
+        reg_expect(REG_CLOSED_ON_RESYNC + 12'(slot), model.matcher[slot].closed_on_resync, '1,
+                   $sformatf("%s: CLOSED_ON_RESYNC_%0d", where, slot));
+      end
+    end
+  endtask
+
+  task automatic check_bins(string where, int index, int bin_list [$]);
+    bit [33:0] value;
+    foreach (bin_list[position]) begin
+      read_bin(index, bin_list[position], value);
+      if (value != model.histogram[index].bin_sum(bin_list[position]))
+        fail($sformatf("%s: histogram %0d bin %0d reads %0d, model %0d", where, index, bin_list[position], value,
+                       model.histogram[index].bin_sum(bin_list[position])));
+    end
+  endtask
+
+  // stream control
+  function automatic longint lead_position();
+    longint position;
+    position = 0;
+    foreach (tx[lane])
+      if (tx[lane].next_position > position)
+        position = tx[lane].next_position;
+    return position;
+  endfunction
+
+  task automatic pause_stream();
+    source.pause(lead_position() + 2, 1.0e9);
+  endtask
+
+  // The pause ends on each lane with that lane's own delay kept
+  task automatic resume_stream();
+    int last;
+    real paused_at;
+    last = source.pause_position.size() - 1;
+    paused_at = tx[0].start_time + source.pause_position[last] * source.row_period;
+    for (int index = 0; index < last; index++)
+      paused_at = paused_at + source.pause_length[index];
+    source.pause_length[last] = $realtime - paused_at + 20.0;
+  endtask
+
+  // Waits until every row sent has been taken, then for several scan visits
+  task automatic wait_quiet(real settle_ns);
+    int waited;
+    waited = 0;
+    while (!(tx[0].next_row == tx[1].next_row && tx[1].next_row == tx[2].next_row
+             && tx[2].next_row == tx[3].next_row && expected_row == tx[0].next_row && expected_beat == 0)
+           && waited < 1500) begin
+      #(10.0);
+      waited++;
+    end
+    if (waited >= 1500)
+      fail($sformatf("stream did not drain: taken up to row %0d, lanes at %0d %0d %0d %0d", expected_row,
+                     tx[0].next_row, tx[1].next_row, tx[2].next_row, tx[3].next_row));
+    #(settle_ns);
+  endtask
+
+  task automatic wait_first_beat(real limit_ns);
+    real start;
+    start = $realtime;
+    while (first_beat_cycle < 0 && $realtime - start < limit_ns)
+      #(10.0);
+    if (first_beat_cycle < 0)
+      fail("no record left the block");
+  endtask
+
+  // Rows stop on every lane at one position, and the stream restarts with new AMs
+  task automatic restart_alignment_markers();
+    longint position;
+    position = lead_position() + 2;
+    source.restart_am(position);
+  endtask
+
+  // lane timing
+  task automatic set_lanes(real lane_ppm [4], int skew [4], real stream_start);
+    real slowest;
+    slowest = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      ppm[lane] = lane_ppm[lane];
+      rx_period[lane] = 2.0 * (1.0 - lane_ppm[lane] * 1.0e-6);
+      if (rx_period[lane] > slowest)
+        slowest = rx_period[lane];
+    end
+
+    // the row rate sits just below the slowest lane, which then sends almost no fill
+    source.row_period = slowest * (1.0 + 2.0e-6);
+    ready_pattern.arrival_rate = 2.0 * core_period / source.row_period;
+    for (int lane = 0; lane < 4; lane++)
+      tx[lane].start_time = stream_start + skew[lane] * source.row_period;
+  endtask
+
+  task automatic set_resets(bit value);
+    rx_rst_n0 = value;
+    rx_rst_n1 = value;
+    rx_rst_n2 = value;
+    rx_rst_n3 = value;
+    core_rst_n = value;
+    ring_rst_n = value;
+  endtask
+
+  task automatic pulse_rx_reset(int lane, real length);
+    case (lane)
+      0: rx_rst_n0 = 0;
+      1: rx_rst_n1 = 0;
+      2: rx_rst_n2 = 0;
+      default: rx_rst_n3 = 0;
+    endcase
+    #(length);
+    case (lane)
+      0: rx_rst_n0 = 1;
+      1: rx_rst_n1 = 1;
+      2: rx_rst_n2 = 1;
+      default: rx_rst_n3 = 1;
+    endcase
+  endtask
+
+  // Power-on reset, identity and a fresh model
+  task automatic bring_up();
+    bit [31:0] data;
+    set_resets(0);
+    #(RESET_NS + 20.0);
+    @(posedge ring_clk);
+    set_resets(1);
+    #(100.0);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    reg_read(REG_PARAMS, data);
+    histograms = data[3:0];
+    if (histograms < 2 || histograms > 4 || data[11:4] != 8'h44) begin
+      fail($sformatf("PARAMS reads %h", data));
+      histograms = 3;
+    end
+    model = new(histograms);
+  endtask
+
+  task automatic clear_revisits();
+    for (int index = 0; index < histograms; index++)
+      reg_write(hist_address(index, HIST_MAX_REVISIT), 0);
+  endtask
+
+  task automatic workload_configuration();
+    configure_histogram(0, 1, 0, 6'd1, 5'd16, 32'd0, 8'd128);
+    configure_histogram(1, 1, 1, 6'd2, 5'd0, 32'd0, 8'd230);
+    configure_histogram(2, 1, 0, 6'd3, 5'd12, 32'h1000, 8'd16);
+    configure_trigger(0, 0, 1, 100, 0, 0);
+    configure_trigger(1, 1, 2, 8, 40, 500);
+    configure_trigger(2, 2, 1, 3, 0, 0);
+    configure_trigger(3, 0, 2, 0, 255, 100000);
+    configure_trigger(4, 1, 1, 10, 0, 0);
+    configure_trigger(5, 3, 1, 0, 0, 0);
+    configure_trigger(6, 2, 2, 200, 100, 0);
+    configure_trigger(7, 0, 2, 128, 255, 2000);
+    trigger_never = 8'b0110_1000;
+  endtask
+
+  // common start of a run with traffic
+  task automatic start_stream(int skew [4]);
+    for (int lane = 0; lane < 4; lane++)
+      tx[lane].start_time = $realtime + 200.0 + skew[lane] * source.row_period;
+  endtask
+
+  task automatic bring_up_with_lanes(real lane_ppm [4], int skew [4]);
+    set_lanes(lane_ppm, skew, 1.0e9);
+    bring_up();
+  endtask
+
+  function automatic void shuffle_skew(ref int skew [4]);
+    int other;
+    int value;
+    for (int lane = 3; lane > 0; lane--) begin
+      other = $urandom_range(lane, 0);
+      value = skew[lane];
+      skew[lane] = skew[other];
+      skew[other] = value;
+    end
+  endfunction
+
+  // Rows sent, rows taken, and the figures of a workload
+  task automatic report_workload();
+    bit [31:0] revisit;
+    bit [31:0] counted;
+    longint    sent;
+    longint    delivered;
+    longint    worst;
+    real       cadence;
+    worst = 0;
+    for (int index = 0; index < histograms; index++) begin
+      reg_read(hist_address(index, HIST_MAX_REVISIT), revisit);
+      if (revisit > worst)
+        worst = revisit;
+    end
+    cadence = worst * core_period;
+    reg_read(REG_LOST_RECORDS, counted);
+    sent = 8 * longint'(tx[0].next_row);
+    delivered = 4 * beats_taken;
+    if (drain_cycles == 0)
+      fail("no drain window after a stall was measured");
+    $display("FIGURE records_per_cycle %0.3f", drain_worst);
+    $display("FIGURE lost_records %0d", sent - delivered);
+    $display("FIGURE scan_cadence_ns %0.1f", cadence);
+    $display("FIGURE counted_losses %0d", counted);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (drain_worst < 4.0)
+      fail($sformatf("records_per_cycle %0.3f is under 4.0", drain_worst));
+    if (sent != delivered)
+      fail($sformatf("%0d records sent, %0d delivered", sent, delivered));
+    if (worst == 0 || cadence > 2500.0)
+      fail($sformatf("scan cadence %0.1f ns (%0d cycles)", cadence, worst));
+    if (counted != 0)
+      fail($sformatf("LOST_RECORDS reads %0d in a lossless run", counted));
+  endtask
+
+  task automatic test_workload(bit fast);
+    real lane_ppm [4];
+    int  skew [4];
+    real traffic_ns;
+    if (fast)
+      lane_ppm = '{200.0, 200.0, 200.0, 200.0};
+    else
+      lane_ppm = '{200.0, -200.0, 75.0, -130.0};
+    skew = '{0, 17, 31, 48};
+    shuffle_skew(skew);
+    traffic_ns = fast ? 9000.0 : 11000.0;
+
+    // every beat hits every histogram, the scan's worst case
+    source.start_percent = 2;
+    source.empty_percent = 0;
+    bring_up_with_lanes(lane_ppm, skew);
+    workload_configuration();
+    start_stream(skew);
+    wait_first_beat(3000.0);
+    clear_revisits();
+    ready_pattern.add_allowed_stalls(core_cycle + 100, core_cycle + longint'(traffic_ns / core_period) - 500,
+                                     core_period);
+    #(traffic_ns);
+    pause_stream();
+    wait_quiet(800.0);
+    report_workload();
+    check_analysis("workload", 1);
+  endtask
+
+  // A request whose beat the node samples at the first ring edge after a reset ends
+  task automatic access_after_reset(string what);
+    bit [31:0] beats [$];
+    bit [3:0]  opcode;
+    bit [31:0] data;
+    @(posedge ring_clk);
+    #(0.1);
+    ring.forget();
+    beats = '{ring_header(4'd1, 4'd0, 8'hF5, REG_ID)};
+    ring.send(beats);
+    ring.wait_reply(8'hF5, opcode, data);
+    if (opcode != OP_READ_REPLY || data != ID_VALUE)
+      fail($sformatf("access in the first ring cycle after %s: opcode %0d data %h", what, opcode, data));
+  endtask
+
+  // Rows missing at the port against LOST_RECORDS; a lane in reset writes nothing, which is not counted
+  task automatic check_counted_loss(string what, longint rows, longint counted, bit lane_reset);
+    longint missed;
+    missed = 8 * rows - counted;
+    note($sformatf("%s: %0d rows lost at the port, LOST_RECORDS grew by %0d", what, rows, counted));
+    if (rows == 0)
+      fail($sformatf("%s: no rows were lost at the port", what));
+    if (lane_reset ? (missed < 0 || missed > 2 * (longint'(RESET_NS / 2.0) + 64 + 40)) : (missed != 0))
+      fail($sformatf("%s: %0d rows lost at the port but LOST_RECORDS grew by %0d", what, rows, counted));
+  endtask
+
+  // Each reset alone in mid-traffic at its minimum length
+  task automatic test_resets();
+    real lane_ppm [4];
+    int  skew [4];
+    bit [31:0] counted_before;
+    bit [31:0] counted_after;
+    longint    lost_before;
+    longint    delivered_before;
+    lane_ppm = '{-150.0, 120.0, 200.0, -200.0};
+    skew = '{5, 40, 0, 22};
+    bring_up_with_lanes(lane_ppm, skew);
+    configure_histogram(0, 1, 0, 6'd1, 5'd16, 32'd0, 8'd128);
+    configure_trigger(0, 0, 2, 0, 255, 10);
+    start_stream(skew);
+    wait_first_beat(3000.0);
+    #(800.0);
+
+    // ring reset alone: the stream goes on and the registers keep their values
+    @(posedge ring_clk);
+    #(4.0);
+    ring_rst_n = 0;
+    #(RESET_NS);
+    ring_rst_n = 1;
+    access_after_reset("ring reset");
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after ring reset");
+    reg_expect(hist_address(0, HIST_CONFIG), model.histogram[0].config_word(), '1, "HIST_CONFIG after ring reset");
+    reg_expect(REG_TRIG_CONFIG, model.trigger_config[0], '1, "TRIG_CONFIG after ring reset");
+    #(500.0);
+
+    // each lane reset alone, at a different phase of the lane clock
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_read(REG_LOST_RECORDS, counted_before);
+      lost_before = lost_rows;
+      loss_allowed = 1;
+      case (lane)
+        0: @(posedge rx_clk0);
+        1: @(posedge rx_clk1);
+        2: @(posedge rx_clk2);
+        default: @(posedge rx_clk3);
+      endcase
+      #(lane * 0.5);
+      pulse_rx_reset(lane, RESET_NS);
+      #(400.0);
+      restart_alignment_markers();
+      delivered_before = rows_delivered;
+      #(1200.0);
+      if (rows_delivered <= delivered_before + 100)
+        fail($sformatf("stream did not come back after rx_rst_n%0d", lane));
+      reg_read(REG_LOST_RECORDS, counted_after);
+      check_counted_loss($sformatf("rx_rst_n%0d", lane), lost_rows - lost_before, counted_after - counted_before,
+                         1);
+      loss_allowed = 0;
+    end
+
+    // core reset alone, three times
+    for (int round = 0; round < 3; round++) begin
+      loss_allowed = 1;
+      @(posedge ring_clk);
+      #(4.0 + round * 0.3);
+      core_rst_n = 0;
+      model.reset();
+      scoreboard_enable = 0;
+      #(RESET_NS);
+      core_rst_n = 1;
+      access_after_reset("core reset");
+      #(300.0);
+      reg_expect(hist_address(0, HIST_CONFIG), 0, '1, "HIST_CONFIG after core reset");
+      reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after core reset");
+      reg_expect(REG_TRIG_CONFIG, 0, '1, "TRIG_CONFIG after core reset");
+      configure_histogram(0, 1, 0, 6'd1, 5'd16, 32'd0, 8'd128);
+      configure_trigger(0, 0, 2, 0, 255, 10);
+      expected_beat = 0;
+      resync_pending = 1;
+      scoreboard_enable = 1;
+      expected_row = 0;
+      restart_alignment_markers();
+      delivered_before = rows_delivered;
+      #(1500.0);
+      if (rows_delivered <= delivered_before + 100)
+        fail("stream did not come back after core reset");
+      reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after realignment from core reset");
+    end
+    loss_allowed = 0;
+    pause_stream();
+    wait_quiet(600.0);
+    check_analysis("resets", 1);
+  endtask
+
+  // Random start, then all resets together at their minimum length at every phase of a crossing
+  task automatic test_reset_random();
+    real lane_ppm [4];
+    int  skew [4];
+    longint delivered_before;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_ppm[lane] = $urandom_range(400, 0) - 200.0;
+      skew[lane] = $urandom_range(48, 0);
+    end
+    set_lanes(lane_ppm, skew, 1.0e9);
+    for (int round = 0; round < 6; round++) begin
+      foreach (tx[lane])
+        tx[lane].garbage = 1;
+      ring.garbage = 1;
+      ring.enable_monitor = 0;
+      ready_pattern.mode = READY_RANDOM;
+      ready_pattern.ready_percent = 50;
+      scoreboard_enable = 0;
+      #(200.0 + $urandom_range(300, 0));
+      case (round % 3)
+        0: @(posedge rx_clk0);
+        1: @(posedge core_clk);
+        default: @(posedge ring_clk);
+      endcase
+      #(round * core_period / 6.0);
+      set_resets(0);
+      #(20.0);
+      foreach (tx[lane])
+        tx[lane].garbage = 0;
+      ring.garbage = 0;
+      #(RESET_NS - 20.0);
+      set_resets(1);
+      ready_pattern.mode = READY_ALWAYS;
+      #(40.0);
+      ring.enable_monitor = 1;
+      ring.forget();
+      reg_expect(REG_ID, ID_VALUE, '1, "ID after resets");
+      reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after resets");
+      model.reset();
+      configure_histogram(0, 1, round % 2, 6'd1, 5'(round * 3), 32'd0, 8'd200);
+      expected_beat = 0;
+      expected_row = 0;
+      resync_pending = 1;
+      loss_allowed = 1;
+      scoreboard_enable = 1;
+      if (round == 0)
+        start_stream(skew);
+      else
+        restart_alignment_markers();
+      delivered_before = rows_delivered;
+      #(1500.0);
+      if (rows_delivered <= delivered_before + 100)
+        fail($sformatf("round %0d: no stream after the resets", round));
+      loss_allowed = 0;
+      pause_stream();
+      wait_quiet(500.0);
+      check_analysis($sformatf("reset round %0d", round), 0);
+      reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after realignment from reset");
+      resume_stream();
+    end
+  endtask
+
+  // 48 blocks of skew at opposite ppm hold alignment through the next AM; 52 give a skew error
+  task automatic test_align();
+    real lane_ppm [4];
+    int  skew [4];
+    bit [31:0] realigns;
+    bit [31:0] check_fails;
+    bit [31:0] counted;
+    bit [31:0] skew_errors;
+    bit [31:0] status;
+    bit [31:0] lane_skew;
+    longint    delivered_before;
+    longint    am_position;
+    lane_ppm = '{200.0, 60.0, -90.0, -200.0};
+    skew = '{0, 20, 33, 48};
+    bring_up_with_lanes(lane_ppm, skew);
+    configure_histogram(0, 1, 0, 6'd1, 5'd16, 32'd0, 8'd128);
+    start_stream(skew);
+    wait_first_beat(3000.0);
+
+    // phases sampled by restarts of the AM sequence
+    for (int round = 0; round < 3; round++) begin
+      #(700.0 + round * 137.0);
+      loss_allowed = 1;
+      restart_alignment_markers();
+      #(800.0);
+      loss_allowed = 0;
+      reg_expect(REG_SKEW_ERRORS, 0, '1, $sformatf("SKEW_ERRORS after restart %0d", round));
+      reg_read(REG_LANE_SKEW, lane_skew);
+      note($sformatf("LANE_SKEW %h, lane 0 sent %0d blocks before lane 3's AM", lane_skew, skew_sent));
+      if (lane_skew[29:24] + 1 < skew_sent || lane_skew[29:24] > skew_sent + 1 || lane_skew[5:0] != 0)
+        fail($sformatf("LANE_SKEW %h where lane 0 sent %0d blocks before lane 3's AM", lane_skew, skew_sent));
+    end
+    reg_read(REG_REALIGN_COUNT, realigns);
+    reg_read(REG_AM_CHECK_FAILS, check_fails);
+    reg_read(REG_LOST_RECORDS, counted);
+
+    // the next AM arrives where it is due, and nothing realigns
+    am_position = source.am_anchor[source.am_anchor.size() - 1] + AM_INTERVAL;
+    while (tx[3].next_position < am_position + 200)
+      #(500.0);
+    reg_expect(REG_REALIGN_COUNT, realigns, '1, "REALIGN_COUNT across the AM at 48 blocks");
+    reg_expect(REG_SKEW_ERRORS, 0, '1, "SKEW_ERRORS across the AM at 48 blocks");
+    reg_expect(REG_AM_CHECK_FAILS, check_fails, '1, "AM_CHECK_FAILS across the AM at 48 blocks");
+    reg_expect(REG_LOST_RECORDS, counted, '1, "LOST_RECORDS across the AM at 48 blocks");
+
+    // lane 3 four blocks later: alignment is lost and found at 52 blocks, a skew error
+    tx[3].add_delay(4);
+    #(400.0);
+    loss_allowed = 1;
+    pulse_rx_reset(1, RESET_NS);
+    #(400.0);
+    restart_alignment_markers();
+    #(800.0);
+    delivered_before = rows_delivered;
+    #(600.0);
+    reg_read(REG_SKEW_ERRORS, skew_errors);
+    reg_read(REG_LANE_STATUS, status);
+    if (skew_errors == 0)
+      fail("52 blocks of skew gave no skew error");
+    if (status[8])
+      fail("aligned at 52 blocks of skew");
+    if (rows_delivered != delivered_before)
+      fail("rows left the block at 52 blocks of skew");
+  endtask
+
+  // Bad headers on data, fill and AM blocks, and payload errors in AMs
+  task automatic test_errors();
+    real lane_ppm [4];
+    int  skew [4];
+    longint am_position;
+    bit [31:0] realigns;
+    int  row;
+    lane_ppm = '{200.0, -200.0, 100.0, 0.0};
+    skew = '{12, 0, 30, 7};
+    bring_up_with_lanes(lane_ppm, skew);
+    workload_configuration();
+    start_stream(skew);
+
+    // data blocks, one lane a row
+    for (int index = 0; index < 12; index++) begin
+      row = 400 + 977 * index;
+      tx[index % 4].row_header[row] = (index % 2) ? 2'b11 : 2'b00;
+    end
+    wait_first_beat(3000.0);
+    reg_read(REG_REALIGN_COUNT, realigns);
+
+    // fills: every lane sends fills while the stream pauses
+    #(2000.0);
+    foreach (tx[lane])
+      tx[lane].fill_errors = 2;
+    pause_stream();
+    wait_quiet(300.0);
+    resume_stream();
+
+    // the next AM of every lane carries an error the receiver forgives
+    am_position = AM_INTERVAL;
+    tx[0].am_header[am_position] = 2'b00;
+    tx[0].am_flip[am_position] = 64'h0000_0100_0000_0001;
+    tx[1].am_header[am_position] = 2'b11;
+    tx[2].am_flip[am_position] = 64'h8000_0000_0004_0002;
+    tx[3].am_flip[am_position] = 64'h0000_0010_2000_4008;
+    while (tx[3].next_position < am_position + 300)
+      #(1000.0);
+    pause_stream();
+    wait_quiet(800.0);
+    for (int lane = 0; lane < 4; lane++)
+      reg_expect(REG_BAD_HEADERS + 12'(lane), tx[lane].error_blocks_sent, '1, $sformatf("BAD_HEADERS_%0d", lane));
+    reg_expect(REG_REALIGN_COUNT, realigns, '1, "REALIGN_COUNT after forgiven errors");
+    reg_expect(REG_AM_CHECK_FAILS, 0, '1, "AM_CHECK_FAILS after forgiven errors");
+    reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after forgiven errors");
+    reg_expect(REG_LANE_STATUS, 32'h10F, 32'hF10F, "LANE_STATUS after errors");
+    check_analysis("errors", 1);
+  endtask
+
+  // Random and bursty ready without loss, then a stall that overflows
+  task automatic test_backpressure();
+    real lane_ppm [4];
+    int  skew [4];
+    bit [31:0] overflows;
+    bit [31:0] counted;
+    bit [31:0] status;
+    longint    lost_before;
+    longint    delivered_before;
+    lane_ppm = '{-60.0, 200.0, -200.0, 140.0};
+    skew = '{48, 0, 25, 9};
+    bring_up_with_lanes(lane_ppm, skew);
+    workload_configuration();
+    start_stream(skew);
+    wait_first_beat(3000.0);
+    ready_pattern.mode = READY_RANDOM;
+    ready_pattern.ready_percent = 97;
+    #(2500.0);
+    ready_pattern.mode = READY_BURSTY;
+    #(2500.0);
+    ready_pattern.mode = READY_RANDOM;
+    ready_pattern.ready_percent = 50;
+    #(1000.0);
+    ready_pattern.mode = READY_ALWAYS;
+    #(500.0);
+    ready_pattern.add_stall(core_cycle + 10, 14);
+    #(600.0);
+    reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after allowed backpressure");
+    reg_expect(REG_DESKEW_OVERFLOWS, 0, '1, "DESKEW_OVERFLOWS after allowed backpressure");
+
+    // overflow
+    loss_allowed = 1;
+    lost_before = lost_rows;
+    ready_pattern.add_stall(core_cycle + 10, 400);
+    #(600.0);
+    reg_read(REG_DESKEW_OVERFLOWS, overflows);
+    reg_read(REG_LOST_RECORDS, counted);
+    reg_read(REG_LANE_STATUS, status);
+    note($sformatf("overflow: LOST_RECORDS %0d, DESKEW_OVERFLOWS %0d", counted, overflows));
+    if (overflows == 0)
+      fail("a 400-cycle stall gave no deskew overflow");
+    if (counted == 0)
+      fail("a 400-cycle stall gave no counted loss");
+    restart_alignment_markers();
+    delivered_before = rows_delivered;
+    #(1500.0);
+    if (rows_delivered <= delivered_before + 100)
+      fail("stream did not come back after the overflow");
+    if (lost_rows == lost_before)
+      fail("no rows were lost at the port after the overflow");
+    loss_allowed = 0;
+    pause_stream();
+    wait_quiet(800.0);
+    reg_read(REG_LOST_RECORDS, counted);
+    check_counted_loss("overflow", lost_rows - lost_before, counted, 0);
+    check_analysis("backpressure", 1);
+  endtask
+
+  function automatic bit [255:0] sample_row(bit [5:0] metric, bit [23:0] value);
+    bit [255:0] row;
+    for (int index = 0; index < 8; index++)
+      row[32 * index +: 32] = htg_tb_source::make_record(2'd1, metric, value);
+    return row;
+  endfunction
+
+  // Linear and log-linear mapping, forwarding, saturation by preset, percentile and triggers
+  task automatic test_histogram();
+    real lane_ppm [4];
+    int  skew [4];
+    bit [3:0]   opcode;
+    bit [255:0] row;
+    int  bin_list [$];
+    lane_ppm = '{30.0, -30.0, 120.0, -170.0};
+    skew = '{3, 0, 14, 9};
+    bring_up_with_lanes(lane_ppm, skew);
+    source.sample_metric = '{6'd1, 6'd2, 6'd3, 6'd2};
+    configure_histogram(0, 1, 0, 6'd1, 5'd14, 32'd100, 8'd128);
+    configure_histogram(1, 1, 1, 6'd2, 5'd2, 32'd0, 8'd200);
+    configure_histogram(2, 1, 0, 6'd3, 5'd4, 32'd0, 8'd64);
+    configure_trigger(0, 0, 1, 60, 0, 0);
+    configure_trigger(1, 1, 1, 120, 0, 0);
+    configure_trigger(2, 2, 2, 0, 10, 100);
+    configure_trigger(3, 1, 2, 8, 15, 3);
+    configure_trigger(4, 2, 1, 254, 0, 0);
+    configure_trigger(5, 0, 2, 255, 255, 0);
+    configure_trigger(6, 1, 2, 240, 255, 0);
+    configure_trigger(7, 2, 2, 10, 10, 32'hFFFF_FFF0);
+    start_stream(skew);
+    wait_first_beat(3000.0);
+    #(2000.0);
+    pause_stream();
+    wait_quiet(600.0);
+    check_analysis("histogram traffic", 0);
+    bin_list = '{0, 1, 9, 128, 255};
+    check_bins("histogram traffic", 0, bin_list);
+    bin_list = '{0, 7, 8, 100, 239};
+    check_bins("histogram traffic", 1, bin_list);
+
+    // same bin and same word back to back in every slot
+    for (int index = 0; index < 24; index++)
+      source.directed.push_back(sample_row(6'd1, 24'(100 + 64'd5 * (64'd1 << 14))));
+    for (int index = 0; index < 24; index++)
+      source.directed.push_back(sample_row(6'd1, 24'(100 + ((index % 2) ? 64'd7 : 64'd6) * (64'd1 << 14))));
+    for (int index = 0; index < 16; index++) begin
+      row = sample_row(6'd2, 24'(4 * (16 + index % 2)));
+      row[32 * 3 +: 32] = htg_tb_source::make_record(2'd1, 6'd3, 24'(16 * (40 + index % 3)));
+      source.directed.push_back(row);
+    end
+    source.mix = MIX_IDLE;
+    resume_stream();
+    #(600.0);
+    pause_stream();
+    wait_quiet(600.0);
+    check_analysis("back-to-back hits", 0);
+    bin_list = '{5, 6, 7};
+    check_bins("back-to-back hits", 0, bin_list);
+    bin_list = '{16, 17};
+    check_bins("back-to-back hits", 1, bin_list);
+
+    // clear and preset are refused while enabled
+    ring.write(hist_address(2, HIST_COMMAND), 32'd1, opcode);
+    if (opcode != OP_ERROR)
+      fail($sformatf("clear of an enabled histogram gave opcode %0d", opcode));
+    ring.write(hist_address(2, HIST_COMMAND), 32'd2, opcode);
+    if (opcode != OP_ERROR)
+      fail($sformatf("preset of an enabled histogram gave opcode %0d", opcode));
+
+    // saturation by preset
+    model.histogram[2].enable = 0;
+    reg_write(hist_address(2, HIST_CONFIG), model.histogram[2].config_word());
+    reg_write(hist_address(2, HIST_COMMAND), 32'd1);
+    model.histogram[2].clear();
+    #(200.0);
+    reg_expect(hist_address(2, HIST_STATUS), 0, 32'h3, "HIST_STATUS after clear");
+    reg_write(hist_address(2, HIST_PRESET_SELECT), {22'd0, 2'd1, 8'd10});
+    reg_write(hist_address(2, HIST_PRESET_VALUE), 32'hFFFF_FFF0);
+    reg_write(hist_address(2, HIST_COMMAND), 32'd2);
+    model.histogram[2].preset(1, 10, 32'hFFFF_FFF0);
+    reg_write(hist_address(2, HIST_PRESET_SELECT), {22'd0, 2'd2, 8'd10});
+    reg_write(hist_address(2, HIST_PRESET_VALUE), 32'hFFFF_FFFE);
+    reg_write(hist_address(2, HIST_COMMAND), 32'd2);
+    model.histogram[2].preset(2, 10, 32'hFFFF_FFFE);
+    reg_write(hist_address(2, HIST_PRESET_SELECT), {22'd0, 2'd0, 8'd200});
+    reg_write(hist_address(2, HIST_PRESET_VALUE), 32'd1000);
+    reg_write(hist_address(2, HIST_COMMAND), 32'd2);
+    model.histogram[2].preset(0, 200, 32'd1000);
+    model.histogram[2].enable = 1;
+    reg_write(hist_address(2, HIST_CONFIG), model.histogram[2].config_word());
+    for (int index = 0; index < 30; index++)
+      source.directed.push_back(sample_row(6'd3, 24'(16 * 10 + index % 16)));
+    resume_stream();
+    #(500.0);
+    pause_stream();
+    wait_quiet(600.0);
+    if (!model.histogram[2].saturated)
+      fail("bench: saturation case did not saturate the model");
+    check_analysis("saturation", 0);
+    bin_list = '{10, 200};
+    check_bins("saturation", 2, bin_list);
+  endtask
+
+  function automatic bit [255:0] idle_row();
+    bit [255:0] row;
+    for (int index = 0; index < 8; index++)
+      row[32 * index +: 32] = source.idle_record();
+    return row;
+  endfunction
+
+  function automatic bit [255:0] tag_row(int slot, bit [1:0] kind, bit [7:0] tag);
+    bit [255:0] row;
+    row = idle_row();
+    row[32 * slot +: 32] = htg_tb_source::make_record(kind, 6'd5, {16'd0, tag});
+    return row;
+  endfunction
+
+  task automatic set_timestamp(bit [31:0] value);
+    reg_write(REG_TIMESTAMP, value);
+    model.set_timestamp(value);
+    reg_expect(REG_TIMESTAMP, value, '1, "TIMESTAMP after preset");
+  endtask
+
+  // Orphans, restarts, stalls inside a latency, wrap, stale tags and the close on resync
+  task automatic test_matcher();
+    real lane_ppm [4];
+    int  skew [4];
+    longint delivered_before;
+    lane_ppm = '{-200.0, 200.0, -10.0, 90.0};
+    skew = '{0, 6, 48, 20};
+    bring_up_with_lanes(lane_ppm, skew);
+    configure_histogram(0, 1, 1, 6'd5, 5'd0, 32'd0, 8'd128);
+    configure_histogram(1, 1, 0, 6'd5, 5'd0, 32'd0, 8'd250);
+    configure_histogram(2, 1, 0, 6'd1, 5'd16, 32'd0, 8'd20);
+    configure_trigger(0, 1, 2, 10, 10, 0);
+    configure_trigger(1, 1, 2, 16, 16, 0);
+    configure_trigger(2, 1, 2, 0, 0, 0);
+    configure_trigger(3, 0, 1, 40, 0, 0);
+    source.start_percent = 15;
+    source.orphan_percent = 20;
+    source.restart_percent = 20;
+    start_stream(skew);
+    wait_first_beat(3000.0);
+    #(1500.0);
+    pause_stream();
+    wait_quiet(400.0);
+    check_analysis("matcher traffic", 1);
+
+    // a stall between start and end leaves the latency in rows
+    source.mix = MIX_CLOSE_TAGS;
+    for (int index = 0; index < 40; index++)
+      source.directed.push_back(idle_row());
+    source.directed.push_back(tag_row(0, 2'd2, 8'd10));
+    for (int index = 0; index < 9; index++)
+      source.directed.push_back(idle_row());
+    source.directed.push_back(tag_row(0, 2'd3, 8'd10));
+    source.directed.push_back(tag_row(1, 2'd3, 8'd77));
+    source.directed.push_back(tag_row(2, 2'd2, 8'd3));
+    source.directed.push_back(tag_row(2, 2'd2, 8'd3));
+    source.directed.push_back(tag_row(2, 2'd3, 8'd3));
+    stall_record = htg_tb_source::make_record(2'd2, 6'd5, 24'd10);
+    resume_stream();
+    #(300.0);
+    if (stall_record != 0)
+      fail("bench: the stall between start and end was not placed");
+    source.mix = MIX_IDLE;
+
+    // wrap of the timestamp
+    pause_stream();
+    wait_quiet(300.0);
+    set_timestamp(32'hFFFF_FFF8);
+    source.directed.push_back(tag_row(3, 2'd2, 8'd200));
+    for (int index = 0; index < 15; index++)
+      source.directed.push_back(idle_row());
+    source.directed.push_back(tag_row(3, 2'd3, 8'd200));
+    source.directed.push_back(tag_row(1, 2'd2, 8'd44));
+    resume_stream();
+    #(300.0);
+
+    // tag 44 of slot 1 goes stale after three changes of timestamp bit 30
+    pause_stream();
+    wait_quiet(300.0);
+    set_timestamp(32'h4000_0010);
+    set_timestamp(32'h0000_0020);
+    set_timestamp(32'h4000_0030);
+    source.directed.push_back(tag_row(1, 2'd3, 8'd44));
+    source.directed.push_back(tag_row(0, 2'd2, 8'd1));
+    source.directed.push_back(tag_row(1, 2'd2, 8'd2));
+    source.directed.push_back(tag_row(2, 2'd2, 8'd3));
+    source.directed.push_back(tag_row(3, 2'd2, 8'd4));
+    source.directed.push_back(tag_row(3, 2'd2, 8'd5));
+    resume_stream();
+    #(300.0);
+    pause_stream();
+    wait_quiet(300.0);
+    check_analysis("wrap and stale", 1);
+
+    // a loss closes the open tags
+    resume_stream();
+    #(200.0);
+    loss_allowed = 1;
+    pulse_rx_reset(2, RESET_NS);
+    #(400.0);
+    source.directed.push_back(tag_row(3, 2'd3, 8'd4));
+    restart_alignment_markers();
+    delivered_before = rows_delivered;
+    #(1000.0);
+    if (rows_delivered <= delivered_before + 100)
+      fail("stream did not come back after rx_rst_n2");
+    loss_allowed = 0;
+    pause_stream();
+    wait_quiet(400.0);
+    check_analysis("close on resync", 1);
+  endtask
+
+  function automatic bit [31:0] ring_header(bit [3:0] opcode, bit [3:0] hops, bit [7:0] tag, bit [11:0] address);
+    return {opcode, hops, tag, 4'd0, address};
+  endfunction
+
+  task automatic expect_error_reply(bit [11:0] address, bit write, string what);
+    bit [3:0]  opcode;
+    bit [31:0] data;
+    if (write)
+      ring.write(address, 32'h1234_5678, opcode);
+    else
+      ring.read(address, opcode, data);
+    if (opcode != OP_ERROR)
+      fail($sformatf("%s gave opcode %0d, expected an error reply", what, opcode));
+  endtask
+
+  // Packets that leave the ring, compared with a list of headers and data
+  task automatic expect_packets(string what, bit [31:0] headers [$], bit [31:0] data [$]);
+    int matched;
+    for (int index = 0; index < headers.size(); index++) begin
+      matched = 0;
+      for (int position = 0; position < ring.packet_header.size() && !matched; position++) begin
+        if (ring.packet_header[position] == headers[index] && ring.packet_data[position] == data[index]) begin
+          ring.packet_header.delete(position);
+          ring.packet_data.delete(position);
+          matched = 1;
+        end
+      end
+      if (!matched)
+        fail($sformatf("%s: packet %h %h did not leave the ring", what, headers[index], data[index]));
+    end
+  endtask
+
+  // Busy replies, pass-through during a reply, error replies and resets during a request
+  task automatic test_ring();
+    real lane_ppm [4];
+    int  skew [4];
+    bit [31:0] beats [$];
+    bit [31:0] headers [$];
+    bit [31:0] datas [$];
+    bit [3:0]  opcode;
+    bit [31:0] data;
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    int        replies;
+    int        busy;
+    int        requests;
+    bit [7:0]  first_tag;
+    lane_ppm = '{0.0, 0.0, 0.0, 0.0};
+    skew = '{0, 0, 0, 0};
+    bring_up_with_lanes(lane_ppm, skew);
+    configure_histogram(0, 1, 0, 6'd1, 5'd16, 32'd0, 8'd128);
+    reg_write(hist_address(0, HIST_OFFSET), 32'hCAFE_0001);
+    model.histogram[0].offset = 32'hCAFE_0001;
+
+    // error replies
+    expect_error_reply(12'h0FF, 0, "read of an unknown address");
+    expect_error_reply(REG_ID, 1, "write of ID");
+    expect_error_reply(hist_address(histograms, HIST_CONFIG), 0, "read of a missing histogram");
+    expect_error_reply(hist_address(0, HIST_COMMAND), 1, "clear of an enabled histogram");
+    ring.forget();
+    beats = '{ring_header(4'd5, 4'd0, 8'hE1, 12'h000)};
+    ring.send(beats);
+    ring.wait_reply(8'hE1, opcode, data);
+    if (opcode != OP_ERROR)
+      fail($sformatf("unknown opcode at hop 0 gave opcode %0d", opcode));
+
+    // packets for other nodes pass with one hop less, replies pass unchanged
+    ring.forget();
+    beats = '{ring_header(4'd1, 4'd3, 8'h31, 12'h004), ring_header(4'd2, 4'd1, 8'h32, 12'h010), 32'hDEAD_BEEF,
+              ring_header(4'd8, 4'd0, 8'h33, 12'h001), 32'h0BAD_F00D, ring_header(4'd6, 4'd4, 8'h34, 12'h0AB)};
+    ring.send(beats);
+    ring.wait_idle();
+    #(20 * RING_PERIOD);
+    headers = '{ring_header(4'd1, 4'd2, 8'h31, 12'h004), ring_header(4'd2, 4'd0, 8'h32, 12'h010),
+                ring_header(4'd8, 4'd0, 8'h33, 12'h001), ring_header(4'd6, 4'd4, 8'h34, 12'h0AB)};
+    datas = '{32'd0, 32'hDEAD_BEEF, 32'h0BAD_F00D, 32'd0};
+    expect_packets("pass-through", headers, datas);
+    if (ring.packet_header.size() != 0)
+      fail($sformatf("pass-through: %0d unexpected packets", ring.packet_header.size()));
+
+    // busy reply on a second request, drops beyond that
+    reg_read(REG_RING_DROPS, drops_before);
+    ring.forget();
+    beats.delete();
+    first_tag = 8'hA0;
+    requests = 6;
+    for (int index = 0; index < requests; index++)
+      beats.push_back(ring_header(4'd1, 4'd0, first_tag + 8'(index), hist_address(0, HIST_OFFSET)));
+    ring.send(beats);
+    ring.wait_idle();
+    #(60 * RING_PERIOD);
+    replies = 0;
+    busy = 0;
+    for (int index = 0; index < ring.packet_header.size(); index++) begin
+      if (ring.packet_header[index][23:16] >= first_tag && ring.packet_header[index][23:16] < first_tag + requests) begin
+        if (ring.packet_header[index][31:28] == OP_READ_REPLY) begin
+          replies++;
+          if (ring.packet_data[index] != 32'hCAFE_0001)
+            fail($sformatf("burst read returned %h", ring.packet_data[index]));
+        end else if (ring.packet_header[index][31:28] == OP_BUSY) begin
+          busy++;
+        end else begin
+          fail($sformatf("burst request got reply %h", ring.packet_header[index]));
+        end
+      end
+    end
+    reg_read(REG_RING_DROPS, drops_after);
+    note($sformatf("burst of %0d requests: %0d replies, %0d busy, %0d dropped", requests, replies, busy,
+                   drops_after - drops_before));
+    if (replies < 1 || busy < 1 || replies + busy + (drops_after - drops_before) != requests)
+      fail($sformatf("burst of %0d requests: %0d replies, %0d busy, %0d dropped", requests, replies, busy,
+                     drops_after - drops_before));
+
+    // packets pass intact while the node sends a reply
+    ring.forget();
+    beats = '{ring_header(4'd1, 4'd0, 8'hB0, REG_ID)};
+    ring.send(beats);
+    headers.delete();
+    datas.delete();
+    for (int index = 0; index < 14; index++) begin
+      beats = '{ring_header(4'd2, 4'd1, 8'hC0 + 8'(index), 12'h020), 32'h5000_0000 + index};
+      ring.send(beats);
+      ring.send_idle(index % 3);
+      headers.push_back(ring_header(4'd2, 4'd0, 8'hC0 + 8'(index), 12'h020));
+      datas.push_back(32'h5000_0000 + index);
+    end
+    ring.wait_idle();
+    #(40 * RING_PERIOD);
+    headers.push_back(ring_header(OP_READ_REPLY, 4'd0, 8'hB0, REG_ID));
+    datas.push_back(ID_VALUE);
+    expect_packets("pass-through during a reply", headers, datas);
+    if (ring.packet_header.size() != 0 || ring.protocol_errors != 0)
+      fail("pass-through during a reply: packets damaged or extra");
+
+    // ring reset during a request: no late answer is taken for the next one
+    for (int round = 0; round < 3; round++) begin
+      ring.forget();
+      beats = '{ring_header(4'd1, 4'd0, 8'hD0 + 8'(round), hist_address(0, HIST_OFFSET))};
+      ring.send(beats);
+      ring.wait_idle();
+      #((round + 1) * RING_PERIOD);
+      ring_rst_n = 0;
+      #(RESET_NS);
+      ring_rst_n = 1;
+      #(3 * RING_PERIOD);
+      reg_expect(REG_ID, ID_VALUE, '1, $sformatf("ID after ring reset during a request, round %0d", round));
+      reg_expect(REG_PARAMS, {20'd0, 4'd4, 4'd4, 4'(histograms)}, 32'hFFF, "PARAMS after ring reset");
+    end
+
+    // core reset during a request: an error reply, then error replies while in reset
+    for (int round = 0; round < 3; round++) begin
+      ring.forget();
+      beats = '{ring_header(4'd1, 4'd0, 8'hE0 + 8'(round), REG_ID)};
+      ring.send(beats);
+      ring.wait_idle();
+      #((round + 1) * RING_PERIOD);
+      core_rst_n = 0;
+      model.reset();
+      ring.wait_reply(8'hE0 + 8'(round), opcode, data);
+      if (!(opcode == OP_ERROR || (opcode == OP_READ_REPLY && data == ID_VALUE)))
+        fail($sformatf("request cut by a core reset: opcode %0d data %h", opcode, data));
+      note($sformatf("request cut by a core reset after %0d ring cycles: opcode %0d", round + 1, opcode));
+      expect_error_reply(REG_ID, 0, "read while the core is in reset");
+      #(RESET_NS);
+      core_rst_n = 1;
+      #(200.0);
+      reg_expect(REG_ID, ID_VALUE, '1, "ID after core reset");
+      reg_expect(hist_address(0, HIST_OFFSET), 0, '1, "HIST_OFFSET after core reset");
+    end
+    reg_expect(REG_TRIGGER_STATE, 0, '1, "TRIGGER_STATE after core reset");
+  endtask
+
+  function automatic real watchdog_ns();
+    case (test_name)
+      "align", "errors":
+        return 60000.0;
+      default:
+        return 30000.0;
+    endcase
+  endfunction
+
+  task automatic run_test();
+    note($sformatf("test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period));
+    case (test_name)
+      "workload":
+        test_workload(0);
+      "workload_fast":
+        test_workload(1);
+      "resets":
+        test_resets();
+      "reset_random":
+        test_reset_random();
+      "align":
+        test_align();
+      "errors":
+        test_errors();
+      "backpressure":
+        test_backpressure();
+      "histogram":
+        test_histogram();
+      "matcher":
+        test_matcher();
+      "ring":
+        test_ring();
+      default:
+        fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  function automatic void finish_run();
+    $display("%s: %0d beats taken, %0d rows, %0d rows lost, %0d failures", test_name, beats_taken, rows_delivered,
+             lost_rows, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // run
+  initial begin : main
+    real period;
+    string text;
+    failures = 0;
+    clocks_started = 0;
+    core_cycle = 0;
+    core_reset_cycles = 0;
+    valid_in_reset_seen = 0;
+    first_beat_cycle = -1;
+    expected_row = 0;
+    expected_beat = 0;
+    beats_taken = 0;
+    rows_delivered = 0;
+    lost_rows = 0;
+    loss_allowed = 0;
+    resync_pending = 1;
+    scoreboard_enable = 1;
+    stall_record = 0;
+    skew_sent = 0;
+    trigger_never = 8'd0;
+    trigger_never_seen = 0;
+    drain_left = 0;
+    drain_beats = 0;
+    drain_cycles = 0;
+    drain_worst = 4.0;
+    window_beats = 0;
+    window_cycles = 0;
+    histograms = 3;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 8'd0;
+    record_ready = 1;
+    rx_data0 = '0;
+    rx_data1 = '0;
+    rx_data2 = '0;
+    rx_data3 = '0;
+    set_resets(0);
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    core_period = 0.9411;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    void'($urandom(seed));
+    debug = $test$plusargs("debug");
+
+    source = new();
+    for (int lane = 0; lane < 4; lane++) begin
+      tx[lane] = new(lane, source);
+      tx[lane].start_time = 1.0e9;
+      rx_period[lane] = 2.0;
+      ppm[lane] = 0.0;
+    end
+    ready_pattern = new();
+    model = new(3);
+    for (int clock = 0; clock < 6; clock++)
+      clock_phase[clock] = $urandom_range(1000, 1) / 1000.0;
+    clocks_started = 1;
+
+    run_test();
+    finish_run();
+  end
+
+  initial begin : watchdog
+    wait (clocks_started);
+    #(watchdog_ns());
+    fail($sformatf("watchdog: %s did not finish", test_name));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,140 @@
+`timescale 1ns/1ps
+
+// Transmitter of one lane: 64b/66b blocks, scrambler, AMs, fills and errors
+package htg_tb_lane_tx_pkg;
+
+  import htg_tb_source_pkg::*;
+
+  typedef enum int {
+    BLOCK_FILL,
+    BLOCK_AM,
+    BLOCK_DATA
+  } block_kind_t;
+
+  class htg_tb_lane_tx;
+
+    int            lane;
+    htg_tb_source  source;
+    real           start_time;
+    longint        next_position;
+    int            next_row;
+    bit [57:0]     history;
+
+    // error injection
+    bit [1:0]      row_header [int];
+    bit [1:0]      am_header [longint];
+    bit [63:0]     am_flip [longint];
+    int            fill_errors;
+    int            bad_headers_sent;
+    int            error_blocks_sent;
+    bit            garbage;
+
+    // what went out last
+    block_kind_t   last_kind;
+    int            kept_since_am;
+
+    function new(int lane_index, htg_tb_source row_source);
+      lane = lane_index;
+      source = row_source;
+      start_time = 0.0;
+      next_position = 0;
+      next_row = 0;
+      history = 58'h2AA_5555_1234_5678;
+      fill_errors = 0;
+      bad_headers_sent = 0;
+      error_blocks_sent = 0;
+      garbage = 0;
+      kept_since_am = 0;
+      last_kind = BLOCK_FILL;
+    endfunction
+
+    // Bit 0 of the payload goes first
+    function bit [63:0] scramble(bit [63:0] payload);
+      bit [63:0] scrambled;
+      bit        bit_out;
+      for (int index = 0; index < 64; index++) begin
+        bit_out = payload[index] ^ history[38] ^ history[57];
+        scrambled[index] = bit_out;
+        history = {history[56:0], bit_out};
+      end
+      return scrambled;
+    endfunction
+
+    function bit [1:0] bad_header();
+      bad_headers_sent++;
+      return ($urandom_range(1, 0) == 1) ? 2'b11 : 2'b00;
+    endfunction
+
+    function bit [65:0] fill_block();
+      bit [1:0] header;
+      header = 2'b10;
+      if (fill_errors > 0) begin
+        fill_errors--;
+        header = bad_header();
+      end
+      last_kind = BLOCK_FILL;
+      return {scramble(FILL_PAYLOAD), header};
+    endfunction
+
+    // Stretch the lane delay by whole blocks
+    function void add_delay(int blocks);
+      start_time = start_time + blocks * source.row_period;
+    endfunction
+
+    // Garbage replaces the blocks but the stream goes on underneath
+    function bit [65:0] next_block(real now);
+      bit [65:0] block;
+      block = stream_block(now);
+      if (garbage)
+        return {$urandom, $urandom, 2'($urandom)};
+      return block;
+    endfunction
+
+    function bit [65:0] stream_block(real now);
+      longint    due;
+      bit [63:0] payload;
+      bit [1:0]  header;
+      bit [255:0] row;
+      if (now < start_time)
+        return fill_block();
+      due = source.positions_due(now - start_time);
+      if (next_position >= due)
+        return fill_block();
+
+      // alignment marker
+      if (source.is_am(next_position)) begin
+        header = 2'b10;
+        payload = AM_PATTERN;
+        if (am_header.exists(next_position)) begin
+          header = am_header[next_position];
+          bad_headers_sent++;
+        end
+        if (am_flip.exists(next_position))
+          payload = payload ^ am_flip[next_position];
+        next_position++;
+        kept_since_am = 0;
+        last_kind = BLOCK_AM;
+        return {payload, header};
+      end
+
+      // data block
+      row = source.row(next_row);
+      payload = row[64 * lane +: 64];
+      header = 2'b01;
+      if (row_header.exists(next_row)) begin
+        header = row_header[next_row];
+        bad_headers_sent++;
+        error_blocks_sent++;
+        source.error_mask[next_row][2 * lane] = 1;
+        source.error_mask[next_row][2 * lane + 1] = 1;
+      end
+      last_kind = BLOCK_DATA;
+      kept_since_am++;
+      next_position++;
+      next_row++;
+      return {scramble(payload), header};
+    endfunction
+
+  endclass
+
+endpackage
