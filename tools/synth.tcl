@@ -10,6 +10,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The reset synchronizers keep their borders, so that their test bypass is never merged into the logic they reset
+set_keep_hierarchy -ports htg_reset_sync
+
 read_rtl -top $env(DESIGN) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 

@@ -2,6 +2,9 @@
 
 THREADS ?= 8
 
+# Commands of the machine image, which no package provides
+TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
+
 SYNTHESIZE = gatesyn tools/synth.tcl
 REFERENCE = gatesyn ref --top $(DESIGN) --threads $(THREADS)
 LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
