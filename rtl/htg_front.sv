@@ -96,7 +96,6 @@ module htg_front
     );
   end
 
-  logic output_ready;
   logic row_taken;
 
   htg_release_control u_release (
@@ -107,7 +106,6 @@ module htg_front
     .write_pulse           (write_pulse),
     .marker_pulse          (marker_pulse),
     .lane_bad              (lane_bad),
-    .output_ready          (output_ready),
     .row_taken             (row_taken),
     .release_valid         (release_valid),
     .release_resync        (release_resync),
@@ -129,7 +127,6 @@ module htg_front
     .release_resync (release_resync),
     .lane_data      (lane_data),
     .row_taken      (row_taken),
-    .output_ready   (output_ready),
     .record_data    (record_data),
     .record_valid   (record_valid),
     .record_ready   (record_ready),

@@ -65,6 +65,7 @@ module htg_lane_receive (
   logic [6:0]  marker_distance;
   logic        marker_near;
   logic        marker_due;
+  logic        error_fill;
   logic        take_marker;
   logic [13:0] marker_count_q;
   logic        marker_known_q;
@@ -74,10 +75,6 @@ module htg_lane_receive (
     for (int byte_index = 0; byte_index < 8; byte_index++)
       marker_distance = marker_distance + {3'd0, byte_distance_q[byte_index]};
   end
-
-  assign marker_near = (marker_distance <= 7'd4);
-  assign marker_due = marker_known_q && (marker_count_q == MARKER_DUE);
-  assign take_marker = marker_exact_q || (marker_due && (!header_good_q || marker_near));
 
   // descrambler, 1 + x^39 + x^58 over the bits in time order
   logic [57:0]  history_q;
@@ -91,11 +88,18 @@ module htg_lane_receive (
       descrambled[bit_index] = stream[58+bit_index] ^ stream[19+bit_index] ^ stream[bit_index];
   end
 
+  // A fill with a bad header just ahead of the marker must not be taken as the marker,
+  // so the fill test comes before the due-position rule.
+  assign error_fill = !header_good_q && (descrambled == FILL_PAYLOAD);
+  assign marker_near = (marker_distance <= 7'd4);
+  assign marker_due = marker_known_q && (marker_count_q == MARKER_DUE);
+  assign take_marker = marker_exact_q || (marker_due && !error_fill && (!header_good_q || marker_near));
+
   // classification
   logic is_fill;
   logic keep_block;
 
-  assign is_fill = control_q || (!header_good_q && (descrambled == FILL_PAYLOAD));
+  assign is_fill = control_q || error_fill;
   assign keep_block = !take_marker && !is_fill;
 
   always_ff @(posedge rx_clk) begin
@@ -111,9 +115,11 @@ module htg_lane_receive (
       marker_known_q <= 1'b1;
       marker_count_q <= '0;
     end else if (keep_block) begin
-      marker_count_q <= marker_count_q + 14'd1;
+      // a block kept where the marker was due is the first of the next period
       if (marker_due)
-        marker_known_q <= 1'b0;
+        marker_count_q <= 14'd1;
+      else
+        marker_count_q <= marker_count_q + 14'd1;
     end
   end
 

@@ -11,7 +11,6 @@ module htg_output_stage (
   input  logic             release_resync,
   input  logic [3:0][63:0] lane_data,
   output logic             row_taken,
-  output logic             output_ready,
 
   output logic [127:0]     record_data,
   output logic             record_valid,
@@ -129,7 +128,6 @@ module htg_output_stage (
   logic         output_clk;
   logic         output_valid_q;
   logic [129:0] output_q;
-  logic         ready_q;
 
   assign load_output = !output_valid_q || record_ready;
 
@@ -148,9 +146,7 @@ module htg_output_stage (
     if (!core_reset_n) begin
       output_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-      ready_q <= 1'b0;
     end else begin
-      ready_q <= record_ready;
       if (load_output) begin
         output_valid_q <= skid_valid_q || transfer;
         skid_valid_q <= 1'b0;
@@ -167,6 +163,5 @@ module htg_output_stage (
   assign beat_first = output_q[128];
   assign beat_resync = output_q[129];
   assign row_taken = row_taken_q;
-  assign output_ready = ready_q;
 
 endmodule

@@ -3,8 +3,9 @@
 // Alignment is taken when all four lanes show a marker within a window of 50 blocks of the
 // first one, counted in that lane's writes. Rows are then released in lockstep, row k of
 // lane N at its marker address plus k. Each later set of markers is checked against the
-// alignment and either passes, replaces it, or drops it, and every record thrown away
-// after the first alignment is counted.
+// alignment and either passes, replaces it, or drops it. A lane whose marker is missing
+// keeps its phase when the others pass. Every record thrown away after the first
+// alignment is counted.
 module htg_release_control #(
   parameter int ROW_CREDITS = 4
 ) (
@@ -17,7 +18,6 @@ module htg_release_control #(
   input  logic [3:0]      marker_pulse,
   input  logic [3:0]      lane_bad,
 
-  input  logic            output_ready,
   input  logic            row_taken,
 
   output logic            release_valid,
@@ -35,6 +35,7 @@ module htg_release_control #(
 
   localparam logic [5:0] WINDOW = 6'd50;
   localparam logic [6:0] OVERFLOW_FILL = 7'd59;
+  localparam logic [6:0] MISSING_MARGIN = 7'd8;
 
   // second stage of the lane reports
   logic [3:0] write_q;
@@ -59,7 +60,7 @@ module htg_release_control #(
   logic [3:0][6:0] marker_address_q;
   logic [3:0][5:0] marker_skew_q;
   logic [3:0]      marker_seen_q;
-  logic [3:0][5:0] expected_address_q;
+  logic [3:0][6:0] expected_address_q;
   logic [3:0][5:0] lane_skew_q;
   logic [3:0]      overflow_near_q;
   logic            aligned_q;
@@ -78,6 +79,11 @@ module htg_release_control #(
   logic            marker_allowed;
   logic            opening;
   logic [3:0]      new_marker;
+  logic [3:0]      replaced;
+  logic [3:0]      recorded_match;
+  logic [3:0][6:0] past_expected;
+  logic [3:0]      missing;
+  logic            phase_kept;
   logic [3:0]      seen_all;
   logic            complete;
   logic [3:0][6:0] address_next;
@@ -101,15 +107,29 @@ module htg_release_control #(
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_marker
-    assign new_marker[lane] = marker_q[lane] && (window_live ? !marker_seen_q[lane] : opening);
+    assign new_marker[lane] = marker_q[lane] && (window_live || opening);
+    assign replaced[lane] = marker_q[lane] && window_live && marker_seen_q[lane];
     assign seen_all[lane] = (window_live && marker_seen_q[lane]) || new_marker[lane];
     assign address_next[lane] = new_marker[lane] ? write_count_q[lane] : marker_address_q[lane];
     assign skew_next[lane] = !new_marker[lane] ? marker_skew_q[lane] : (window_live ? window_count_q : 6'd0);
-    assign match_next[lane] = (address_next[lane][5:0] == expected_address_q[lane]);
+    assign match_next[lane] = (address_next[lane] == expected_address_q[lane]);
   end
 
   assign complete = (window_live || opening) && !any_bad && (&seen_all);
   assign all_match = &match_next;
+
+  // A lane that has written 8 blocks past its expected marker address with no marker has
+  // missed it. The check then keeps the lane's phase when every marker that did arrive is
+  // in phase, so the release does not wait for the window to expire. The margin lets a
+  // marker that a slip moved by a few blocks still arrive and realign.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_recorded
+    assign recorded_match[lane] = !marker_seen_q[lane] || (marker_address_q[lane] == expected_address_q[lane]);
+    assign past_expected[lane] = write_count_q[lane] - expected_address_q[lane];
+    assign missing[lane] = !marker_seen_q[lane] && !past_expected[lane][6] && (past_expected[lane] >= MISSING_MARGIN);
+  end
+
+  assign phase_kept = aligned_q && (&recorded_match)
+                      && (expired || (window_live && !(|marker_q) && (&(marker_seen_q | missing))));
 
   // events
   logic overflow;
@@ -117,10 +137,12 @@ module htg_release_control #(
   logic realign;
   logic align_first;
   logic abandon;
+  logic checked;
 
   assign overflow = aligned_q && (|overflow_near_q);
-  assign drop = aligned_q && (any_bad || overflow || expired);
+  assign drop = aligned_q && (any_bad || overflow || (expired && !phase_kept));
   assign realign = aligned_q && !drop && complete && !all_match;
+  assign checked = aligned_q && !drop && ((complete && all_match) || phase_kept);
   assign align_first = !aligned_q && complete;
   assign abandon = !aligned_q && window_open_q && (any_bad || expired);
 
@@ -129,7 +151,7 @@ module htg_release_control #(
   logic [3:0]      seen_next;
   logic            aligned_next;
 
-  assign close_window = any_bad || drop || complete || !(window_live || opening);
+  assign close_window = any_bad || drop || complete || phase_kept || !(window_live || opening);
   assign seen_next = close_window ? 4'd0 : seen_all;
   assign aligned_next = aligned_q ? !drop : complete;
 
@@ -170,9 +192,11 @@ module htg_release_control #(
                               && !(marker_seen_q[lane] && (read_count_q[lane] == marker_address_q[lane]));
   end
 
+  // Only the row credits stop the release while record_ready is low. The row buffer then
+  // fills during a stall and covers the release latency when ready returns.
   assign credit = (outstanding_q != 3'(ROW_CREDITS));
   assign release_row = aligned_q && !any_bad && !overflow && !expired && !(|marker_q)
-                       && release_enable && output_ready && credit && (&lane_ready);
+                       && release_enable && credit && (&lane_ready);
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -207,9 +231,12 @@ module htg_release_control #(
       if (align_first || realign) begin
         read_count_q[lane] <= address_next[lane];
         // the marker itself takes no row, so the next one lands one address lower
-        expected_address_q[lane] <= address_next[lane][5:0] - 6'd1;
-      end else if (release_row) begin
-        read_count_q[lane] <= read_count_q[lane] + 7'd1;
+        expected_address_q[lane] <= address_next[lane] - 7'd1;
+      end else begin
+        if (release_row)
+          read_count_q[lane] <= read_count_q[lane] + 7'd1;
+        if (checked)
+          expected_address_q[lane] <= expected_address_q[lane] - 7'd1;
       end
     end
   end
@@ -265,6 +292,8 @@ module htg_release_control #(
           dump_q[lane] <= skipped[lane];
         else if (abandon && marker_seen_q[lane])
           dump_q[lane] <= candidate[lane];
+        else if (replaced[lane] && !aligned_q)
+          dump_q[lane] <= candidate[lane];
         else
           dump_q[lane] <= '0;
         lost_write_q[lane] <= write_q[lane] && !aligned_next && !seen_next[lane];
@@ -291,8 +320,8 @@ module htg_release_control #(
 
   assign count_realign = (align_first && counting_q) || realign;
   assign count_overflow = aligned_q && !any_bad && overflow;
-  assign count_skew_error = !any_bad && !overflow && expired;
-  assign count_check_fail = aligned_q && !any_bad && !overflow && (expired || (complete && !all_match));
+  assign count_skew_error = !any_bad && !overflow && expired && !phase_kept;
+  assign count_check_fail = aligned_q && !any_bad && !overflow && (expired || phase_kept || (complete && !all_match));
 
   htg_front_counter #(
     .INCREMENT_BITS (1)
@@ -304,15 +333,20 @@ module htg_release_control #(
     .count     (realign_count)
   );
 
+  // counted in blocks and shown in records, two a block
+  logic [31:0] lost_block_count;
+
   htg_front_counter #(
-    .INCREMENT_BITS (11)
-  ) u_lost_record_counter (
+    .INCREMENT_BITS (10)
+  ) u_lost_block_counter (
     .clk       (core_clk),
     .reset_n   (core_reset_n),
     .clear     (clear_counters),
-    .increment ({lost_blocks_q, 1'b0}),
-    .count     (lost_record_count)
+    .increment (lost_blocks_q),
+    .count     (lost_block_count)
   );
+
+  assign lost_record_count = lost_block_count[31] ? 32'hFFFF_FFFF : {lost_block_count[30:0], 1'b0};
 
   htg_front_counter #(
     .INCREMENT_BITS (1)
