@@ -48,6 +48,7 @@ define content_sum
 	@if cmp -s $@ $@.next; then rm $@.next; else mv $@.next $@; fi
 endef
 
+.PHONY: ci check-tools check-floorplan model
 .PHONY: all synth floorplan pdn place picture equivalence equivalence-synth equivalence-place versions clean-flow FORCE
 all: place
 
@@ -134,3 +135,41 @@ versions:
 
 clean-flow:
 	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/placed.png $(REPORTS) $(EQUIVALENCE_DIR)
+
+# Tools that the machine image provides, and which no package installs
+check-tools:
+	@for tool in verilator openroad signoff $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
+	done
+
+# Continuous integration: sources and bench, the flow to placement, its equivalence, early sign-off, floorplan
+CI_DIR := build/ci
+FLOORPLAN_CHECK = openroad -exit -no_splash scripts/check_floorplan.tcl
+
+ci: check-tools
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/signoff
+	$(MAKE) place equivalence-place
+	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/4_place.def --out $(CI_DIR)/early
+	$(MAKE) check-floorplan
+
+# The check must pass on the placed block, catch its own planted defects, and fail without its inputs.
+check-floorplan: $(BUILD)/4_place.odb
+	mkdir -p $(CI_DIR)
+	DEF_FILE=$(BUILD)/4_place.def $(FLOORPLAN_CHECK)
+	SELF_TEST=1 DEF_FILE=$(BUILD)/4_place.def $(FLOORPLAN_CHECK)
+	! DEF_FILE=$(CI_DIR)/absent.def $(FLOORPLAN_CHECK)
+	sed '/^PINS /,/^END PINS/d' $(BUILD)/4_place.def > $(CI_DIR)/no_pins.def
+	! DEF_FILE=$(CI_DIR)/no_pins.def $(FLOORPLAN_CHECK)
+
+# Protocol models, outside CI
+MODELS := lane_alignment release_pipeline
+
+model: $(MODELS:%=build/murphi/%.log)
+
+build/murphi/%.log: murphi/%.m
+	mkdir -p build/murphi
+	rumur --threads 4 --output build/murphi/$*.c $<
+	cc -std=c11 -O2 -mcx16 -o build/murphi/$* build/murphi/$*.c -lpthread
+	timeout 300 build/murphi/$* > $@.part
+	grep -q "No error found" $@.part
+	mv $@.part $@
