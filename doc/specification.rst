@@ -1,0 +1,796 @@
+==========================
+Mapusa-HTG specification
+==========================
+
+Mapusa-HTG sits between the four SerDes lanes of one analyzer capture port and
+the capture buffer. It turns the lanes into one stream of 32-bit event
+records, passes that stream unchanged to the capture buffer, and builds
+histograms of the records as they go by. A scan engine watches the histograms
+and drives an 8-bit trigger vector, and a register ring configures the block
+and reads its histograms out. The block is built flat in ASAP7 as one level,
+``mapusa_htg``, with 20 SRAM macros at the planned three histograms.
+
+What is seen at the ports and registers, with every format, is given in
+Mapusa-HTG interface. This document explains how the block produces it.
+
+Data flow
+=========
+
+Each lane delivers one 66-bit block per cycle of its recovered clock (500 MHz,
+33 Gb/s). The core clock runs at 1.0625 GHz, 17/16 of the rate at which the
+aligned stream carries records (two 128-bit beats per 500 MHz row). The path
+is:
+
+#. lane receive, in each lane clock
+#. the elastic buffer, the only crossing from a lane clock into core_clk
+#. align and deskew, one 64x64 memory per lane
+#. the release controller, which reads one row from all four memories on
+   one edge
+#. the output stage and the record stream port
+#. four matchers, one per record slot
+#. the histograms with their bin counters
+#. a scan engine per histogram, and the triggers
+#. the register ring node and its bridge into the core registers.
+
+Lane receive
+------------
+
+The block is registered at the pins. The two header bits drive a block lock
+machine that needs 64 good headers to lock and drops lock after 16 bad ones in
+one window of 64 blocks. Alignment markers are recognized ahead of the
+descrambler, because they are sent unscrambled, and they bypass it without
+shifting its history. Every other block, fills and bad blocks included, passes
+the self-synchronizing x^58 + x^39 + 1 descrambler, and control blocks are
+classified after it.
+
+The transmitter sends one record stream striped over the four lanes at a
+common row rate, with empty records when it has nothing to send. A lane whose
+clock is faster than the row rate adds fill blocks, and the receiver drops
+them after the descrambler. This is how each lane absorbs its own ppm offset.
+A block with a bad header is kept in its place as two empty records and
+counted, because dropping it would shift the lane by a row. Where a marker is
+due, a bad header or a payload within 4 bits of the pattern is taken as the
+marker. One bit error then costs no alignment. A bad-header block whose
+descrambled payload is exactly the fill payload is dropped as fill, and this
+is tested first, also where a marker is due.
+
+Elastic buffer
+--------------
+
+Data, marker and error blocks are written into an 8-entry elastic buffer of
+66-bit entries, with a Gray write pointer in the lane clock and a Gray read
+pointer in core_clk. The core side pops whenever the buffer is not empty and
+never pushes back, and it can pop twice as fast as the lane writes. The buffer
+cannot overflow in normal operation (see the depth under Sizes and budgets),
+so its overflow flag is a check that should never set.
+
+The buffer is reset as a pair. Each side sees the other side's reset through a
+reset synchronizer, and both pointers are held at zero while either reset is
+seen. A one-sided reset that zeroed only one pointer would make the other side
+see up to 8 stale entries, and the lane would then run rows off until the next
+marker check. Both synchronized copies of a reset port assert at the same
+moment, so the reading side stops popping at its first core edge in reset,
+while the synchronized write pointer needs two core edges to show any change.
+No stale entry can therefore be read, and after release each side starts from
+entry 0.
+
+Align and deskew
+----------------
+
+The core side of each lane writes data and error blocks into its deskew
+memory, a 64x64 memory with both ports on core_clk, and notes the address of
+the block after each marker. Markers are not written. The lanes report every
+written block and every marker to the release controller in the centre through
+a fixed two-stage pipeline, and the controller keeps its own copy of each
+lane's write count. A count that arrives late can only delay a release.
+
+The controller takes alignment when all four lanes have shown a marker within
+50 block periods of each other. The window is measured in core cycles from
+the first marker (106 cycles), not in blocks written, because a lane that
+drops blocks after an error would otherwise hold the window open. A true skew of 48 blocks between a lane at +200 ppm and one at -200 ppm
+is counted as 47, 48 or 49 blocks, depending on the clock phases, so the
+window has one block more than that. The controller then releases row k of all
+four memories together, each at its own lane's marker address plus k. The
+release decision goes to every lane through one register beside its memory, so
+the four reads happen on one edge, although the lanes span the whole width of
+the block. A row is released only when every lane has written its block, and
+never past a marker whose window is still open.
+
+Each later marker must fall on one row in every lane, one address before the
+previous marker modulo 64, since 16,383 rows separate two markers and a marker
+takes no row. When the check fails, the markers that failed become the new
+alignment if they lie within the window, and otherwise alignment is found
+again at the next markers. A fill is recognized before the due-position rule,
+so a fill with a bad header just ahead of a marker is never taken for it. If
+errors still give a lane two markers within one window, the later one
+replaces the first. After a loss of alignment the recorded marker addresses
+are forgotten, and only markers written later can align the lanes.
+
+A lane can also miss a marker, for instance when more than 4 bits of it are
+wrong. The lane then keeps its phase and counts the block in the marker's
+place as the first of the next period. The controller takes a lane as
+missing once it has written 8 blocks past its expected marker address. If
+every other lane's marker is where it is expected, alignment is kept and
+only the check failure is counted, so one damaged marker costs no rows. Loss of lock in any lane, a lane reset, a skew beyond the
+window and a deskew overflow drop alignment in the same way. The records
+thrown away until the next alignment are counted in LOST_RECORDS.
+
+Release and record stream
+-------------------------
+
+A released row is 256 bits. It is caught in a row buffer of four rows when the
+memory reads return, three core edges after the decision register, and it
+leaves as two 128-bit beats, lanes 0 and 1 first. Its first beat can reach the
+port five edges after the decision. The controller keeps at most four rows
+released and not yet sent. The stream advances only when the capture buffer
+takes a beat, and the histograms see exactly the beats that it takes.
+
+The live record_ready drives the load enable of the output register and of a
+one-beat skid entry in front of it, so a beat can be taken in every cycle. A
+registered copy of ready would only tell the output register at the end of
+cycle n what happened in cycle n - 1, and the stream would then fall to two
+records per cycle. The release itself does not look at ready. It goes on
+while fewer than four rows are released and not yet sent, so during a stall
+the row buffer fills to four rows. When ready returns, those rows cover the
+five edges from a release decision to the port, and the backlog leaves at
+one beat every cycle. A release stopped by a registered copy of ready left
+only about two rows after an 8-cycle stall, and one cycle without a beat.
+
+The first beat released after any loss or change of alignment carries a resync
+mark to the analysis side, in stream order.
+
+Matchers
+--------
+
+The timestamp is a 32-bit count of rows taken at the port. A row is one source
+block period (2 ns nominal), so a latency is measured in the source's own time
+and leaves out any wait inside this block. The source puts the start and the
+end of one transaction in the same slot, and each slot has its own matcher
+with a 256x32 single-port tag table.
+
+A start writes the timestamp into the table at its tag and sets the tag's open
+bit. An end on an open tag reads the table, and its latency is the 32-bit
+modular difference. An end on a closed tag is an orphan, and a start on an
+open tag restarts it. Both are counted. The table allows one access per cycle,
+which is exactly one record per slot, and samples are delayed to match, so
+slot order is kept. The open bit and the start epoch of each tag (the count of
+bit 30 changes, modulo 4, at its start) are kept in flops beside the table.
+
+Two rules keep a latency from pairing records that do not belong together. An
+open tag that has seen timestamp bit 30 change three times is closed as stale,
+between 2^31 and 3 x 2^30 rows after its start, so a wrap of the count never
+pairs an old start with a new end. The resync mark closes every open tag
+before the first new row is matched, because rows lost in a realignment may
+have held the end of a tag and another start. Each slot then carries {valid,
+metric ID, 32-bit value} to every histogram.
+
+Histograms
+----------
+
+Each histogram has a metric ID and a mapping, linear or log-linear, that maps
+a value to one of 256 bins. The number of histograms is the parameter
+``HISTOGRAMS``, planned at 3 and allowed from 2 to 4. Each histogram keeps one
+copy of its bins for each slot in a 128x64 memory with one read and one write
+port, two 32-bit bins a word. The four slots therefore never compete for a
+port, and the block takes four records per cycle at any histogram count.
+
+The increment loop is one core cycle:
+
+#. The read of the word is issued, and its word address is compared with the
+   hit one cycle ahead.
+#. The word comes from the memory, or from the forward register when the hit
+   ahead wrote the same word. One half is incremented with saturation at
+   2^32 - 1, and the word is written back and kept in the forward register.
+
+A hit is in the memory seven core edges after its beat is taken at the port
+(the matcher takes two edges, the histogram input one, the mapper two and the
+loop two), and in the total one edge later. Back-to-back hits on one word, in
+either half, are served by the forward register, and the forward register and
+the memory's clock pins are placed on one clock leaf. Each histogram's 48-bit
+total adds only the increments that were applied, so it stays equal to the sum
+of its bins even when a bin saturates. A sticky status bit records a hit lost
+to saturation.
+
+After a core reset every copy is cleared in 128 cycles, one word a cycle,
+before the front end may release the first row. Clear and bin preset commands
+from the ring are taken only while the histogram is disabled. The preset lets
+a test start a bin near saturation without 2^32 hits.
+
+Scan engine
+-----------
+
+Each histogram has its own scan engine. It reads word w of all four copies in
+a cycle in which none of them issues an increment read, sums each facing pair
+of copies and then the two pairs into two 34-bit bin counts, and accumulates
+from bin 0 up. Every copy has its own
+read port, so all histograms scan in parallel and the cadence does not depend
+on ``HISTOGRAMS``.
+
+At the start of each visit the engine latches the histogram's total, counting
+the increments already written. The percentile bin is the first bin whose
+cumulative count reaches q/256 of that latched total. The bins read later in
+the visit can only have grown, so the last bin always qualifies, and the
+result is the same as a model that latches the total at the same point. Bin
+and bin-range counts are compared with the trigger thresholds in the same
+pass.
+
+A scan read can meet the write-back of an increment on one word and edge. The
+memory's read data is undefined then, so the scan takes that copy's word from
+its forward register, using the loop's own address compare. The scan still
+lags the hits that are in the loop by a cycle or two, and they show in the
+next visit. The engine keeps the longest interval between the starts of two
+visits in a status register.
+
+Triggers
+--------
+
+Each of the eight trigger bits selects a histogram and a condition (the
+percentile bin at or above a limit, or a bin-range count above a threshold). A
+bit is updated at the end of each visit of its histogram and registered at the
+south pins.
+
+Register ring
+-------------
+
+The ring is a split-transaction packet ring of 32-bit beats with a valid bit
+and no flow control. It enters on the west edge and leaves on the east edge,
+with a register stage at each. A packet is addressed by hop count. The node
+takes a request whose count is zero and passes every other packet on, with a
+request's count reduced by one.
+
+The node holds one request at a time and bridges it into the core registers by
+a request/acknowledge toggle handshake with held data. A request that arrives
+while one is held gets a busy reply, so a slow request never overwrites the
+held data. The node inserts its own reply only between passing packets and
+only when its pass-through buffer is empty, and passing beats that arrive
+during a reply wait in that buffer. A reply is two beats, so a buffer of two
+beats is enough. A bin is read by arming a capture and polling for it, so no
+request is held for a scan visit. With the core idle, a read reply leaves
+the east edge about 8 ring cycles after its request entered the west edge in
+a first simulation, about 3 in the node and 5 for the crossing there and
+back.
+
+Both halves of the bridge are reset when either the ring or the core reset is
+asserted, and neither takes a request until both have ended. Otherwise a ring
+reset could leave an old request in the core, whose acknowledge would later be
+taken as the answer to a new one. A request that a core reset cuts off is
+answered with an error reply.
+
+Clocking, resets and modes
+==========================
+
+Clocks
+------
+
+======== ================ ========== ===================================================
+Clock    Source           SDC period What it clocks
+======== ================ ========== ===================================================
+rx_clkN  lane N's PHY     1.999 ns   lane N's receive logic and the write side of its
+                                     elastic buffer
+core_clk chip PLL         0.941 ns   everything else but the ring node
+ring_clk register ring    8.0 ns     the ring node and the ring half of the bridge
+======== ================ ========== ===================================================
+
+The lane period is taken at 500 MHz + 200 ppm. All six clocks are asynchronous
+to each other. The eight Gray pointer buses of the elastic buffers, the ring
+bridge and the reset synchronizers are the only crossings. Each crossing is
+timed with a maximum delay of 0.6 ns and no hold check.
+
+Resets
+------
+
+Each domain has its own active-low reset port (rx_rst_n0 to rx_rst_n3,
+core_rst_n, ring_rst_n). It is asserted asynchronously and released through a
+two-flop reset synchronizer in its domain. Where logic must see another
+domain's reset, that reset has a synchronizer of its own into the logic's
+clock. These 16 synchronizers are the only flops with an asynchronous reset.
+Every other flop resets synchronously or not at all, because ASAP7's scan
+flops have no reset pin.
+
+Every valid and control flop of a pipeline is reset, and only data flops go
+without one. A pipeline is therefore empty after one edge of reset and needs
+no flushing.
+
+================ ===========================================================================
+Reset alone      What it does
+================ ===========================================================================
+rx_rst_nN        Lane N's receive logic and its elastic buffer pair. The lane's reset
+                 reaches the release controller through its synchronizer, and alignment
+                 of all lanes is dropped at once. The lane's deskew write address and
+                 the controller's copy of its count are core state and run on, so they
+                 stay consistent. Everything else runs on.
+core_rst_n       All core state: alignment, deskew, release and output, matchers,
+                 histograms, scan engines, triggers, registers and counters. Every elastic
+                 buffer pair and the core half of the ring bridge. The lanes keep their lock.
+ring_rst_n       The ring node and both halves of the bridge. Core registers keep their
+                 values, and the record stream and histograms run on.
+================ ===========================================================================
+
+Each reset port must stay low for at least 40 ns with every clock running. The
+longest clock period is the ring's 8 ns, and the reset has to clear three
+kinds of state in that time:
+
+* Flops with a synchronous reset need one edge of their clock while the reset
+  is seen. The synchronizer output falls with the port, so one period is
+  enough, 8 ns at most.
+* A data synchronizer has no reset. Where it carries a pointer or a toggle,
+  its source must be reset and the two stages must then take in the reset
+  value before the destination leaves reset. The longest case is the bridge's
+  acknowledge toggle from core_clk into ring_clk. Its source is reset within
+  0.94 ns and its two stages have taken the new value within two ring_clk
+  periods, 17 ns in all. The ring request toggle into core_clk takes 8 ns and
+  two core periods (10 ns), and the Gray pointers between a lane and the core
+  take at most 2 ns and two lane periods (6 ns).
+* Handshakes are cleared by resetting both of their ends together, which the
+  bridge and the elastic buffers do when either reset is asserted. Their
+  synchronizers are flushed as above.
+
+So 17 ns would do. 40 ns gives five ring_clk periods, 20 lane periods and 42
+core periods, which covers a port that falls just after an edge and one edge
+of metastability in each synchronizer, with margin. Memories are not cleared
+by the reset pulse. The histogram copies are cleared in 128 cycles after the
+core reset ends, and nothing is released until then. The deskew and tag
+memories are only used at addresses that have been written since.
+
+When several resets are asserted together, each domain resets as above, and
+each elastic buffer and the bridge start once both of their resets have ended,
+in whichever order the ports rise.
+
+Modes
+-----
+
+The block has two modes. In ``func``, test_mode and scan_en are 0 by case
+analysis. In ``shift``, every clock port runs at 10 ns, test_mode is 1 and
+scan_en is left free, so the shift and the capture paths are both timed at 100
+MHz. Clock gates take scan_en on their test enable, and under test_mode the
+reset synchronizer outputs follow the reset ports, so scan controls every
+reset.
+
+There are eight scan chains, one for each lane clock, one for ring_clk and
+three for core_clk. No chain crosses a clock, so no lockup latch is needed,
+and no chain ends on the first stage of a synchronizer.
+
+Memories
+========
+
+===================== ============ =========================== =========== =====================
+Use                   Macro        Count                       Size (um)   Clocks
+===================== ============ =========================== =========== =====================
+Deskew, one per lane  64x64 1R1W   4                           8.36 x 28.0 read and write clocks
+                                                                           on core_clk
+Tag table, per slot   256x32       4                           8.36 x 42.0 core_clk
+                      one port
+Histogram copy, per   128x64 1R1W  4 x HISTOGRAMS (12)         8.36 x 33.6 read and write clocks
+histogram and slot                                                         on core_clk
+===================== ============ =========================== =========== =====================
+
+The macros are ``fakeregfile_64x64``, ``fakeram7_256x32`` and
+``fakeregfile_128x64``. Each sits behind a wrapper, and the project has its
+own simulation model of each, since the kit's are stubs or have other ports.
+At three histograms there are 20 macros with 36 clock pins.
+
+A read of the word that is written on the same edge is undefined in the two
+1R1W macros, and the models return the inverse of the old word there, so any
+use of such a read shows as wrong data. The design never uses the data of
+such a read. The increment loop and the scan take the forward register
+instead, and a deskew row is read only after the controller has seen it
+written, and never overwritten before it is read (see Deskew room). In the single-port
+tag table a write leaves the read data unchanged.
+
+The macros' Liberty views are for the typical corner only. Their timing takes
+a 10% derate, and every figure that rests on them is an estimate.
+
+Floorplan
+=========
+
+The block sits in the channel between the SerDes quad to the north and the
+capture buffer to the south, and it is as long as the quad. Its outline is
+3.5:1. The data flow sets the regions: each lane comes in at its PHY position
+on the north edge and goes down into its own column, the lanes meet in the
+release controller in the centre, and the analysis spreads out along the south
+half.
+
+Outline
+-------
+
+The outline is sized from a starting utilization of 52%, counted as cells,
+taps and macros over the core area on the scan netlist before repair. Until
+the first synthesis it rests on the estimate below.
+
+================================================ ===============
+Item                                             Area (um2)
+================================================ ===============
+14,000 scan flops at 0.36 um2                    5,040
+24,000 other cells at 0.09 um2                   2,160
+4 deskew macros (8.36 x 28.0)                    936
+4 tag macros (8.36 x 42.0)                       1,404
+12 histogram macros (8.36 x 33.6)                3,371
+Cells and macros                                 12,911
+Core at 52%                                      about 24,800
+================================================ ===============
+
+A 3.5:1 core of 24,800 um2 is about 295 um wide (W) and 84 um high. These
+figures are estimates and are replaced by the outline that 52% gives on the
+synthesized netlist.
+
+The first synthesis of the whole block at three histograms gave the figures
+below, and the floorplan sizes the outline from them. The RTL is not frozen,
+so the outline will move until it is.
+
+==================== ============ ==================
+Item                 Estimate     First synthesis
+==================== ============ ==================
+Cells                38,000       76,832
+Flops                14,000       15,906
+Cell area (um2)      7,200        12,014
+Tap area (um2)                    187
+Macro area (um2)     5,711        5,712
+Core area (um2)      24,800       34,470
+Outline (um)         295 x 84     353.4 x 101.0 (die)
+Utilization          52%          52.0%
+==================== ============ ==================
+
+Regions
+-------
+
+* North half, under each lane's pins: the lane's input flops, block lock,
+  descrambler, elastic buffer and synchronizers within about 20 um of each
+  other, so the Gray buses stay short. Below them the lane's align logic and
+  its deskew memory, with the memory's pin edge facing the logic.
+* Centre column, about W/2 +/- 30 um: the release controller, row buffer and
+  output stage, the four matchers with their tag memories facing the centre
+  line, the trigger logic, the record and trigger pins and the core_clk root at
+  mid-south.
+* South half, either side of the centre: one cluster per histogram, with its
+  four copies as two facing pairs, each increment loop beside its memory's
+  pins and the scan adders between them. A first estimate gave a cluster
+  about 55 um. Each pair needs a 15 um channel for its two loops (about 680
+  cells on each memory's nets), since a narrower one pushed the outer loop
+  behind its memory in the first placements, so a cluster is about 67 um
+  wide. The clusters are centred at about 0.3W and 0.7W, then 0.1W and 0.9W,
+  and three histograms take the first three. A cluster at 0.1W or 0.9W is
+  held inside the core edge. Slot values reach the clusters through pipeline
+  flops.
+* West and east edges: the ring input and output registers, and the ring node
+  by the west edge.
+
+Memory placement
+----------------
+
+Every memory is placed next to the logic that drives its pins, with its pin
+edge facing that logic, and is found by its instance name rather than by a
+fixed coordinate. A check on the placed block holds every memory to that
+rule. The four deskew memories sit in the north half, one under
+each lane, so a lane's writes stay short and the release register beside
+each memory is the only long path from the centre. The tag memories sit in
+the centre column with their pins towards the centre line, since the matchers
+take their records from there. The two inner ones share a 14 um channel and
+the outer ones have 8 um each. Each histogram's
+four copies form two facing pairs in its cluster, with the increment loops at
+the pins and the scan adders between the pairs, so the four copies meet again
+within a short distance. The forward register of each copy sits on the same
+clock leaf as its memory.
+
+Pins
+----
+
+Lane N's 68 pins are centred at x = (2N+1)W/8 on the north edge. The record
+stream, triggers, core clock and reset, and the test and scan ports leave on
+the south edge, in the centre. The ring clock, reset and input enter on the
+west edge, and the ring output leaves on the east edge. North and south pins
+are on M5, west and east pins on M4. Signals route on M1 to M7, and M8 and M9
+carry power.
+
+Clock trees and power
+---------------------
+
+The core tree starts at mid-south with a trunk along the strip on M6 and M7 in
+LVT or SLVT buffers. It must reach every flop and all 36 memory clock pins
+within 350 ps of insertion, with at most 80 ps of skew. Each forward register
+is on the same leaf as its memory's clock pins. Each lane tree is local to its
+lane and has the same limits, and its input flops sit on a short branch for
+hold. The ring tree starts at the west edge.
+
+The grid has rails on M1 and M2, sparse straps on M5 and M6, and an M8/M9 mesh
+with the block's supply pins on M9. Static IR drop is limited to 2.5% at each
+rail. The memories are taken at 1.6 mW per 128x64, 0.8 mW per 64x64 and 0.9 mW
+per 256x32.
+
+Sizes and budgets
+=================
+
+Timing budgets are taken at the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps.
+
+Increment loop
+--------------
+
+The loop is the longest path of the core that cannot be pipelined. In one core
+period of 941 ps it carries the memory's read data, the forward select, the
+32-bit saturating increment, the half merge and the write setup.
+
+=========================================== ==========
+Term                                        ps
+=========================================== ==========
+Core period                                 941
+Setup uncertainty, 3%                       -28
+Memory clock to read data, 218 + 10%        -240
+Memory write setup, 50 + 10%                -55
+Left for logic, wires and skew              618
+=========================================== ==========
+
+We aim at 450 ps of logic. The rest covers the skew between the forward
+register and the memory. With the tree's full 80 ps of skew and OCV on the
+unshared path, the 618 ps would fall to about 523 ps, which is why the two
+share one leaf.
+
+Ports
+-----
+
+===================================== ====================================================
+Path                                  Budget
+===================================== ====================================================
+Lane input to its first flop          1,999 - 60 - 900 = 1,039 ps plus the capture flop's
+                                      clock insertion. For hold the data must arrive
+                                      100 ps plus the path after the clock, later than
+                                      that insertion plus 10 ps, so the input flops sit
+                                      on a short branch of the lane tree.
+record_data, record_valid             941 - 28 - 380 = 533 ps after the mean core clock,
+                                      from a flop at the pin
+record_ready to its load enables      533 ps to the output register and skid entry,
+                                      about 260 loads
+trigger                               941 - 28 - 470 = 443 ps, from a flop at the pin
+ring_in, ring_out                     8,000 - 240 - 4,000 = 3,760 ps, register at the edge
+===================================== ====================================================
+
+The capture buffer's own budget for record_ready is not in the requirements,
+and we give it the record stream's 0.38 ns.
+
+Gray pointer buses
+------------------
+
+There are eight Gray buses of 4 bits, a write and a read pointer for each
+lane. Each bit must reach its first synchronizer stage within 600 ps of its
+source flop, and the bits of one bus must arrive within 150 ps of each other.
+Against the 941 ps core period and the 2 ns lane period, the skew limit keeps
+a sample from ever seeing two bits of one change apart. Both figures are
+measured on the routed parasitics by the project's own script, since the
+timing check of a maximum delay says nothing about skew.
+
+Elastic buffer depth
+--------------------
+
+A write is seen by the core after two core edges and popped at the next one,
+and the read pointer returns to the lane after two lane edges. The round trip
+is about 9 ns, or 5 entries of 2 ns. The buffer holds 8, so it cannot overflow
+while both clocks run within their ppm.
+
+Scan cadence
+------------
+
+A beat takes one core cycle, and the scan can read only in cycles with no
+beat. At full load every lane runs at +200 ppm with no fill, and markers are
+removed from the stream, so the beat rate is
+
+   2 x 500 MHz x (1 + 200 ppm) x 16,383/16,384 / 1,062.5 MHz = 0.94131 beats a
+   cycle,
+
+and at least 5.87% of cycles are free. A visit reads 128 words, so its reads
+take 128 / 0.0587 = 2,181 cycles, or 2.05 us. The engine adds about 12
+cycles a visit to form q x T and to empty its adder pipeline (an idle visit
+takes 140 cycles), which gives 2,193 cycles, or 2.06 us, against the 2.5 us
+limit.
+
+Only a cycle in which a copy has a hit is lost to the scan, and the worst case
+is a histogram that every record hits. A stall of S cycles only moves free
+cycles earlier, since no beat is counted during it. After it the backlog
+drains at 0.0587 beats a cycle with no free cycle for the scan. The backlog is
+about 0.94S beats plus about 8 beats, the four rows that the row buffer may
+hold. A visit that starts just after such a stall is delayed by the whole
+drain. With at most 8 stalled cycles in any 2.5 us the backlog is about 15.5
+beats and the drain about 265 cycles. The reads of the worst visit then take
+about 2,450 cycles, or 2.31 us, and the whole visit about 2,462 cycles, or
+2.32 us. A 20-cycle stall would give about 2,650 cycles (2.49 us), so the
+interface limits the stalls to 8 cycles in any 2.5 us for the cadence.
+
+No fixed slot can be reserved for the scan instead, because one cycle in 17
+would leave 16/17 = 0.94118 beats a cycle, below the 0.94131 needed.
+
+Deskew room
+-----------
+
+The controller's copy of a lane's write count lags the memory writes by two
+cycles, and a release reads the memory two cycles after the decision, so at
+most 5 writes are unseen when a row is released. The controller therefore
+declares an overflow when a lane holds 59 blocks that are written and not
+released, so a released row is never overwritten before it is read (59 + 5 =
+64).
+
+With 50 blocks of measured skew, the earliest lane holds about 51 blocks,
+which leaves room for 8 to 9 more. A stall first moves up to four rows into
+the row buffer, and after that no row is released while each lane still
+writes 0.94131 / 2 = 0.47 blocks a core cycle. The capture buffer can
+therefore hold record_ready low for about 25 cycles before the memory
+overflows. This is an estimate from the pipeline depths, and the bench's
+backpressure run measures it. A longer stall is counted as a deskew overflow
+and forces realignment.
+
+Matcher ages
+------------
+
+A row takes 2 ns, so 2^30 rows take about 2.1 s. A tag is closed as stale
+between 2^31 and 3 x 2^30 rows (4.3 s to 6.4 s) after its start, before the
+32-bit count can wrap at 2^32 rows (8.6 s).
+
+Cells
+-----
+
+The first estimate was about 38,000 synthesized cells, which the clock trees,
+repair and hold buffers would take to about 50,000 placed instances. After the
+first synthesis ``HISTOGRAMS`` is set to the value from 2 to 4 that comes
+nearest to 50,000 placed instances and 20 memories. SLVT cells are held to 32%
+of all cells, and LVT gives the flops and most logic.
+
+A trial synthesis of the analysis half alone, at the slow corner with
+estimated wires, already exceeds that estimate. Its largest parts at three
+histograms are the four matchers (5,716 cells each) and the three
+histograms (9,263 each).
+
+=========== ======== ========= ======================
+HISTOGRAMS  Cells    Registers Memories in the half
+=========== ======== ========= ======================
+2           51,317   7,923     12
+3           62,618   9,101     16
+4           72,128   10,277    20
+=========== ======== ========= ======================
+
+The counts at 2 and 4 histograms were taken before the last small changes.
+The whole block at three histograms has 76,832 cells before the trees and
+repair (see Outline), well above the 50,000 placed instances that the count
+was to come nearest to, and the first placement had 88,715 instances. The
+histogram count is therefore open.
+
+Protocol models
+===============
+
+Lane alignment and the release pipeline were model-checked in Murphi before
+their RTL was written, each at the smallest size at which its requests
+collide. ``make model`` runs both outside CI. It compiles each model's
+checker at -O2 with -mcx16, and it fails on any error and on a run longer
+than five minutes. Both models were seen to fail on a bad variant.
+
+================= ================================================ ========== ======== =======================
+Model             Size                                             States     Time     Result
+================= ================================================ ========== ======== =======================
+lane_alignment    2 lanes, 4 data rows per marker period, window   94,044     2 s      no error, alignment
+                  of 1 row, 4 rows per lane                                            always reachable
+release_pipeline  2 lanes, memory depth 4, 2 stages, 4-beat skid,  8,492,792  80 s     no error, no stuck
+                  2 row credits                                                        state
+================= ================================================ ========== ======== =======================
+
+The times are for four threads, and both models together took 1 min 32 s.
+One run of the alignment model at 3 lanes (2,653,478 states, 178 s) also found
+no error, but it is not part of ``make model``.
+
+Lane alignment
+--------------
+
+The alignment model sends each lane's blocks (data, fill, marker, bad header,
+a marker within 4 bits, a marker with more wrong bits, data whose header
+turns into a control header, a fill with a bad header, with or without a
+damaged payload), with lock, loss of lock, lane reset, the first alignment,
+the marker check, realignment, drop, deskew overflow and skew up to the
+window plus one. The controller takes one message at a time (marker seen,
+lock lost, lane reset, overflow, skew error), and a message that its state
+does not expect is an error. The model checks that a released row holds one
+source row in every lane, that rows leave in source order, that the first
+row after an alignment follows a marker, that aligned lanes are locked and in
+phase, and that alignment returns within three marker periods once errors
+stop.
+
+It leaves out the count and release pipelines, memory addresses (each deskew
+memory is a queue with a count of rows to skip), record counting, the
+descrambler's spreading of a bad block, lock timing (one good header locks),
+fills as time, and more than one error per lane between two marker positions.
+With 4 rows per period two shifts would alias a whole period, which cannot
+happen in 16,384.
+
+Release pipeline
+----------------
+
+The release model takes one core edge a step, with the lanes' writes and
+record_ready as inputs. It has the deskew memories with wrapping pointers,
+the write counts through two stages to the controller, the release back
+through two equal stages, the memory read register, two beats a row into the
+skid buffer and the output register on the live ready, the release stopped
+by the registered ready and by row credits, deskew overflow and realignment
+on the next marker rows. It checks that no row is read before its lane wrote it,
+that every lane reads on one edge and the row holds one source row, that no
+beat is lost, repeated or reordered at the port, that the skid buffer never
+overflows, and that no state is stuck.
+
+Its lanes write at most every other cycle with at most one row of skew. It
+leaves out the window and the marker check (in the alignment model), lane
+errors, resets, release_enable, counters and skew over the window. Liveness
+(a beat always leaves again) did not finish within five minutes and is not
+proved.
+
+Decisions and counterexamples
+-----------------------------
+
+The models settled these rules, which the data flow above already follows:
+
+* The gather window is measured in time, not in blocks written.
+* A fill with a bad header is recognized before the due-position marker
+  rule.
+* A lane's later marker inside one window replaces its first.
+* A missed marker keeps the lane's phase, and the check is made on the row
+  phase of each lane.
+* On a deskew overflow the block is dropped, so a release already in flight
+  reads intact data.
+* On a loss of alignment the recorded marker addresses are forgotten.
+* The release needs row credits, which ready alone cannot replace.
+
+==== =============================================== =========================================== ===============================
+#    Failing trace                                   Rule that fixes it                          Bench test (planned)
+==== =============================================== =========================================== ===============================
+1    Window counted in blocks written: lane 1 is     Count the window in core cycles from the    align: lane 1 at 52 blocks,
+     2 blocks late, lane 0 takes its marker and      first marker.                               lane 0 dropping data after its
+     drops three data blocks, so the window stays                                                marker. The skew error comes
+     open until lane 0's next marker.                                                            51 blocks after lane 0's
+                                                                                                 marker, and no alignment forms
+                                                                                                 with the old marker.
+2    A fill with a bad header just before the        Test for fill first, and let a later        errors: such a fill right
+     marker is taken as the marker, and the real     marker replace the first.                   before the marker on one lane,
+     marker follows in the same window.                                                          during the first alignment and
+                                                                                                 while aligned. No loss and no
+                                                                                                 check failure.
+3    Release on the registered ready alone: with     Release only while fewer rows than the      backpressure: ready toggling
+     ready toggling, two beats are released for      credit are released and not yet taken.      every cycle, and high one
+     each beat that leaves, and the skid buffer                                                  cycle in three, for 1,000
+     overflows.                                                                                  cycles at 48 blocks of skew.
+4    Marker address kept over a drop: after an       Forget recorded marker addresses on a       backpressure: an overflow with
+     overflow the controller realigns at once on     drop.                                       a release in flight. Every
+     the old marker and reads a row twice.                                                       beat after the next resync is
+                                                                                                 a new row.
+==== =============================================== =========================================== ===============================
+
+A run with two errors per period gave the same second marker in one window
+for a lane that had slipped a row and then met a bad header in the due
+position, and the replacement rule covers it. The errors run adds that case:
+a damaged fill a few rows before a marker, then a bad header on the last data
+block before it, during the first alignment.
+
+The design differs from the models in three places, none of which was
+model-checked. The release waits at a marker until its check is resolved,
+where the release model let it pass and moved a failed lane's read position.
+A lane counts as missing its marker once it is 8 blocks past the expected
+address, where the alignment model knew the due position. A lane at 50
+blocks of skew can then reach 58 of the 59 blocks of its deskew memory, so a
+stall in that short time can overflow it. The release stops on its row
+credits alone, where the release model also stopped it on the registered
+ready.
+
+Verification
+============
+
+The testbench reaches the block only through its ports. Its workload run
+drives all four lanes at full rate with 48 blocks of skew and a different
+offset within +/-200 ppm on each lane, and places the allowed stalls at varied
+phases of the scan. It prints these figures.
+
+======================== =============================================================== ==========
+Figure                   Meaning                                                         Limit
+======================== =============================================================== ==========
+records_per_cycle        records taken per core cycle while a backlog drains after a     4.0 or
+                         stall                                                           more
+lost_records             records sent less records delivered at the record port          0
+counted_losses           records dropped by realignment or overflow, from the counters   printed
+scan_cadence_ns          longest revisit of any histogram at full load, with the         2,500 or
+                         allowed stalls                                                  less
+======================== =============================================================== ==========
+
+Utilization, clock skew and insertion of each clock, Gray bus skew and delay,
+the SLVT share, scan shift through every chain, a four-state check that no
+control output is unknown after reset, and flat timing are measured by the
+project's own scripts.
