@@ -123,7 +123,9 @@
       "+test=backpressure",
       "+test=histogram",
       "+test=matcher",
-      "+test=ring"
+      "+test=ring",
+      "+test=test_mode",
+      "+test=lock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,6 +54,7 @@ module htg_tb;
   localparam bit [3:0] OP_ERROR = 4'd11;
 
   localparam real RESET_NS = 40.0;
+  localparam bit [31:0] IDLE_VISIT = 32'd140;
   localparam real RING_PERIOD = 8.0;
 
   // ports
@@ -487,6 +488,37 @@ module htg_tb;
     end
   endtask
 
+  // Exact sums of the four quarters of a histogram, as pairs of range triggers that must
+  // fire at the model's sum less one and stay low at the sum itself
+  task automatic check_range_sums(string where, int index, bit swap);
+    longint unsigned sum;
+    int              over;
+    int              at;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      sum = model.histogram[index].range_sum(64 * quarter, 64 * quarter + 63);
+      if (sum > 64'hFFFF_FFFF)
+        fail($sformatf("bench: %s histogram %0d quarter %0d sum %0d is past a threshold", where, index, quarter, sum));
+      over = 2 * quarter + (swap ? 1 : 0);
+      at = 2 * quarter + (swap ? 0 : 1);
+      configure_trigger(over, index, 2, 64 * quarter, 64 * quarter + 63, (sum == 0) ? 32'd0 : 32'(sum - 1));
+      configure_trigger(at, index, 2, 64 * quarter, 64 * quarter + 63, 32'(sum));
+    end
+    #(400.0);
+    if (trigger !== model.trigger_vector())
+      fail($sformatf("%s: quarter sums of histogram %0d give triggers %b, model %b", where, index, trigger,
+                     model.trigger_vector()));
+  endtask
+
+  task automatic set_histogram_enable(int index, bit enable);
+    model.histogram[index].enable = enable;
+    reg_write(hist_address(index, HIST_CONFIG), model.histogram[index].config_word());
+  endtask
+
+  task automatic clear_histogram(int index);
+    reg_write(hist_address(index, HIST_COMMAND), 32'd1);
+    model.histogram[index].clear();
+  endtask
+
   // stream control
   function automatic longint lead_position();
     longint position;
@@ -593,6 +625,10 @@ module htg_tb;
     set_resets(0);
     #(RESET_NS + 20.0);
     @(posedge ring_clk);
+
+    // under test_mode the ports reach the flops directly, so keep the release off the ring edge
+    if (test_mode)
+      #(1.3);
     set_resets(1);
     #(100.0);
     reg_expect(REG_ID, ID_VALUE, '1, "ID");
@@ -897,6 +933,8 @@ module htg_tb;
     bit [31:0] skew_errors;
     bit [31:0] status;
     bit [31:0] lane_skew;
+    bit [31:0] counted_before;
+    longint    lost_before;
     longint    delivered_before;
     longint    am_position;
     lane_ppm = '{200.0, 60.0, -90.0, -200.0};
@@ -909,10 +947,18 @@ module htg_tb;
     // phases sampled by restarts of the AM sequence
     for (int round = 0; round < 3; round++) begin
       #(700.0 + round * 137.0);
+      reg_read(REG_LOST_RECORDS, counted_before);
+      lost_before = lost_rows;
       loss_allowed = 1;
       restart_alignment_markers();
       #(800.0);
       loss_allowed = 0;
+      reg_read(REG_LOST_RECORDS, counted);
+      note($sformatf("restart %0d: %0d rows lost at the port, LOST_RECORDS grew by %0d", round, lost_rows - lost_before,
+                     counted - counted_before));
+      if (8 * (lost_rows - lost_before) != longint'(counted - counted_before))
+        fail($sformatf("restart %0d: %0d rows lost at the port but LOST_RECORDS grew by %0d", round,
+                       lost_rows - lost_before, counted - counted_before));
       reg_expect(REG_SKEW_ERRORS, 0, '1, $sformatf("SKEW_ERRORS after restart %0d", round));
       reg_read(REG_LANE_SKEW, lane_skew);
       note($sformatf("LANE_SKEW %h, lane 0 sent %0d blocks before lane 3's AM", lane_skew, skew_sent));
@@ -1077,17 +1123,11 @@ module htg_tb;
     skew = '{3, 0, 14, 9};
     bring_up_with_lanes(lane_ppm, skew);
     source.sample_metric = '{6'd1, 6'd2, 6'd3, 6'd2};
+    source.metric_mix = 1;
     configure_histogram(0, 1, 0, 6'd1, 5'd14, 32'd100, 8'd128);
     configure_histogram(1, 1, 1, 6'd2, 5'd2, 32'd0, 8'd200);
     configure_histogram(2, 1, 0, 6'd3, 5'd4, 32'd0, 8'd64);
-    configure_trigger(0, 0, 1, 60, 0, 0);
-    configure_trigger(1, 1, 1, 120, 0, 0);
-    configure_trigger(2, 2, 2, 0, 10, 100);
-    configure_trigger(3, 1, 2, 8, 15, 3);
-    configure_trigger(4, 2, 1, 254, 0, 0);
-    configure_trigger(5, 0, 2, 255, 255, 0);
-    configure_trigger(6, 1, 2, 240, 255, 0);
-    configure_trigger(7, 2, 2, 10, 10, 32'hFFFF_FFF0);
+    histogram_triggers();
     start_stream(skew);
     wait_first_beat(3000.0);
     #(2000.0);
@@ -1098,6 +1138,11 @@ module htg_tb;
     check_bins("histogram traffic", 0, bin_list);
     bin_list = '{0, 7, 8, 100, 239};
     check_bins("histogram traffic", 1, bin_list);
+    bin_list = '{0, 3, 16, 200, 255};
+    check_bins("histogram traffic", 2, bin_list);
+    for (int index = 0; index < histograms; index++)
+      check_range_sums("histogram traffic", index, index % 2);
+    histogram_triggers();
 
     // same bin and same word back to back in every slot
     for (int index = 0; index < 24; index++)
@@ -1160,6 +1205,86 @@ module htg_tb;
     check_analysis("saturation", 0);
     bin_list = '{10, 200};
     check_bins("saturation", 2, bin_list);
+
+    // every histogram in the other mapping, with the triggers moved around
+    for (int index = 0; index < histograms; index++) begin
+      set_histogram_enable(index, 0);
+      clear_histogram(index);
+    end
+    #(200.0);
+    configure_histogram(0, 1, 1, 6'd1, 5'd0, 32'd0, 8'd100);
+    configure_histogram(1, 1, 0, 6'd2, 5'd12, 32'd3000, 8'd180);
+    configure_histogram(2, 1, 1, 6'd3, 5'd1, 32'd0, 8'd40);
+    configure_trigger(0, 2, 1, 30, 0, 0);
+    configure_trigger(1, 0, 3, 0, 255, 0);
+    configure_trigger(2, 1, 1, 200, 0, 0);
+    configure_trigger(3, 2, 2, 0, 255, 0);
+    configure_trigger(4, 0, 2, 0, 255, 10);
+    configure_trigger(5, 1, 2, 50, 40, 0);
+    configure_trigger(6, 2, 1, 250, 0, 0);
+    configure_trigger(7, 1, 3, 0, 255, 0);
+    source.mix = MIX_TRAFFIC;
+    resume_stream();
+    #(2000.0);
+    pause_stream();
+    wait_quiet(600.0);
+    check_analysis("second mapping", 0);
+    bin_list = '{0, 9, 40, 100, 160};
+    check_bins("second mapping", 2, bin_list);
+    bin_list = '{3, 64, 120};
+    check_bins("second mapping", 0, bin_list);
+    for (int index = 0; index < histograms; index++)
+      check_range_sums("second mapping", index, (index + 1) % 2);
+    check_revisits();
+    check_analysis("after clears", 0);
+  endtask
+
+  task automatic histogram_triggers();
+    configure_trigger(0, 0, 1, 60, 0, 0);
+    configure_trigger(1, 1, 1, 120, 0, 0);
+    configure_trigger(2, 2, 2, 0, 10, 100);
+    configure_trigger(3, 1, 2, 8, 15, 3);
+    configure_trigger(4, 2, 1, 254, 0, 0);
+    configure_trigger(5, 0, 2, 255, 255, 0);
+    configure_trigger(6, 1, 2, 240, 255, 0);
+    configure_trigger(7, 2, 2, 10, 10, 32'hFFFF_FFF0);
+  endtask
+
+  // A MAX_REVISIT write clears only its own histogram, and a clear starts no interval
+  task automatic check_revisits();
+    bit [31:0] loaded [4];
+    bit [31:0] value;
+    for (int index = 0; index < histograms; index++) begin
+      reg_read(hist_address(index, HIST_MAX_REVISIT), loaded[index]);
+      if (loaded[index] <= 32'd160)
+        fail($sformatf("bench: histogram %0d MAX_REVISIT %0d after traffic is no longer than an idle visit", index,
+                       loaded[index]));
+    end
+    for (int index = 0; index < histograms; index++) begin
+      reg_write(hist_address(index, HIST_MAX_REVISIT), 32'd0);
+      for (int other = 0; other < histograms; other++) begin
+        reg_read(hist_address(other, HIST_MAX_REVISIT), value);
+        if (other <= index ? (value > IDLE_VISIT) : (value != loaded[other]))
+          fail($sformatf("MAX_REVISIT of histogram %0d reads %0d after a write to histogram %0d's (was %0d)", other,
+                         value, index, loaded[other]));
+      end
+    end
+
+    for (int index = 0; index < histograms; index++)
+      set_histogram_enable(index, 0);
+    for (int index = 0; index < histograms; index++)
+      reg_write(hist_address(index, HIST_MAX_REVISIT), 32'd0);
+    #(600.0);
+    for (int index = 0; index < histograms; index++)
+      reg_expect(hist_address(index, HIST_MAX_REVISIT), IDLE_VISIT, '1, "MAX_REVISIT with no traffic");
+    for (int round = 0; round < 3; round++)
+      for (int index = 0; index < histograms; index++) begin
+        #($urandom_range(130, 1) * 1.0);
+        clear_histogram(index);
+      end
+    #(600.0);
+    for (int index = 0; index < histograms; index++)
+      reg_expect(hist_address(index, HIST_MAX_REVISIT), IDLE_VISIT, '1, "MAX_REVISIT across clears");
   endtask
 
   function automatic bit [255:0] idle_row();
@@ -1174,6 +1299,19 @@ module htg_tb;
     row = idle_row();
     row[32 * slot +: 32] = htg_tb_source::make_record(kind, 6'd5, {16'd0, tag});
     return row;
+  endfunction
+
+  // Starts of tags 2*row and 2*row+1 in every slot, leaving out tag 17*group of each group when thinned
+  function automatic bit [255:0] start_row(int row, bit thinned);
+    bit [255:0] value;
+    int         tag;
+    value = idle_row();
+    for (int index = 0; index < 8; index++) begin
+      tag = 2 * row + index / 4;
+      if (!(thinned && tag % 16 == tag / 16))
+        value[32 * index +: 32] = htg_tb_source::make_record(2'd2, 6'd5, {16'd0, 8'(tag)});
+    end
+    return value;
   endfunction
 
   task automatic set_timestamp(bit [31:0] value);
@@ -1256,9 +1394,23 @@ module htg_tb;
     wait_quiet(300.0);
     check_analysis("wrap and stale", 1);
 
-    // a loss closes the open tags
+    // fifteen of every sixteen tags of every slot go stale at one age step
+    for (int row = 0; row < 128; row++)
+      source.directed.push_back(start_row(row, 1));
     resume_stream();
-    #(200.0);
+    #(400.0);
+    pause_stream();
+    wait_quiet(300.0);
+    set_timestamp(32'h0000_0040);
+    set_timestamp(32'h4000_0050);
+    set_timestamp(32'h0000_0060);
+    check_analysis("stale sweep", 1);
+
+    // a loss closes the open tags, here every tag of every slot
+    for (int row = 0; row < 128; row++)
+      source.directed.push_back(start_row(row, 0));
+    resume_stream();
+    #(600.0);
     loss_allowed = 1;
     pulse_rx_reset(2, RESET_NS);
     #(400.0);
@@ -1306,6 +1458,79 @@ module htg_tb;
     end
   endtask
 
+  // A request whose reply waits behind a run of passing beats. The ID read ahead of it
+  // leaves passing beats in the node's buffer, which then go out before any new reply.
+  task automatic delayed_reply(bit [31:0] request, bit with_data, bit [3:0] expected_opcode, bit [31:0] expected_data,
+                               string what);
+    bit [31:0] beats [$];
+    bit [31:0] headers [$];
+    bit [31:0] datas [$];
+    bit [31:0] passing;
+    bit [3:0]  opcode;
+    bit [31:0] data;
+    ring.forget();
+    beats = '{ring_header(4'd1, 4'd0, 8'h5F, REG_ID)};
+    for (int index = 0; index < 36; index++) begin
+      if (index == 20) begin
+        beats.push_back(request);
+        if (with_data)
+          beats.push_back(32'h0000_0000);
+      end
+      passing = ring_header(4'd4 + 4'(index % 3), 4'd1 + 4'(index % 7), 8'h70 + 8'(index), 12'($urandom));
+      beats.push_back(passing);
+      headers.push_back(passing);
+      datas.push_back(32'd0);
+    end
+    ring.send(beats);
+    ring.wait_reply(8'h5F, opcode, data);
+    if (opcode != OP_READ_REPLY || data != ID_VALUE)
+      fail($sformatf("ID read ahead of the %s: opcode %0d data %h", what, opcode, data));
+    ring.wait_reply(request[23:16], opcode, data);
+    if (opcode != expected_opcode || data != expected_data)
+      fail($sformatf("%s behind passing beats: opcode %0d data %h, expected %0d %h", what, opcode, data,
+                     expected_opcode, expected_data));
+    ring.wait_idle();
+    #(12 * RING_PERIOD);
+    expect_packets(what, headers, datas);
+  endtask
+
+  // Reads whose replies meet passing packets with random data and gaps
+  task automatic reply_in_traffic(int round);
+    bit [31:0] beats [$];
+    bit [31:0] headers [$];
+    bit [31:0] datas [$];
+    bit [31:0] data;
+    bit [3:0]  hops;
+    bit [3:0]  opcode;
+    ring.forget();
+    beats = '{ring_header(4'd1, 4'd0, 8'h90 + 8'(round), REG_ID)};
+    ring.send(beats);
+    ring.send_idle(4 + round % 5);
+    for (int index = 0; index < 10; index++) begin
+      hops = 4'($urandom_range(15, 1));
+      data = $urandom;
+      if (index % 3 == 2) begin
+        beats = '{ring_header(4'd1, hops, 8'(index), 12'($urandom))};
+        headers.push_back(ring_header(4'd1, hops - 4'd1, 8'(index), beats[0][11:0]));
+        datas.push_back(32'd0);
+      end else begin
+        beats = '{ring_header(4'd2, hops, 8'(index), 12'($urandom)), data};
+        headers.push_back(ring_header(4'd2, hops - 4'd1, 8'(index), beats[0][11:0]));
+        datas.push_back(data);
+      end
+      ring.send(beats);
+      ring.send_idle($urandom_range(2, 0) == 0 ? 1 : 0);
+    end
+    ring.wait_reply(8'h90 + 8'(round), opcode, data);
+    if (opcode != OP_READ_REPLY || data != ID_VALUE)
+      fail($sformatf("ID read among passing packets, round %0d: opcode %0d data %h", round, opcode, data));
+    ring.wait_idle();
+    #(12 * RING_PERIOD);
+    expect_packets($sformatf("passing packets, round %0d", round), headers, datas);
+    if (ring.packet_header.size() != 0 || ring.protocol_errors != 0)
+      fail($sformatf("passing packets, round %0d: packets damaged or extra", round));
+  endtask
+
   // Busy replies, pass-through during a reply, error replies and resets during a request
   task automatic test_ring();
     real lane_ppm [4];
@@ -1343,19 +1568,26 @@ module htg_tb;
     // packets for other nodes pass with one hop less, replies pass unchanged
     ring.forget();
     beats = '{ring_header(4'd1, 4'd3, 8'h31, 12'h004), ring_header(4'd2, 4'd1, 8'h32, 12'h010), 32'hDEAD_BEEF,
-              ring_header(4'd8, 4'd0, 8'h33, 12'h001), 32'h0BAD_F00D, ring_header(4'd6, 4'd4, 8'h34, 12'h0AB)};
+              ring_header(4'd8, 4'd0, 8'h33, 12'h001), 32'h0BAD_F00D, ring_header(4'd6, 4'd4, 8'h34, 12'h0AB),
+              ring_header(4'd9, 4'd0, 8'h35, 12'h002), 32'h1357_9BDF, ring_header(4'd10, 4'd0, 8'h36, 12'h003),
+              32'h2468_ACE0, ring_header(4'd11, 4'd0, 8'h37, 12'h005), 32'h7FFF_0001,
+              ring_header(4'd9, 4'd2, 8'h38, 12'h006), 32'h8000_FFFE};
     ring.send(beats);
     ring.wait_idle();
     #(20 * RING_PERIOD);
     headers = '{ring_header(4'd1, 4'd2, 8'h31, 12'h004), ring_header(4'd2, 4'd0, 8'h32, 12'h010),
-                ring_header(4'd8, 4'd0, 8'h33, 12'h001), ring_header(4'd6, 4'd4, 8'h34, 12'h0AB)};
-    datas = '{32'd0, 32'hDEAD_BEEF, 32'h0BAD_F00D, 32'd0};
+                ring_header(4'd8, 4'd0, 8'h33, 12'h001), ring_header(4'd6, 4'd4, 8'h34, 12'h0AB),
+                ring_header(4'd9, 4'd0, 8'h35, 12'h002), ring_header(4'd10, 4'd0, 8'h36, 12'h003),
+                ring_header(4'd11, 4'd0, 8'h37, 12'h005), ring_header(4'd9, 4'd2, 8'h38, 12'h006)};
+    datas = '{32'd0, 32'hDEAD_BEEF, 32'h0BAD_F00D, 32'd0, 32'h1357_9BDF, 32'h2468_ACE0, 32'h7FFF_0001, 32'h8000_FFFE};
     expect_packets("pass-through", headers, datas);
     if (ring.packet_header.size() != 0)
       fail($sformatf("pass-through: %0d unexpected packets", ring.packet_header.size()));
 
     // busy reply on a second request, drops beyond that
     reg_read(REG_RING_DROPS, drops_before);
+    if (drops_before != 0)
+      fail($sformatf("RING_DROPS reads %0d before any drop", drops_before));
     ring.forget();
     beats.delete();
     first_tag = 8'hA0;
@@ -1408,6 +1640,19 @@ module htg_tb;
     if (ring.packet_header.size() != 0 || ring.protocol_errors != 0)
       fail("pass-through during a reply: packets damaged or extra");
 
+    // replies held back by passing beats keep their own opcode and data
+    delayed_reply(ring_header(4'd1, 4'd0, 8'h60, REG_RING_DROPS), 0, OP_READ_REPLY, drops_after, "RING_DROPS read");
+    delayed_reply(ring_header(4'd2, 4'd0, 8'h61, REG_RING_DROPS), 1, OP_ERROR, 32'd0, "RING_DROPS write");
+    delayed_reply(ring_header(4'd7, 4'd0, 8'h62, 12'h000), 0, OP_ERROR, 32'd0, "unknown opcode");
+    delayed_reply(ring_header(4'd1, 4'd0, 8'h63, hist_address(0, HIST_OFFSET)), 0, OP_READ_REPLY, 32'hCAFE_0001,
+                  "HIST_OFFSET read");
+    delayed_reply(ring_header(4'd2, 4'd0, 8'h64, REG_TRIG_THRESHOLD), 1, OP_WRITE_REPLY, 32'd0, "TRIG_THRESHOLD write");
+    delayed_reply(ring_header(4'd1, 4'd0, 8'h65, REG_RING_DROPS), 0, OP_READ_REPLY, drops_after, "RING_DROPS read");
+
+    // random passing beats buffered while replies go out
+    for (int round = 0; round < 24; round++)
+      reply_in_traffic(round);
+
     // ring reset during a request: no late answer is taken for the next one
     for (int round = 0; round < 3; round++) begin
       ring.forget();
@@ -1446,9 +1691,171 @@ module htg_tb;
     reg_expect(REG_TRIGGER_STATE, 0, '1, "TRIGGER_STATE after core reset");
   endtask
 
+  task automatic expect_lane_status(bit [31:0] expected, bit [31:0] mask, string what);
+    reg_expect(REG_LANE_STATUS, expected, mask, what);
+  endtask
+
+  // Test mode with scan_en low: every reset port reaches its domain without the synchronizer delay
+  task automatic test_test_mode();
+    real lane_ppm [4];
+    int  skew [4];
+    bit [31:0] beats [$];
+    bit [31:0] drops;
+    longint    delivered_before;
+    lane_ppm = '{50.0, -120.0, 0.0, 160.0};
+    skew = '{9, 0, 27, 4};
+    test_mode = 1;
+    bring_up_with_lanes(lane_ppm, skew);
+    configure_histogram(0, 1, 0, 6'd1, 5'd16, 32'd0, 8'd128);
+    configure_histogram(1, 1, 1, 6'd2, 5'd0, 32'd0, 8'd200);
+    configure_trigger(0, 1, 2, 0, 255, 0);
+    start_stream(skew);
+    wait_first_beat(3000.0);
+    #(500.0);
+    expect_lane_status(32'h10F, 32'h1FF, "LANE_STATUS in test mode");
+
+    // each lane reset held long enough to be read
+    loss_allowed = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      fork
+        pulse_rx_reset(lane, 400.0);
+        begin
+          #(100.0);
+          expect_lane_status(32'h00F & ~(32'd1 << lane) | (32'h10 << lane), 32'h1FF,
+                             $sformatf("LANE_STATUS during rx_rst_n%0d in test mode", lane));
+        end
+      join
+
+      // relock takes 64 blocks
+      #(300.0);
+    end
+    #(300.0);
+    restart_alignment_markers();
+    delivered_before = rows_delivered;
+    #(900.0);
+    if (rows_delivered <= delivered_before + 100)
+      fail("stream did not come back after the lane resets in test mode");
+    loss_allowed = 0;
+    expect_lane_status(32'h10F, 32'h1FF, "LANE_STATUS after the lane resets in test mode");
+
+    // drops, then a ring reset empties the node and keeps the registers
+    ring.forget();
+    beats.delete();
+    for (int index = 0; index < 6; index++)
+      beats.push_back(ring_header(4'd1, 4'd0, 8'hA0 + 8'(index), REG_ID));
+    ring.send(beats);
+    ring.wait_idle();
+    #(60 * RING_PERIOD);
+    reg_read(REG_RING_DROPS, drops);
+    if (drops == 0)
+      fail("bench: a burst of six requests gave no drop in test mode");
+    #(1.1);
+    ring_rst_n = 0;
+    #(RESET_NS);
+    ring_rst_n = 1;
+    access_after_reset("ring reset in test mode");
+    reg_expect(REG_RING_DROPS, 0, '1, "RING_DROPS after ring reset in test mode");
+    reg_expect(hist_address(0, HIST_CONFIG), model.histogram[0].config_word(), '1,
+               "HIST_CONFIG after ring reset in test mode");
+
+    // core reset: error replies while it is low, defaults after
+    pause_stream();
+    wait_quiet(300.0);
+    check_analysis("test mode traffic", 1);
+    resume_stream();
+    #(200.0);
+    loss_allowed = 1;
+    core_rst_n = 0;
+    model.reset();
+    scoreboard_enable = 0;
+    #(100.0);
+    expect_error_reply(REG_ID, 0, "read during core reset in test mode");
+    core_rst_n = 1;
+    access_after_reset("core reset in test mode");
+    reg_expect(hist_address(0, HIST_CONFIG), 0, '1, "HIST_CONFIG after core reset in test mode");
+    configure_histogram(0, 1, 0, 6'd1, 5'd16, 32'd0, 8'd128);
+    expected_beat = 0;
+    expected_row = 0;
+    resync_pending = 1;
+    scoreboard_enable = 1;
+    #(200.0);
+    restart_alignment_markers();
+    delivered_before = rows_delivered;
+    #(900.0);
+    if (rows_delivered <= delivered_before + 100)
+      fail("stream did not come back after core reset in test mode");
+    loss_allowed = 0;
+    pause_stream();
+    wait_quiet(300.0);
+    check_analysis("after core reset in test mode", 1);
+  endtask
+
+  function automatic void append_headers(ref bit script [$], input bit bad, input int count);
+    for (int index = 0; index < count; index++)
+      script.push_back(bad);
+  endfunction
+
+  // Lock lost and found again at known blocks: 63 good headers do not lock and 64 do, and
+  // the 16th bad header falls on the 63rd block of the first window after lock
+  task automatic test_lock();
+    real lane_ppm [4];
+    int  skew [4];
+    bit  script [$];
+    longint delivered_before;
+    lane_ppm = '{0.0, 0.0, 0.0, 0.0};
+    skew = '{0, 5, 11, 3};
+    foreach (tx[lane])
+      tx[lane].bad_before = 200.0;
+    bring_up_with_lanes(lane_ppm, skew);
+    configure_histogram(0, 1, 0, 6'd1, 5'd16, 32'd0, 8'd128);
+    start_stream(skew);
+    wait_first_beat(3000.0);
+    #(400.0);
+    for (int lane = 0; lane < 4; lane++)
+      reg_expect(REG_BAD_HEADERS + 12'(lane), 0, '1, $sformatf("BAD_HEADERS_%0d before the lock test", lane));
+
+    append_headers(script, 1, 40);
+    append_headers(script, 0, 63);
+    append_headers(script, 1, 1);
+    append_headers(script, 0, 64);
+    append_headers(script, 1, 15);
+    append_headers(script, 0, 47);
+    append_headers(script, 1, 1);
+    append_headers(script, 0, 10);
+    append_headers(script, 1, 1);
+    append_headers(script, 0, 70);
+    append_headers(script, 0, 43);
+    append_headers(script, 1, 16);
+    append_headers(script, 0, 30);
+    loss_allowed = 1;
+    foreach (tx[lane])
+      tx[lane].header_script = script;
+    while (tx[0].header_script.size() > 0 || tx[1].header_script.size() > 0 || tx[2].header_script.size() > 0
+           || tx[3].header_script.size() > 0)
+      #(20.0);
+    #(200.0);
+    restart_alignment_markers();
+    delivered_before = rows_delivered;
+    #(1000.0);
+    if (rows_delivered <= delivered_before + 100)
+      fail("stream did not come back after the lock test");
+    loss_allowed = 0;
+    pause_stream();
+    wait_quiet(300.0);
+    foreach (tx[lane]) begin
+      if (tx[lane].script_on_marker != 0)
+        fail($sformatf("bench: lane %0d forced a bad header on an AM", lane));
+      note($sformatf("lane %0d: %0d bad headers passed while locked", lane, tx[lane].expected_bad_headers));
+      reg_expect(REG_BAD_HEADERS + 12'(lane), tx[lane].expected_bad_headers, '1,
+                 $sformatf("BAD_HEADERS_%0d after the lock test", lane));
+    end
+    expect_lane_status(32'h10F, 32'h1FF, "LANE_STATUS after the lock test");
+    check_analysis("lock", 1);
+  endtask
+
   function automatic real watchdog_ns();
     case (test_name)
-      "align", "errors":
+      "align", "errors", "histogram":
         return 60000.0;
       default:
         return 30000.0;
@@ -1478,6 +1885,10 @@ module htg_tb;
         test_matcher();
       "ring":
         test_ring();
+      "test_mode":
+        test_test_mode();
+      "lock":
+        test_lock();
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase

@@ -33,6 +33,16 @@ package htg_tb_lane_tx_pkg;
     block_kind_t   last_kind;
     int            kept_since_am;
 
+    // forced bad headers, and block lock as the receiver should follow it
+    real           bad_before;
+    bit            header_script [$];
+    bit            lock_locked;
+    int            lock_good_run;
+    int            lock_window;
+    int            lock_bad;
+    int            expected_bad_headers;
+    int            script_on_marker;
+
     function new(int lane_index, htg_tb_source row_source);
       lane = lane_index;
       source = row_source;
@@ -46,6 +56,41 @@ package htg_tb_lane_tx_pkg;
       garbage = 0;
       kept_since_am = 0;
       last_kind = BLOCK_FILL;
+      bad_before = 0.0;
+      lock_locked = 0;
+      lock_good_run = 0;
+      lock_window = 0;
+      lock_bad = 0;
+      expected_bad_headers = 0;
+      script_on_marker = 0;
+    endfunction
+
+    // 64 good headers in a row lock; windows of 64 blocks start at lock, and the 16th bad
+    // header in a window unlocks. A block is passed when the lane was locked after the block before.
+    function bit lock_step(bit good);
+      bit passed;
+      passed = lock_locked;
+      if (!lock_locked) begin
+        if (!good)
+          lock_good_run = 0;
+        else if (lock_good_run == 63)
+          lock_locked = 1;
+        else
+          lock_good_run++;
+        lock_window = 0;
+        lock_bad = 0;
+      end else begin
+        if (!good && lock_bad == 15) begin
+          lock_locked = 0;
+          lock_good_run = 0;
+        end else if (lock_window == 63) begin
+          lock_bad = 0;
+        end else if (!good) begin
+          lock_bad++;
+        end
+        lock_window = (lock_window + 1) % 64;
+      end
+      return passed;
     endfunction
 
     // Bit 0 of the payload goes first
@@ -84,9 +129,28 @@ package htg_tb_lane_tx_pkg;
     // Garbage replaces the blocks but the stream goes on underneath
     function bit [65:0] next_block(real now);
       bit [65:0] block;
+      bit        forced;
+      bit        good;
       block = stream_block(now);
       if (garbage)
         return {$urandom, $urandom, 2'($urandom)};
+
+      // forced bad header; a data block then carries two empty records
+      forced = now < bad_before;
+      if (header_script.size() > 0)
+        forced = header_script.pop_front();
+      if (forced && (block[1:0] == 2'b01 || block[1:0] == 2'b10)) begin
+        block[1:0] = bad_header();
+        if (last_kind == BLOCK_DATA) begin
+          source.error_mask[next_row - 1][2 * lane] = 1;
+          source.error_mask[next_row - 1][2 * lane + 1] = 1;
+        end
+        if (last_kind == BLOCK_AM)
+          script_on_marker++;
+      end
+      good = block[1:0] == 2'b01 || block[1:0] == 2'b10;
+      if (lock_step(good) && !good && last_kind == BLOCK_DATA)
+        expected_bad_headers++;
       return block;
     endfunction
 

@@ -35,6 +35,7 @@ package htg_tb_source_pkg;
     int          restart_percent;
     int          empty_percent;
     bit [5:0]    sample_metric [4];
+    bit          metric_mix;
     bit [5:0]    latency_metric;
 
     function new();
@@ -50,6 +51,7 @@ package htg_tb_source_pkg;
       sample_metric[1] = 6'd2;
       sample_metric[2] = 6'd3;
       sample_metric[3] = 6'd1;
+      metric_mix = 0;
       latency_metric = 6'd5;
       foreach (tag_open[slot, tag]) begin
         tag_open[slot][tag] = 0;
@@ -113,6 +115,13 @@ package htg_tb_source_pkg;
       return make_record(2'd1, IDLE_METRIC, 24'(idle_count));
     endfunction
 
+    // Metrics 1 to 3 in every slot when mixed, so each histogram sees all four slots
+    function bit [5:0] sample_metric_of(int slot);
+      if (metric_mix)
+        return 6'($urandom_range(3, 1));
+      return sample_metric[slot];
+    endfunction
+
     function bit [31:0] traffic_record(int slot);
       int choice;
       int tag;
@@ -120,19 +129,19 @@ package htg_tb_source_pkg;
       if (choice < start_percent) begin
         tag = $urandom_range(255, 0);
         if (tag_open[slot][tag] && $urandom_range(99, 0) >= restart_percent)
-          return make_record(2'd1, sample_metric[slot], random_value());
+          return make_record(2'd1, sample_metric_of(slot), random_value());
         tag_open[slot][tag] = 1;
         return make_record(2'd2, latency_metric, 24'(tag));
       end
       if (choice < 2 * start_percent) begin
         tag = $urandom_range(255, 0);
         if (!tag_open[slot][tag] && $urandom_range(99, 0) >= orphan_percent)
-          return make_record(2'd1, sample_metric[slot], random_value());
+          return make_record(2'd1, sample_metric_of(slot), random_value());
         tag_open[slot][tag] = 0;
         return make_record(2'd3, latency_metric, 24'(tag));
       end
       if (choice < 100 - empty_percent)
-        return make_record(2'd1, sample_metric[slot], random_value());
+        return make_record(2'd1, sample_metric_of(slot), random_value());
       return 32'd0;
     endfunction
 
