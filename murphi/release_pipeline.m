@@ -10,7 +10,6 @@ const
   AM_ROWS: 4;
   WINDOW: 1;
   BEATS: 2;
-  SKID: 4;
   CREDITS: 2;
 
 type
@@ -20,12 +19,17 @@ type
   row_t: 0..ROWS - 1;
   stage_t: 0..STAGES - 1;
   beat_index_t: 0..BEATS - 1;
-  skid_index_t: 0..SKID - 1;
+  slot_t: 0..CREDITS - 1;
   writes_t: 0..WRITE_SETS - 1;
 
   beat_t: record
     row: row_t;
     index: beat_index_t;
+    resync: boolean;
+  end;
+
+  buffered_row_t: record
+    beat: array [beat_index_t] of row_t;
     resync: boolean;
   end;
 
@@ -47,16 +51,18 @@ var
   -- release controller
   aligned: boolean;
   issued: array [lane_t] of pointer_t;
-  ready_q: boolean;
-  released_last: boolean;
   outstanding: 0..CREDITS;
   resync_pending: boolean;
 
-  -- read register and output
+  -- read register, row buffer, skid entry and output
   read_valid: boolean;
   read_resync: boolean;
-  skid: array [skid_index_t] of beat_t;
-  skid_count: 0..SKID;
+  rows: array [slot_t] of buffered_row_t;
+  row_count: 0..CREDITS;
+  beat_select: beat_index_t;
+  row_taken_q: boolean;
+  skid_valid: boolean;
+  skid_beat: beat_t;
   out_valid: boolean;
   out_beat: beat_t;
 
@@ -104,6 +110,25 @@ begin
   end;
 end;
 
+function rows_out(): 0..STAGES + CREDITS + 2;
+var
+  rows_counted: 0..STAGES + CREDITS + 2;
+begin
+  rows_counted := row_count;
+  for s: stage_t do
+    if lane[0].release_pipe[s] then
+      rows_counted := rows_counted + 1;
+    end;
+  end;
+  if read_valid then
+    rows_counted := rows_counted + 1;
+  end;
+  if row_taken_q then
+    rows_counted := rows_counted + 1;
+  end;
+  return rows_counted;
+end;
+
 -- Read pointers and RAM contents are only meaningful while aligned or while
 -- a release is still on its way to the RAMs.
 function guarded(): boolean;
@@ -111,28 +136,28 @@ begin
   return aligned | in_flight();
 end;
 
-procedure push_beat(row: row_t; index: beat_index_t; resync: boolean);
+procedure pop_row();
 begin
-  if skid_count = SKID then
-    error "skid buffer overflows";
-  end;
-  skid[skid_count].row := row;
-  skid[skid_count].index := index;
-  skid[skid_count].resync := resync;
-  skid_count := skid_count + 1;
-end;
-
-procedure pop_beat();
-begin
-  out_beat := skid[0];
-  for i: skid_index_t do
-    if i + 1 < skid_count then
-      skid[i] := skid[i + 1];
+  for i: slot_t do
+    if i + 1 < row_count then
+      rows[i] := rows[i + 1];
     else
-      undefine skid[i];
+      undefine rows[i];
     end;
   end;
-  skid_count := skid_count - 1;
+  row_count := row_count - 1;
+end;
+
+procedure push_row();
+begin
+  if row_count = CREDITS then
+    error "row buffer overflows";
+  end;
+  for i: beat_index_t do
+    rows[row_count].beat[i] := lane[i % LANES].read_row;
+  end;
+  rows[row_count].resync := read_resync;
+  row_count := row_count + 1;
 end;
 
 procedure check_port();
@@ -168,29 +193,55 @@ ruleset writes: writes_t; ready: boolean do
   var
     release: boolean;
     reading: boolean;
-    row_done: boolean;
+    transfer: boolean;
+    row_taken: boolean;
+    offer: beat_t;
   begin
+    -- beat offered by the row buffer, taken only into an empty skid entry
+    transfer := row_count > 0 & !skid_valid;
+    if transfer then
+      offer.row := rows[0].beat[beat_select];
+      offer.index := beat_select;
+      offer.resync := rows[0].resync & beat_select = 0;
+    else
+      undefine offer;
+    end;
+
     -- port and output register on live ready
-    row_done := false;
     if out_valid & ready then
       check_port();
-      row_done := out_beat.index = BEATS - 1;
     end;
     if !out_valid | ready then
-      if skid_count > 0 then
+      if skid_valid then
+        out_beat := skid_beat;
         out_valid := true;
-        pop_beat();
+      elsif transfer then
+        out_beat := offer;
+        out_valid := true;
       else
         out_valid := false;
         undefine out_beat;
       end;
+      skid_valid := false;
+      undefine skid_beat;
+    elsif transfer then
+      skid_valid := true;
+      skid_beat := offer;
     end;
 
-    -- read register into the skid buffer
-    if read_valid then
-      for i: beat_index_t do
-        push_beat(lane[i % LANES].read_row, i, read_resync & i = 0);
+    -- The credit comes back one cycle after the row's last beat leaves the row buffer.
+    row_taken := row_taken_q;
+    row_taken_q := transfer & beat_select = BEATS - 1;
+    if transfer then
+      if beat_select = BEATS - 1 then
+        pop_row();
+        beat_select := 0;
+      else
+        beat_select := beat_select + 1;
       end;
+    end;
+    if read_valid then
+      push_row();
       for l: lane_t do
         undefine lane[l].read_row;
       end;
@@ -222,21 +273,21 @@ ruleset writes: writes_t; ready: boolean do
       end;
     end;
 
-    -- release decision on stale counts and registered ready
-    release := aligned & ready_q & !released_last & outstanding < CREDITS
+    -- release decision on stale counts and row credits alone
+    release := aligned & outstanding < CREDITS
       & forall l: lane_t do
           distance(lane[l].count_pipe[STAGES - 1], issued[l]) >= 1
           & distance(lane[l].count_pipe[STAGES - 1], issued[l]) <= DEPTH
         end;
-    released_last := release;
     if release then
       for l: lane_t do
         issued[l] := (issued[l] + 1) % POINTER;
       end;
     end;
-    if release & !row_done & outstanding < CREDITS then
+    if release & !row_taken then
       outstanding := outstanding + 1;
-    elsif !release & row_done & outstanding > 0 then
+    elsif !release & row_taken then
+      assert outstanding > 0 "row taken without a credit out";
       outstanding := outstanding - 1;
     end;
 
@@ -292,8 +343,6 @@ ruleset writes: writes_t; ready: boolean do
         end;
       end;
     end;
-
-    ready_q := ready;
   end;
 end;
 
@@ -316,18 +365,24 @@ begin
     undefine issued[l];
   end;
   aligned := false;
-  ready_q := false;
-  released_last := false;
   outstanding := 0;
   resync_pending := false;
   read_valid := false;
   undefine read_resync;
-  for i: skid_index_t do
-    undefine skid[i];
+  for i: slot_t do
+    undefine rows[i];
   end;
-  skid_count := 0;
+  row_count := 0;
+  beat_select := 0;
+  row_taken_q := false;
+  skid_valid := false;
+  undefine skid_beat;
   out_valid := false;
   undefine out_beat;
   undefine expect_row;
   expect_index := 0;
 end;
+
+-- every credit out is a row on its way or a row taken whose credit is not yet back
+invariant "row credits match rows in flight"
+  outstanding = rows_out();
