@@ -156,7 +156,8 @@ module htg_output_stage (
     end
   end
 
-  assign record_valid = output_valid_q;
+  // Valid falls with the reset itself, so no beat is taken at the edge where the histograms reset
+  assign record_valid = output_valid_q && core_reset_n;
   assign record_data = output_q[127:0];
   assign beat_taken = record_valid && record_ready;
   assign beat_data = output_q[127:0];

@@ -1,11 +1,9 @@
 // Release controller. Each lane reports its written blocks and markers through a fixed
-// two-stage pipeline, and the controller keeps its own copy of every lane's write count.
-// Alignment is taken when all four lanes show a marker within a window of 50 blocks of the
-// first one, counted in that lane's writes. Rows are then released in lockstep, row k of
-// lane N at its marker address plus k. Each later set of markers is checked against the
-// alignment and either passes, replaces it, or drops it. A lane whose marker is missing
-// keeps its phase when the others pass. Every record thrown away after the first
-// alignment is counted.
+// two-stage pipeline, and alignment is taken when all four lanes show a marker within 106 core
+// cycles (50 block periods) of the first one, whatever the lanes write. Rows are then released
+// in lockstep, row k of lane N at its marker address plus k, and each later set of markers
+// passes the check, replaces the alignment or drops it. Every record thrown away after the
+// first alignment is counted.
 module htg_release_control #(
   parameter int ROW_CREDITS = 4
 ) (
@@ -33,7 +31,7 @@ module htg_release_control #(
   output logic [31:0]     am_check_fail_count
 );
 
-  localparam logic [5:0] WINDOW = 6'd50;
+  localparam logic [6:0] WINDOW_CYCLES = 7'd106;
   localparam logic [6:0] OVERFLOW_FILL = 7'd59;
   localparam logic [6:0] MISSING_MARGIN = 7'd8;
 
@@ -65,7 +63,8 @@ module htg_release_control #(
   logic [3:0]      overflow_near_q;
   logic            aligned_q;
   logic            window_open_q;
-  logic [5:0]      window_count_q;
+  logic [6:0]      window_cycle_q;
+  logic [5:0]      skew_count_q;
   logic [1:0]      reference_lane_q;
   logic            window_over_q;
   logic            resync_pending_q;
@@ -111,7 +110,7 @@ module htg_release_control #(
     assign replaced[lane] = marker_q[lane] && window_live && marker_seen_q[lane];
     assign seen_all[lane] = (window_live && marker_seen_q[lane]) || new_marker[lane];
     assign address_next[lane] = new_marker[lane] ? write_count_q[lane] : marker_address_q[lane];
-    assign skew_next[lane] = !new_marker[lane] ? marker_skew_q[lane] : (window_live ? window_count_q : 6'd0);
+    assign skew_next[lane] = !new_marker[lane] ? marker_skew_q[lane] : (window_live ? skew_count_q : 6'd0);
     assign match_next[lane] = (address_next[lane] == expected_address_q[lane]);
   end
 
@@ -155,24 +154,30 @@ module htg_release_control #(
   assign seen_next = close_window ? 4'd0 : seen_all;
   assign aligned_next = aligned_q ? !drop : complete;
 
+  // The window is timed in core cycles, so a reference lane that drops blocks cannot hold
+  // it open. Its writes are still counted, but only for LANE_SKEW.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       window_open_q <= 1'b0;
       window_over_q <= 1'b0;
-      window_count_q <= '0;
+      window_cycle_q <= 7'd1;
+      skew_count_q <= '0;
       reference_lane_q <= '0;
       marker_seen_q <= '0;
     end else begin
       window_open_q <= !close_window;
       marker_seen_q <= seen_next;
       if (!window_live) begin
-        window_count_q <= '0;
+        window_cycle_q <= 7'd1;
         window_over_q <= 1'b0;
+        skew_count_q <= '0;
         reference_lane_q <= first_lane;
-      end else if (write_q[reference_lane_q]) begin
-        window_count_q <= window_count_q + 6'd1;
-        if (window_count_q == WINDOW)
+      end else begin
+        window_cycle_q <= window_cycle_q + 7'd1;
+        if (window_cycle_q == WINDOW_CYCLES)
           window_over_q <= 1'b1;
+        if (write_q[reference_lane_q])
+          skew_count_q <= skew_count_q + 6'd1;
       end
     end
   end
