@@ -139,6 +139,7 @@ module htg_tb;
   bit               debug;
   bit [31:0]        stall_record;
   int               skew_sent;
+  int               skew_sent_lane [4];
   bit [7:0]         trigger_never;
   bit               trigger_never_seen;
 
@@ -242,21 +243,32 @@ module htg_tb;
     end
   end
 
-  // lane transmitters, data 0.3 ns after each clock edge
-  always @(posedge rx_clk0)
+  // lane transmitters, data 0.3 ns after each clock edge; lane 0's blocks since its AM
+  // when a lane sends its own AM are the skew that lane 0 counts
+  always @(posedge rx_clk0) begin
     rx_data0 <= #0.3 tx[0].next_block($realtime);
+    if (tx[0].last_kind == BLOCK_AM)
+      skew_sent_lane[0] = 0;
+  end
 
-  always @(posedge rx_clk1)
+  always @(posedge rx_clk1) begin
     rx_data1 <= #0.3 tx[1].next_block($realtime);
+    if (tx[1].last_kind == BLOCK_AM)
+      skew_sent_lane[1] = tx[0].kept_since_am;
+  end
 
-  always @(posedge rx_clk2)
+  always @(posedge rx_clk2) begin
     rx_data2 <= #0.3 tx[2].next_block($realtime);
+    if (tx[2].last_kind == BLOCK_AM)
+      skew_sent_lane[2] = tx[0].kept_since_am;
+  end
 
-  // lane 0's blocks since its AM when lane 3 sends its AM, the skew that lane 0 counts
   always @(posedge rx_clk3) begin
     rx_data3 <= #0.3 tx[3].next_block($realtime);
-    if (tx[3].last_kind == BLOCK_AM)
+    if (tx[3].last_kind == BLOCK_AM) begin
       skew_sent = tx[0].kept_since_am;
+      skew_sent_lane[3] = tx[0].kept_since_am;
+    end
   end
 
   // failures
@@ -996,6 +1008,79 @@ module htg_tb;
       fail("aligned at 52 blocks of skew");
     if (rows_delivered != delivered_before)
       fail("rows left the block at 52 blocks of skew");
+
+    // counterexample 1 of the alignment model: the reference lane drops blocks after its AM
+    align_with_dropped_blocks(52);
+    align_with_dropped_blocks(48);
+  endtask
+
+  // Lanes only ever move later, since a slow lane cannot catch up
+  task automatic set_lane_delays(int delay [4]);
+    real base;
+    base = 0.0;
+    foreach (tx[lane])
+      if (tx[lane].start_time - delay[lane] * source.row_period > base)
+        base = tx[lane].start_time - delay[lane] * source.row_period;
+    foreach (tx[lane])
+      tx[lane].start_time = base + delay[lane] * source.row_period;
+  endtask
+
+  // Lane 0 leads and sends three control blocks after its AM, which the receiver drops.
+  // The window is timed, so lane 1 at 52 blocks is refused although lane 0 wrote only
+  // 49 blocks before it; at 48 blocks the lanes align with lane 0's writes as LANE_SKEW.
+  task automatic align_with_dropped_blocks(int late);
+    int        delay [4];
+    bit [31:0] skew_errors_before;
+    bit [31:0] skew_errors;
+    bit [31:0] status;
+    bit [31:0] lane_skew;
+    longint    delivered_before;
+    int        junk_before;
+    delay = '{0, late, 2, 2};
+    set_lane_delays(delay);
+    #(400.0);
+    reg_read(REG_SKEW_ERRORS, skew_errors_before);
+    junk_before = tx[0].junk_sent;
+    tx[0].junk_after_am = 3;
+    loss_allowed = 1;
+    delivered_before = rows_delivered;
+    restart_alignment_markers();
+    #(1000.0);
+    reg_read(REG_SKEW_ERRORS, skew_errors);
+    reg_read(REG_LANE_STATUS, status);
+    reg_read(REG_LANE_SKEW, lane_skew);
+    note($sformatf("lane 1 at %0d blocks, lane 0 dropped %0d and sent %0d before lane 1's AM: %s +%0d, LANE_SKEW %h, aligned %b",
+                   late, tx[0].junk_sent - junk_before, skew_sent_lane[1], "SKEW_ERRORS",
+                   skew_errors - skew_errors_before, lane_skew, status[8]));
+    if (tx[0].junk_sent - junk_before != 3)
+      fail($sformatf("bench: lane 0 dropped %0d blocks after its AM", tx[0].junk_sent - junk_before));
+    if (late > 50) begin
+      if (skew_errors == skew_errors_before)
+        fail($sformatf("%0d blocks of skew with blocks dropped on lane 0 gave no skew error", late));
+      if (status[8])
+        fail($sformatf("aligned at %0d blocks of skew with blocks dropped on lane 0", late));
+      if (rows_delivered != delivered_before)
+        fail($sformatf("rows left the block at %0d blocks of skew with blocks dropped on lane 0", late));
+    end else begin
+      if (skew_errors != skew_errors_before)
+        fail($sformatf("%0d blocks of skew with blocks dropped on lane 0 gave a skew error", late));
+      if (!status[8])
+        fail($sformatf("not aligned at %0d blocks of skew with blocks dropped on lane 0", late));
+      if (rows_delivered <= delivered_before + 100)
+        fail($sformatf("no stream at %0d blocks of skew with blocks dropped on lane 0", late));
+      if (lane_skew[5:0] != 0)
+        fail($sformatf("LANE_SKEW %h, lane 0 is not the reference", lane_skew));
+      for (int lane = 1; lane < 4; lane++)
+        if (lane_skew[8 * lane +: 6] + 1 < skew_sent_lane[lane] || lane_skew[8 * lane +: 6] > skew_sent_lane[lane] + 1)
+          fail($sformatf("LANE_SKEW %h where lane 0 sent %0d blocks before lane %0d's AM", lane_skew,
+                         skew_sent_lane[lane], lane));
+      loss_allowed = 0;
+      delivered_before = rows_delivered;
+      #(600.0);
+      if (rows_delivered <= delivered_before + 100)
+        fail($sformatf("stream stopped at %0d blocks of skew with blocks dropped on lane 0", late));
+    end
+    loss_allowed = 0;
   endtask
 
   // Bad headers on data, fill and AM blocks, and payload errors in AMs
@@ -1009,6 +1094,9 @@ module htg_tb;
     skew = '{12, 0, 30, 7};
     bring_up_with_lanes(lane_ppm, skew);
     workload_configuration();
+
+    // a fill with a bad header directly before lane 2's first AM
+    tx[2].fill_before_am[0] = 2'b11;
     start_stream(skew);
 
     // data blocks, one lane a row
@@ -1045,6 +1133,28 @@ module htg_tb;
     reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after forgiven errors");
     reg_expect(REG_LANE_STATUS, 32'h10F, 32'hF10F, "LANE_STATUS after errors");
     check_analysis("errors", 1);
+
+    // counterexample 2 of the alignment model while aligned, and a marker lost on lane 1:
+    // the lane keeps its phase and only its next data block is spoiled
+    am_position = 2 * AM_INTERVAL;
+    tx[3].fill_before_am[am_position] = 2'b00;
+    tx[1].am_flip[am_position] = 64'h0100_0000_0880_0041;
+    resume_stream();
+    while (tx[0].next_position < am_position + 300 || tx[1].next_position < am_position + 300
+           || tx[2].next_position < am_position + 300 || tx[3].next_position < am_position + 300)
+      #(1000.0);
+    pause_stream();
+    wait_quiet(800.0);
+    if (tx[1].spoiled_blocks != 1 || tx[3].fill_before_am.size() != 0 || tx[2].fill_before_am.size() != 0)
+      fail($sformatf("bench: lane 1 spoiled %0d data blocks, fills left before AMs %0d %0d", tx[1].spoiled_blocks,
+                     tx[2].fill_before_am.size(), tx[3].fill_before_am.size()));
+    reg_expect(REG_AM_CHECK_FAILS, 1, '1, "AM_CHECK_FAILS after a missing marker");
+    reg_expect(REG_REALIGN_COUNT, realigns, '1, "REALIGN_COUNT after a missing marker");
+    reg_expect(REG_SKEW_ERRORS, 0, '1, "SKEW_ERRORS after a missing marker");
+    reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after a missing marker");
+    reg_expect(REG_DESKEW_OVERFLOWS, 0, '1, "DESKEW_OVERFLOWS after a missing marker");
+    reg_expect(REG_LANE_STATUS, 32'h10F, 32'hF10F, "LANE_STATUS after a missing marker");
+    check_analysis("missing marker", 1);
   endtask
 
   // Random and bursty ready without loss, then a stall that overflows
@@ -1077,6 +1187,17 @@ module htg_tb;
     reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after allowed backpressure");
     reg_expect(REG_DESKEW_OVERFLOWS, 0, '1, "DESKEW_OVERFLOWS after allowed backpressure");
 
+    // counterexample 3 of the release model: ready high one cycle in two, then one in
+    // three, while bursts of 16 rows wait in the deskew memories
+    throttle_stream(16, 100.0, 20);
+    #(150.0);
+    ready_cycles(2, 1000);
+    ready_cycles(3, 1000);
+    ready_pattern.mode = READY_ALWAYS;
+    #(800.0);
+    reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after ready in cycles");
+    reg_expect(REG_DESKEW_OVERFLOWS, 0, '1, "DESKEW_OVERFLOWS after ready in cycles");
+
     // overflow
     loss_allowed = 1;
     lost_before = lost_rows;
@@ -1097,12 +1218,69 @@ module htg_tb;
       fail("stream did not come back after the overflow");
     if (lost_rows == lost_before)
       fail("no rows were lost at the port after the overflow");
+
+    // counterexample 4 of the release model: an overflow while rows are still released
+    // one in three cycles, then a realignment, after which no row may leave twice
+    reg_read(REG_DESKEW_OVERFLOWS, overflows);
+    ready_pattern.set_cycle(core_cycle + 2, 3);
+    #(400.0);
+    ready_pattern.mode = READY_ALWAYS;
+    reg_expect(REG_DESKEW_OVERFLOWS, overflows + 1, '1, "DESKEW_OVERFLOWS after ready one cycle in three");
+    restart_alignment_markers();
+    delivered_before = rows_delivered;
+    #(1500.0);
+    if (rows_delivered <= delivered_before + 100)
+      fail("stream did not come back after the overflow with rows in flight");
     loss_allowed = 0;
     pause_stream();
     wait_quiet(800.0);
     reg_read(REG_LOST_RECORDS, counted);
     check_counted_loss("overflow", lost_rows - lost_before, counted, 0);
     check_analysis("backpressure", 1);
+  endtask
+
+  // Pauses of pause_ns after every group of rows, the same positions on every lane
+  task automatic throttle_stream(int rows, real pause_ns, int groups);
+    longint position;
+    position = lead_position() + 2;
+    for (int group = 1; group <= groups; group++)
+      source.pause(position + group * rows, pause_ns);
+  endtask
+
+  // record_ready high one cycle in length for a number of cycles; rows must wait in the
+  // deskew memories, so that the release runs against its credits
+  task automatic ready_cycles(int length, int cycles);
+    int high;
+    int taken;
+    int streak;
+    int longest;
+    high = 0;
+    taken = 0;
+    streak = 0;
+    longest = 0;
+    ready_pattern.set_cycle(core_cycle + 2, length);
+    repeat (2)
+      @(posedge core_clk);
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (record_ready === 1'b1) begin
+        high++;
+        if (record_valid === 1'b1) begin
+          taken++;
+          streak++;
+          if (streak > longest)
+            longest = streak;
+        end else begin
+          streak = 0;
+        end
+      end
+    end
+    note($sformatf("ready one cycle in %0d: %0d cycles high, %0d beats taken, at most %0d in a row", length, high,
+                   taken, longest));
+    if (high < cycles / length || high > cycles / length + 1)
+      fail($sformatf("bench: ready was high %0d of %0d cycles, one in %0d expected", high, cycles, length));
+    if (longest < 12)
+      fail($sformatf("bench: with ready one cycle in %0d no backlog of rows formed", length));
   endtask
 
   function automatic bit [255:0] sample_row(bit [5:0] metric, bit [23:0] value);
@@ -1855,8 +2033,10 @@ module htg_tb;
 
   function automatic real watchdog_ns();
     case (test_name)
-      "align", "errors", "histogram":
+      "align", "histogram":
         return 60000.0;
+      "errors":
+        return 100000.0;
       default:
         return 30000.0;
     endcase
@@ -1924,6 +2104,7 @@ module htg_tb;
     scoreboard_enable = 1;
     stall_record = 0;
     skew_sent = 0;
+    skew_sent_lane = '{0, 0, 0, 0};
     trigger_never = 8'd0;
     trigger_never_seen = 0;
     drain_left = 0;

@@ -28,6 +28,17 @@ package htg_tb_lane_tx_pkg;
     int            bad_headers_sent;
     int            error_blocks_sent;
     bit            garbage;
+    bit [1:0]      fill_before_am [longint];
+    int            junk_after_am;
+    int            junk_left;
+    int            junk_sent;
+
+    // the receiver's descrambler after a marker that it dropped as a control block
+    bit            spoil_pending;
+    bit [57:0]     spoil_history;
+    bit            spoiled;
+    bit [63:0]     spoiled_payload;
+    int            spoiled_blocks;
 
     // what went out last
     block_kind_t   last_kind;
@@ -54,6 +65,12 @@ package htg_tb_lane_tx_pkg;
       bad_headers_sent = 0;
       error_blocks_sent = 0;
       garbage = 0;
+      junk_after_am = 0;
+      junk_left = 0;
+      junk_sent = 0;
+      spoil_pending = 0;
+      spoiled = 0;
+      spoiled_blocks = 0;
       kept_since_am = 0;
       last_kind = BLOCK_FILL;
       bad_before = 0.0;
@@ -102,7 +119,28 @@ package htg_tb_lane_tx_pkg;
         scrambled[index] = bit_out;
         history = {history[56:0], bit_out};
       end
+
+      // what the receiver descrambles with the dropped marker in its history
+      spoiled = spoil_pending;
+      if (spoil_pending) begin
+        for (int index = 0; index < 64; index++) begin
+          spoiled_payload[index] = scrambled[index] ^ spoil_history[38] ^ spoil_history[57];
+          spoil_history = {spoil_history[56:0], scrambled[index]};
+        end
+        spoil_pending = 0;
+      end
       return scrambled;
+    endfunction
+
+    // A marker with a good header and more than 4 wrong bits is dropped as a control
+    // block, so it enters the receiver's descrambler history
+    function void marker_sent(bit [1:0] header, bit [63:0] payload, bit [63:0] flip);
+      if (header != 2'b10 || $countones(flip) <= 4)
+        return;
+      spoil_pending = 1;
+      spoil_history = history;
+      for (int index = 0; index < 64; index++)
+        spoil_history = {spoil_history[56:0], payload[index]};
     endfunction
 
     function bit [1:0] bad_header();
@@ -165,18 +203,42 @@ package htg_tb_lane_tx_pkg;
       if (next_position >= due)
         return fill_block();
 
-      // alignment marker
+      // control blocks that are neither marker nor fill, which the receiver drops; the
+      // lane's delay grows by one block for each
+      if (junk_left > 0) begin
+        junk_left--;
+        junk_sent++;
+        add_delay(1);
+        do
+          payload = {$urandom, $urandom};
+        while (payload == FILL_PAYLOAD);
+        last_kind = BLOCK_FILL;
+        return {scramble(payload), 2'b10};
+      end
+
+      // alignment marker, with a fill ahead of it where one is asked for
       if (source.is_am(next_position)) begin
+        if (fill_before_am.exists(next_position)) begin
+          header = fill_before_am[next_position];
+          fill_before_am.delete(next_position);
+          add_delay(1);
+          last_kind = BLOCK_FILL;
+          return {scramble(FILL_PAYLOAD), header};
+        end
         header = 2'b10;
         payload = AM_PATTERN;
         if (am_header.exists(next_position)) begin
           header = am_header[next_position];
           bad_headers_sent++;
         end
-        if (am_flip.exists(next_position))
+        if (am_flip.exists(next_position)) begin
           payload = payload ^ am_flip[next_position];
+          marker_sent(header, payload, am_flip[next_position]);
+        end
         next_position++;
         kept_since_am = 0;
+        junk_left = junk_after_am;
+        junk_after_am = 0;
         last_kind = BLOCK_AM;
         return {payload, header};
       end
@@ -196,7 +258,12 @@ package htg_tb_lane_tx_pkg;
       kept_since_am++;
       next_position++;
       next_row++;
-      return {scramble(payload), header};
+      payload = scramble(payload);
+      if (spoiled) begin
+        spoiled_blocks++;
+        source.received_payload[4 * longint'(next_row - 1) + lane] = spoiled_payload;
+      end
+      return {payload, header};
     endfunction
 
   endclass

@@ -6,7 +6,8 @@ package htg_tb_ready_pkg;
   typedef enum int {
     READY_ALWAYS,
     READY_RANDOM,
-    READY_BURSTY
+    READY_BURSTY,
+    READY_CYCLE
   } ready_mode_t;
 
   class htg_tb_ready;
@@ -22,6 +23,8 @@ package htg_tb_ready_pkg;
     real         arrival_rate;
     real         backlog;
     real         backlog_limit;
+    int          cycle_length;
+    longint      cycle_start;
 
     function new();
       mode = READY_ALWAYS;
@@ -33,6 +36,15 @@ package htg_tb_ready_pkg;
       arrival_rate = 0.95;
       backlog = 0.0;
       backlog_limit = 12.0;
+      cycle_length = 2;
+      cycle_start = 0;
+    endfunction
+
+    // High in the first cycle of every cycle_length, exactly, with no backlog limit
+    function void set_cycle(longint start_cycle, int length);
+      mode = READY_CYCLE;
+      cycle_start = start_cycle;
+      cycle_length = length;
     endfunction
 
     function void add_stall(longint start_cycle, int length);
@@ -66,6 +78,8 @@ package htg_tb_ready_pkg;
         backlog = backlog + arrival_rate;
         return 0;
       end
+      if (mode == READY_CYCLE)
+        return ((cycle - cycle_start) % cycle_length) == 0;
       case (mode)
         READY_RANDOM:
           ready = $urandom_range(99, 0) < ready_percent;

@@ -19,6 +19,7 @@ package htg_tb_source_pkg;
     // rows as sent, and the records that error blocks replace by empties
     bit [255:0]  rows [$];
     bit [7:0]    error_mask [$];
+    bit [63:0]   received_payload [longint];
     bit [255:0]  directed [$];
 
     real         row_period;
@@ -193,6 +194,9 @@ package htg_tb_source_pkg;
     function bit [255:0] expected_row(int index);
       bit [255:0] value;
       value = row(index);
+      for (int lane = 0; lane < 4; lane++)
+        if (received_payload.exists(4 * longint'(index) + lane))
+          value[64 * lane +: 64] = received_payload[4 * longint'(index) + lane];
       for (int record = 0; record < 8; record++)
         if (error_mask[index][record])
           value[32 * record +: 32] = 32'd0;
