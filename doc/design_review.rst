@@ -8,51 +8,57 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Only faults that could be shown
 by a failing case were kept. The plan was fixed for every finding, with no
 requirement eased, and the Mapusa-HTG specification is the fixed plan. A
-second review of the plan added six cases.
+second review of the plan added six cases, and the protocol models added four
+counterexamples of their own.
 
-Bench runs are named by their plusarg (``+test=NAME``). A status of planned
-means that the covering test or run is named but has not yet passed on the
-design.
+Bench runs are named by their plusarg (``+test=NAME``). All twelve runs pass
+in Verilator, and a status of passes names the runs that show it.
 
 First review
 ============
 
-==== ======================================= ======== ================================================ ============================= ========
-#    Failing case                            Severity Fix                                              Covered by                    Status
-==== ======================================= ======== ================================================ ============================= ========
-R1   record_ready taken into a flop at the   serious  The live record_ready loads the output register  backpressure (random and      planned
-     pin: the output learns of a taken beat           and a one-beat skid entry. The release stops on  bursty ready, beat-by-beat
-     one cycle late, so the stream falls to           four row credits, so four rows wait after a      scoreboard), workload
-     2 records a cycle                                stall.                                           (records_per_cycle),
-                                                                                                       placed timing of record_ready
-R2   rx_rst_n2 alone at pointers 6 and 6:    serious  The elastic buffer is reset as a pair, each      resets, reset_random          planned
-     the core sees 10 stale entries and the           reset synchronized into the other domain, and
-     lane runs 6 rows off until the next              empty until both resets end. The lane's reset
-     marker check                                     drops alignment at once.
-R3   A bin saturates while the total grows,  serious  The total adds only applied hits, a sticky bit   histogram (preset near        planned
-     so q = 128 is unreachable after 8.6 s            marks a lost hit, and a bin preset lets a test   2^32 - 1, drive past it)
+==== ======================================= ======== ================================================ ============================== =====================
+#    Failing case                            Severity Fix                                              Covered by                     Status
+==== ======================================= ======== ================================================ ============================== =====================
+R1   record_ready taken into a flop at the   serious  The live record_ready loads the output register  backpressure (random, bursty   passes (backpressure,
+     pin: the output learns of a taken beat           and a one-beat skid entry. The release stops on  and cyclic ready, beat-by-beat workload). Sign-off
+     one cycle late, so the stream falls to           four row credits, so four rows wait after a      scoreboard), workload          timing of
+     2 records a cycle                                stall.                                           (records_per_cycle 4.000),     record_ready not yet
+                                                                                                       timing of record_ready         run
+R2   rx_rst_n2 alone at pointers 6 and 6:    serious  The elastic buffer is reset as a pair, each      each reset alone in            passes (resets,
+     the core sees 10 stale entries and the           reset synchronized into the other domain, and    mid-traffic, all together      reset_random)
+     lane runs 6 rows off until the next              empty until both resets end. The lane's reset    from a random start at every
+     marker check                                     drops alignment at once.                         phase of a crossing
+R3   A bin saturates while the total grows,  serious  The total adds only applied hits, a sticky bit   a bin preset near 2^32 - 1     passes (histogram)
+     so q = 128 is unreachable after 8.6 s            marks a lost hit, and a bin preset lets a test   and driven past it
                                                       start near saturation.
-R4   A 25-cycle stall overflows a deskew     serious  lost_records is records sent less records        workload (lost_records 0,     planned
-     memory and 131,072 counted losses                delivered, limit 0. Counted losses are a figure  counted_losses printed),
-     leave lost_records at 0                          of their own.                                    backpressure (overflow)
-R5   Fills read before the descrambler and   serious  Only markers bypass the descrambler. Control     workload, workload_fast       planned
-     skipped past it corrupt the next 58              blocks are classified and fills dropped after    (all lanes +200 ppm)
-     bits on a +200 ppm lane                          it.
-R6   A true 48-block skew is counted as 49   serious  The window accepts 50 block periods, and the     align (48 blocks at opposite  planned
-     and drops alignment                              deskew room is taken from 50.                    ppm over clock phases, 52)
-R7   Drain after a 20-cycle stall: a visit   serious  Stalls are limited to 8 cycles in any 2.5 us     workload (scan_cadence_ns     planned
-     takes 2.48 us, and 2.53 us at 23                 for the cadence (worst visit 2.31 us). A fixed   with stalls at varied phases)
-                                                      scan slot cannot work at 0.94131 beats a cycle.
-R8   Timestamps in core cycles count the     minor    The timestamp counts rows taken, one per source  matcher (stalls between       planned
-     block's own stalls into a latency                block period.                                    start and end)
-R9   The loop budget left out the skew       minor    The forward register and its memory share one    routed timing of the twelve   planned
-     between forward register and memory              clock leaf, and the budget names the skew.       loops at the slow corner
-R10  A bad header on a fill keeps it as a    minor    A bad header where a marker is due is taken as   errors                        planned
-     row, and the lane runs one row ahead             the marker, and a failed check realigns at once
-                                                      on markers within the window.
-R11  An end meets a start that is seconds    minor    An open tag is closed as stale after 2^31 to     matcher (timestamp preset     planned
-     old and gives a wrapped latency                  3 x 2^30 rows.                                   near bit 30 changes)
-==== ======================================= ======== ================================================ ============================= ========
+R4   A 25-cycle stall overflows a deskew     serious  lost_records is records sent less records        lost_records 0 and             passes (workload,
+     memory and 131,072 counted losses                delivered, limit 0. Counted losses are a figure  counted_losses 0 at full       backpressure)
+     leave lost_records at 0                          of their own.                                    rate, an overflow counted in
+                                                                                                       LOST_RECORDS
+R5   Fills read before the descrambler and   serious  Only markers bypass the descrambler. Control     lanes at mixed ppm and all at  passes (workload,
+     skipped past it corrupt the next 58              blocks are classified and fills dropped after    +200 ppm, every record         workload_fast)
+     bits on a +200 ppm lane                          it.                                              checked
+R6   A true 48-block skew is counted as 49   serious  The window accepts 50 block periods, timed in    48 blocks at opposite ppm at   passes (align)
+     and drops alignment                              core cycles, and the deskew room is taken from   three clock phases through the
+                                                      50.                                              next marker, and 52 blocks
+R7   Drain after a 20-cycle stall: a visit   serious  Stalls are limited to 8 cycles in any 2.5 us     scan_cadence_ns 2,042.2 with   passes (workload)
+     takes 2.48 us, and 2.53 us at 23                 for the cadence (worst visit 2.31 us). A fixed   the allowed stalls at varied
+                                                      scan slot cannot work at 0.94131 beats a cycle.  phases
+R8   Timestamps in core cycles count the     minor    The timestamp counts rows taken, one per source  stalls between start and end   passes (matcher)
+     block's own stalls into a latency                block period.
+R9   The loop budget left out the skew       minor    The forward register and its memory share one    routed timing of the twelve    routed timing, not
+     between forward register and memory              clock leaf, and the budget names the skew.       loops at the slow corner       yet signed off
+R10  A bad header on a fill keeps it as a    minor    A bad header where a marker is due is taken as   bad headers on data, fill and  passes (errors)
+     row, and the lane runs one row ahead             the marker, and a failed check realigns at once  marker blocks, counters
+                                                      on markers within the window.                    against the model
+R11  An end meets a start that is seconds    minor    An open tag is closed as stale after 2^31 to     timestamp preset near bit 30   passes (matcher)
+     old and gives a wrapped latency                  3 x 2^30 rows.                                   changes and near the wrap
+==== ======================================= ======== ================================================ ============================== =====================
+
+For R9, the flow's own report on the routed block with extracted wires gives
+a positive core_clk setup slack, which takes in the twelve loops. Sign-off
+timing, at both corners with 5% OCV, has not run on it yet.
 
 The first review found sound the record format and slot mapping, four records
 per cycle at every histogram count, the elastic buffer depth, the deskew room,
@@ -66,29 +72,67 @@ review covered the ring under resets.
 Second review
 =============
 
-==== ======================================= ======== ================================================ ============================= ========
-#    Failing case                            Severity Design's answer                                  Covered by                    Status
-==== ======================================= ======== ================================================ ============================= ========
-1    Tags left open across a realignment     serious  The first beat after any loss or change of       matcher (overflow stall with  planned
-     pair with ends 10,000 rows later and             alignment carries a resync mark, which closes    open tags), backpressure
-     give wrong latencies unseen                      every open tag before its records and counts
-                                                      them in CLOSED_ON_RESYNC.
-2    The percentile compares bins read       serious  The total is latched at the start of each        histogram (two-bin split,     planned
-     early with a growing total, so q = 255           visit, and the percentile is defined as valid    q = 255, right after a clear)
-     finds no bin for 260 us after a clear            only for a nonzero total.
-3    A second ring request during a held     serious  One request per node. Others get a busy reply,   ring                          planned
-     bin read, or a packet arriving during            a third is dropped and counted. Replies go in
-     a reply, is lost or overwrites held              only between packets, with a 2-beat buffer for
+Every case held for the plan. The specification answered each one before the
+RTL was written, so none needed a change to the RTL.
+
+==== ======================================= ======== ================================================ ============================== =====================
+#    Failing case                            Severity Design's answer                                  Covered by                     Status
+==== ======================================= ======== ================================================ ============================== =====================
+1    Tags left open across a realignment     serious  The first beat after any loss or change of       a lane reset with every tag of passes (matcher)
+     pair with ends 10,000 rows later and             alignment carries a resync mark, which closes    every slot open,
+     give wrong latencies unseen                      every open tag before its records and counts     CLOSED_ON_RESYNC against the
+                                                      them in CLOSED_ON_RESYNC.                        model
+2    The percentile compares bins read       serious  The total is latched at the start of each        the percentile against the     built, the case
+     early with a growing total, so q = 255           visit, and the percentile is defined as valid    model once traffic stops. No   itself not tested
+     finds no bin for 260 us after a clear            only for a nonzero total.                        test compares it while the
+                                                                                                       total grows
+3    A second ring request during a held     serious  One request per node. Others get a busy reply,   busy replies, drops, passing   passes (ring)
+     bin read, or a packet arriving during            a third is dropped and counted. Replies go in    packets during a reply, bin
+     a reply, is lost or overwrites held              only between packets, with a 2-beat buffer for   reads armed and polled
      data                                             passing beats. Bin reads are armed and polled.
-4    One bit error in a marker or a fill     serious  At the due position a bad header or a payload    errors                        planned
-     header costs 16,383 rows                         within 4 bits is taken as the marker. Every
-                                                      other control block, and a bad-header block
-                                                      with the fill payload, is dropped as fill.
-5    A ring reset alone leaves a request in  serious  Both bridge halves reset when either reset is    resets, reset_random, ring    planned
-     the core, whose late acknowledge                 asserted, and neither takes a request until
-     answers a new read. A core reset alone           both end. A request cut off by a core reset
-     hangs the ring                                   gets an error reply.
-6    A scan read meets an increment's write  serious  On a match the scan takes that copy's word from  histogram (same-word hits     planned
-     on one word and edge, and the macro's            its forward register. The memory models return   with free cycles between)
-     read data is undefined                           the inverse of the old word there.
-==== ======================================= ======== ================================================ ============================= ========
+4    One bit error in a marker or a fill     serious  At the due position a bad header or a payload    forgiven markers on all four   passes (errors)
+     header costs 16,383 rows                         within 4 bits is taken as the marker. Every      lanes, fills with bad headers,
+                                                      other control block, and a bad-header block      a marker with 5 wrong bits
+                                                      with the fill payload, is dropped as fill.       while aligned
+5    A ring reset alone leaves a request in  serious  Both bridge halves reset when either reset is    ring and core resets during a  passes (ring, resets)
+     the core, whose late acknowledge                 asserted, and neither takes a request until      request, an access in the
+     answers a new read. A core reset alone           both end. A request cut off by a core reset      first ring cycle after each
+     hangs the ring                                   gets an error reply.                             reset
+6    A scan read meets an increment's write  serious  On a match the scan takes that copy's word from  hits on one bin and one word   passes (histogram,
+     on one word and edge, and the macro's            its forward register. The memory models return   back to back with the scan in  workload)
+     read data is undefined                           the inverse of the old word there, so a scan     the free cycles, bins read
+                                                      that used such a read would show wrong counts.   back against the model
+==== ======================================= ======== ================================================ ============================== =====================
+
+Protocol models
+===============
+
+Each counterexample of the Murphi models was a failing trace of a rule that
+the plan had left open or stated wrongly. The rule that fixes it is in the
+RTL, and each has a bench test of its own.
+
+==== ======================================= ============================================ ================================ ======================
+#    Model finding                           Fix                                          Bench test                       Status
+==== ======================================= ============================================ ================================ ======================
+M1   Lane alignment, window counted in       The window is timed in core cycles from the  lane 1 at 52 blocks, lane 0      passes (align). The
+     blocks written: the first lane drops    first marker, whatever the lanes write.      dropping three blocks after its  count of skew errors
+     blocks after its marker and holds the                                                marker: a skew error and no      is checked, not their
+     window open until its next marker                                                    alignment. At 48 blocks the      time
+                                                                                          lanes align
+M2   Lane alignment, a fill with a bad       The fill test comes before the due-position  such a fill right before the due passes (errors).
+     header just before a marker is taken as marker rule, and a later marker of a lane in marker while aligned: nothing    Cannot be exercised
+     the marker, and the real marker follows one window replaces the first.               lost, no realignment             during the first
+     in the same window                                                                                                    alignment
+M3   Release pipeline without credits: with  The release stops on row credits alone, 4 in ready high one cycle in two and  passes (backpressure)
+     ready toggling, two beats are released  the RTL.                                     one in three, 1,000 cycles each,
+     for each beat that leaves, and the skid                                              with the source in bursts of 16
+     buffer overflows                                                                     rows
+M4   Release pipeline, marker address kept   Recorded marker addresses are forgotten on a an overflow with releases in     passes (backpressure)
+     over a drop: the controller realigns at drop.                                        flight, then a realignment: no
+     once on the old marker and reads a row                                               row leaves twice
+     twice
+==== ======================================= ============================================ ================================ ======================
+
+The two-error case of the alignment model (a damaged fill a few rows before a
+marker, then a bad header on the last data block before it) has no bench
+test.

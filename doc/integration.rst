@@ -95,8 +95,9 @@ The capture buffer may hold record_ready low:
 
 * for at most 8 cycles in any 2.5 us to keep both the lossless stream and
   the scan cadence of 2.5 us,
-* for up to about 25 cycles (an estimate), at the full 48 blocks of lane
-  skew, without loss but with scan visits that may take longer than 2.5 us,
+* for up to about 25 cycles at the full 48 blocks of lane skew, without loss
+  but with scan visits that may take longer than 2.5 us. This figure is an
+  estimate that no run has measured.
 * for longer only at the cost of a deskew overflow, which drops alignment,
   loses up to one marker period of records and counts them in LOST_RECORDS.
 
@@ -138,23 +139,29 @@ tied or driven to 0.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the routed block into
-``build/handoff/``. The flow reaches placement so far, so none of these views
-has been built yet.
+The Makefile has no target that gathers the hand-off views yet. The flow
+reaches GDS, and these views exist so far, all in the flow's build folder.
 
-============= ====================================================================
-View          Contents
-============= ====================================================================
-GDS           the merged layout with the standard cells and memories
-LEF           the abstract: outline, pins and routing blockages
-Liberty       timing views at the slow corner (SS, 0.63 V, 100 C) and the fast
-              corner, from the routed block
-Netlist       the routed Verilog netlist with the scan chains
-SPEF          the extracted parasitics at each corner
-SDC           the constraints of the func mode and of the shift mode
-Pin orders    one list per edge, west to east or south to north, for the SerDes
-              owner (north) and the capture buffer owner (south)
-============= ====================================================================
+============= ============================================================== ===================
+View          Contents                                                       State
+============= ============================================================== ===================
+GDS           the merged layout with the standard cells, from the flow's     built (``make gds``)
+              final stage. The memories have no layout in the kit and stay
+              empty
+Netlist       the routed Verilog netlist with the scan chains, from the      built
+              final stage
+SDC           the constraints of the func mode and of the shift mode         in the repository
+LEF           the abstract: outline, pins and routing blockages              not yet built
+Liberty       timing views at the slow and the fast corner, from the routed  not yet built
+              block
+SPEF          the extracted parasitics at each corner                        not yet built
+Pin orders    one list per edge, west to east or south to north, for the     not yet built
+              SerDes owner (north) and the capture buffer owner (south)
+============= ============================================================== ===================
+
+The final stage also extracts the routed wires once for the flow's own timing
+report, but that is not yet a view for each corner. None of the views has
+passed sign-off.
 
 The memories' Liberty views are for the typical corner only. The block's
 timing takes a 10% derate on them, and its timing views are estimates until

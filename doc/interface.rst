@@ -49,8 +49,10 @@ is at the west end. The record, trigger, core clock and test pins sit in the
 centre of the south edge. North and south pins are on M5, west and east pins
 on M4.
 
-record_data, record_valid and trigger leave from flops at the pins.
-record_valid never depends on record_ready in the same cycle.
+record_data and trigger leave from flops at the pins. record_valid is its
+flop ANDed with the core reset as synchronized in the block, so it falls as
+soon as core_rst_n does. record_valid never depends on record_ready in the
+same cycle.
 
 In scan shift every clock port runs at 100 MHz, test_mode is 1 and scan_en
 selects shift (1) or capture (0). There are eight chains, each clocked by one
@@ -154,15 +156,26 @@ Alignment
 
 The first marker that the core sees opens a window, and the lowest-numbered
 lane among those whose marker opened it is the reference. The window is
-measured in time, whatever the lanes write. A lane's marker is accepted when
-the core sees it within 106 core cycles (50 block periods of 2 ns) of the
-reference marker, and LANE_SKEW then holds the number of blocks that the
-reference lane wrote in between. A later marker of a lane that the window
-has already recorded replaces the first, and while the block is not aligned
-the blocks between the two count as lost. The window completes when all four
-lanes are recorded, and otherwise it expires after 106 cycles. The crossing
-into core_clk moves each marker by a core cycle or two, so a true skew of up
-to 49 blocks is always accepted and one of 52 or more is always refused.
+measured in time, whatever the lanes write. Counting the core cycle in which
+the core sees the reference marker as cycle 0, a lane's marker is accepted
+when the core sees it in cycles 0 to 106, that is within 50 block periods of
+2 ns. The window completes when all four lanes are recorded, and otherwise it
+expires in cycle 107. The crossing into core_clk moves each marker by up to
+two core cycles, so a true skew of up to 49 blocks is always accepted, one of
+51 or more is always refused, and one of 50 can go either way.
+
+Besides the time, the window counts the blocks that the reference lane writes
+after its marker. LANE_SKEW holds that count as each lane's marker was
+recorded, and 0 for the lanes whose marker opened the window. A later marker
+of a lane that the window has already recorded replaces the first, with the
+count at the later marker, so a replaced reference lane does not read 0.
+While the block is not aligned, the blocks between the two markers count as
+lost.
+
+A marker that arrives with no window open opens a new one, also in the cycle
+in which a window expires. So one set of markers with a lane 52 blocks late
+counts two skew errors: the late lane's marker comes after the first window
+has expired, opens a window of its own, and that window expires too.
 Nothing aligns before the histograms have been cleared after a core reset,
 and after a loss of alignment only markers that arrive later count.
 
@@ -178,11 +191,13 @@ with no marker recorded.
 Window                                          Outcome
 =============================================== ============================================
 Not aligned, all four lanes recorded            Aligned on these markers.
-Not aligned, expires                            SKEW_ERRORS counts one.
+Not aligned, expires                            SKEW_ERRORS counts one. The recorded markers
+                                                are forgotten.
 Aligned, every marker at its expected address   Check passes, nothing changes.
 Aligned, every lane recorded or missing, every  Alignment kept, the missing lanes keep their
 recorded marker at its expected address, at     phase. AM_CHECK_FAILS counts one, nothing
-least one missing                               is lost.
+least one missing, or expires with every        is lost.
+recorded marker at its expected address
 Aligned, all four recorded, some off the        Realign at once on these markers.
 expected address                                AM_CHECK_FAILS and REALIGN_COUNT count one
                                                 each.
@@ -235,8 +250,9 @@ Bits     Field   Meaning
 A beat is taken in each cycle in which record_valid and record_ready are both
 1, and the block may offer the next beat in the following cycle. Once
 record_valid is 1, it and record_data hold until the beat is taken. Only a
-core reset takes a beat back, and record_valid falls as soon as core_rst_n
-does. While record_valid is 0, record_data holds its last value. The
+core reset takes a beat back. record_valid falls as soon as core_rst_n does,
+so no beat is taken at the first core_clk edge of a core reset, the edge at
+which the histograms reset. While record_valid is 0, record_data holds its last value. The
 histograms count exactly the beats that are taken, and the record stream is
 otherwise passed unchanged.
 

@@ -85,16 +85,22 @@ a fixed two-stage pipeline, and the controller keeps its own copy of each
 lane's write count. A count that arrives late can only delay a release.
 
 The controller takes alignment when all four lanes have shown a marker within
-50 block periods of each other. The window is measured in core cycles from
-the first marker (106 cycles), not in blocks written, because a lane that
-drops blocks after an error would otherwise hold the window open. A true skew of 48 blocks between a lane at +200 ppm and one at -200 ppm
-is counted as 47, 48 or 49 blocks, depending on the clock phases, so the
-window has one block more than that. The controller then releases row k of all
-four memories together, each at its own lane's marker address plus k. The
-release decision goes to every lane through one register beside its memory, so
-the four reads happen on one edge, although the lanes span the whole width of
-the block. A row is released only when every lane has written its block, and
-never past a marker whose window is still open.
+one window of 50 block periods, which it times in core cycles from the first
+marker. It does not count blocks written, because a lane that drops blocks
+after an error would otherwise hold the window open. The crossing into core_clk
+moves each marker by up to two core cycles, so a true skew of 48 blocks
+between a lane at +200 ppm and one at -200 ppm always falls inside the window,
+with a block to spare. The interface gives the window's length and which
+skews it always accepts and always refuses. Besides the time, the controller
+counts the blocks that the first lane writes after its marker, and that count
+at each later marker is the lane's skew.
+
+The controller then releases row k of all four memories together, each at its
+own lane's marker address plus k. The release decision goes to every lane
+through one register beside its memory, so the four reads happen on one edge,
+although the lanes span the whole width of the block. A row is released only
+when every lane has written its block, and never past a marker whose window is
+still open.
 
 Each later marker must fall on one row in every lane, one address before the
 previous marker modulo 64, since 16,383 rows separate two markers and a marker
@@ -109,11 +115,18 @@ are forgotten, and only markers written later can align the lanes.
 A lane can also miss a marker, for instance when more than 4 bits of it are
 wrong. The lane then keeps its phase and counts the block in the marker's
 place as the first of the next period. The controller takes a lane as
-missing once it has written 8 blocks past its expected marker address. If
-every other lane's marker is where it is expected, alignment is kept and
-only the check failure is counted, so one damaged marker costs no rows. Loss of lock in any lane, a lane reset, a skew beyond the
-window and a deskew overflow drop alignment in the same way. The records
-thrown away until the next alignment are counted in LOST_RECORDS.
+missing once it has written 8 blocks past its expected marker address with no
+marker recorded. The 8 blocks let a marker that a slip has moved by fewer
+blocks still arrive, and then it realigns the lanes because it is off its
+expected address. If every recorded marker is where it is expected and the
+other lanes are missing, alignment is kept and only the check failure is
+counted, so one damaged marker costs no rows. A window that expires with
+every recorded marker in phase ends the check the same way. Above about 42
+blocks of skew the expiry comes before a late lane's margin is reached.
+
+Loss of lock in any lane, a lane reset, a skew beyond the window and a deskew
+overflow drop alignment. The records thrown away until the next alignment
+are counted in LOST_RECORDS.
 
 Release and record stream
 -------------------------
@@ -135,6 +148,13 @@ the row buffer fills to four rows. When ready returns, those rows cover the
 five edges from a release decision to the port, and the backlog leaves at
 one beat every cycle. A release stopped by a registered copy of ready left
 only about two rows after an 8-cycle stall, and one cycle without a beat.
+
+record_valid is the output register's valid flop ANDed with the core reset
+as synchronized in the block. That reset asserts with the port, so
+record_valid falls as soon as core_rst_n does, and no beat is taken at the
+edge at which the histograms reset. The output register and the skid entry
+work from the flop itself and reset at that edge, so a beat that the reset
+takes back is dropped.
 
 The first beat released after any loss or change of alignment carries a resync
 mark to the analysis side, in stream order.
@@ -536,7 +556,9 @@ Lane input to its first flop          1,999 - 60 - 900 = 1,039 ps plus the captu
                                       that insertion plus 10 ps, so the input flops sit
                                       on a short branch of the lane tree.
 record_data, record_valid             941 - 28 - 380 = 533 ps after the mean core clock,
-                                      from a flop at the pin
+                                      from a flop at the pin. record_valid also passes
+                                      the AND with the synchronized core reset, and its
+                                      path from core_rst_n is held to 600 - 380 = 220 ps.
 record_ready to its load enables      533 ps to the output register and skid entry,
                                       about 260 loads
 trigger                               941 - 28 - 470 = 443 ps, from a flop at the pin
@@ -611,9 +633,15 @@ which leaves room for 8 to 9 more. A stall first moves up to four rows into
 the row buffer, and after that no row is released while each lane still
 writes 0.94131 / 2 = 0.47 blocks a core cycle. The capture buffer can
 therefore hold record_ready low for about 25 cycles before the memory
-overflows. This is an estimate from the pipeline depths, and the bench's
-backpressure run measures it. A longer stall is counted as a deskew overflow
-and forces realignment.
+overflows. This is an estimate from the pipeline depths and has not been
+measured. The bench's backpressure run shows only its two ends at 48 blocks
+of skew: a 14-cycle stall loses nothing, and a 400-cycle stall overflows. A
+longer stall is counted as a deskew overflow and forces realignment.
+
+The room is smaller just after a set of markers. The release waits at the
+recorded markers until their check ends, at most 8 blocks past the latest
+lane's marker, so a lane at 50 blocks of skew can reach 58 of its 59 blocks,
+and a stall in that short time can overflow the memory.
 
 Matcher ages
 ------------
@@ -655,22 +683,24 @@ Protocol models
 
 Lane alignment and the release pipeline were model-checked in Murphi before
 their RTL was written, each at the smallest size at which its requests
-collide. ``make model`` runs both outside CI. It compiles each model's
-checker at -O2 with -mcx16, and it fails on any error and on a run longer
-than five minutes. Both models were seen to fail on a bad variant.
+collide. The release model was checked again when the release changed to stop
+on row credits alone. ``make model`` runs both outside CI. It compiles each
+model's checker at -O2 with -mcx16, and it fails on any error and on a run
+longer than five minutes. Both models were seen to fail on a bad variant.
 
-================= ================================================ ========== ======== =======================
-Model             Size                                             States     Time     Result
-================= ================================================ ========== ======== =======================
-lane_alignment    2 lanes, 4 data rows per marker period, window   94,044     2 s      no error, alignment
-                  of 1 row, 4 rows per lane                                            always reachable
-release_pipeline  2 lanes, memory depth 4, 2 stages, 4-beat skid,  8,492,792  80 s     no error, no stuck
-                  2 row credits                                                        state
-================= ================================================ ========== ======== =======================
+================= ================================================ ========== ============ =======================
+Model             Size                                             States     Time         Result
+================= ================================================ ========== ============ =======================
+lane_alignment    2 lanes, 4 data rows per marker period, window   94,044     2 s          no error, alignment
+                  of 1 row, 4 rows per lane                                                always reachable
+release_pipeline  2 lanes, memory depth 4, 2 stages, row buffer    19,353,166 about 3 min  no error, no stuck
+                  of 2 rows, one-beat skid entry, 2 row credits                            state
+================= ================================================ ========== ============ =======================
 
-The times are for four threads, and both models together took 1 min 32 s.
-One run of the alignment model at 3 lanes (2,653,478 states, 178 s) also found
-no error, but it is not part of ``make model``.
+The times are for four threads. The release model takes most of the five
+minutes that ``make model`` allows. One run of the alignment model at 3 lanes
+(2,653,478 states, 178 s) also found no error, but it is not part of
+``make model``.
 
 Lane alignment
 --------------
@@ -686,14 +716,19 @@ does not expect is an error. The model checks that a released row holds one
 source row in every lane, that rows leave in source order, that the first
 row after an alignment follows a marker, that aligned lanes are locked and in
 phase, and that alignment returns within three marker periods once errors
-stop.
+stop. Like the RTL, it measures the window in time, in block periods of the
+first lane.
 
 It leaves out the count and release pipelines, memory addresses (each deskew
 memory is a queue with a count of rows to skip), record counting, the
 descrambler's spreading of a bad block, lock timing (one good header locks),
 fills as time, and more than one error per lane between two marker positions.
 With 4 rows per period two shifts would alias a whole period, which cannot
-happen in 16,384.
+happen in 16,384. It also has no window while aligned, since it checks each
+marker on its own row phase at once. The rules of the aligned window are
+therefore not model-checked: the 8-block margin for a missing marker, the
+release held at recorded markers until their check ends, and a later marker
+replacing the first while aligned.
 
 Release pipeline
 ----------------
@@ -701,24 +736,27 @@ Release pipeline
 The release model takes one core edge a step, with the lanes' writes and
 record_ready as inputs. It has the deskew memories with wrapping pointers,
 the write counts through two stages to the controller, the release back
-through two equal stages, the memory read register, two beats a row into the
-skid buffer and the output register on the live ready, the release stopped
-by the registered ready and by row credits, deskew overflow and realignment
-on the next marker rows. It checks that no row is read before its lane wrote it,
-that every lane reads on one edge and the row holds one source row, that no
-beat is lost, repeated or reordered at the port, that the skid buffer never
-overflows, and that no state is stuck.
+through two equal stages, the memory read register, a row buffer of as many
+rows as there are credits, the beat select, the one-beat skid entry and the
+output register on the live ready, the row credits with the registered
+return of a credit, deskew overflow and realignment on the next marker rows.
+A row can be released in any cycle, and only the credits stop it, as in the
+RTL. The model checks that no row is read before its lane wrote it, that
+every lane reads on one edge and the row holds one source row, that no beat
+is lost, repeated or reordered at the port, that the row buffer never takes a
+row while full, that the credits given out always equal the rows in flight
+and waiting, and that no state is stuck.
 
-Its lanes write at most every other cycle with at most one row of skew. It
-leaves out the window and the marker check (in the alignment model), lane
-errors, resets, release_enable, counters and skew over the window. Liveness
-(a beat always leaves again) did not finish within five minutes and is not
-proved.
+It has 2 credits where the RTL has 4. Its lanes write at most every other
+cycle with at most one row of skew. It leaves out the window and the marker
+check (in the alignment model), lane errors, resets, release_enable,
+counters and skew over the window. Liveness (a beat always leaves again) did
+not finish within five minutes and is not proved.
 
 Decisions and counterexamples
 -----------------------------
 
-The models settled these rules, which the data flow above already follows:
+The models settled these rules, which the data flow above follows:
 
 * The gather window is measured in time, not in blocks written.
 * A fill with a bad header is recognized before the due-position marker
@@ -729,47 +767,58 @@ The models settled these rules, which the data flow above already follows:
 * On a deskew overflow the block is dropped, so a release already in flight
   reads intact data.
 * On a loss of alignment the recorded marker addresses are forgotten.
-* The release needs row credits, which ready alone cannot replace.
+* The release needs row credits, and the credits alone keep the row buffer
+  and the skid entry from overflowing.
+
+Each counterexample became a bench test, and all of them pass.
 
 ==== =============================================== =========================================== ===============================
-#    Failing trace                                   Rule that fixes it                          Bench test (planned)
+#    Failing trace                                   Rule that fixes it                          Bench test
 ==== =============================================== =========================================== ===============================
 1    Window counted in blocks written: lane 1 is     Count the window in core cycles from the    align: lane 1 at 52 blocks,
-     2 blocks late, lane 0 takes its marker and      first marker.                               lane 0 dropping data after its
-     drops three data blocks, so the window stays                                                marker. The skew error comes
-     open until lane 0's next marker.                                                            51 blocks after lane 0's
-                                                                                                 marker, and no alignment forms
-                                                                                                 with the old marker.
+     2 blocks late, lane 0 takes its marker and      first marker.                               lane 0 dropping three blocks
+     drops three data blocks, so the window stays                                                after its marker. SKEW_ERRORS
+     open until lane 0's next marker.                                                            grows, no alignment forms and
+                                                                                                 no row leaves. At 48 blocks
+                                                                                                 the lanes align with lane 0's
+                                                                                                 writes as LANE_SKEW. The count
+                                                                                                 of skew errors is checked, not
+                                                                                                 the time of the error.
 2    A fill with a bad header just before the        Test for fill first, and let a later        errors: such a fill right
-     marker is taken as the marker, and the real     marker replace the first.                   before the marker on one lane,
-     marker follows in the same window.                                                          during the first alignment and
-                                                                                                 while aligned. No loss and no
-                                                                                                 check failure.
-3    Release on the registered ready alone: with     Release only while fewer rows than the      backpressure: ready toggling
-     ready toggling, two beats are released for      credit are released and not yet taken.      every cycle, and high one
-     each beat that leaves, and the skid buffer                                                  cycle in three, for 1,000
-     overflows.                                                                                  cycles at 48 blocks of skew.
+     marker is taken as the marker, and the real     marker replace the first.                   before the due marker on one
+     marker follows in the same window.                                                          lane while aligned. Nothing
+                                                                                                 lost, no realignment. During
+                                                                                                 the first alignment the marker
+                                                                                                 count is unknown, so the due
+                                                                                                 rule cannot be exercised then.
+3    Release without credits: with ready toggling,   Release only while fewer rows than the      backpressure: ready high one
+     two beats are released for each beat that       credit are released and not yet taken.      cycle in two, then one in
+     leaves, and the skid buffer overflows.                                                      three, for 1,000 cycles each
+                                                                                                 at 48 blocks of skew. Nothing
+                                                                                                 lost, no overflow. The source
+                                                                                                 sends bursts of 16 rows with
+                                                                                                 100 ns pauses, because ready
+                                                                                                 one cycle in three at full
+                                                                                                 rate would overflow the deskew
+                                                                                                 memory.
 4    Marker address kept over a drop: after an       Forget recorded marker addresses on a       backpressure: an overflow with
-     overflow the controller realigns at once on     drop.                                       a release in flight. Every
-     the old marker and reads a row twice.                                                       beat after the next resync is
-                                                                                                 a new row.
+     overflow the controller realigns at once on     drop.                                       ready one cycle in three, so
+     the old marker and reads a row twice.                                                       releases are in flight, then a
+                                                                                                 realignment. No row leaves
+                                                                                                 twice.
 ==== =============================================== =========================================== ===============================
 
 A run with two errors per period gave the same second marker in one window
 for a lane that had slipped a row and then met a bad header in the due
-position, and the replacement rule covers it. The errors run adds that case:
-a damaged fill a few rows before a marker, then a bad header on the last data
-block before it, during the first alignment.
+position, and the replacement rule covers it. No bench run has that case (a
+damaged fill a few rows before a marker, then a bad header on the last data
+block before it), so it is not tested.
 
-The design differs from the models in three places, none of which was
-model-checked. The release waits at a marker until its check is resolved,
-where the release model let it pass and moved a failed lane's read position.
-A lane counts as missing its marker once it is 8 blocks past the expected
-address, where the alignment model knew the due position. A lane at 50
-blocks of skew can then reach 58 of the 59 blocks of its deskew memory, so a
-stall in that short time can overflow it. The release stops on its row
-credits alone, where the release model also stopped it on the registered
-ready.
+The RTL's release stops on its row credits alone, which the release model now
+checks with 2 credits against the RTL's 4. The alignment model measures the
+window in time, as the RTL does. The rules of the aligned window, listed under
+Lane alignment, are in no model. Of them, only a missing marker while aligned
+has a bench test (the errors run).
 
 Verification
 ============
@@ -777,18 +826,53 @@ Verification
 The testbench reaches the block only through its ports. Its workload run
 drives all four lanes at full rate with 48 blocks of skew and a different
 offset within +/-200 ppm on each lane, and places the allowed stalls at varied
-phases of the scan. It prints these figures.
+phases of the scan. It prints these figures, shown here with the last run in
+Verilator.
 
-======================== =============================================================== ==========
-Figure                   Meaning                                                         Limit
-======================== =============================================================== ==========
-records_per_cycle        records taken per core cycle while a backlog drains after a     4.0 or
-                         stall                                                           more
-lost_records             records sent less records delivered at the record port          0
-counted_losses           records dropped by realignment or overflow, from the counters   printed
-scan_cadence_ns          longest revisit of any histogram at full load, with the         2,500 or
-                         allowed stalls                                                  less
-======================== =============================================================== ==========
+======================== ============================================================ ========== ========
+Figure                   Meaning                                                      Limit      Measured
+======================== ============================================================ ========== ========
+records_per_cycle        records taken per core cycle while a backlog drains after a  4.0 or     4.000
+                         stall                                                        more
+lost_records             records sent less records delivered at the record port       0          0
+counted_losses           records dropped by realignment or overflow, from the         printed    0
+                         counters
+scan_cadence_ns          longest revisit of any histogram at full load, with the      2,500 or   2,042.2
+                         allowed stalls                                               less
+======================== ============================================================ ========== ========
+
+The bench has twelve runs, each named by its plusarg (``+test=NAME``), and
+all twelve pass in Verilator. Sign-off's bench check passes all 20 of its
+items.
+
+=============== ==================================================================
+Run             What it drives and checks
+=============== ==================================================================
+workload        full rate, 48 blocks of skew, a different ppm on each lane, the
+                allowed stalls, the four figures above
+workload_fast   the same with every lane at +200 ppm
+resets          each reset alone in mid-traffic at its minimum length, and an
+                access in the first cycle after each
+reset_random    all resets together from a random start, at every phase of a
+                crossing
+align           48 blocks of skew at opposite ppm at several clock phases, 52
+                blocks, and a lane that drops blocks after its marker
+errors          bad headers on data, fill and marker blocks, markers within 4
+                bits, a fill with a bad header before a due marker, a marker
+                lost while aligned
+backpressure    random, bursty and cyclic ready, and deskew overflows
+histogram       both mappings, hits on one bin and one word, saturation by
+                preset, refused commands, percentile and triggers
+matcher         orphans, restarts, stalls inside a latency, wrap, stale tags and
+                the close on resync
+ring            busy and error replies, drops, passing packets during a reply,
+                ring and core resets during a request
+test_mode       resets reaching the logic directly with test_mode high
+lock            block lock header by header against a model of the rule
+=============== ==================================================================
+
+Of the mutants that sign-off inserts into the RTL, the bench catches 27 of 30
+over all modules and 20 of 20 in the control logic.
 
 Utilization, clock skew and insertion of each clock, Gray bus skew and delay,
 the SLVT share, scan shift through every chain, a four-state check that no
