@@ -19,6 +19,9 @@ read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 # Clock gates stay as instantiated, also those held open
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The reset synchronizers' test bypass stays as instantiated
+set_dont_touch [get_cells -hierarchical {*u_bypass *u_mode_inverter}]
+
 synthesize -stages $env(STAGES_DIR)
 
 write_netlist $env(NETLIST)
