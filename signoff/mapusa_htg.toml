@@ -1,10 +1,14 @@
 include = "signoff/mapusa_htg.limits.toml"
 design = "design.json"
 
+# The flow's build folder; a copy of a finished run can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/8_final.def"
+gds = "$flow/8_final.gds"
 
 # Modes
 [[mode]]
@@ -126,5 +130,5 @@ reason = "the request is held from its toggle until the acknowledge returns, and
 [[crossing]]
 scheme = "qualified"
 from = ["u_analysis.u_regs.response_data", "u_analysis.u_regs.response_error"]
-to = ["u_analysis.u_ring.slot_reply_data_q", "u_analysis.u_ring.slot_opcode_q"]
+to = ["u_analysis.u_ring.slot_reply_data_q", "u_analysis.u_ring.slot_kind_q"]
 reason = "the reply is held from the acknowledge toggle until the next request, and the ring node takes it only after the synchronized acknowledge"

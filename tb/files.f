@@ -5,5 +5,7 @@ tb/htg_tb_source.sv
 tb/htg_tb_lane_tx.sv
 tb/htg_tb_ready.sv
 tb/htg_tb_clock_gate_cell.sv
+tb/htg_tb_inverter_cell.sv
+tb/htg_tb_and_or_cell.sv
 tb/htg_tb_ring_host.sv
 tb/htg_tb.sv

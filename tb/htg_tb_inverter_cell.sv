@@ -1,0 +1,11 @@
+`timescale 1ns/1ps
+
+// Behavioral model of the kit's inverter cell
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = !A;
+
+endmodule
