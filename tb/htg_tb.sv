@@ -1415,6 +1415,161 @@ module htg_tb;
       check_range_sums("second mapping", index, (index + 1) % 2);
     check_revisits();
     check_analysis("after clears", 0);
+    percentile_after_clear();
+  endtask
+
+  // Every record of a row is a metric 7 sample, half of them 0 and half high, two of each
+  // in every beat and every copy taking both in turn
+  function automatic bit [255:0] split_row();
+    bit [255:0] row;
+    for (int index = 0; index < 8; index++)
+      row[32 * index +: 32] = htg_tb_source::make_record(2'd1, 6'd7, ((index + index / 4) % 2) ? 24'd51200 : 24'd0);
+    return row;
+  endfunction
+
+  // Status and trigger bits of completed visits, read between two equal HIST_VISITS reads
+  task automatic sample_visit(int index, bit [7:0] trigger_mask, ref bit [31:0] status_of [int],
+                              ref bit [7:0] triggers_of [int]);
+    bit [31:0] opened;
+    bit [31:0] closed;
+    bit [31:0] status;
+    bit [31:0] state;
+    reg_read(hist_address(index, HIST_VISITS), opened);
+    reg_read(hist_address(index, HIST_STATUS), status);
+    reg_read(REG_TRIGGER_STATE, state);
+    reg_read(hist_address(index, HIST_VISITS), closed);
+    if (opened != closed)
+      return;
+    if (status_of.exists(opened) && (status_of[opened] != status || triggers_of[opened] != (state[7:0] & trigger_mask)))
+      fail($sformatf("histogram %0d visit %0d read status %h triggers %b, then %h %b", index, opened, status_of[opened],
+                     triggers_of[opened], status, state[7:0] & trigger_mask));
+    status_of[opened] = status;
+    triggers_of[opened] = state[7:0] & trigger_mask;
+  endtask
+
+  // Checks each visit read after the first hit. Visits up to first_visits ended before that hit
+  // and latched T = 0. The visit in progress then latched T = 0, or a few hits if it began just
+  // before the first write. The first visit that latched hits reads bin 0 when it began within
+  // a few cycles of the first write, because bin 0 has grown past q T / 256 by the time it is
+  // read, and the high bin otherwise. Every later visit reads the high bin.
+  task automatic check_visits(int index, int high_bin, int valid_bit, int limit_bit, bit [31:0] first_visits,
+                              bit [31:0] status_of [int], bit [7:0] triggers_of [int]);
+    bit [31:0] status;
+    bit [7:0]  expected;
+    int        settled;
+    bit        earlier_valid;
+    settled = 0;
+    foreach (status_of[visit]) begin
+      status = status_of[visit];
+      earlier_valid = status_of.exists(visit - 1) && status_of[visit - 1][2];
+      if (status[1] || status[0])
+        fail($sformatf("histogram %0d visit %0d status %h has clearing or saturated set", index, visit, status));
+      if (visit <= first_visits) begin
+        if (status[2] || status[15:8] != 8'd0)
+          fail($sformatf("histogram %0d visit %0d latched T = 0 but reads valid %0d bin %0d", index, visit, status[2],
+                         status[15:8]));
+      end else if (visit == first_visits + 1) begin
+        if (status[2] ? (status[15:8] != 8'd0 && status[15:8] != 8'(high_bin)) : (status[15:8] != 8'd0))
+          fail($sformatf("histogram %0d visit %0d, in progress at the first hit, reads valid %0d bin %0d", index,
+                         visit, status[2], status[15:8]));
+      end else if (visit == first_visits + 2 && !earlier_valid) begin
+        if (!status[2] || (status[15:8] != 8'd0 && status[15:8] != 8'(high_bin)))
+          fail($sformatf("histogram %0d visit %0d, the first to latch hits, reads valid %0d bin %0d", index, visit,
+                         status[2], status[15:8]));
+      end else begin
+        settled++;
+        if (!status[2] || status[15:8] != 8'(high_bin))
+          fail($sformatf("histogram %0d visit %0d reads valid %0d bin %0d, expected bin %0d", index, visit, status[2],
+                         status[15:8], high_bin));
+      end
+      expected = 8'd0;
+      expected[valid_bit] = status[2];
+      expected[limit_bit] = status[2] && status[15:8] >= 8'(high_bin);
+      if (triggers_of[visit] != expected)
+        fail($sformatf("histogram %0d visit %0d with status %h gives triggers %b, expected %b", index, visit, status,
+                       triggers_of[visit], expected));
+    end
+    note($sformatf("histogram %0d: %0d visits read, %0d of them after the first with hits, from visit %0d", index,
+                   status_of.size(), settled, first_visits));
+    if (settled < 2)
+      fail($sformatf("bench: histogram %0d has %0d visits read after the first with hits", index, settled));
+  endtask
+
+  // Second review, case 2: a total that kept growing through a visit would leave no bin
+  // reaching q T / 256 for the first hundred visits closed a clear. Histogram 1 maps the high
+  // hits to bin 200, so that the result of such a search, bin 255, differs from the right one.
+  task automatic percentile_after_clear();
+    bit [31:0] first_visits [2];
+    bit [31:0] visits [2];
+    bit [31:0] status_of_0 [int];
+    bit [31:0] status_of_1 [int];
+    bit [7:0]  triggers_of_0 [int];
+    bit [7:0]  triggers_of_1 [int];
+    bit [31:0] status;
+    longint    beats_before;
+    real       first_hit;
+    int        bin_list [$];
+    for (int index = 0; index < histograms; index++) begin
+      set_histogram_enable(index, 0);
+      clear_histogram(index);
+    end
+    #(200.0);
+    configure_histogram(0, 1, 0, 6'd7, 5'd0, 32'd0, 8'd255);
+    configure_histogram(1, 1, 0, 6'd7, 5'd8, 32'd0, 8'd255);
+    configure_histogram(2, 1, 0, 6'd8, 5'd0, 32'd0, 8'd255);
+    configure_trigger(0, 0, 1, 255, 0, 0);
+    configure_trigger(1, 0, 1, 0, 0, 0);
+    configure_trigger(2, 1, 1, 200, 0, 0);
+    configure_trigger(3, 1, 1, 201, 0, 0);
+    configure_trigger(4, 2, 1, 0, 0, 0);
+    configure_trigger(5, 2, 1, 255, 0, 0);
+    configure_trigger(6, 1, 1, 0, 0, 0);
+    configure_trigger(7, 0, 0, 0, 0, 0);
+
+    // T = 0: no valid percentile, and no condition 1 trigger even at limit 0
+    #(400.0);
+    for (int index = 0; index < histograms; index++)
+      reg_expect(hist_address(index, HIST_STATUS), 32'd0, 32'hFF07, $sformatf("histogram %0d HIST_STATUS with T = 0",
+                 index));
+    check_analysis("percentile with no hits", 0);
+    if (trigger !== 8'd0)
+      fail($sformatf("trigger port %b with every total 0", trigger));
+    trigger_never = 8'b0011_1000;
+
+    // full load of split hits, read from the first hit on
+    for (int row = 0; row < 6000; row++)
+      source.directed.push_back(split_row());
+    source.mix = MIX_IDLE;
+    beats_before = beats_taken;
+    resume_stream();
+    while (beats_taken == beats_before)
+      @(posedge core_clk);
+    first_hit = $realtime;
+    reg_read(hist_address(0, HIST_VISITS), first_visits[0]);
+    reg_read(hist_address(1, HIST_VISITS), first_visits[1]);
+    if ($realtime - first_hit > 1500.0)
+      fail("bench: visits at the first hit were read too late to be sure that they latched T = 0");
+    visits = first_visits;
+    while ((visits[0] < first_visits[0] + 6 || visits[1] < first_visits[1] + 6) && $realtime - first_hit < 16000.0) begin
+      sample_visit(0, 8'b0000_0011, status_of_0, triggers_of_0);
+      sample_visit(1, 8'b0100_1100, status_of_1, triggers_of_1);
+      reg_read(hist_address(2, HIST_STATUS), status);
+      if (status[2] || status[15:8] != 8'd0)
+        fail($sformatf("histogram 2 with T = 0 reads valid %0d bin %0d during traffic", status[2], status[15:8]));
+      reg_read(hist_address(0, HIST_VISITS), visits[0]);
+      reg_read(hist_address(1, HIST_VISITS), visits[1]);
+    end
+    if (visits[0] < first_visits[0] + 6 || visits[1] < first_visits[1] + 6)
+      fail($sformatf("bench: visits went from %0d and %0d to %0d and %0d in 16 us of traffic", first_visits[0],
+                     first_visits[1], visits[0], visits[1]));
+    check_visits(0, 255, 1, 0, first_visits[0], status_of_0, triggers_of_0);
+    check_visits(1, 200, 6, 2, first_visits[1], status_of_1, triggers_of_1);
+    pause_stream();
+    wait_quiet(600.0);
+    check_analysis("percentile after clear", 0);
+    bin_list = '{0, 200, 255};
+    check_bins("percentile after clear", 0, bin_list);
+    check_bins("percentile after clear", 1, bin_list);
   endtask
 
   task automatic histogram_triggers();
@@ -2033,8 +2188,10 @@ module htg_tb;
 
   function automatic real watchdog_ns();
     case (test_name)
-      "align", "histogram":
+      "align":
         return 60000.0;
+      "histogram":
+        return 90000.0;
       "errors":
         return 100000.0;
       default:
