@@ -82,10 +82,11 @@ RTL was written, so none needed a change to the RTL.
      pair with ends 10,000 rows later and             alignment carries a resync mark, which closes    every slot open,
      give wrong latencies unseen                      every open tag before its records and counts     CLOSED_ON_RESYNC against the
                                                       them in CLOSED_ON_RESYNC.                        model
-2    The percentile compares bins read       serious  The total is latched at the start of each        the percentile against the     built, the case
-     early with a growing total, so q = 255           visit, and the percentile is defined as valid    model once traffic stops. No   itself not tested
-     finds no bin for 260 us after a clear            only for a nonzero total.                        test compares it while the
-                                                                                                       total grows
+2    The percentile compares bins read       serious  The total is latched at the start of each        hits split between bin 0 and   passes (histogram)
+     early with a growing total, so q = 255           visit, and the percentile is defined as valid    a high bin at full load after
+     finds no bin for 260 us after a clear            only for a nonzero total.                        a clear, q = 255, percentile
+                                                                                                       and triggers read visit by
+                                                                                                       visit during the traffic
 3    A second ring request during a held     serious  One request per node. Others get a busy reply,   busy replies, drops, passing   passes (ring)
      bin read, or a packet arriving during            a third is dropped and counted. Replies go in    packets during a reply, bin
      a reply, is lost or overwrites held              only between packets, with a 2-beat buffer for   reads armed and polled
