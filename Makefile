@@ -1,13 +1,15 @@
 DESIGN := mapusa_htg
 BUILD := build/flow
 REPORTS := $(BUILD)/reports
-PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
 include tools/tools.mk
+include tools/sim.mk
 
 # Sources
 RTL_FILES := rtl/htg_pkg.sv $(sort $(filter-out rtl/htg_pkg.sv,$(wildcard rtl/*.sv))) $(RTL_EXTRA)
@@ -24,6 +26,12 @@ CELL_LIBS := $(foreach vt,$(VTS), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+FAST_CELL_LIBS := $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz)
 MACROS := fakeregfile_64x64 fakeram7_256x32 fakeregfile_128x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -33,12 +41,13 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 FLOW_LIB := $(filter-out flow/lib/image.tcl,$(wildcard flow/lib/*.tcl))
 BLOCK_DIR := flow/$(DESIGN)
 
-export DESIGN THREADS PLATFORM_DIR CELL_LIBS MACRO_LIBS LEF_FILES
+export DESIGN THREADS PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS LEF_FILES
 export FLOW_DIR := flow
 export BLOCK_DIR
 export BUILD_DIR := $(BUILD)
 export REPORT_DIR := $(REPORTS)
 export SDC_FILE := $(FUNC_SDC)
+export SHIFT_SDC_FILE := constraints/shift.sdc
 
 # Each stage runs again only when the content of its inputs changes.
 # $(1) files, $(2) settings
@@ -49,13 +58,18 @@ define content_sum
 endef
 
 .PHONY: ci check-tools check-floorplan model
-.PHONY: all synth floorplan pdn place picture equivalence equivalence-synth equivalence-place versions clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts groute route final gds signoff signoff-timing picture equivalence equivalence-synth equivalence-place versions clean-flow FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(BUILD)/placed.png
+cts: $(BUILD)/5_cts.odb
+groute: $(BUILD)/6_groute.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/8_final.odb
+gds: $(BUILD)/8_final.gds $(BUILD)/routed.png
 
 # Synthesis
 $(BUILD)/1_synth.sum: FORCE
@@ -89,6 +103,67 @@ $(BUILD)/4_place.sum: $(BUILD)/3_pdn.odb FORCE
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.sum
 	$(call run_stage,place,4_place)
+
+# Clock trees with the core trunk, then setup and hold repair at both corners
+$(BUILD)/5_cts.sum: $(BUILD)/4_place.odb FORCE
+	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/cts.tcl $(BLOCK_DIR)/scan.tcl,$(FAST_CELL_LIBS))
+
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.sum
+	$(call run_stage,cts,5_cts)
+
+# Global route with repair on its wires
+$(BUILD)/6_groute.sum: $(BUILD)/5_cts.odb FORCE
+	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/groute.tcl,$(FAST_CELL_LIBS))
+
+$(BUILD)/6_groute.odb: $(BUILD)/6_groute.sum
+	$(call run_stage,groute,6_groute)
+
+# Detailed route
+$(BUILD)/7_route.sum: $(BUILD)/6_groute.odb FORCE
+	$(call content_sum,$< $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/route.tcl,$(FAST_CELL_LIBS))
+
+$(BUILD)/7_route.odb: $(BUILD)/7_route.sum
+	$(call run_stage,route,7_route)
+
+# Fill, the final database and its timing on extracted wires
+$(BUILD)/8_final.sum: $(BUILD)/7_route.odb FORCE
+	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/final.tcl,$(FAST_CELL_LIBS))
+
+$(BUILD)/8_final.odb: $(BUILD)/8_final.sum
+	$(call run_stage,final,8_final)
+
+# Layout stream with the kit's layer map. The technology file names its LEFs relative to the DEF,
+# so a copy names them in full. The kit's RAMs have no layout and stay empty.
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_SCRIPT := $(FLOW_HOME)/util/def2stream.py
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(LEF_FILES),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
+	test $$(grep -o '<lef-files>' $@ | wc -l) -eq $(words $(LEF_FILES))
+
+$(BUILD)/8_final.gds: $(BUILD)/8_final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake(ram|regfile).*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/8_final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(BUILD)/8_final.part.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(STREAM_SCRIPT) > $(BUILD)/8_final_gds.log 2>&1 || { tail -20 $(BUILD)/8_final_gds.log; exit 1; }
+	! grep -q 'ERROR' $(BUILD)/8_final_gds.log
+	mv $(BUILD)/8_final.part.gds $@
+
+# Picture of the routed block from its GDS
+PYTHON_EXE ?= /opt/eda/bin/python
+
+$(BUILD)/routed.png: $(BUILD)/8_final.gds flow/lib/image.py
+	$(PYTHON_EXE) flow/lib/image.py $(BUILD)/8_final.gds $@ > $(BUILD)/routed_image.log 2>&1 || { tail -20 $(BUILD)/routed_image.log; exit 1; }
+	test -s $@
+
+# Sign-off of the whole block, one run at a time on the machine
+SIGNOFF_JOBS ?= 2
+
+signoff: $(BUILD)/8_final.gds $(BUILD)/routed.png
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)
+
+# Timing and electrical groups alone, between layouts
+signoff-timing: $(BUILD)/8_final.odb
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/$(DESIGN)_timing
 
 # $(1) script, $(2) stage
 define run_stage
@@ -134,7 +209,7 @@ versions:
 	@$(EQUIVALENCE_VERSION)
 
 clean-flow:
-	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/placed.png $(REPORTS) $(EQUIVALENCE_DIR)
+	rm -rf $(BUILD)/[1-8]_* $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/klayout.lyt $(REPORTS) $(EQUIVALENCE_DIR)
 
 # Tools that the machine image provides, and which no package installs
 check-tools:
@@ -147,7 +222,7 @@ CI_DIR := build/ci
 FLOORPLAN_CHECK = openroad -exit -no_splash scripts/check_floorplan.tcl
 
 ci: check-tools
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/signoff
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff
 	$(MAKE) place equivalence-place
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/4_place.def --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
@@ -155,11 +230,12 @@ ci: check-tools
 # The check must pass on the placed block, catch its own planted defects, and fail without its inputs.
 check-floorplan: $(BUILD)/4_place.odb
 	mkdir -p $(CI_DIR)
-	DEF_FILE=$(BUILD)/4_place.def $(FLOORPLAN_CHECK)
-	SELF_TEST=1 DEF_FILE=$(BUILD)/4_place.def $(FLOORPLAN_CHECK)
-	! DEF_FILE=$(CI_DIR)/absent.def $(FLOORPLAN_CHECK)
+	DEF_FILE=$(BUILD)/4_place.def START_DEF=$(BUILD)/2_floorplan.def $(FLOORPLAN_CHECK)
+	SELF_TEST=1 DEF_FILE=$(BUILD)/4_place.def START_DEF=$(BUILD)/2_floorplan.def $(FLOORPLAN_CHECK)
+	! DEF_FILE=$(CI_DIR)/absent.def START_DEF=$(BUILD)/2_floorplan.def $(FLOORPLAN_CHECK)
+	! DEF_FILE=$(BUILD)/4_place.def START_DEF=$(CI_DIR)/absent.def $(FLOORPLAN_CHECK)
 	sed '/^PINS /,/^END PINS/d' $(BUILD)/4_place.def > $(CI_DIR)/no_pins.def
-	! DEF_FILE=$(CI_DIR)/no_pins.def $(FLOORPLAN_CHECK)
+	! DEF_FILE=$(CI_DIR)/no_pins.def START_DEF=$(BUILD)/2_floorplan.def $(FLOORPLAN_CHECK)
 
 # Protocol models, outside CI
 MODELS := lane_alignment release_pipeline
@@ -173,3 +249,79 @@ build/murphi/%.log: murphi/%.m
 	timeout 300 build/murphi/$* > $@.part
 	grep -q "No error found" $@.part
 	mv $@.part $@
+
+# Scan shift through every chain of the latest netlist
+.PHONY: check-scan check-reset-x
+SCAN_NETLIST ?= $(lastword $(BUILD)/4_place.v $(wildcard $(BUILD)/7_route.v $(BUILD)/8_final.v))
+SCAN_DIR := build/check/scan
+CELL_MODELS := $(foreach group,AO OA INVBUF SIMPLE,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+  $(wildcard tests/cases/cells/*.v)
+SCAN_CHECK = SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/check_scan.py --cell-models $(CELL_MODELS) --macro-models $(wildcard macros/*.sv)
+
+check-scan:
+	$(SCAN_CHECK) --netlist $(SCAN_NETLIST) --work $(SCAN_DIR)/netlist
+	$(SCAN_CHECK) --netlist $(SCAN_NETLIST) --work $(SCAN_DIR)/self_test --self-test
+	! $(SCAN_CHECK) --netlist $(SCAN_DIR)/absent.v --work $(SCAN_DIR)/absent
+
+# Four-state run: no control output unknown after the resets
+RESET_DIR := build/check/reset_x
+RESET_FILES = $(RTL_FILES) $(wildcard macros/*.sv) tests/cases/cells/ICGx1_ASAP7_75t_R.v \
+  $(foreach group,AO INVBUF,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v) tests/cases/htg_reset_x_bench.sv
+
+check-reset-x:
+	mkdir -p $(RESET_DIR)
+	$(RESET_SIMULATOR) $(RESET_FILES) > $(RESET_DIR)/run.log 2>&1 || { tail -20 $(RESET_DIR)/run.log; exit 1; }
+	grep -E '^(X|RESET|OUTPUT) ' $(RESET_DIR)/run.log
+	grep -qx 'RESET X PASS' $(RESET_DIR)/run.log
+	! $(RESET_SIMULATOR) $(RESET_FILES) +omit_reset=core > $(RESET_DIR)/omit_core.log 2>&1
+	grep -E '^(X|RESET|OUTPUT) ' $(RESET_DIR)/omit_core.log
+	grep -q '^OUTPUT record_valid FAIL' $(RESET_DIR)/omit_core.log
+
+# Own checks on the routed block: clock trees, Gray pointer buses and threshold flavours
+CHECKS_DIR := build/checks
+ROUTED_DEF ?= $(firstword $(wildcard $(BUILD)/8_final.def) $(BUILD)/7_route.def)
+GRAY_REPORT ?= $(CHECKS_DIR)/gray_buses.rpt
+CHECK_THREADS ?= 4
+CHECK_TOOL = openroad -exit -no_splash
+CHECK_ROUTED = DEF_FILE=$(CHECKS_DIR)/routed.def SPEF_FILE=$(CHECKS_DIR)/routed.spef THREADS=$(CHECK_THREADS)
+
+# $(1) log, then the command; the log is shown without the tools' notes
+define run_check
+	$(2) > $(1) 2>&1; status=$$?; grep -v '^\[\(INFO\|WARNING\)' $(1); test $$status -eq 0
+endef
+
+.PHONY: checks checks-self-test check-clocks check-gray check-vt
+
+checks: check-floorplan check-clocks check-gray check-vt
+
+$(CHECKS_DIR)/routed.spef: $(ROUTED_DEF) scripts/extract_routed.tcl
+	mkdir -p $(CHECKS_DIR)
+	$(call run_check,$(CHECKS_DIR)/extract.log,DEF_FILE=$(ROUTED_DEF) RULES_FILE=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  SPEF_FILE=$@.next RENAMED_DEF=$(CHECKS_DIR)/routed.def THREADS=$(CHECK_THREADS) $(CHECK_TOOL) scripts/extract_routed.tcl)
+	mv $@.next $@
+
+check-clocks: $(CHECKS_DIR)/routed.spef
+	$(call run_check,$(CHECKS_DIR)/clocks_slow.log,$(CHECK_ROUTED) CORNER=slow $(CHECK_TOOL) scripts/check_clocks.tcl)
+	$(call run_check,$(CHECKS_DIR)/clocks_fast.log,$(CHECK_ROUTED) CORNER=fast $(CHECK_TOOL) scripts/check_clocks.tcl)
+
+check-gray: $(CHECKS_DIR)/routed.spef
+	$(call run_check,$(CHECKS_DIR)/gray.log,$(CHECK_ROUTED) REPORT_FILE=$(GRAY_REPORT) $(CHECK_TOOL) scripts/check_gray.tcl)
+
+check-vt:
+	mkdir -p $(CHECKS_DIR)
+	$(call run_check,$(CHECKS_DIR)/vt.log,DEF_FILE=$(ROUTED_DEF) $(CHECK_TOOL) scripts/check_vt.tcl)
+
+# Each check must catch its planted defects and fail without its inputs.
+checks-self-test: $(CHECKS_DIR)/routed.spef
+	$(call run_check,$(CHECKS_DIR)/clocks_self_test.log,SELF_TEST=1 $(CHECK_ROUTED) CORNER=slow $(CHECK_TOOL) scripts/check_clocks.tcl)
+	$(call run_check,$(CHECKS_DIR)/gray_self_test.log,SELF_TEST=1 $(CHECK_ROUTED) REPORT_FILE=$(CHECKS_DIR)/gray_self_test.rpt $(CHECK_TOOL) scripts/check_gray.tcl)
+	$(call run_check,$(CHECKS_DIR)/vt_self_test.log,SELF_TEST=1 DEF_FILE=$(ROUTED_DEF) $(CHECK_TOOL) scripts/check_vt.tcl)
+	! $(CHECK_ROUTED) SPEF_FILE=$(CHECKS_DIR)/absent.spef CORNER=slow $(CHECK_TOOL) scripts/check_clocks.tcl
+	! $(CHECK_ROUTED) CORNER=typical $(CHECK_TOOL) scripts/check_clocks.tcl
+	! $(CHECK_ROUTED) DEF_FILE=$(CHECKS_DIR)/absent.def REPORT_FILE=$(CHECKS_DIR)/absent.rpt $(CHECK_TOOL) scripts/check_gray.tcl
+	! $(CHECK_ROUTED) $(CHECK_TOOL) scripts/check_gray.tcl
+	head -n 2500000 $(CHECKS_DIR)/routed.spef > $(CHECKS_DIR)/truncated.spef
+	! $(CHECK_ROUTED) SPEF_FILE=$(CHECKS_DIR)/truncated.spef REPORT_FILE=$(CHECKS_DIR)/truncated.rpt $(CHECK_TOOL) scripts/check_gray.tcl
+	! DEF_FILE=$(CHECKS_DIR)/absent.def $(CHECK_TOOL) scripts/check_vt.tcl
+	! DEF_FILE=$(ROUTED_DEF) RULES_FILE=$(CHECKS_DIR)/absent.rules SPEF_FILE=$(CHECKS_DIR)/absent.spef \
+	  RENAMED_DEF=$(CHECKS_DIR)/absent.def $(CHECK_TOOL) scripts/extract_routed.tcl

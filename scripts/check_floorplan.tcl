@@ -76,18 +76,23 @@ proc check_settings {} {
     "macro keep-out $::macro_halo um, $::pin_edge_halo um on the pin edge"
 }
 
-# Outline and starting utilization
+# Outline, and the starting utilization on the scan netlist before any repair, as the floorplan left it
 proc check_outline {} {
-  global aspect_tolerance utilization_tolerance
+  global aspect_tolerance utilization_tolerance start_block
   lassign [die_size] width height
   set aspect [expr {$width / $height}]
   report [expr {abs($aspect / 3.5 - 1.0) <= $aspect_tolerance}] \
     [format "outline %.2f x %.2f um, aspect %.3f (3.5 within %.0f%%)" $width $height $aspect [expr {100 * $aspect_tolerance}]] aspect
 
-  set core [[block] getCoreArea]
+  set start_die [$start_block getDieArea]
+  set placed_die [[block] getDieArea]
+  report [expr {[$start_die dx] == [$placed_die dx] && [$start_die dy] == [$placed_die dy]}] \
+    "floorplan and placed design share the outline" outline
+
+  set core [$start_block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set used 0.0
-  foreach inst [[block] getInsts] {
+  foreach inst [$start_block getInsts] {
     set master [$inst getMaster]
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
@@ -376,7 +381,7 @@ proc is_scan_flop {inst} {
 }
 
 proc is_repeater {inst} {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 # The next scan input or the chain's output port on a net, through the repeaters that repair added
@@ -508,7 +513,7 @@ proc check_all {} {
 
 # Each defect, applied to the design in memory, must give its check a failure that it did not have.
 proc self_test {} {
-  global failed_items
+  global failed_items start_block
   set caught 0
   set defects {
     {lane pin on the south edge} check_pins {
@@ -548,8 +553,8 @@ proc self_test {} {
     }
     {two macros more} check_outline {
       set master [[lindex [macros] 0] getMaster]
-      odb::dbInst_create [block] $master extra_macro_0
-      odb::dbInst_create [block] $master extra_macro_1
+      odb::dbInst_create $start_block $master extra_macro_0
+      odb::dbInst_create $start_block $master extra_macro_1
     }
   }
   foreach {name check defect} $defects {
@@ -576,7 +581,7 @@ proc self_test {} {
 }
 
 if {[catch {
-  foreach name {DEF_FILE LEF_FILES FLOW_DIR BLOCK_DIR THREADS} {
+  foreach name {DEF_FILE START_DEF LEF_FILES FLOW_DIR BLOCK_DIR THREADS} {
     if {![info exists ::env($name)]} {
       error "$name is not set"
     }
@@ -592,6 +597,14 @@ if {[catch {
   if {[ord::get_db_block] == "NULL"} {
     error "$::env(DEF_FILE) gives no design"
   }
+  if {![file exists $::env(START_DEF)]} {
+    error "no floorplan DEF at $::env(START_DEF)"
+  }
+  set start_database [odb::dbDatabase_create]
+  foreach lef $::env(LEF_FILES) {
+    odb::read_lef $start_database $lef
+  }
+  set start_block [[odb::read_def [$start_database getTech] $::env(START_DEF)] getBlock]
   check_all
   if {[info exists ::env(SELF_TEST)] && $::env(SELF_TEST)} {
     set verdict [self_test]

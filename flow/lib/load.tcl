@@ -30,3 +30,15 @@ proc write_stage {name} {
 proc set_layer_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
+
+# Slow and fast corners for repair; the RAMs have typical views only, the same in both
+proc read_stage_corners {name} {
+  define_corners slow fast
+  foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+  read_db $::env(BUILD_DIR)/$name.odb
+}

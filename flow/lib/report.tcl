@@ -78,8 +78,8 @@ proc report_thresholds {file limit} {
   }
 }
 
-# Setup slack at the slow corner for each capturing clock
-proc report_clock_slack {file} {
+# Setup slack for each capturing clock, or hold slack with min
+proc report_clock_slack {file {delay max}} {
   set report [open $file w]
   puts $report [format "%-10s %10s %12s %10s" clock wns_ps tns_ps failing]
   set clocks {}
@@ -88,12 +88,12 @@ proc report_clock_slack {file} {
   }
   foreach clock [lsort $clocks] {
     set worst ""
-    foreach path_end [find_timing_paths -path_delay max -path_group $clock -group_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay $delay -path_group $clock -group_path_count 1] {
       set worst [get_property $path_end slack]
     }
     set total 0.0
     set failing 0
-    set ends [find_timing_paths -path_delay max -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set ends [find_timing_paths -path_delay $delay -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
     foreach path_end $ends {
       set slack [expr {[get_property $path_end slack]}]
       set total [expr {$total + $slack}]
@@ -110,4 +110,31 @@ proc report_clock_slack {file} {
 
 proc report_timing_paths {file} {
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $file
+}
+
+# Insertion and skew of each clock at register and RAM clock pins, late arrivals with the late derate.
+# The tool's own reports follow for each corner; their skew also holds the early and late derates.
+proc report_clock_tree {file} {
+  set report [open $file w]
+  puts $report [format "%-10s %7s %12s %12s %9s" clock pins min_late_ps max_late_ps skew_ps]
+  set clocks {}
+  foreach clock [all_clocks] {
+    lappend clocks [get_property $clock name]
+  }
+  foreach clock [lsort $clocks] {
+    set pins [all_registers -clock $clock -clock_pins]
+    set earliest 1e9
+    set latest -1e9
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      set earliest [expr {min($earliest, $arrival)}]
+      set latest [expr {max($latest, $arrival)}]
+    }
+    puts $report [format "%-10s %7d %12.1f %12.1f %9.1f" $clock [llength $pins] $earliest $latest [expr {$latest - $earliest}]]
+  }
+  close $report
+  foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 1 >> $file
+    report_clock_skew -corner $corner -digits 1 >> $file
+  }
 }

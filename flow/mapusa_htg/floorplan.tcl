@@ -67,9 +67,15 @@ place_pin_row [concat ring_out_valid [bus_bits ring_out_data 0 31]] M4 east [exp
 # Macro placement.
 # The RAMs have all pins on their west edge in R0, on their east edge in MY.
 set placed_macros {}
+# The pins sit in a column 0.024 um wide at the pin edge. With that column on an M5 track the router
+# left spacing faults on M4 at every pin, so each column is centred between two M5 tracks.
 proc put_macro {inst x y orientation} {
   global placed_macros
-  set x [snap $x 0.054]
+  set width [microns [[$inst getMaster] getWidth]]
+  set pin_column [expr {$orientation eq "MY" ? $x + $width - 0.012 : $x + 0.012}]
+  set pin_column [snap $pin_column 0.048 0.036]
+  set x [expr {$orientation eq "MY" ? $pin_column + 0.012 - $width : $pin_column - 0.012}]
+  set x [snap $x 0.001]
   set y [snap $y 0.27]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   lappend placed_macros [list $inst $orientation]
@@ -79,21 +85,35 @@ set left [microns [[[ord::get_db_block] getCoreArea] xMin]]
 set bottom [microns [[[ord::get_db_block] getCoreArea] yMin]]
 set top [microns [[[ord::get_db_block] getCoreArea] yMax]]
 
-# Histogram clusters along the south edge, each copy pair facing across its increment loops,
-# the scan adders between the pairs
+# Histogram clusters along the south edge, each copy pair facing across its two increment loops,
+# the scan adders between the pairs.
+# Each pair's channel holds both loops, since a loop placed behind its RAM reaches the pins only around it.
 set cluster_slots {0.3 0.7 0.1 0.9}
-set gap 10.0
+set loop_channel 15.0
 set cluster_top $bottom
 set clusters_right_of_centre_limit 0.0
+set right [microns [[[ord::get_db_block] getCoreArea] xMax]]
 set histograms [find_instances "u_analysis/g_hist*/u_histogram/g_copy\\\[0\\\]/*u_macro"]
 for {set histogram 0} {$histogram < [llength $histograms]} {incr histogram} {
-  set cluster_centre [expr {[lindex $cluster_slots $histogram] * $die_width}]
   set adders 4.0
-  for {set copy 0} {$copy < 4} {incr copy} {
+  set cluster_width [expr {4 * [microns [[[lindex $histograms 0] getMaster] getWidth]] + 2 * $loop_channel + $adders}]
+  set cluster_centre [expr {[lindex $cluster_slots $histogram] * $die_width}]
+  set cluster_centre [expr {max($cluster_centre, $left + $cluster_width / 2.0)}]
+  set cluster_centre [expr {min($cluster_centre, $right - $cluster_width / 2.0)}]
+  # Copy s takes its values from the matcher of slot s, whose tag RAM lies s places along the centre row.
+  # The copy whose matcher is nearest goes to the end of the cluster next to the centre, since that RAM
+  # turns its back to the centre, and the farthest goes to the RAM facing the centre across a channel.
+  if {$cluster_centre < $die_width / 2.0} {
+    set copy_at_position {2 1 3 0}
+  } else {
+    set copy_at_position {3 0 2 1}
+  }
+  for {set position 0} {$position < 4} {incr position} {
+    set copy [lindex $copy_at_position $position]
     set ram [find_instance "u_analysis/g_hist\\\[$histogram\\\]/u_histogram/g_copy\\\[$copy\\\]/*u_macro"]
     set width [microns [[$ram getMaster] getWidth]]
-    set half [expr {2 * $width + $gap + $adders / 2.0}]
-    switch $copy {
+    set half [expr {2 * $width + $loop_channel + $adders / 2.0}]
+    switch $position {
       0 {put_macro $ram [expr {$cluster_centre - $half}] $bottom MY}
       1 {put_macro $ram [expr {$cluster_centre - $adders / 2.0 - $width}] $bottom R0}
       2 {put_macro $ram [expr {$cluster_centre + $adders / 2.0}] $bottom MY}
@@ -125,14 +145,19 @@ for {set lane 0} {$lane < 4} {incr lane} {
   }
 }
 
-# Tag RAMs in two facing pairs about the centre line, matchers between each pair.
+# Tag RAMs in a row about the centre line, every pin edge facing it.
+# The matchers take their records from the centre, so slots 1 and 2 share the middle channel,
+# and slots 0 and 3 each have a channel of their own behind them.
 # They sit above the histogram clusters where a small outline brings the clusters under them.
 set centre [expr {$die_width / 2.0}]
 set tag_bottom [expr {$bottom + 14.0}]
 set tag_rams [find_instances "u_analysis/g_slot*/u_matcher/*u_macro"]
 set tag_width [microns [[[lindex $tag_rams 0] getMaster] getWidth]]
 set tag_height [microns [[[lindex $tag_rams 0] getMaster] getHeight]]
-if {$centre - 28.0 < $clusters_right_of_centre_limit + 2 * $macro_halo} {
+set middle_channel 14.0
+set outer_channel 8.0
+set tag_half [expr {2 * $tag_width + $outer_channel + $middle_channel / 2.0}]
+if {$centre - $tag_half < $clusters_right_of_centre_limit + 2 * $macro_halo} {
   set tag_bottom [expr {$cluster_top + 2 * $macro_halo}]
 }
 if {$tag_bottom + $tag_height > $top - $macro_halo} {
@@ -141,16 +166,32 @@ if {$tag_bottom + $tag_height > $top - $macro_halo} {
 for {set slot 0} {$slot < 4} {incr slot} {
   set ram [find_instance "u_analysis/g_slot\\\[$slot\\\]/u_matcher/*u_macro"]
   switch $slot {
-    0 {put_macro $ram [expr {$centre - 28.0}] $tag_bottom MY}
-    1 {put_macro $ram [expr {$centre - 28.0 + $tag_width + $gap}] $tag_bottom R0}
-    2 {put_macro $ram [expr {$centre + 28.0 - 2 * $tag_width - $gap}] $tag_bottom MY}
-    3 {put_macro $ram [expr {$centre + 28.0 - $tag_width}] $tag_bottom R0}
+    0 {put_macro $ram [expr {$centre - $tag_half}] $tag_bottom MY}
+    1 {put_macro $ram [expr {$centre - $middle_channel / 2.0 - $tag_width}] $tag_bottom MY}
+    2 {put_macro $ram [expr {$centre + $middle_channel / 2.0}] $tag_bottom R0}
+    3 {put_macro $ram [expr {$centre + $tag_half - $tag_width}] $tag_bottom R0}
   }
 }
 
 set all_macros [find_instances *u_macro]
 if {[llength $placed_macros] != [llength $all_macros]} {
   error "placed [llength $placed_macros] of [llength $all_macros] macros"
+}
+
+# No two keep-outs overlap
+set halo_units [database_units $macro_halo]
+foreach first $placed_macros {
+  set box [[lindex $first 0] getBBox]
+  foreach second $placed_macros {
+    set other [[lindex $second 0] getBBox]
+    if {[lindex $first 0] eq [lindex $second 0]} {
+      continue
+    }
+    if {[$box xMax] + $halo_units > [$other xMin] - $halo_units && [$box xMin] - $halo_units < [$other xMax] + $halo_units
+        && [$box yMax] + $halo_units > [$other yMin] - $halo_units && [$box yMin] - $halo_units < [$other yMax] + $halo_units} {
+      error "[[lindex $first 0] getName] and [[lindex $second 0] getName] stand too close"
+    }
+  }
 }
 
 foreach entry $placed_macros {

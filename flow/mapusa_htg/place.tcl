@@ -13,7 +13,8 @@ global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 stitch_scan_chains
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1 -incremental
 
-# Buffers for slew, load and fan-out, scan_en's tree among them
+# A buffer at every port, then buffers for slew, load and fan-out, scan_en's tree among them
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

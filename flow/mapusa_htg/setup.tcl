@@ -27,3 +27,7 @@ set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *x
 
 # Signals on M1 to M7, power on M8 and M9
 set signal_layers M1-M7
+
+
+# Hold slack kept in hand by every repair after the clock trees, for the fast corner and the wires to come
+set hold_margin 15

@@ -1,0 +1,315 @@
+source $::env(BLOCK_DIR)/setup.tcl
+source $::env(BLOCK_DIR)/scan.tcl
+source $::env(FLOW_DIR)/lib/clock.tcl
+read_stage_corners 4_place
+read_constraints
+set_dont_use $dont_use_cells
+
+# Tree nets above the leaves on M6 and M7
+set trunk_layers M6-M7
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+# The kit's estimate for clock wires is M1's resistance, while the trees run on M5 and above.
+set clock_wire_layer M5
+set_wire_rc -clock -layer $clock_wire_layer
+
+set trunk_root_cell BUFx24_ASAP7_75t_SL
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set tree_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set ram_leaf_cell BUFx16f_ASAP7_75t_SL
+set ram_leaf_delay 75
+set ram_only_leaf_delay 35
+set delay_index 0
+set trunk_taps 8
+set clock_skew_target 50
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set trunk_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2.0}]
+
+# RAM clock pins off the core clock while its tree is built; they join their registers' leaves after it.
+set ram_clock_pins {}
+foreach ram [find_instances *u_macro] {
+  foreach iterm [$ram getITerms] {
+    if {[string match -nocase *clk [clock_pin_name $iterm]] && [$iterm getNet] != "NULL"} {
+      lappend ram_clock_pins [list $ram [clock_pin_name $iterm] [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "RAM clock pins held off the tree: [llength $ram_clock_pins]"
+
+# Core trunk.
+# A root buffer at the mid-south pin climbs to the middle of the strip, and a balanced binary trunk along it
+# ends in taps at the middle of eight equal columns.
+set core_clock [$block findNet core_clk]
+set sinks {}
+foreach iterm [$core_clock getITerms] {
+  lappend sinks $iterm
+}
+
+set trunk_cells {}
+set trunk_nets {}
+proc build_trunk {input left right depth} {
+  global trunk_cell trunk_y trunk_cells trunk_nets
+  set middle [expr {($left + $right) / 2.0}]
+  set name core_clk_trunk_${depth}_[expr {int($middle)}]
+  set output [add_clock_buffer $name $trunk_cell $middle $trunk_y $input]
+  lappend trunk_cells [[ord::get_db_block] findInst $name]
+  if {$depth == 0} {
+    return [list $output]
+  }
+  lappend trunk_nets $output
+  concat [build_trunk $output $left $middle [expr {$depth - 1}]] [build_trunk $output $middle $right [expr {$depth - 1}]]
+}
+
+set port_x [lindex [iterm_location [lindex $sinks 0]] 0]
+foreach bpin [[$block findBTerm core_clk] getBPins] {
+  set port_x [microns [expr {([[$bpin getBBox] xMin] + [[$bpin getBBox] xMax]) / 2}]]
+}
+set root [add_clock_buffer core_clk_root $trunk_root_cell $port_x $core_bottom $core_clock]
+lappend trunk_cells [$block findInst core_clk_root]
+lappend trunk_nets $root
+set depth [expr {int(round(log($trunk_taps) / log(2)))}]
+set taps [build_trunk $root $core_left $core_right $depth]
+
+# Each sink goes to the tap of its column
+set column_width [expr {($core_right - $core_left) / [llength $taps]}]
+foreach iterm $sinks {
+  set x [lindex [iterm_location $iterm] 0]
+  set column [expr {min([llength $taps] - 1, max(0, int(($x - $core_left) / $column_width)))}]
+  $iterm disconnect
+  $iterm connect [lindex $taps $column]
+}
+detailed_placement
+
+# Clock gates at a drive that carries their branch with few tree levels
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+  }
+}
+
+# Trees behind every clock gate first, so that the trees above see the gates' insertion delays,
+# then below the taps, and of the lane and ring clocks from their pins
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+foreach tap $taps {
+  lappend tree_nets [$tap getName]
+}
+foreach port {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
+  lappend tree_nets $port
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_cell -buf_list $tree_cells -max_skew $clock_skew_target
+
+# Each branch was built alone, so a gate sits at the bottom of its column's tree and its branch ends late.
+# Gates move up to the tap of their column, or to the pin of a lane or the ring, which evens the branches.
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set port [clock_root $clock_pin]
+  if {$port eq "core_clk"} {
+    set x [lindex [iterm_location $clock_pin] 0]
+    set column [expr {min([llength $taps] - 1, max(0, int(($x - $core_left) / $column_width)))}]
+    set target [lindex $taps $column]
+  } else {
+    set target [$block findNet $port]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $target
+}
+
+# Arrivals on the built tree
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# The column trees came out with different depths. A column that ends early gets trunk stages in front of
+# its tap until it is within half a stage of the latest column.
+proc balance_columns {report_file} {
+  global block trunk_cell trunk_cells trunk_nets
+  set column_sum [dict create]
+  set column_count [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set tap [clock_tap [sta::sta_to_db_pin $pin] core_clk_trunk_0_]
+    if {$tap == ""} {
+      continue
+    }
+    if {![dict exists $column_sum $tap]} {
+      dict set column_sum $tap 0.0
+    }
+    dict incr column_count $tap
+    dict set column_sum $tap [expr {[dict get $column_sum $tap] + [get_property $pin arrival_max_rise]}]
+  }
+  set latest 0.0
+  dict for {tap count} $column_count {
+    dict set column_mean $tap [expr {[dict get $column_sum $tap] / $count}]
+    set latest [expr {max($latest, [dict get $column_mean $tap])}]
+  }
+  set balance_report [open $report_file w]
+  dict for {tap mean} $column_mean {
+    set tap_cell [$block findInst $tap]
+    lassign [iterm_location [$tap_cell findITerm A]] x y
+    set behind [expr {$latest - $mean}]
+    set stages 0
+    while {1} {
+      set before [get_property [get_pins $tap/A] arrival_max_rise]
+      set input [[$tap_cell findITerm A] getNet]
+      set output [add_clock_buffer ${tap}_delay_$::delay_index $trunk_cell $x $y $input]
+      [$tap_cell findITerm A] disconnect
+      [$tap_cell findITerm A] connect $output
+      estimate_parasitics -placement
+      set added [expr {[get_property [get_pins $tap/A] arrival_max_rise] - $before}]
+      if {$behind - $added < -$behind} {
+        # This stage overshoots by more than the column lay behind, so it goes again.
+        [$tap_cell findITerm A] disconnect
+        [$tap_cell findITerm A] connect $input
+        odb::dbInst_destroy [$block findInst ${tap}_delay_$::delay_index]
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        break
+      }
+      lappend trunk_cells [$block findInst ${tap}_delay_$::delay_index]
+      lappend trunk_nets $output
+      set behind [expr {$behind - $added}]
+      incr stages
+      incr ::delay_index
+    }
+    puts $balance_report [format "%-26s %6d sinks, mean arrival %6.1f ps, %d stages added, %+.1f ps left" \
+      $tap [dict get $column_count $tap] $mean $stages [expr {-$behind}]]
+  }
+  close $balance_report
+}
+balance_columns $::env(REPORT_DIR)/5_cts_columns.rpt
+detailed_placement
+estimate_parasitics -placement
+
+# Each RAM gets a leaf of its own, driven from the tree that serves the registers it works with.
+# A histogram copy's forward register moves onto its RAM's leaf; other RAMs go beside the nearest free leaf.
+# Its driver is the level of that tree that arrives a leaf's delay ahead of the median register,
+# a longer delay where the leaf also carries a wide register.
+set register_arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  lappend register_arrivals [get_property $pin arrival_max_rise]
+}
+set register_arrivals [lsort -real $register_arrivals]
+set median_arrival [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+set core_leaves [free_leaf_nets core_clk]
+set rams {}
+foreach entry $ram_clock_pins {
+  dict lappend rams [lindex $entry 0] [lindex $entry 1]
+}
+set ram_report [open $::env(REPORT_DIR)/5_cts_ram_clocks.rpt w]
+set index 0
+dict for {ram pins} $rams {
+  set path [source_path [$ram getName]]
+  set registers {}
+  if {[regexp {^(.*/g_copy\[\d\]/u_counter)/} $path -> counter]} {
+    set registers [find_instances "[string map {[ \\[ ] \\]} $counter]/forward_q*"]
+    set beside [[[lindex $registers 0] findITerm CLK] getNet]
+  } else {
+    lassign [iterm_location [$ram findITerm [lindex $pins 0]]] x y
+    set beside [nearest_net $core_leaves $x $y]
+  }
+  if {$beside == ""} {
+    error "no leaf beside [$ram getName]"
+  }
+  set leaf_delay [expr {[llength $registers] ? $ram_leaf_delay : $ram_only_leaf_delay}]
+  set parent [[[net_driver $beside] findITerm A] getNet]
+  set best_miss 1e9
+  set net $parent
+  while {1} {
+    set upper [net_driver $net]
+    if {$upper == "" || [is_clock_gate $upper]} {
+      break
+    }
+    set miss [expr {abs([get_property [get_pins [$upper getName]/Y] arrival_max_rise] + $leaf_delay - $median_arrival)}]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set parent $net
+    }
+    if {[string match core_clk_* [$upper getName]]} {
+      break
+    }
+    set net [[$upper findITerm A] getNet]
+  }
+  set sink_x {}
+  set sink_y {}
+  foreach iterm [concat [lmap pin $pins {$ram findITerm $pin}] [lmap register $registers {$register findITerm CLK}]] {
+    lassign [iterm_location $iterm] x y
+    lappend sink_x $x
+    lappend sink_y $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$sink_x] / [llength $sink_x]}]
+  set y [expr {[tcl::mathop::+ {*}$sink_y] / [llength $sink_y]}]
+  set leaf [add_clock_buffer ram_clock_leaf_$index $ram_leaf_cell $x $y $parent]
+  foreach pin $pins {
+    [$ram findITerm $pin] connect $leaf
+  }
+  foreach register $registers {
+    set clock_pin [$register findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+  }
+  puts $ram_report "[$ram getName] $pins [$leaf getName] beside [$beside getName], [llength $registers] registers with it"
+  incr index
+}
+close $ram_report
+detailed_placement
+
+# Port budgets count from the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# The branches are evened out by clock, with the RAMs on them
+report_clock_tree $::env(REPORT_DIR)/5_cts_clock_tree_built.rpt
+repair_clock_tree -no_timing -max_skew $clock_skew_target -rounds 4
+
+# The trunk stays as built
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+foreach inst $trunk_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach net $trunk_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+estimate_parasitics -placement
+report_clock_tree $::env(REPORT_DIR)/5_cts_clock_tree.rpt
+report_clock_slack $::env(REPORT_DIR)/5_cts_before_repair_clock_slack.rpt
+
+# Setup, then hold with a margin, at both corners
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_tree $::env(REPORT_DIR)/5_cts_clock_tree_repaired.rpt
+report_clock_slack $::env(REPORT_DIR)/5_cts_clock_slack.rpt
+report_clock_slack $::env(REPORT_DIR)/5_cts_hold_slack.rpt min
+report_timing_paths $::env(REPORT_DIR)/5_cts_paths.rpt
+report_utilization $::env(REPORT_DIR)/5_cts_utilization.rpt
+report_thresholds $::env(REPORT_DIR)/5_cts_thresholds.rpt $slvt_limit
+
+write_stage 5_cts
