@@ -57,7 +57,7 @@ define content_sum
 	@if cmp -s $@ $@.next; then rm $@.next; else mv $@.next $@; fi
 endef
 
-.PHONY: ci check-tools check-floorplan model
+.PHONY: ci check-tools check-floorplan model own-checks
 .PHONY: all synth floorplan pdn place cts groute route final gds signoff signoff-timing picture equivalence equivalence-synth equivalence-place versions clean-flow FORCE
 all: place
 
@@ -158,8 +158,16 @@ $(BUILD)/routed.png: $(BUILD)/8_final.gds flow/lib/image.py
 # Sign-off of the whole block, one run at a time on the machine
 SIGNOFF_JOBS ?= 2
 
+# The project's own checks run whatever the verdict, and both must pass.
 signoff: $(BUILD)/8_final.gds $(BUILD)/routed.png
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN); \
+	  verdict=$$?; \
+	  $(MAKE) -k own-checks; \
+	  own=$$?; \
+	  test $$verdict -eq 0 && test $$own -eq 0
+
+# Targets of the specification that the sign-off command does not measure
+own-checks: checks checks-self-test check-scan check-reset-x
 
 # Timing and electrical groups alone, between layouts
 signoff-timing: $(BUILD)/8_final.odb
@@ -222,7 +230,7 @@ CI_DIR := build/ci
 FLOORPLAN_CHECK = openroad -exit -no_splash scripts/check_floorplan.tcl
 
 ci: check-tools
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 	$(MAKE) place equivalence-place
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/4_place.def --out $(CI_DIR)/early
 	$(MAKE) check-floorplan

@@ -433,22 +433,25 @@ A 3.5:1 core of 24,800 um2 is about 295 um wide (W) and 84 um high. These
 figures are estimates and are replaced by the outline that 52% gives on the
 synthesized netlist.
 
-The first synthesis of the whole block at three histograms gave the figures
-below, and the floorplan sizes the outline from them. The RTL is not frozen,
-so the outline will move until it is.
+The first synthesis of the whole block at three histograms, and the frozen
+RTL (commit 44e1334), gave the figures below. The floorplan sizes the outline
+from the scan netlist at 52%, so the frozen column is the block's outline.
 
-==================== ============ ==================
-Item                 Estimate     First synthesis
-==================== ============ ==================
-Cells                38,000       76,832
-Flops                14,000       15,906
-Cell area (um2)      7,200        12,014
-Tap area (um2)                    187
-Macro area (um2)     5,711        5,712
-Core area (um2)      24,800       34,470
-Outline (um)         295 x 84     353.4 x 101.0 (die)
-Utilization          52%          52.0%
-==================== ============ ==================
+==================== ============ ================== ==================
+Item                 Estimate     First synthesis    RTL freeze
+==================== ============ ================== ==================
+Cells                38,000       76,832             78,510
+Flops                14,000       15,906             16,329
+Cell area (um2)      7,200        12,014             12,328
+Tap area (um2)                    187                182
+Macro area (um2)     5,711        5,712              5,712
+Core area (um2)      24,800       34,470             35,037
+Outline (um)         295 x 84     353.4 x 101.0      356.29 x 101.79
+Utilization          52%          52.0%              52.0%
+==================== ============ ================== ==================
+
+At RTL freeze the die is 356.29 um wide and 101.79 um high, 36,267 um2, with a
+core margin of 1.35 um on every side.
 
 Regions
 -------

@@ -1,0 +1,42 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is the flow's own report at
+SS with 5% OCV and 10% on the RAMs (placement parasitics up to placement,
+extracted wires after routing), worst of SS and FF for hold. Overflow is global
+route edges over the adjusted capacity; DRC is the router's own check. Area is
+the core. A dash means the stage did not measure it. The records beside this
+file give the paths, the diagnosis and the fix.
+
+=====  ===========  ========  =========  =============  ==========  ==========  ===========  ======================
+Run    Commit       Stage     WNS (ps)   TNS (ps)       Hold (ps)   Overflow    DRC          Core area (um2)
+=====  ===========  ========  =========  =============  ==========  ==========  ===========  ======================
+P0     9703f69      place     -32.1      -118.5         --          --          --           33,912
+P0b    9703f69+     place     -97.0      -1,215.3       --          --          --           33,912
+P0c    f0b28d2      place     -90.3      (40 paths)     --          --          --           33,912
+P0d    514bdf1      place     +5.6       0              --          --          --           34,470
+P3     1384407+     place     +51.8      0              --          --          --           34,660
+C5     1384407+     cts       +28.9      0              +15.0       --          --           34,660
+R1     1384407+     route     --         --             --          80          1,685        34,660
+R4     1384407+     route     +17.0      0              +15.0       80          0            34,660
+F5     3896351+     final     +24.6      0              +14.4       176         0            35,037
+F6     44e1334-     final     +9.2       0              +14.8       176         0            35,037
+F7     44e1334      final     +30.1      0              +15.0       176         0            35,037
+=====  ===========  ========  =========  =============  ==========  ==========  ===========  ======================
+
+A commit with + ran with later uncommitted changes of the flow; with - it ran
+the RTL of the commit before. WNS and TNS are core_clk's, the only clock that
+was ever short: the lane clocks keep over 600 ps and ring_clk over 3 ns.
+
+=====================================  =====================================
+Record                                 Decided
+=====================================  =====================================
+001-first-synthesis.rst                cell count, HISTOGRAMS kept at 3
+002-placement-scan-sum.rst             scan pair-sum stage, mapper, popcount
+003-placement-repair.rst               placement bars weak cells, setup repair
+004-workload-throughput.rst            release on row credits alone
+005-mutants.rst                        tests for surviving mutants
+006-clock-trees.rst                    core trunk, gates at taps, RAM leaves
+007-routing.rst                        RAM pin columns off the M5 tracks
+008-signoff.rst                        the first whole sign-off run
+=====================================  =====================================
