@@ -160,8 +160,9 @@ Pin orders    one list per edge, west to east or south to north, for the     not
 ============= ============================================================== ===================
 
 The final stage also extracts the routed wires once for the flow's own timing
-report, but that is not yet a view for each corner. None of the views has
-passed sign-off.
+report, but that is not yet a view for each corner. The GDS, the routed
+netlist and both SDCs are the ones that sign-off judged in run F7, and the
+block is not signed off (see the README).
 
 The memories' Liberty views are for the typical corner only. The block's
 timing takes a 10% derate on them, and its timing views are estimates until

@@ -21,20 +21,32 @@ west of the centre and one east. The outline is 356.3 x 101.8 um.
 ## Status
 
 The block is **not signed off**. The figures below come from run F7 at
-commit 9cd3184 (RTL of commit 44e1334), judged by the whole sign-off run
-(`signoff run signoff/mapusa_htg.toml`) and the project's own checks
-(`make own-checks`). Every check that the sign-off command makes passed except
-the two listed in `signoff/pending`:
+commit 9cd3184 (RTL of commit 44e1334), judged by one whole sign-off run
+(`signoff run signoff/mapusa_htg.toml -j 3`, started on the built layout,
+not from a clean checkout) and by the project's own checks (`make
+own-checks`, all passing). Of the sign-off command's checks, lock, design,
+bench, coverage, structure, equiv, rtl, crossings, placement, macros, grid,
+power, routing, lvs, parasitics, corners, slack, electrical, sdc and
+constrained passed. These failed and stand in `signoff/pending` with their
+figures and causes:
 
-* IR drop: 4.24% on VDD and 4.45% on VSS against 2.5%, after one grid design.
-* Size: 78,316 logic cells against the 75,000 that the planned 50,000 allows.
+* ir: 4.24% on VDD and 4.45% on VSS against 2.5%, after one grid design.
+* clocks: clock-pin slew of 110.6 ps against 60 ps at TT on the histogram RAM
+  leaves (748 of 16,359 pins).
+* drc: 74 M7 width and 816 V6 spacing faults, all in the power grid.
+* gatesim: the histogram run fails on both netlists from some random start
+  states (a ring reply with a bad opcode, then a wrong bin count); the RTL
+  passes from zeros. Not yet diagnosed.
+* size: 78,316 logic cells against the 75,000 that the planned 50,000 allows.
 
-VERDICT_LINE
+The run had not finished the goals, faults, record and levels checks when this
+was written, so those are not judged, and `runs/signoff.csv` is not recorded.
 
-Still to do: a second power grid design for the IR drop, the hand-off views
-(LEF, Liberty, SPEF, pin orders), and zero overflow at global route (176 edges
-are over the adjusted capacity by one or two tracks, with free tracks, and
-detailed routing closes clean).
+Still to do, besides the items above: the hand-off views (LEF, Liberty, SPEF
+and pin orders; the GDS, netlist and SDCs exist), a rebuild and sign-off from
+a clean checkout with `make signoff`, and zero overflow at global route (176
+edges are over the adjusted capacity by one or two tracks, with free tracks,
+and detailed routing closes clean).
 
 RTL freeze is declared at commit 44e1334. The outline that 52% starting
 utilization gives on the frozen netlist is 356.29 x 101.79 um (36,267 um2),
@@ -66,7 +78,10 @@ reason from a report, a review or a failing test.
 | Placed instances | about 50,000 | 101,264 with taps, **78,316 logic cells** in synthesis | sign-off size, F7 |
 | SRAM macros | 20 | 20 | F7 |
 | Bench, mutants, coverage | pass | 12 runs pass; mutants 27 of 30 and 20 of 20; coverage passes | sign-off, F7 |
-| Equivalence, DRC-free routing, LVS | pass | pass | sign-off equiv, rtl, routing, lvs, F7 |
+| Equivalence, routing, LVS | pass | pass | sign-off equiv, rtl, routing, lvs, F7 |
+| DRC | no class beyond a stock block's | **890 faults in two grid rules** | sign-off drc, F7 |
+| Gate-level bench from random starts | pass | **histogram run fails on both netlists** | sign-off gatesim, F7 |
+| Clock-pin slew at TT | 60 ps | **110.6 ps** | sign-off clocks, F7 |
 
 Figures that rest on the RAMs' typical-only views (their timing, power and so
 IR drop) are estimates. The run records in `runs/` give each run that decided
