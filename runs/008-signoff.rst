@@ -62,9 +62,12 @@ cell count discussed in the first record.
 The gate-level runs of the histogram test fail from some random start states
 and from all ones, on the synthesized and the routed netlist alike: a ring
 reply carries opcode 14, a write is answered busy, and a bin later reads 208
-against the model's 107. The RTL from zeros passes, and the netlists are
-proved equal to the RTL, so we suspect state that the reset does not clear;
-this is not yet diagnosed. The DRC faults are in the power grid's M6 to M7
+against the model's 107. The RTL passes with the bench's default seed,
+and the netlists are proved equal to the RTL. The gate-level runs also reseed
+the bench's random stimulus, so the cause is either a stimulus that the RTL
+run never drew or state that the reset does not clear; it is not yet
+diagnosed. A first step is the RTL bench at +seed values 2 to 10 and with a
+random start state. The DRC faults are in the power grid's M6 to M7
 via arrays and M7 straps, and go with the grid's redesign for the IR drop.
 
 Not reached before this landed: the run had not finished the goals, faults,

@@ -35,8 +35,9 @@ figures and causes:
   leaves (748 of 16,359 pins).
 * drc: 74 M7 width and 816 V6 spacing faults, all in the power grid.
 * gatesim: the histogram run fails on both netlists from some random start
-  states (a ring reply with a bad opcode, then a wrong bin count); the RTL
-  passes from zeros. Not yet diagnosed.
+  states and reseeded stimulus (a ring reply with a bad opcode, then a wrong
+  bin count); the RTL passes with the bench's default seed. Not yet
+  diagnosed.
 * size: 78,316 logic cells against the 75,000 that the planned 50,000 allows.
 
 The run had not finished the goals, faults, record and levels checks when this
