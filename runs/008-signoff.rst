@@ -66,8 +66,12 @@ against the model's 107. The RTL passes with the bench's default seed,
 and the netlists are proved equal to the RTL. The gate-level runs also reseed
 the bench's random stimulus, so the cause is either a stimulus that the RTL
 run never drew or state that the reset does not clear; it is not yet
-diagnosed. A first step is the RTL bench at +seed values 2 to 10 and with a
-random start state. The DRC faults are in the power grid's M6 to M7
+diagnosed. A first probe after the run: the RTL bench of the histogram run
+from a random start passes at Verilator seeds 1, 2 and 7 but fails at seed 5,
+where a beat is taken at 0.19 ns, before the core reset has acted, and the
+scoreboard then runs one row off. So the bench judges the record port before
+the reset has acted, which the gate-level runs also expose; whether that
+explains the netlist failures at 22 us was not checked. The DRC faults are in the power grid's M6 to M7
 via arrays and M7 straps, and go with the grid's redesign for the IR drop.
 
 Not reached before this landed: the run had not finished the goals, faults,
