@@ -1,4 +1,4 @@
-# Clock tree helpers
+# Clock tree procedures
 
 proc add_clock_buffer {name master x y input} {
   set block [ord::get_db_block]
