@@ -74,6 +74,10 @@ the reset has acted, which the gate-level runs also expose; whether that
 explains the netlist failures at 22 us was not checked. The DRC faults are in the power grid's M6 to M7
 via arrays and M7 straps, and go with the grid's redesign for the IR drop.
 
-Not reached before this landed: the run had not finished the goals, faults,
-record and levels checks, and runs/signoff.csv has not been recorded. The power figure rests on the RAMs' Liberty and
+The whole run on F7 ended::
+
+   SIGNOFF FAIL mapusa_htg (not signed off): 23 passed; failed: gatesim, size, ir, drc, clocks, record
+
+Mutants (on this run too) and goals passed. The record check failed only
+because runs/signoff.csv was not yet recorded; the next whole run records it. The power figure rests on the RAMs' Liberty and
 the specification's macro power, so power and IR drop are estimates.

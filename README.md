@@ -40,8 +40,12 @@ figures and causes:
   diagnosed.
 * size: 78,316 logic cells against the 75,000 that the planned 50,000 allows.
 
-The run had not finished the goals, faults, record and levels checks when this
-was written, so those are not judged, and `runs/signoff.csv` is not recorded.
+The run ended `SIGNOFF FAIL mapusa_htg (not signed off): 23 passed; failed:
+gatesim, size, ir, drc, clocks, record`. Mutants and goals passed on it too.
+The record check failed only because `runs/signoff.csv` has not been recorded
+yet. Its figures: power 161.5 mW (an estimate, with the RAMs' power as the
+specification gives it), least setup slack 38.1 ps, least hold slack 12.8 ps,
+78,615 synthesized cells, core 35,037 um2.
 
 Still to do, besides the items above: the hand-off views (LEF, Liberty, SPEF
 and pin orders; the GDS, netlist and SDCs exist), a rebuild and sign-off from
