@@ -158,9 +158,12 @@ $(BUILD)/routed.png: $(BUILD)/8_final.gds flow/lib/image.py
 # Sign-off of the whole block, one run at a time on the machine
 SIGNOFF_JOBS ?= 2
 
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 # The project's own checks run whatever the verdict, and both must pass.
 signoff: $(BUILD)/8_final.gds $(BUILD)/routed.png
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN); \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN); \
 	  verdict=$$?; \
 	  $(MAKE) -k own-checks; \
 	  own=$$?; \
