@@ -10,8 +10,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# The reset synchronizers keep their borders, so that their test bypass is never merged into the logic they reset
-set_keep_hierarchy -ports htg_reset_sync
+# The reset synchronizers keep their borders, so that their test bypass is never merged into the logic they reset.
+# We build each in place, because one shared build took its output to arrive late and every synchronous reset grew.
+set_keep_hierarchy -in_place htg_reset_sync
 
 read_rtl -top $env(DESIGN) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
@@ -22,10 +23,11 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # The reset synchronizers' test bypass stays as instantiated
 set_dont_touch [get_cells -hierarchical {*u_bypass *u_mode_inverter}]
 
-synthesize -stages $env(STAGES_DIR)
+synthesize -effort high -stages $env(STAGES_DIR)
 
 write_netlist $env(NETLIST)
 report_cell_usage > $env(REPORT_DIR)/synth_cells.rpt
 report_design_area > $env(REPORT_DIR)/synth_area.rpt
 report_checks -path_count 5 > $env(REPORT_DIR)/synth_timing.rpt
 report_wns > $env(REPORT_DIR)/synth_wns.rpt
+report_estimate > $env(REPORT_DIR)/synth_estimate.rpt
