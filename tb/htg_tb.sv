@@ -120,6 +120,7 @@ module htg_tb;
 
   htg_tb_ring_host ring (
     .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -160,6 +161,7 @@ module htg_tb;
   longint           core_cycle;
   longint           first_beat_cycle;
   int               core_reset_cycles;
+  bit               core_reset_acted;
   bit               valid_in_reset_seen;
 
   // drain windows after stalls
@@ -336,6 +338,10 @@ module htg_tb;
     else
       core_reset_cycles <= 0;
 
+    // From a random start the stream is judged only after a core reset has acted
+    if (!core_rst_n && core_reset_cycles >= 2)
+      core_reset_acted <= 1;
+
     // no transfer while the core is in reset
     if (core_reset_cycles >= 2 && record_valid !== 1'b0 && !valid_in_reset_seen) begin
       fail("record_valid is not 0 during core reset");
@@ -354,7 +360,7 @@ module htg_tb;
       trigger_never_seen <= 1;
     end
 
-    if (record_valid === 1'b1 && record_ready === 1'b1) begin
+    if (core_reset_acted && record_valid === 1'b1 && record_ready === 1'b1) begin
       if (first_beat_cycle < 0)
         first_beat_cycle <= core_cycle;
       take_beat(record_data);
@@ -2232,6 +2238,8 @@ module htg_tb;
   endtask
 
   function automatic void finish_run();
+    if (ring.stale_replies != 0)
+      fail($sformatf("%0d ring replies were never claimed", ring.stale_replies));
     $display("%s: %0d beats taken, %0d rows, %0d rows lost, %0d failures", test_name, beats_taken, rows_delivered,
              lost_rows, failures);
     if (failures == 0)
@@ -2249,6 +2257,7 @@ module htg_tb;
     clocks_started = 0;
     core_cycle = 0;
     core_reset_cycles = 0;
+    core_reset_acted = 0;
     valid_in_reset_seen = 0;
     first_beat_cycle = -1;
     expected_row = 0;

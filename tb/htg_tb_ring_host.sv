@@ -3,6 +3,7 @@
 // Ring host: sends request packets into the ring and collects what leaves it
 module htg_tb_ring_host (
   input  logic        ring_clk,
+  input  logic        ring_rst_n,
   output logic        ring_in_valid,
   output logic [31:0] ring_in_data,
   input  logic        ring_out_valid,
@@ -25,7 +26,10 @@ module htg_tb_ring_host (
   bit        garbage;
   int        timeout_cycles;
   int        protocol_errors;
+  int        stale_replies;
   bit        enable_monitor;
+  int        reset_edges;
+  bit        reset_acted;
 
   initial begin
     ring_in_valid = 0;
@@ -36,7 +40,21 @@ module htg_tb_ring_host (
     garbage = 0;
     timeout_cycles = 250;
     protocol_errors = 0;
+    stale_replies = 0;
     enable_monitor = 1;
+    reset_edges = 0;
+    reset_acted = 0;
+  end
+
+  // The ring output is judged only once a ring reset has reached the east register.
+  // From a random start the reset synchronizer may need an edge before it asserts.
+  always @(posedge ring_clk) begin
+    if (ring_rst_n)
+      reset_edges <= 0;
+    else if (reset_edges < 2)
+      reset_edges <= reset_edges + 1;
+    else
+      reset_acted <= 1;
   end
 
   // sender
@@ -63,7 +81,7 @@ module htg_tb_ring_host (
 
   // monitor: beats of one packet leave back to back
   always @(posedge ring_clk) begin
-    if (!enable_monitor) begin
+    if (!enable_monitor || !reset_acted) begin
       partial_open <= 0;
     end else if (partial_open) begin
       if (!ring_out_valid) begin
@@ -90,8 +108,17 @@ module htg_tb_ring_host (
     return {opcode, hops, tag, 4'd0, address};
   endfunction
 
+  // A reply still queued under a tag that is taken again would answer the new request
   function automatic bit [7:0] take_sequence();
     sequence_number++;
+    for (int index = packet_header.size() - 1; index >= 0; index--) begin
+      if (packet_header[index][31:28] >= OP_READ_REPLY && packet_header[index][23:16] == sequence_number) begin
+        $display("ERROR: %0.3f ns reply %h was never claimed", $realtime, packet_header[index]);
+        stale_replies++;
+        packet_header.delete(index);
+        packet_data.delete(index);
+      end
+    end
     return sequence_number;
   endfunction
 
