@@ -336,3 +336,66 @@ checks-self-test: $(CHECKS_DIR)/routed.spef
 	! DEF_FILE=$(CHECKS_DIR)/absent.def $(CHECK_TOOL) scripts/check_vt.tcl
 	! DEF_FILE=$(ROUTED_DEF) RULES_FILE=$(CHECKS_DIR)/absent.rules SPEF_FILE=$(CHECKS_DIR)/absent.spef \
 	  RENAMED_DEF=$(CHECKS_DIR)/absent.def $(CHECK_TOOL) scripts/extract_routed.tcl
+
+# Hand-off views of the final database: abstract, timing views and parasitics by corner, netlist, layout,
+# constraints and the pin list
+HANDOFF := $(BUILD)/handoff
+TYPICAL_CELL_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS))
+VIEW_SDC := $(HANDOFF)/check/func_views.sdc
+
+export TYPICAL_CELL_LIBS
+export HANDOFF_DIR := $(HANDOFF)
+export VIEW_SDC_FILE := $(VIEW_SDC)
+
+.PHONY: handoff
+handoff: $(HANDOFF)/SHA256SUMS
+
+$(HANDOFF)/handoff.sum: $(BUILD)/8_final.odb $(BUILD)/8_final.gds FORCE
+	$(call content_sum,$(BUILD)/8_final.odb $(BUILD)/8_final.v $(BUILD)/8_final.gds $(FUNC_SDC) $(SHIFT_SDC_FILE) \
+	  $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/handoff.tcl,$(CELL_LIBS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS))
+
+# $(1) view, $(2) settings of the session
+define run_handoff
+	env VIEW=$(1) $(2) /usr/bin/time -f 'handoff $(1) %e s' -o $(REPORTS)/handoff_$(1).time \
+	  $(LAYOUT) -log $(HANDOFF)/$(1).log $(BLOCK_DIR)/handoff.tcl > /dev/null 2>&1 || { tail -30 $(HANDOFF)/$(1).log; exit 1; }
+	cat $(REPORTS)/handoff_$(1).time
+endef
+
+# $(1) corner of the view, $(2) corner of the flat timing, $(3) comparison
+CHECK_VIEW = env VIEW=check LIBERTY_FILE=$(HANDOFF)/lib/$(DESIGN)_$(1).lib FLAT_ARRIVALS=$(HANDOFF)/check/flat_$(2).txt \
+  COMPARISON=$(3) $(LAYOUT) -log $(HANDOFF)/check/$(1)_against_$(2).log $(BLOCK_DIR)/handoff.tcl > /dev/null 2>&1
+
+# The views are written from a copy of the functional constraints without the port drivers, which the
+# timing model would count into every arc. Each corner has a session of its own, since with several
+# corners loaded every view gets the slow clock-to-output.
+$(HANDOFF)/SHA256SUMS: $(HANDOFF)/handoff.sum
+	rm -rf $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/check $@
+	mkdir -p $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/check
+	test $$(ls $(TYPICAL_CELL_LIBS) | wc -l) -eq $(words $(CELL_LIBS))
+	sed '/^set_driving_cell /d' $(FUNC_SDC) > $(VIEW_SDC)
+	test $$(grep -c '^set_driving_cell ' $(FUNC_SDC)) -eq 1
+	! grep -q 'set_driving_cell' $(VIEW_SDC)
+	$(call run_handoff,abstract)
+	$(call run_handoff,slow)
+	$(call run_handoff,typical)
+	$(call run_handoff,fast)
+
+# Clock-to-output of each view against flat timing at its corner, and two views that must fail
+	$(call CHECK_VIEW,slow,slow,$(REPORTS)/handoff_slow_clock_to_output.rpt) || { tail -20 $(HANDOFF)/check/slow_against_slow.log; exit 1; }
+	$(call CHECK_VIEW,typical,typical,$(REPORTS)/handoff_typical_clock_to_output.rpt) || { tail -20 $(HANDOFF)/check/typical_against_typical.log; exit 1; }
+	$(call CHECK_VIEW,fast,fast,$(REPORTS)/handoff_fast_clock_to_output.rpt) || { tail -20 $(HANDOFF)/check/fast_against_fast.log; exit 1; }
+	tail -n 1 $(REPORTS)/handoff_*_clock_to_output.rpt
+	! $(call CHECK_VIEW,fast,slow,$(HANDOFF)/check/fast_against_slow.rpt)
+	grep -q 'differ from flat timing' $(HANDOFF)/check/fast_against_slow.log
+	! $(call CHECK_VIEW,fast,absent,$(HANDOFF)/check/absent.rpt)
+	grep -q 'flat_absent.txt' $(HANDOFF)/check/fast_against_absent.log
+
+	cp $(BUILD)/8_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(BUILD)/8_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(FUNC_SDC) $(HANDOFF)/sdc/func.sdc
+	cp $(SHIFT_SDC_FILE) $(HANDOFF)/sdc/shift.sdc
+	grep -q '^ *PIN VDD' $(HANDOFF)/lef/$(DESIGN).lef
+	grep -q '^ *PIN VSS' $(HANDOFF)/lef/$(DESIGN).lef
+	grep -q '^ *OBS' $(HANDOFF)/lef/$(DESIGN).lef
+	cd $(HANDOFF) && sha256sum lef/* lib/* spef/* sdc/* $(DESIGN).v $(DESIGN).gds $(DESIGN).pins > SHA256SUMS.next
+	mv $@.next $@

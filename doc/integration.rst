@@ -139,31 +139,102 @@ tied or driven to 0.
 Hand-off views
 ==============
 
-The Makefile has no target that gathers the hand-off views yet. The flow
-reaches GDS, and these views exist so far, all in the flow's build folder.
+``make handoff`` writes the views from the flow's final database into
+``build/flow/handoff``, together with a SHA256SUMS file over them. The
+views below were built from run F7, which is the database that sign-off
+judged, and the block is not signed off (see the README).
 
-============= ============================================================== ===================
-View          Contents                                                       State
-============= ============================================================== ===================
-GDS           the merged layout with the standard cells, from the flow's     built (``make gds``)
-              final stage. The memories have no layout in the kit and stay
-              empty
-Netlist       the routed Verilog netlist with the scan chains, from the      built
-              final stage
-SDC           the constraints of the func mode and of the shift mode         in the repository
-LEF           the abstract: outline, pins and routing blockages              not yet built
-Liberty       timing views at the slow and the fast corner, from the routed  not yet built
-              block
-SPEF          the extracted parasitics at each corner                        not yet built
-Pin orders    one list per edge, west to east or south to north, for the     not yet built
-              SerDes owner (north) and the capture buffer owner (south)
-============= ============================================================== ===================
+================ ===================================== =================================================
+View             File                                  Contents
+================ ===================================== =================================================
+Abstract         ``lef/mapusa_htg.lef``                outline, signal pins, supply pins and obstructions
+Timing           ``lib/mapusa_htg_slow.lib``,          one Liberty cell for each corner, in ps and fF
+                 ``_typical.lib``, ``_fast.lib``
+Parasitics       ``spef/mapusa_htg_slow.spef``,        the routed wires extracted at each corner
+                 ``_typical.spef``, ``_fast.spef``
+Netlist          ``mapusa_htg.v``                      the routed netlist with the scan chains
+Layout           ``mapusa_htg.gds``                    the merged GDS with the standard cells
+Constraints      ``sdc/func.sdc``, ``sdc/shift.sdc``   the constraints of both modes
+Pin list         ``mapusa_htg.pins``                   every pin shape with its direction, layer, edge
+                                                       and centre in um
+================ ===================================== =================================================
 
-The final stage also extracts the routed wires once for the flow's own timing
-report, but that is not yet a view for each corner. The GDS, the routed
-netlist and both SDCs are the ones that sign-off judged in run F7, and the
-block is not signed off (see the README).
+The memories have no layout in the kit and stay empty in the GDS.
 
-The memories' Liberty views are for the typical corner only. The block's
-timing takes a 10% derate on them, and its timing views are estimates until
-the memory views are characterized at the slow and fast corners.
+Abstract and pins
+-----------------
+
+The abstract blocks every layer that the block uses over its whole area, so
+the chip routes no wire across it. Signal pins are 24 nm wide and 192 nm deep
+at the edge, on M5 at the north and south edges and on M4 at the west and
+east edges. VDD and VSS are the M9 straps, 1.6 um wide and running north to
+south across the core, 16 for VDD and 17 for VSS. The M8 mesh below them
+lies inside the obstruction.
+
+The pin list gives the north and south edges west to east, then the west and
+east edges south to north, then the supply straps. It holds 272 pins on the
+north edge, 158 on the south, 35 on the west and 33 on the east.
+
+Timing views
+------------
+
+Each corner's view is written in a session of its own with only that corner's
+libraries, from the functional constraints without their port driver. The
+tool would otherwise count the driver's delay into every arc, and with several
+corners loaded it gives every view the slow corner's clock-to-output.
+
+========= ============== =========== ============
+Corner    Cells          Supply (V)  Temperature
+========= ============== =========== ============
+slow      SS             0.63        100 C
+typical   TT             0.70        25 C
+fast      FF             0.77        0 C
+========= ============== =========== ============
+
+The memories' views are typical at every corner, as in the block's own timing.
+
+The arcs hold the block's clock insertion, also as clock tree paths. At the
+slow corner the view gives core_clk an insertion of 197 to 270 ps. A chip
+that times with propagated clocks sees the insertion in the block's
+arrivals, and one with ideal clocks sees it taken off. The arcs hold no
+derate. The block is timed with 5% on each side (late cells and wires 1.05,
+early 0.95), and a chip that applies the same to the block's cell gets the
+block's own times. Without it record_data[0] reads 499 ps at the slow corner
+instead of 524.
+
+The make target checks each view against flat timing at its corner. It times
+the routed block with its parasitics and the same constraints, then the view
+alone as a top's only instance with propagated clocks, and compares the
+latest and earliest arrival at every output. A difference of more than 1 ps,
+or 1% where that is more, fails the target. The fast view checked against slow
+flat timing fails, as it must. The reports are in
+``build/flow/reports/handoff_CORNER_clock_to_output.rpt``. In run F7 the worst
+difference was 0.9 ps late and 0.4 ps early. Clock-to-output at the slow
+corner (latest) and the fast corner (earliest) was as follows.
+
+========== ============ ============ ============ ============
+Clock      Slow flat    Slow view    Fast flat    Fast view
+           latest (ps)  latest (ps)  earliest     earliest
+                                     (ps)         (ps)
+========== ============ ============ ============ ============
+core_clk   641.7        642.3        236.0        236.0
+ring_clk   629.9        630.5        219.5        219.3
+rx_clk0    611.3        612.2        274.4        274.3
+rx_clk1    384.7        384.9        183.3        183.2
+rx_clk2    378.3        378.6        180.0        179.8
+rx_clk3    463.0        463.4        216.8        216.7
+========== ============ ============ ============ ============
+
+The outputs on a lane clock are the scan outputs of chains 0 to 3, which
+carry no data in function. The latest core_clk output is record_valid.
+
+The views are estimates until the memories have views at the slow and fast
+corners, since the block's timing takes a 10% derate on their typical ones.
+
+Parasitics
+----------
+
+The kit has one set of extraction rules, so the three files carry the same
+values and differ only in how some nets number their inner nodes. Every net
+with a load is annotated. The 414 drivers without wires drive nothing, most
+of them unused carry outputs of adders.
