@@ -18,8 +18,11 @@ set trunk_cell BUFx16f_ASAP7_75t_SL
 set tree_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set ram_leaf_cell BUFx16f_ASAP7_75t_SL
-set ram_leaf_delay 75
-set ram_only_leaf_delay 35
+set ram_leaf_delay 35
+set forward_leaf_cell BUFx8_ASAP7_75t_SL
+set forward_group_size 16
+set gate_group_size 8
+set clock_reach 80
 set delay_index 0
 set trunk_taps 8
 set clock_skew_target 50
@@ -110,8 +113,26 @@ foreach port {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_cell -buf_list $tree_cells -max_skew $clock_skew_target
 
+# A lane or the ring clock enters through a buffer at its pin. The port's own driver is weak, and the gates
+# of a lane or the ring lie up to 190 um from its pin, which left up to 220 ps of slew at their clock pins.
+set port_roots [dict create]
+foreach port {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
+  set port_net [$block findNet $port]
+  set loads [$port_net getITerms]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set root [add_clock_buffer ${port}_root $trunk_cell $x $y $port_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  dict set port_roots $port $root
+}
+
 # Each branch was built alone, so a gate sits at the bottom of its column's tree and its branch ends late.
-# Gates move up to the tap of their column, or to the pin of a lane or the ring, which evens the branches.
+# Gates move up to the tap of their column, or to the root of a lane or the ring, which evens the branches.
+set gates_on [dict create]
 foreach inst [$block getInsts] {
   if {![is_clock_gate $inst]} {
     continue
@@ -123,11 +144,50 @@ foreach inst [$block getInsts] {
     set column [expr {min([llength $taps] - 1, max(0, int(($x - $core_left) / $column_width)))}]
     set target [lindex $taps $column]
   } else {
-    set target [$block findNet $port]
+    set target [dict get $port_roots $port]
   }
-  $clock_pin disconnect
-  $clock_pin connect $target
+  dict lappend gates_on $target $clock_pin
 }
+
+# Gates on a lane or ring root, and on a tap that carries many of them, hang in groups from buffers beside them.
+# Thirty gates on one tap left 86 ps of slew at their clock pins.
+set gate_index 0
+dict for {target clock_pins} $gates_on {
+  foreach clock_pin $clock_pins {
+    $clock_pin disconnect
+  }
+  if {[lsearch -exact $taps $target] >= 0 && [llength $clock_pins] <= $gate_group_size} {
+    foreach clock_pin $clock_pins {
+      $clock_pin connect $target
+    }
+    continue
+  }
+  set placed [lsort -real -index 1 [lmap clock_pin $clock_pins {
+    lassign [iterm_location $clock_pin] x y
+    list $clock_pin [expr {$x + $y}] $x $y
+  }]]
+  for {set first 0} {$first < [llength $placed]} {incr first $gate_group_size} {
+    set members [lrange $placed $first [expr {$first + $gate_group_size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / [llength $members]}]
+
+    # A group far from its driver gets repeaters on the way. The 190 um run to the ring's gate left 146 ps of slew.
+    lassign [iterm_location [[net_driver $target] findITerm Y]] from_x from_y
+    set steps [expr {max(1, int(ceil((abs($x - $from_x) + abs($y - $from_y)) / $clock_reach)))}]
+    set input $target
+    for {set step 1} {$step < $steps} {incr step} {
+      set step_x [expr {$from_x + ($x - $from_x) * $step / $steps}]
+      set step_y [expr {$from_y + ($y - $from_y) * $step / $steps}]
+      set input [add_clock_buffer clock_gate_buffer_${gate_index}_repeater_$step $trunk_cell $step_x $step_y $input]
+    }
+    set output [add_clock_buffer clock_gate_buffer_$gate_index $trunk_cell $x $y $input]
+    foreach member $members {
+      [lindex $member 0] connect $output
+    }
+    incr gate_index
+  }
+}
+detailed_placement
 
 # Arrivals on the built tree
 set ::clock_tree_built 1
@@ -196,9 +256,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Each RAM gets a leaf of its own, driven from the tree that serves the registers it works with.
-# A histogram copy's forward register moves onto its RAM's leaf; other RAMs go beside the nearest free leaf.
-# Its driver is the level of that tree that arrives a leaf's delay ahead of the median register,
-# a longer delay where the leaf also carries a wide register.
+# A histogram copy's forward register joins its RAM's leaf; other RAMs go beside the nearest free leaf.
+# The leaf hangs from the level of that tree that arrives a leaf buffer's delay ahead of the median register.
 set register_arrivals {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   lappend register_arrivals [get_property $pin arrival_max_rise]
@@ -210,7 +269,7 @@ set rams {}
 foreach entry $ram_clock_pins {
   dict lappend rams [lindex $entry 0] [lindex $entry 1]
 }
-set ram_report [open $::env(REPORT_DIR)/5_cts_ram_clocks.rpt w]
+set ram_leaves {}
 set index 0
 dict for {ram pins} $rams {
   set path [source_path [$ram getName]]
@@ -225,7 +284,6 @@ dict for {ram pins} $rams {
   if {$beside == ""} {
     error "no leaf beside [$ram getName]"
   }
-  set leaf_delay [expr {[llength $registers] ? $ram_leaf_delay : $ram_only_leaf_delay}]
   set parent [[[net_driver $beside] findITerm A] getNet]
   set best_miss 1e9
   set net $parent
@@ -234,7 +292,7 @@ dict for {ram pins} $rams {
     if {$upper == "" || [is_clock_gate $upper]} {
       break
     }
-    set miss [expr {abs([get_property [get_pins [$upper getName]/Y] arrival_max_rise] + $leaf_delay - $median_arrival)}]
+    set miss [expr {abs([get_property [get_pins [$upper getName]/Y] arrival_max_rise] + $ram_leaf_delay - $median_arrival)}]
     if {$miss < $best_miss} {
       set best_miss $miss
       set parent $net
@@ -244,29 +302,70 @@ dict for {ram pins} $rams {
     }
     set net [[$upper findITerm A] getNet]
   }
-  set sink_x {}
-  set sink_y {}
-  foreach iterm [concat [lmap pin $pins {$ram findITerm $pin}] [lmap register $registers {$register findITerm CLK}]] {
-    lassign [iterm_location $iterm] x y
-    lappend sink_x $x
-    lappend sink_y $y
+
+  # The RAM's clock pins take 25 fF each, as much as 40 flops, so they get a buffer of their own beside them.
+  set pin_x {}
+  set pin_y {}
+  foreach pin $pins {
+    lassign [iterm_location [$ram findITerm $pin]] x y
+    lappend pin_x $x
+    lappend pin_y $y
   }
-  set x [expr {[tcl::mathop::+ {*}$sink_x] / [llength $sink_x]}]
-  set y [expr {[tcl::mathop::+ {*}$sink_y] / [llength $sink_y]}]
+  set x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+  set y [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y]}]
   set leaf [add_clock_buffer ram_clock_leaf_$index $ram_leaf_cell $x $y $parent]
   foreach pin $pins {
     [$ram findITerm $pin] connect $leaf
   }
-  foreach register $registers {
-    set clock_pin [$register findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $leaf
+  set buffers [list ram_clock_leaf_$index]
+
+  # The forward register runs the height of its RAM. One buffer for it and the RAM pins left 110 ps of slew
+  # at the far flops, so its flops are cut by height into groups, each with a buffer on the same input net.
+  set forward_pins [lsort -real -index 2 [lmap register $registers {
+    list [$register findITerm CLK] {*}[iterm_location [$register findITerm CLK]]
+  }]]
+  set group 0
+  for {set first 0} {$first < [llength $forward_pins]} {incr first $forward_group_size} {
+    set members [lrange $forward_pins $first [expr {$first + $forward_group_size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set name ram_clock_leaf_${index}_forward_$group
+    set output [add_clock_buffer $name $forward_leaf_cell $x $y $parent]
+    foreach member $members {
+      set clock_pin [lindex $member 0]
+      $clock_pin disconnect
+      $clock_pin connect $output
+    }
+    lappend buffers $name
+    incr group
   }
-  puts $ram_report "[$ram getName] $pins [$leaf getName] beside [$beside getName], [llength $registers] registers with it"
+  lappend ram_leaves [list $ram $pins $buffers $beside [llength $registers]]
   incr index
 }
-close $ram_report
 detailed_placement
+estimate_parasitics -placement
+
+# Arrivals at each RAM and at the flops that share its leaf
+set ram_report [open $::env(REPORT_DIR)/5_cts_ram_clocks.rpt w]
+foreach entry $ram_leaves {
+  lassign $entry ram pins buffers beside register_count
+  set ram_arrival [get_property [get_pins [$ram getName]/[lindex $pins 0]] arrival_max_rise]
+  set line [format "%s %s on %s beside %s, %d registers with it, RAM at %.1f ps" \
+    [$ram getName] $pins [join $buffers { }] [$beside getName] $register_count $ram_arrival]
+  if {$register_count} {
+    set arrivals {}
+    foreach buffer [lrange $buffers 1 end] {
+      foreach iterm [[[[$block findInst $buffer] findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+        }
+      }
+    }
+    append line [format ", registers %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  puts $ram_report $line
+}
+close $ram_report
 
 # Port budgets count from the built tree, so the constraints are read again.
 set ::clock_tree_built 1
