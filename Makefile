@@ -162,7 +162,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_ARGS ?=
 
 # The project's own checks run whatever the verdict, and both must pass.
-signoff: $(BUILD)/8_final.gds $(BUILD)/routed.png
+signoff: $(BUILD)/8_final.gds $(BUILD)/routed.png handoff
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN); \
 	  verdict=$$?; \
 	  $(MAKE) -k own-checks; \
