@@ -206,7 +206,7 @@ A hit is in the memory seven core edges after its beat is taken at the port
 (the matcher takes two edges, the histogram input one, the mapper two and the
 loop two), and in the total one edge later. Back-to-back hits on one word, in
 either half, are served by the forward register, and the forward register and
-the memory's clock pins are placed on one clock leaf. Each histogram's 48-bit
+the memory's clock pins hang from one clock net, one buffer stage below it. Each histogram's 48-bit
 total adds only the increments that were applied, so it stays equal to the sum
 of its bins even when a bin saturates. A sticky status bit records a hit lost
 to saturation.
@@ -433,25 +433,31 @@ A 3.5:1 core of 24,800 um2 is about 295 um wide (W) and 84 um high. These
 figures are estimates and are replaced by the outline that 52% gives on the
 synthesized netlist.
 
-The first synthesis of the whole block at three histograms, and the frozen
-RTL (commit 44e1334), gave the figures below. The floorplan sizes the outline
-from the scan netlist at 52%, so the frozen column is the block's outline.
+The first synthesis of the whole block at three histograms, the frozen RTL
+(commit 44e1334) and the same RTL synthesized at high effort with each reset
+synchronizer built in place gave the figures below. The floorplan sizes the
+outline from the scan netlist at 52%, so the last column is the block's
+outline.
 
-==================== ============ ================== ==================
-Item                 Estimate     First synthesis    RTL freeze
-==================== ============ ================== ==================
-Cells                38,000       76,832             78,510
-Flops                14,000       15,906             16,329
-Cell area (um2)      7,200        12,014             12,328
-Tap area (um2)                    187                182
-Macro area (um2)     5,711        5,712              5,712
-Core area (um2)      24,800       34,470             35,037
-Outline (um)         295 x 84     353.4 x 101.0      356.29 x 101.79
-Utilization          52%          52.0%              52.0%
-==================== ============ ================== ==================
+==================== ============ ============ ============ ==============
+Item                 Estimate     First        RTL freeze   High effort
+                                  synthesis
+==================== ============ ============ ============ ==============
+Cells                38,000       76,832       78,510       72,774
+Flops                14,000       15,906       16,329       16,359
+Cell area (um2)      7,200        12,014       12,328       11,805
+Tap area (um2)                    187          182          180
+Macro area (um2)     5,711        5,712        5,712        5,712
+Core area (um2)      24,800       34,470       35,037       34,096
+Outline (um)         295 x 84     353.4 x      356.29 x     351.54 x
+                                  101.0        101.79       100.44
+Utilization          52%          52.0%        52.0%        51.9%
+==================== ============ ============ ============ ==============
 
-At RTL freeze the die is 356.29 um wide and 101.79 um high, 36,267 um2, with a
-core margin of 1.35 um on every side.
+The die is 351.54 um wide and 100.44 um high, 35,309 um2, with a core margin
+of 1.35 um on every side. The RTL is unchanged since freeze. The synthesis
+change came from the cell count (see the run record on the synthesis cell
+count).
 
 Regions
 -------
@@ -491,8 +497,8 @@ take their records from there. The two inner ones share a 14 um channel and
 the outer ones have 8 um each. Each histogram's
 four copies form two facing pairs in its cluster, with the increment loops at
 the pins and the scan adders between the pairs, so the four copies meet again
-within a short distance. The forward register of each copy sits on the same
-clock leaf as its memory.
+within a short distance. The forward register of each copy hangs from the
+same clock net as its memory.
 
 Pins
 ----
@@ -509,13 +515,20 @@ Clock trees and power
 
 The core tree starts at mid-south with a trunk along the strip on M6 and M7 in
 LVT or SLVT buffers. It must reach every flop and all 36 memory clock pins
-within 350 ps of insertion, with at most 80 ps of skew. Each forward register
-is on the same leaf as its memory's clock pins. Each lane tree is local to its
-lane and has the same limits, and its input flops sit on a short branch for
-hold. The ring tree starts at the west edge.
+within 350 ps of insertion, with at most 80 ps of skew. Each memory's clock
+pins take about 25 fF each, as much as 40 flops, so they get a buffer of their
+own. The memory's forward register hangs in four groups of 16 flops from
+buffers on the same input net. Each lane tree is local to its lane and has the
+same limits, and its input flops sit on a short branch for hold. Each lane
+clock and the ring clock enter through a buffer at the pin. The ring tree
+starts at the west edge. Clock gates hang eight to a buffer, so that no clock
+pin sees more than 60 ps of slew at TT.
 
-The grid has rails on M1 and M2, sparse straps on M5 and M6, and an M8/M9 mesh
-with the block's supply pins on M9. Static IR drop is limited to 2.5% at each
+The grid has rails on M1 and M2 and a strap layer on every metal from M5 to
+M9, each joined to the next one up: M5 at a 3.6 um pitch, M6 at 10.8 um, M7 at
+5.4 um and M8 and M9 at 10.8 um, with the block's supply pins on M9. The
+memories draw most of the power, so each gets M5 straps every 2.16 um and M6
+straps every 5.4 um over it. Static IR drop is limited to 2.5% at each
 rail. The memories are taken at 1.6 mW per 128x64, 0.8 mW per 64x64 and 0.9 mW
 per 256x32.
 
@@ -545,7 +558,7 @@ Left for logic, wires and skew              618
 We aim at 450 ps of logic. The rest covers the skew between the forward
 register and the memory. With the tree's full 80 ps of skew and OCV on the
 unshared path, the 618 ps would fall to about 523 ps, which is why the two
-share one leaf.
+share one clock net.
 
 Ports
 -----
