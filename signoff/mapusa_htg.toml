@@ -132,3 +132,12 @@ scheme = "qualified"
 from = ["u_analysis.u_regs.response_data", "u_analysis.u_regs.response_error"]
 to = ["u_analysis.u_ring.slot_reply_data_q", "u_analysis.u_ring.slot_kind_q"]
 reason = "the reply is held from the acknowledge toggle until the next request, and the ring node takes it only after the synchronized acknowledge"
+
+# Hand-off views kept in the repository, against those that make handoff writes
+[[rebuilt]]
+committed = "views/mapusa_htg_*.lib"
+built = "$flow/handoff/lib/mapusa_htg_*.lib"
+
+[[rebuilt]]
+committed = "views/mapusa_htg.lef"
+built = "$flow/handoff/lef/mapusa_htg.lef"
