@@ -141,8 +141,9 @@ Hand-off views
 
 ``make handoff`` writes the views from the flow's final database into
 ``build/flow/handoff``, together with a SHA256SUMS file over them. The
-views below were built from run F7, which is the database that sign-off
-judged, and the block is not signed off (see the README).
+abstract, the timing views and the pin list of run F12 are also kept in
+``views/``, and sign-off checks that a rebuild gives the same views. The
+block is not yet signed off (see the README).
 
 ================ ===================================== =================================================
 View             File                                  Contents
@@ -168,7 +169,7 @@ The abstract blocks every layer that the block uses over its whole area, so
 the chip routes no wire across it. Signal pins are 24 nm wide and 192 nm deep
 at the edge, on M5 at the north and south edges and on M4 at the west and
 east edges. VDD and VSS are the M9 straps, 1.6 um wide and running north to
-south across the core, 16 for VDD and 17 for VSS. The M8 mesh below them
+south across the core at a 10.8 um pitch, 32 for VDD and 33 for VSS. The M8 mesh below them
 lies inside the obstruction.
 
 The pin list gives the north and south edges west to east, then the west and
@@ -194,13 +195,13 @@ fast      FF             0.77        0 C
 The memories' views are typical at every corner, as in the block's own timing.
 
 The arcs hold the block's clock insertion, also as clock tree paths. At the
-slow corner the view gives core_clk an insertion of 197 to 270 ps. A chip
+slow corner the view of run F7 gave core_clk an insertion of 197 to 270 ps. A chip
 that times with propagated clocks sees the insertion in the block's
 arrivals, and one with ideal clocks sees it taken off. The arcs hold no
 derate. The block is timed with 5% on each side (late cells and wires 1.05,
 early 0.95), and a chip that applies the same to the block's cell gets the
-block's own times. Without it record_data[0] reads 499 ps at the slow corner
-instead of 524.
+block's own times. Without it, in run F7, record_data[0] read 499 ps at the
+slow corner instead of 524.
 
 The make target checks each view against flat timing at its corner. It times
 the routed block with its parasitics and the same constraints, then the view
@@ -208,8 +209,8 @@ alone as a top's only instance with propagated clocks, and compares the
 latest and earliest arrival at every output. A difference of more than 1 ps,
 or 1% where that is more, fails the target. The fast view checked against slow
 flat timing fails, as it must. The reports are in
-``build/flow/reports/handoff_CORNER_clock_to_output.rpt``. In run F7 the worst
-difference was 0.9 ps late and 0.4 ps early. Clock-to-output at the slow
+``build/flow/reports/handoff_CORNER_clock_to_output.rpt``. In run F12 the
+worst difference was 0.9 ps late and 0.5 ps early. Clock-to-output at the slow
 corner (latest) and the fast corner (earliest) was as follows.
 
 ========== ============ ============ ============ ============
@@ -217,16 +218,17 @@ Clock      Slow flat    Slow view    Fast flat    Fast view
            latest (ps)  latest (ps)  earliest     earliest
                                      (ps)         (ps)
 ========== ============ ============ ============ ============
-core_clk   641.7        642.3        236.0        236.0
-ring_clk   629.9        630.5        219.5        219.3
-rx_clk0    611.3        612.2        274.4        274.3
-rx_clk1    384.7        384.9        183.3        183.2
-rx_clk2    378.3        378.6        180.0        179.8
-rx_clk3    463.0        463.4        216.8        216.7
+core_clk   654.4        655.1        236.7        236.7
+ring_clk   630.0        630.6        168.2        168.2
+rx_clk0    521.3        521.6        236.2        236.0
+rx_clk1    479.1        479.4        215.8        215.8
+rx_clk2    443.6        443.9        194.1        194.0
+rx_clk3    567.4        567.7        250.1        250.1
 ========== ============ ============ ============ ============
 
 The outputs on a lane clock are the scan outputs of chains 0 to 3, which
-carry no data in function. The latest core_clk output is record_valid.
+carry no data in function. The latest core_clk outputs are record_data[2]
+and record_valid.
 
 The views are estimates until the memories have views at the slow and fast
 corners, since the block's timing takes a 10% derate on their typical ones.
@@ -236,5 +238,5 @@ Parasitics
 
 The kit has one set of extraction rules, so the three files carry the same
 values and differ only in how some nets number their inner nodes. Every net
-with a load is annotated. The 414 drivers without wires drive nothing, most
-of them unused carry outputs of adders.
+with a load is annotated. In run F7 the 414 drivers without wires drove
+nothing, most of them unused carry outputs of adders.
