@@ -22,6 +22,11 @@ R4     1384407+     route     +17.0      0              +15.0       80          
 F5     3896351+     final     +24.6      0              +14.4       176         0            35,037
 F6     44e1334-     final     +9.2       0              +14.8       176         0            35,037
 F7     44e1334      final     +30.1      0              +15.0       176         0            35,037
+F8     0e2e58f      final     +9.8       0              --          --          --           34,096
+F9     61cb398      final     +16.7      0              +12.8       84          0            34,096
+F10    ad65ece      final     +16.2      0              +13.8       68          0            34,096
+F11    ad65ece+     final     +15.2      0              +13.4       76          0            34,096
+F12    154427f      final     +29.5      0              +14.4       95          0            34,096
 =====  ===========  ========  =========  =============  ==========  ==========  ===========  ======================
 
 A commit with + ran with later uncommitted changes of the flow; with - it ran
@@ -39,4 +44,9 @@ Record                                 Decided
 006-clock-trees.rst                    core trunk, gates at taps, RAM leaves
 007-routing.rst                        RAM pin columns off the M5 tracks
 008-signoff.rst                        the first whole sign-off run
+009-synthesis-cells.rst                high effort, synchronizers in place
+010-gatesim-random-start.rst           bench waits for the resets
+011-power-grid.rst                     straps on M5 to M9, M6 over RAMs
+012-clock-pin-slew.rst                 RAM and gate buffers, lane roots
+013-global-route-overflow.rst          blockages round the deskew RAMs
 =====================================  =====================================
