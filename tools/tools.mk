@@ -49,3 +49,11 @@ define remove_scan_outputs
 	    -e '/^ *scan_out,$$/d' -e 's/\([(,] *\)scan_out *,/\1/' -e 's/, *scan_out *)/)/' $(1) > $(2)
 	! grep -q 'output.*scan_out' $(2)
 endef
+
+# The views' first line names the layout tool: the hand-off copies get one of their own
+# $(1) abstract, $(2) timing views
+define replace_view_headers
+	sed -i '1s|^# generated-by: .*|# Abstract of $(DESIGN), written by make handoff|' $(1)
+	sed -i '1s|^/\* generated-by: .*\*/$$|/* Timing view of $(DESIGN), written by make handoff */|' $(2)
+	! grep -q 'generated-by' $(1) $(2)
+endef
