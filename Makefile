@@ -379,9 +379,7 @@ $(HANDOFF)/SHA256SUMS: $(HANDOFF)/handoff.sum
 	$(call run_handoff,slow)
 	$(call run_handoff,typical)
 	$(call run_handoff,fast)
-	sed -i '1s|^# generated-by: .*|# Abstract of $(DESIGN), written by make handoff|' $(HANDOFF)/lef/$(DESIGN).lef
-	sed -i '1s|^/\* generated-by: .*\*/$$|/* Timing view of $(DESIGN), written by make handoff */|' $(HANDOFF)/lib/*.lib
-	! grep -q 'generated-by' $(HANDOFF)/lef/$(DESIGN).lef $(HANDOFF)/lib/*.lib
+	$(call replace_view_headers,$(HANDOFF)/lef/$(DESIGN).lef,$(HANDOFF)/lib/*.lib)
 
 # Clock-to-output of each view against flat timing at its corner, and two views that must fail
 	$(call CHECK_VIEW,slow,slow,$(REPORTS)/handoff_slow_clock_to_output.rpt) || { tail -20 $(HANDOFF)/check/slow_against_slow.log; exit 1; }
