@@ -49,4 +49,5 @@ Record                                 Decided
 011-power-grid.rst                     straps on M5 to M9, M6 over RAMs
 012-clock-pin-slew.rst                 RAM and gate buffers, lane roots
 013-global-route-overflow.rst          blockages round the deskew RAMs
+014-signoff-clean-checkout.rst         the whole sign-off, SIGNOFF PASS
 =====================================  =====================================
