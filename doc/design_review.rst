@@ -24,7 +24,7 @@ R1   record_ready taken into a flop at the   serious  The live record_ready load
      pin: the output learns of a taken beat           and a one-beat skid entry. The release stops on  and cyclic ready, beat-by-beat workload). Sign-off
      one cycle late, so the stream falls to           four row credits, so four rows wait after a      scoreboard), workload          timing of
      2 records a cycle                                stall.                                           (records_per_cycle 4.000),     record_ready passes
-                                                                                                       timing of record_ready         (run F7)
+                                                                                                       timing of record_ready         (run F12)
 R2   rx_rst_n2 alone at pointers 6 and 6:    serious  The elastic buffer is reset as a pair, each      each reset alone in            passes (resets,
      the core sees 10 stale entries and the           reset synchronized into the other domain, and    mid-traffic, all together      reset_random)
      lane runs 6 rows off until the next              empty until both resets end. The lane's reset    from a random start at every
@@ -47,8 +47,8 @@ R7   Drain after a 20-cycle stall: a visit   serious  Stalls are limited to 8 cy
                                                       scan slot cannot work at 0.94131 beats a cycle.  phases
 R8   Timestamps in core cycles count the     minor    The timestamp counts rows taken, one per source  stalls between start and end   passes (matcher)
      block's own stalls into a latency                block period.
-R9   The loop budget left out the skew       minor    The forward register and its memory share one    routed timing of the twelve    passes (sign-off
-     between forward register and memory              clock leaf, and the budget names the skew.       loops at the slow corner       slack, run F7)
+R9   The loop budget left out the skew       minor    The forward register and its memory hang from    routed timing of the twelve    passes (sign-off
+     between forward register and memory              one clock net, and the budget names the skew.    loops at the slow corner       slack, run F12)
 R10  A bad header on a fill keeps it as a    minor    A bad header where a marker is due is taken as   bad headers on data, fill and  passes (errors)
      row, and the lane runs one row ahead             the marker, and a failed check realigns at once  marker blocks, counters
                                                       on markers within the window.                    against the model
@@ -56,7 +56,7 @@ R11  An end meets a start that is seconds    minor    An open tag is closed as s
      old and gives a wrapped latency                  3 x 2^30 rows.                                   changes and near the wrap
 ==== ======================================= ======== ================================================ ============================== =====================
 
-For R1 and R9, sign-off timing on the routed block of run F7 (extracted
+For R1 and R9, sign-off timing on the routed block of run F12 (extracted
 wires, SS, TT and FF, 5% OCV, both modes) passed every item, the twelve loops
 and record_ready among them. The loops' figures rest on the RAMs' typical
 views and are estimates.
