@@ -10,83 +10,86 @@ engine watches the histograms and drives an 8-bit trigger vector, and a
 block is built flat in ASAP7 as `mapusa_htg`, with three histograms and 20
 SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run F7 (M4 red, M5 green, M7 violet;
-drawn from the GDS by `make gds`). The lane pins sit on the north edge with
-each deskew RAM under its lane, the four tag RAMs stand in the centre row, and
-the three histogram clusters of four RAMs each lie along the south edge, two
-west of the centre and one east. The outline is 356.3 x 101.8 um.
+The picture shows the routed block of run F12 (signal wires on M4 red, M5
+green and M7 violet, the power straps left out; drawn from the GDS by
+`flow/lib/image.py`). The lane pins sit on the north edge with each deskew
+RAM under its lane, the four tag RAMs stand in the centre row, and the three
+histogram clusters of four RAMs each lie along the south edge, two west of
+the centre and one east. The outline is 351.54 x 100.44 um.
 
 ## Status
 
-The block is **not signed off**. The figures below come from run F7 at
-commit 9cd3184 (RTL of commit 44e1334), judged by one whole sign-off run
-(`signoff run signoff/mapusa_htg.toml -j 3`, started on the built layout,
-not from a clean checkout) and by the project's own checks (`make
-own-checks`, all passing). Of the sign-off command's checks, lock, design,
-bench, coverage, structure, equiv, rtl, crossings, placement, macros, grid,
-power, routing, lvs, parasitics, corners, slack, electrical, sdc and
-constrained passed. These failed and stand in `signoff/pending` with their
-figures and causes:
+The block is **signed off**. `make signoff` on a clean checkout of commit
+154427f rebuilt it from the RTL to GDS (run F12, about 5 minutes for the
+flow), wrote the hand-off views, and ran `signoff run
+signoff/mapusa_htg.toml -j 3 --record`, which ended:
 
-* ir: 4.24% on VDD and 4.45% on VSS against 2.5%, after one grid design.
-* clocks: clock-pin slew of 110.6 ps against 60 ps at TT on the histogram RAM
-  leaves (748 of 16,359 pins).
-* drc: 74 M7 width and 816 V6 spacing faults, all in the power grid.
-* gatesim: the histogram run fails on both netlists from some random start
-  states and reseeded stimulus (a ring reply with a bad opcode, then a wrong
-  bin count); the RTL passes with the bench's default seed. Not yet
-  diagnosed.
-* size: 78,316 logic cells against the 75,000 that the planned 50,000 allows.
+    SIGNOFF PASS mapusa_htg: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The run ended `SIGNOFF FAIL mapusa_htg (not signed off): 23 passed; failed:
-gatesim, size, ir, drc, clocks, record`. Mutants and goals passed on it too.
-The record check failed only because `runs/signoff.csv` has not been recorded
-yet. Its figures: power 161.5 mW (an estimate, with the RAMs' power as the
-specification gives it), least setup slack 38.1 ps, least hold slack 12.8 ps,
-78,615 synthesized cells, core 35,037 um2.
+The project's own checks that the target runs after it (`make own-checks`)
+passed as well. The run's figures are recorded in `runs/signoff.csv`, and
+`signoff/pending` is empty. Later commits change only documents, the layout
+picture and its script, and where the hand-off views' first line is written;
+the views they give are the same.
 
-Still to do, besides the items above: the hand-off views (LEF, Liberty, SPEF
-and pin orders; the GDS, netlist and SDCs exist), a rebuild and sign-off from
-a clean checkout with `make signoff`, and zero overflow at global route (176
-edges are over the adjusted capacity by one or two tracks, with free tracks,
-and detailed routing closes clean).
+Open, outside the sign-off command's checks:
 
-RTL freeze is declared at commit 44e1334. The outline that 52% starting
-utilization gives on the frozen netlist is 356.29 x 101.79 um (36,267 um2),
-derived in the specification's Floorplan section. Later RTL changes need a
-reason from a report, a review or a failing test.
+* Global routing ends with 95 gcell edges over the adjusted capacity (all
+  with free tracks), against the rule of no overflow before detailed routing.
+  Detailed routing is clean. The remaining hot spots lie where the clock
+  trunk and the lanes' read data cross the tag RAMs on M6, the only
+  horizontal layer over a RAM. The attempts and what a fix needs are in
+  `runs/013-global-route-overflow.rst`.
+* Three mutants survive (runs/005); the two-error marker case has no test;
+  the rules of the aligned window are not model-checked.
+* core_clk skew is judged late arrival against late arrival (71.0 ps at SS
+  in `make check-clocks`). Read as the tool's early-against-late table with
+  the 5% derates, it was 99.8 ps on run F7; that reading was not taken on F12.
+* Power and IR drop rest on the RAMs' typical views. Sign-off adds the
+  specification's RAM power to that of the kit's RAM views, so the RAMs count
+  about 132 of the 161.6 mW, more than the specification's figures alone.
+
+RTL freeze is declared at commit 44e1334, and the RTL is unchanged since.
+Synthesis then moved to high effort with each reset synchronizer built in
+place, to meet the cell count (`runs/009-synthesis-cells.rst`), so the
+outline that 52% starting utilization gives is now 351.54 x 100.44 um
+(35,309 um2), derived in the specification's Floorplan section.
 
 ## Targets and results
 
+All figures come from run F12 (commit 154427f): sign-off items from its
+whole run, the rest from the project's own checks in the same `make signoff`.
+
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, SS, 5% OCV, both modes | met | least slack +38.1 ps | sign-off timing, F7 |
-| Hold, SS, TT and FF, both modes | met | least slack +12.8 ps | sign-off timing, F7 |
-| Lane inputs against rx_clk at the pin | 0.1 to 0.9 ns | met | sign-off timing, F7 |
-| Record stream, triggers, ring port budgets | 0.38, 0.47, 4.0 ns | met | sign-off timing, F7 |
-| Every crossing bounded | 0.6 ns | met, 12 of 12 crossings listed and verified | sign-off crossings, F7 |
-| core_clk insertion and skew, SS | 350 ps, 80 ps | 283.4 ps, 55.8 ps | `make check-clocks`, F7 |
-| rx_clk insertion and skew, SS, worst lane | 350 ps, 80 ps | 202.1 ps, 44.6 ps | `make check-clocks`, F7 |
-| Gray buses, delay and bit-to-bit skew | 600 ps, 150 ps | 136.2 ps, 21.1 ps | `make check-gray`, F7 (`runs/gray-buses-F7.txt`) |
-| SLVT share of cells | 32% | 7.05% | `make check-vt`, F7 |
-| Starting utilization | 52% | 52.0% | `make check-floorplan`, F7 |
-| Outline | 3.5:1 | 356.3 x 101.8 um | `make check-floorplan`, F7 |
-| Static IR drop per rail | 2.5% | **4.24% VDD, 4.45% VSS** | sign-off ir, F7 |
-| Signal layers M1 to M7, power on M8 and M9 | | met | sign-off routing, F7 |
-| Scan shift at 100 MHz through 8 chains | | met, chains of 867 (x4), 329, 4,177, 4,177, 4,176 flops | sign-off timing (shift) and `make check-scan`, F7 |
+| Setup, SS, 5% OCV, both modes | met | least slack +32.9 ps | sign-off slack |
+| Hold, SS, TT and FF, both modes | met | least slack +14.1 ps | sign-off slack |
+| Lane inputs against rx_clk at the pin | 0.1 to 0.9 ns | met | sign-off slack |
+| Record stream, triggers, ring port budgets | 0.38, 0.47, 4.0 ns | met | sign-off slack |
+| Every crossing bounded | 0.6 ns | met, 12 of 12 crossings listed | sign-off crossings |
+| core_clk insertion and skew, SS | 350 ps, 80 ps | 300.0 ps, 71.0 ps | `make check-clocks` |
+| rx_clk insertion and skew, SS, worst lane | 350 ps, 80 ps | 167.9 ps, 56.5 ps | `make check-clocks` |
+| Clock-pin slew at TT | 60 ps | 28.5 ps | sign-off clocks |
+| Gray buses, delay and bit-to-bit skew | 600 ps, 150 ps | 118.6 ps, 13.1 ps | `make check-gray` (`runs/gray-buses-F12.txt`) |
+| SLVT share of cells | 32% | 7.51% | `make check-vt` |
+| Starting utilization | 52% | 51.9% | `make check-floorplan` |
+| Outline | 3.5:1 | 351.54 x 100.44 um | `make check-floorplan` |
+| Static IR drop per rail | 2.5% | 1.36% VDD, 1.45% VSS | sign-off ir |
+| Signal layers M1 to M7, power on M8 and M9 | | met | sign-off routing |
+| Scan shift at 100 MHz through 8 chains | | met, chains of 867 (x4), 329, 4,177, 4,177, 4,176 flops | sign-off slack (shift) and `make check-scan` |
 | No control output unknown after reset | | met | `make check-reset-x` |
 | Records per core cycle while a backlog drains | at least 4.0 | 4.000 | bench `+test=workload` |
 | Records lost at full rate, 48 blocks of skew, per-lane ppm | 0 | 0 | bench `+test=workload` |
 | Scan revisit interval at full load | at most 2,500 ns | 2,042.2 ns | bench `+test=workload` |
-| Placed instances | about 50,000 | 101,264 with taps, **78,316 logic cells** in synthesis | sign-off size, F7 |
-| SRAM macros | 20 | 20 | F7 |
-| Bench, mutants, coverage | pass | 12 runs pass; mutants 27 of 30 and 20 of 20; coverage passes | sign-off, F7 |
-| Equivalence, routing, LVS | pass | pass | sign-off equiv, rtl, routing, lvs, F7 |
-| DRC | no class beyond a stock block's | **890 faults in two grid rules** | sign-off drc, F7 |
-| Gate-level bench from random starts | pass | **histogram run fails on both netlists** | sign-off gatesim, F7 |
-| Clock-pin slew at TT | 60 ps | **110.6 ps** | sign-off clocks, F7 |
+| Logic cells in synthesis | at most 75,000 (1.5 x 50,000) | 72,610 | sign-off size |
+| Placed instances | about 50,000 | 87,380 placed cells without fill, decap or taps | sign-off placement |
+| SRAM macros | 20 | 20 | sign-off macros |
+| Bench, gate-level bench, mutants, coverage | pass | 12 runs; both netlists from 3 random starts and all ones; mutants 27 of 30 and 20 of 20; lines 98.8%, branches 96.9% | sign-off bench, gatesim, mutants, coverage |
+| Equivalence, routing, LVS, DRC | pass | pass, 0 DRC faults beyond a stock block's | sign-off equiv, rtl, routing, lvs, drc |
+| Power on the workload, TT | | 161.6 mW | sign-off power |
+| Global-route overflow | 0 | **95 edges** | flow's global route |
 
 Figures that rest on the RAMs' typical-only views (their timing, power and so
 IR drop) are estimates. The run records in `runs/` give each run that decided
@@ -99,6 +102,10 @@ something.
 | `make place` | synthesis, floorplan, power grid, placement with scan chains, in `build/flow/` |
 | `make equivalence` | proves the synthesized and placed netlists equal to the RTL |
 | `make check-floorplan` | holds the placed block to the floorplan and scan targets |
+| `make gds` | the rest of the flow: clock trees, routing, fill, the final database, GDS and picture |
+| `make handoff` | hand-off views from the final database (see `doc/integration.rst`) |
+| `make signoff` | the flow from a clean checkout to GDS, the views, the whole sign-off run and `make own-checks` (add `SIGNOFF_ARGS=--record` to record the figures) |
+| `make own-checks` | the project's own checks on the routed block, each with its self-test |
 | `make ci` | what CI runs (see below) |
 | `make model` | the protocol models (needs the Debian package rumur; not in CI) |
 
@@ -126,4 +133,5 @@ folder outside the checkout, made by hand.
 | `scripts/` | the project's own checks |
 | `signoff/` | the locked limits, the sign-off configuration and the open items |
 | `doc/` | specification, interface, design review and integration notes |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
+| `views/` | the hand-off abstract, timing views and pin list, as `make handoff` writes them |
