@@ -48,8 +48,9 @@ ps against +16.2 in the flow's report) and the floorplan check passes. On
 F10's placement without them, histogram 1 copy 3's RAM had its cells 1.9 um
 behind its pin edge, and the check failed.
 
-The rule of no overflow before detailed routing is not met. What remains lies
-where the clock trunk and the lanes' read data cross the tag RAMs on M6, and
+The rule of no overflow before detailed routing is not met. On F12, 50 of the
+95 edges lie in the centre (x 160 to 200 um), where the clock trunk and the
+lanes' read data cross the tag RAMs on M6, and 20 over lane 1's deskew RAM;
 fixing it needs the trunk off M6 there, the output rows nearer the lanes
 whose data they take, or the lanes' logic held under their pins together with
 the centre logic. None was tried.

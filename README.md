@@ -38,9 +38,10 @@ Open, outside the sign-off command's checks:
 
 * Global routing ends with 95 gcell edges over the adjusted capacity (all
   with free tracks), against the rule of no overflow before detailed routing.
-  Detailed routing is clean. The remaining hot spots lie where the clock
-  trunk and the lanes' read data cross the tag RAMs on M6, the only
-  horizontal layer over a RAM. The attempts and what a fix needs are in
+  Detailed routing is clean. Half of the edges lie in the centre (x 160 to
+  200 um), where the clock trunk and the lanes' read data cross the tag RAMs
+  on M6, the only horizontal layer over a RAM, and 20 over lane 1's deskew
+  RAM. The attempts and what a fix needs are in
   `runs/013-global-route-overflow.rst`.
 * Three mutants survive (runs/005); the two-error marker case has no test;
   the rules of the aligned window are not model-checked.
