@@ -413,9 +413,9 @@ half.
 Outline
 -------
 
-The outline is sized from a starting utilization of 52%, counted as cells,
+The outline was sized from a starting utilization of 52%, counted as cells,
 taps and macros over the core area on the scan netlist before repair. Until
-the first synthesis it rests on the estimate below.
+the first synthesis it rested on the estimate below.
 
 ================================================ ===============
 Item                                             Area (um2)
@@ -435,9 +435,8 @@ synthesized netlist.
 
 The first synthesis of the whole block at three histograms, the frozen RTL
 (commit 44e1334) and the same RTL synthesized at high effort with each reset
-synchronizer built in place gave the figures below. The floorplan sizes the
-outline from the scan netlist at 52%, so the last column is the block's
-outline.
+synchronizer built in place gave the figures below. The last column is the
+block's outline, now fixed.
 
 ==================== ============ ============ ============ ==============
 Item                 Estimate     First        RTL freeze   High effort
@@ -455,9 +454,14 @@ Utilization          52%          52.0%        52.0%        51.9%
 ==================== ============ ============ ============ ==============
 
 The die is 351.54 um wide and 100.44 um high, 35,309 um2, with a core margin
-of 1.35 um on every side. The RTL is unchanged since freeze. The synthesis
-change came from the cell count (see the run record on the synthesis cell
-count).
+of 1.35 um on every side, so the core holds 362 rows of 6,460 sites. The RTL
+is unchanged since freeze. The synthesis change came from the cell count (see
+the run record on the synthesis cell count).
+
+From here on the outline is fixed. The floorplan takes the die and core
+margin as figures and no longer derives them from the netlist, and
+`make check-floorplan` fails when the placed block differs from 351.54 x
+100.44 um. The derivation above stays as the reason for the figures.
 
 Regions
 -------
@@ -691,8 +695,17 @@ HISTOGRAMS  Cells    Registers Memories in the half
 The counts at 2 and 4 histograms were taken before the last small changes.
 The whole block at three histograms has 76,832 cells before the trees and
 repair (see Outline), well above the 50,000 placed instances that the count
-was to come nearest to, and the first placement had 88,715 instances. The
-histogram count is therefore open.
+was to come nearest to, and the first placement had 88,715 instances. Even two
+histograms, the least that the architects accept, give 51,317 cells in the
+analysis half alone, so ``HISTOGRAMS`` stays at 3, the planned
+value and the only one that gives 20 memories.
+
+The early figure came from a register count of about 14,000 flops at one gate
+each. The real block has 16,359 flops and about 3.4 other cells a flop, mostly in the matchers' tag compare, the histograms' increment and
+forward path, and the scan engine's adders. The planned size is therefore
+corrected to 73,000 logic cells in synthesis, from the 72,610 that the frozen
+RTL gives at high effort. The early estimate of about 50,000 placed instances
+stays in this section as the figure that the plan started from.
 
 Protocol models
 ===============

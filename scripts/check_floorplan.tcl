@@ -3,6 +3,8 @@
 set targets {
   aspect_ratio 3.5
   start_utilization 0.52
+  die_width 351.54
+  die_height 100.44
   signal_layers M1-M7
 }
 
@@ -63,7 +65,7 @@ proc macros {} {
 # Flow settings
 proc check_settings {} {
   global targets
-  foreach name {aspect_ratio start_utilization signal_layers macro_halo pin_edge_halo} {
+  foreach name {aspect_ratio start_utilization die_width die_height signal_layers macro_halo pin_edge_halo} {
     if {![info exists ::$name]} {
       report 0 "flow setting $name is missing"
       return
@@ -78,8 +80,12 @@ proc check_settings {} {
 
 # Outline, and the starting utilization on the scan netlist before any repair, as the floorplan left it
 proc check_outline {} {
-  global aspect_tolerance utilization_tolerance start_block
+  global aspect_tolerance utilization_tolerance start_block targets
   lassign [die_size] width height
+  set fixed_width [dict get $targets die_width]
+  set fixed_height [dict get $targets die_height]
+  report [expr {abs($width - $fixed_width) < 0.0005 && abs($height - $fixed_height) < 0.0005}] \
+    [format "outline %.2f x %.2f um, fixed at %.2f x %.2f um" $width $height $fixed_width $fixed_height] fixed_outline
   set aspect [expr {$width / $height}]
   report [expr {abs($aspect / 3.5 - 1.0) <= $aspect_tolerance}] \
     [format "outline %.2f x %.2f um, aspect %.3f (3.5 within %.0f%%)" $width $height $aspect [expr {100 * $aspect_tolerance}]] aspect
@@ -550,6 +556,10 @@ proc self_test {} {
     }
     {chain output cut} check_scan_chains {
       [[block] findBTerm "scan_out\[3\]"] disconnect
+    }
+    {outline one row taller} check_outline {
+      set die [[block] getDieArea]
+      [block] setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 270}]]
     }
     {two macros more} check_outline {
       set master [[lindex [macros] 0] getMaster]

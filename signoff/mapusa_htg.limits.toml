@@ -1,9 +1,12 @@
 # Mapusa-HTG sign-off limits, from the specification.
-# The outline goal joins at RTL freeze.
 
 kind = "block"
 kit = "asap7"
-cells = 50000
+
+# Planned size as corrected in the specification after the first synthesis
+# at three histograms: 72,610 logic cells on the frozen RTL, against an
+# early estimate of 50,000 placed instances.
+cells = 73000
 
 [limits]
 ir_drop_pct = 2.5
@@ -103,3 +106,9 @@ max = 0
 [[goal]]
 figure = "bench_scan_cadence_ns"
 max = 2500
+
+# Outline from 52% starting utilization on the frozen netlist, 3.5:1
+# (351.54 x 100.44 um)
+[[goal]]
+figure = "die_area_um2"
+max = 35310

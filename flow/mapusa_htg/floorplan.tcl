@@ -6,38 +6,14 @@ read_verilog $::env(BUILD_DIR)/1_synth.v
 link_design $design
 read_constraints
 
-# Area of the scan netlist
-set db [ord::get_db]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [master_area $master]}]
-    continue
-  }
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive flavour]} {
-    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
-  }
-  set cell_area [expr {$cell_area + [master_area $master]}]
+# Fixed outline, a whole number of rows and sites inside the core margin
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set rows [expr {$core_height / $row_height}]
+set sites [expr {$core_width / $site_width}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+  error "outline $die_width x $die_height um leaves a part row or site"
 }
-
-# Outline at 3.5 to 1 from the starting utilization.
-# Taps stand every tap_distance um along each row, with a cap at each end.
-set tap_area [master_area [$db findMaster $tap_cell]]
-set die_height [expr {sqrt(($cell_area + $macro_area) / $start_utilization / $aspect_ratio)}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_width [expr {$aspect_ratio * $die_height - 2 * $core_margin}]
-  set core_height [expr {$die_height - 2 * $core_margin}]
-  set rows [expr {$core_height / $row_height}]
-  set taps [expr {$rows * ($core_width / $tap_distance + 2) + 4 * $core_height / $row_height}]
-  set needed [expr {($cell_area + $macro_area + $taps * $tap_area) / $start_utilization}]
-  set die_height [expr {$die_height * sqrt($needed / ($core_width * $core_height))}]
-}
-set core_height [expr {round(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set core_width [expr {round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

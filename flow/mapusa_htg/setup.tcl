@@ -9,9 +9,11 @@ set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 
-# Outline
+# Outline, fixed at RTL freeze (derived in the specification's Floorplan section)
 set aspect_ratio 3.5
 set start_utilization 0.52
+set die_width 351.54
+set die_height 100.44
 set core_margin 1.35
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
