@@ -155,6 +155,17 @@ $(BUILD)/routed.png: $(BUILD)/8_final.gds flow/lib/image.py
 	$(PYTHON_EXE) flow/lib/image.py $(BUILD)/8_final.gds $@ > $(BUILD)/routed_image.log 2>&1 || { tail -20 $(BUILD)/routed_image.log; exit 1; }
 	test -s $@
 
+# The README's picture: macros, cells by unit and pin rows of the final DEF
+picture: doc/layout.png
+
+doc/layout.png: $(BUILD)/8_final.def $(BUILD)/8_final.v flow/lib/picture.py
+	rm -f $(BUILD)/layout.png
+	$(PYTHON_EXE) flow/lib/picture.py --def $(BUILD)/8_final.def --netlist $(BUILD)/8_final.v --lef $(LEF_FILES) \
+	  --out $(BUILD)/layout.png > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+	cat $(BUILD)/picture.log
+	test -s $(BUILD)/layout.png
+	cp $(BUILD)/layout.png $@
+
 # Sign-off of the whole block, one run at a time on the machine
 SIGNOFF_JOBS ?= 2
 
@@ -162,7 +173,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_ARGS ?=
 
 # The project's own checks run whatever the verdict, and both must pass.
-signoff: $(BUILD)/8_final.gds $(BUILD)/routed.png handoff
+signoff: $(BUILD)/8_final.gds $(BUILD)/routed.png doc/layout.png handoff
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN); \
 	  verdict=$$?; \
 	  $(MAKE) -k own-checks; \
@@ -348,7 +359,7 @@ export HANDOFF_DIR := $(HANDOFF)
 export VIEW_SDC_FILE := $(VIEW_SDC)
 
 .PHONY: handoff
-handoff: $(HANDOFF)/SHA256SUMS
+handoff: $(HANDOFF)/SHA256SUMS doc/pin_orders.rst
 
 $(HANDOFF)/handoff.sum: $(BUILD)/8_final.odb $(BUILD)/8_final.gds FORCE
 	$(call content_sum,$(BUILD)/8_final.odb $(BUILD)/8_final.v $(BUILD)/8_final.gds $(FUNC_SDC) $(SHIFT_SDC_FILE) \
@@ -399,4 +410,28 @@ $(HANDOFF)/SHA256SUMS: $(HANDOFF)/handoff.sum
 	grep -q '^ *PIN VSS' $(HANDOFF)/lef/$(DESIGN).lef
 	grep -q '^ *OBS' $(HANDOFF)/lef/$(DESIGN).lef
 	cd $(HANDOFF) && sha256sum lef/* lib/* spef/* sdc/* $(DESIGN).v $(DESIGN).gds $(DESIGN).pins > SHA256SUMS.next
+	mv $@.next $@
+
+# Pin order of each edge for the chip's owners. The generator must also fail on a lane pin moved to
+# the south edge, a pin left out and a line it cannot read.
+PIN_ORDERS = python3 scripts/pin_orders.py --lef $(HANDOFF)/lef/$(DESIGN).lef --ports rtl/$(DESIGN).sv
+PIN_ORDERS_DIR := build/check/pin_orders
+
+.PHONY: pin-orders
+pin-orders: doc/pin_orders.rst
+
+doc/pin_orders.rst: $(HANDOFF)/SHA256SUMS scripts/pin_orders.py rtl/$(DESIGN).sv
+	rm -rf $(PIN_ORDERS_DIR)
+	mkdir -p $(PIN_ORDERS_DIR)
+	awk '$$1 == "rx_data2[5]" { $$4 = "south"; $$6 = "0.096" } { print }' $(HANDOFF)/$(DESIGN).pins > $(PIN_ORDERS_DIR)/moved.pins
+	! $(PIN_ORDERS) --pins $(PIN_ORDERS_DIR)/moved.pins --out $(PIN_ORDERS_DIR)/moved.rst 2> $(PIN_ORDERS_DIR)/moved.log
+	grep 'rx_data2\[5\] of the lane 2 is on the south edge' $(PIN_ORDERS_DIR)/moved.log
+	grep -v '^record_ready ' $(HANDOFF)/$(DESIGN).pins > $(PIN_ORDERS_DIR)/missing.pins
+	! $(PIN_ORDERS) --pins $(PIN_ORDERS_DIR)/missing.pins --out $(PIN_ORDERS_DIR)/missing.rst 2> $(PIN_ORDERS_DIR)/missing.log
+	grep 'have no pin, such as record_ready' $(PIN_ORDERS_DIR)/missing.log
+	sed '40s/ M5 / M5 wide /' $(HANDOFF)/$(DESIGN).pins > $(PIN_ORDERS_DIR)/unparsed.pins
+	! $(PIN_ORDERS) --pins $(PIN_ORDERS_DIR)/unparsed.pins --out $(PIN_ORDERS_DIR)/unparsed.rst 2> $(PIN_ORDERS_DIR)/unparsed.log
+	grep 'unparsed line 40' $(PIN_ORDERS_DIR)/unparsed.log
+	test ! -e $(PIN_ORDERS_DIR)/moved.rst -a ! -e $(PIN_ORDERS_DIR)/missing.rst -a ! -e $(PIN_ORDERS_DIR)/unparsed.rst
+	$(PIN_ORDERS) --pins $(HANDOFF)/$(DESIGN).pins --out $@.next
 	mv $@.next $@

@@ -77,26 +77,32 @@ proc bus_figures {rows} {
   set buses [dict create]
   foreach row $rows {
     lassign $row bus bit delay arrival
-    dict lappend buses $bus [list $delay $arrival]
+    dict lappend buses $bus [list $bit $delay $arrival]
   }
   set figures [dict create]
   foreach bus [lsort [dict keys $buses]] {
-    set delays [lmap pair [dict get $buses $bus] {lindex $pair 0}]
-    set arrivals [lmap pair [dict get $buses $bus] {lindex $pair 1}]
-    set max_delay [tcl::mathfunc::max {*}$delays]
-    set delay_skew [expr {$max_delay - [tcl::mathfunc::min {*}$delays]}]
-    set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-    dict set figures $bus [list [llength $delays] $max_delay $skew $delay_skew]
+    set bits [dict get $buses $bus]
+    set slowest [lindex [lsort -real -decreasing -index 1 $bits] 0]
+    set by_arrival [lsort -real -index 2 $bits]
+    set earliest [lindex $by_arrival 0]
+    set latest [lindex $by_arrival end]
+    set max_delay [lindex $slowest 1]
+    set delay_skew [expr {$max_delay - [lindex [lsort -real -index 1 $bits] 0 1]}]
+    set skew [expr {[lindex $latest 2] - [lindex $earliest 2]}]
+    dict set figures $bus [list [llength $bits] $max_delay $skew $delay_skew [lindex $slowest 0] \
+      [lindex $latest 0] [lindex $earliest 0]]
   }
   return $figures
 }
 
+# The slowest bit sets the delay, the latest and earliest arrivals the skew
 proc print_buses {channel title figures} {
   puts $channel "\n$title"
-  puts $channel [format "%-7s %4s %13s %9s %15s" bus bits max_delay_ps skew_ps delay_spread_ps]
+  puts $channel [format "%-7s %4s %13s %12s %9s %12s %15s" bus bits max_delay_ps slowest_bit skew_ps skew_bits delay_spread_ps]
   dict for {bus figure} $figures {
-    lassign $figure count max_delay skew delay_skew
-    puts $channel [format "%-7s %4d %13.1f %9.1f %15.1f" $bus $count $max_delay $skew $delay_skew]
+    lassign $figure count max_delay skew delay_skew slowest latest earliest
+    puts $channel [format "%-7s %4d %13.1f %12s %9.1f %12s %15.1f" $bus $count $max_delay "\[$slowest\]" $skew \
+      "\[$latest\]-\[$earliest\]" $delay_skew]
   }
 }
 
@@ -114,22 +120,42 @@ proc judge {figures} {
   report [expr {[dict size $figures] == 2 * $::lanes && [llength $widths] == 1 && $widths > 1}] \
     "[dict size $figures] Gray buses of $widths bits (two for each of $::lanes lanes)"
   dict for {bus figure} $figures {
-    lassign $figure count max_delay skew
-    report [expr {$max_delay <= $::delay_limit}] [format "%s delay %.1f ps (limit %.0f)" $bus $max_delay $::delay_limit]
-    report [expr {$skew <= $::skew_limit}] [format "%s skew %.1f ps (limit %.0f)" $bus $skew $::skew_limit]
+    lassign $figure count max_delay skew delay_skew slowest latest earliest
+    report [expr {$max_delay <= $::delay_limit}] \
+      [format "%s delay %.1f ps at bit %d (limit %.0f)" $bus $max_delay $slowest $::delay_limit]
+    report [expr {$skew <= $::skew_limit}] \
+      [format "%s skew %.1f ps, bit %d to bit %d (limit %.0f)" $bus $skew $latest $earliest $::skew_limit]
   }
 }
 
 # Planted defects: 300 fF on the wire into one synchronizer, and a synchronizer name that matches nothing
 proc self_test {bits} {
-  set entry [lindex $bits 0]
+  # The load goes on a bit that is not yet the slowest of its bus, so the report must move to it.
+  set figures [bus_figures [measure $bits]]
+  set entry {}
+  foreach candidate [lreverse $bits] {
+    if {[lindex [dict get $figures [lindex $candidate 0]] 4] != [lindex $candidate 1]} {
+      set entry $candidate
+      break
+    }
+  }
+  if {$entry eq {}} {
+    error "every bit is the slowest of its bus"
+  }
   set net [get_nets -of_objects [lindex $entry 3]]
   set_load 300 $net
   set before $::failures
-  judge [bus_figures [measure $bits]]
+  set figures [bus_figures [measure $bits]]
+  judge $figures
   set found [expr {$::failures >= $before + 2}]
   puts "SELF-TEST [expr {$found ? {caught} : {missed}}]: 300 fF on [name_of $net]"
   set caught $found
+
+  lassign $entry bus bit
+  set slowest [lindex [dict get $figures $bus] 4]
+  set found [expr {$slowest == $bit}]
+  puts "SELF-TEST [expr {$found ? {caught} : {missed}}]: $bus slowest at bit $slowest, loaded bit $bit"
+  set caught [expr {$caught && $found}]
 
   set found [catch {find_bits $::source_pattern *u_absent*/D} message]
   puts "SELF-TEST [expr {$found ? {caught} : {missed}}]: no synchronizer found ($message)"
@@ -165,6 +191,7 @@ if {[catch {
 
   set channel [open $::env(REPORT_FILE) w]
   puts $channel "Gray pointer buses on routed parasitics, slow corner, $::env(DEF_FILE)"
+  puts $channel "The slowest bit sets max_delay_ps. skew_bits names the latest and the earliest bit at the synchronizers."
   print_buses $channel "late arrivals, derates of the constraints (judged)" $derated_figures
   print_buses $channel "late arrivals, no derates" $plain_figures
   print_bits $channel "bits, derates of the constraints" $derated
