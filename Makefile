@@ -322,9 +322,22 @@ $(CHECKS_DIR)/routed.spef: $(ROUTED_DEF) scripts/extract_routed.tcl
 	  SPEF_FILE=$@.next RENAMED_DEF=$(CHECKS_DIR)/routed.def THREADS=$(CHECK_THREADS) $(CHECK_TOOL) scripts/extract_routed.tcl)
 	mv $@.next $@
 
+# One corner a session, each writing its table of arrivals for the integration notes
+TABLE_RUN ?= unnamed, commit $(shell git rev-parse --short HEAD)
+
 check-clocks: $(CHECKS_DIR)/routed.spef
-	$(call run_check,$(CHECKS_DIR)/clocks_slow.log,$(CHECK_ROUTED) CORNER=slow $(CHECK_TOOL) scripts/check_clocks.tcl)
-	$(call run_check,$(CHECKS_DIR)/clocks_fast.log,$(CHECK_ROUTED) CORNER=fast $(CHECK_TOOL) scripts/check_clocks.tcl)
+	$(call run_check,$(CHECKS_DIR)/clocks_slow.log,$(CHECK_ROUTED) CORNER=slow TABLE_FILE=$(CHECKS_DIR)/clock_arrivals_slow.rst RUN='$(TABLE_RUN)' $(CHECK_TOOL) scripts/check_clocks.tcl)
+	$(call run_check,$(CHECKS_DIR)/clocks_fast.log,$(CHECK_ROUTED) CORNER=fast TABLE_FILE=$(CHECKS_DIR)/clock_arrivals_fast.rst RUN='$(TABLE_RUN)' $(CHECK_TOOL) scripts/check_clocks.tcl)
+
+# Tables of the integration notes from the final database, its views and the scan report,
+# for example TABLE_RUN='F12, commit 154427f'
+.PHONY: clock-tables integration-tables
+clock-tables: check-clocks
+	cp $(CHECKS_DIR)/clock_arrivals_slow.rst $(CHECKS_DIR)/clock_arrivals_fast.rst doc/
+
+integration-tables: clock-tables
+	python3 scripts/integration_tables.py --slow $(HANDOFF)/lib/$(DESIGN)_slow.lib --fast $(HANDOFF)/lib/$(DESIGN)_fast.lib \
+	  --scan-report $(REPORTS)/scan_chains.rpt --signoff-report build/signoff/$(DESIGN)/report.json --run '$(TABLE_RUN)' --output-dir doc
 
 check-gray: $(CHECKS_DIR)/routed.spef
 	$(call run_check,$(CHECKS_DIR)/gray.log,$(CHECK_ROUTED) REPORT_FILE=$(GRAY_REPORT) $(CHECK_TOOL) scripts/check_gray.tcl)
@@ -340,6 +353,7 @@ checks-self-test: $(CHECKS_DIR)/routed.spef
 	$(call run_check,$(CHECKS_DIR)/vt_self_test.log,SELF_TEST=1 DEF_FILE=$(ROUTED_DEF) $(CHECK_TOOL) scripts/check_vt.tcl)
 	! $(CHECK_ROUTED) SPEF_FILE=$(CHECKS_DIR)/absent.spef CORNER=slow $(CHECK_TOOL) scripts/check_clocks.tcl
 	! $(CHECK_ROUTED) CORNER=typical $(CHECK_TOOL) scripts/check_clocks.tcl
+	! $(CHECK_ROUTED) CORNER=fast TABLE_FILE=$(CHECKS_DIR)/absent_run.rst $(CHECK_TOOL) scripts/check_clocks.tcl
 	! $(CHECK_ROUTED) DEF_FILE=$(CHECKS_DIR)/absent.def REPORT_FILE=$(CHECKS_DIR)/absent.rpt $(CHECK_TOOL) scripts/check_gray.tcl
 	! $(CHECK_ROUTED) $(CHECK_TOOL) scripts/check_gray.tcl
 	head -n 2500000 $(CHECKS_DIR)/routed.spef > $(CHECKS_DIR)/truncated.spef

@@ -296,6 +296,40 @@ to each other. The eight Gray pointer buses of the elastic buffers, the ring
 bridge and the reset synchronizers are the only crossings. Each crossing is
 timed with a maximum delay of 0.6 ns and no hold check.
 
+Insertion and skew
+------------------
+
+core_clk and each rx_clk must reach their sinks with at most 350 ps of
+insertion and at most 80 ps of skew. ring_clk has no limit, and its figures
+are only reported. The sinks of a clock are the clock pins of its flops,
+synchronizers and reset flops included, and every clock pin of the memories,
+so a two-clock memory counts with both its read and its write clock. The clock
+pin of a clock gate is not a sink. Each gate sits at a tap of the tree, ahead
+of the flops that it feeds, and is clocked earlier by design. Counting it
+would measure where the gate hangs rather than how well the leaves are
+balanced. The gates' arrivals are reported beside the sinks', and the enable
+path into each gate is timed by sign-off's clock-gating check with the gate's
+own arrival.
+
+Insertion is the latest arrival of the rising clock edge at any sink, counted
+from the edge at the block's clock pin. Skew is that latest arrival less the
+earliest one. Both are taken on the routed block with its extracted
+parasitics and the tree's propagated delays, without OCV derates, at SS (0.63
+V, 100 C) and at FF (0.77 V, 0 C), one corner in each timing session. The
+limits apply at both corners. SS gives the larger figures, and FF is measured
+because hold is checked there. The tree has no clock mux, so the arrivals of
+``shift`` are those of ``func``, which is where they are measured.
+
+OCV enters in the setup and hold checks, not in the skew. Sign-off times every
+path with 5% early and late derates on cells and wires, and it takes the
+derate off the part of the tree that the launching and the capturing flop
+share. The earliest early-derated arrival against the latest late-derated one
+would instead charge the derate on the whole insertion, shared trunk included,
+and between flops that exchange no data. We therefore judge the balance of
+the tree at one corner and leave OCV to the path checks, which see it only on
+the unshared branches. The derated spread is reported beside the judged
+figures, so that the tree can be compared with blocks that quote it.
+
 Resets
 ------
 
@@ -519,9 +553,8 @@ Clock trees and power
 
 The core tree starts at mid-south with a trunk along the strip on M6 and M7 in
 LVT or SLVT buffers. It must reach every flop and all 36 memory clock pins
-within 350 ps of insertion, with at most 80 ps of skew. Each memory's clock
-pins take about 25 fF each, as much as 40 flops, so they get a buffer of their
-own. The memory's forward register hangs in four groups of 16 flops from
+within the limits of Insertion and skew. Each memory's clock pins take about
+25 fF each, as much as 40 flops, so they get a buffer of their own. The memory's forward register hangs in four groups of 16 flops from
 buffers on the same input net. Each lane tree is local to its lane and has the
 same limits, and its input flops sit on a short branch for hold. Each lane
 clock and the ring clock enter through a buffer at the pin. The ring tree
