@@ -10,6 +10,7 @@ space := $(empty) $(empty)
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/prove.mk
 
 # Sources
 RTL_FILES := rtl/htg_pkg.sv $(sort $(filter-out rtl/htg_pkg.sv,$(wildcard rtl/*.sv))) $(RTL_EXTRA)
@@ -181,7 +182,7 @@ signoff: $(BUILD)/8_final.gds $(BUILD)/routed.png doc/layout.png handoff
 	  test $$verdict -eq 0 && test $$own -eq 0
 
 # Targets of the specification that the sign-off command does not measure
-own-checks: checks checks-self-test check-scan check-reset-x
+own-checks: checks checks-self-test check-scan check-reset-x prove-mutants
 
 # Timing and electrical groups alone, between layouts
 signoff-timing: $(BUILD)/8_final.odb
@@ -260,9 +261,9 @@ check-floorplan: $(BUILD)/4_place.odb
 	! DEF_FILE=$(CI_DIR)/no_pins.def START_DEF=$(BUILD)/2_floorplan.def $(FLOORPLAN_CHECK)
 
 # Protocol models, outside CI
-MODELS := lane_alignment release_pipeline
+MODELS := lane_alignment release_pipeline aligned_window
 
-model: $(MODELS:%=build/murphi/%.log)
+model: $(MODELS:%=build/murphi/%.log) build/murphi/aligned_window_fill.log
 
 build/murphi/%.log: murphi/%.m
 	mkdir -p build/murphi
@@ -271,6 +272,43 @@ build/murphi/%.log: murphi/%.m
 	timeout 300 build/murphi/$* > $@.part
 	grep -q "No error found" $@.part
 	mv $@.part $@
+
+# The RTL takes a damaged fill where a marker is due as the marker, and the aligned window does not
+# survive it (review finding M5), so this variant must fail with that counterexample.
+build/murphi/aligned_window_fill.m: murphi/aligned_window.m
+	mkdir -p build/murphi
+	sed 's/^  FILL_AT_MARKER: false;/  FILL_AT_MARKER: true;/' $< > $@
+	! cmp -s $< $@
+
+build/murphi/aligned_window_fill.log: build/murphi/aligned_window_fill.m
+	rumur --threads 4 --output build/murphi/aligned_window_fill.c $<
+	cc -std=c11 -O2 -mcx16 -o build/murphi/aligned_window_fill build/murphi/aligned_window_fill.c -lpthread
+	! timeout 300 build/murphi/aligned_window_fill > $@.part
+	grep -q "a lane's second marker within one window opens a window of its own" $@.part
+	mv $@.part $@
+
+# Surviving mutants proved to change no output from reset, and a mutant of the same count that must fail
+PROOF_DIR := build/prove
+.PHONY: prove-mutants
+
+prove-mutants:
+	$(call prove_mutant,lane_lock_window_bit1,htg_lane_lock,rx_clk,rx_reset_n,0)
+	$(call prove_mutant,lane_lock_window_bit0,htg_lane_lock,rx_clk,rx_reset_n,1)
+
+# A copy that the edit script leaves unchanged would pass, so every line of the script must change
+# exactly one line of the source.
+# $(1) edit script under formal/, $(2) module, $(3) clock, $(4) reset, $(5) expected exit of the proof
+define prove_mutant
+	rm -rf $(PROOF_DIR)/$(1)
+	mkdir -p $(PROOF_DIR)/$(1)/in
+	sed -f formal/$(1).sed rtl/$(2).sv > $(PROOF_DIR)/$(1)/in/mutant.sv
+	test $$(diff rtl/$(2).sv $(PROOF_DIR)/$(1)/in/mutant.sv | grep -c '^>') -eq $$(grep -vc '^#' formal/$(1).sed)
+	$(call write_module_reference,$(2),rtl/$(2).sv,$(PROOF_DIR)/$(1)/in/ref.v) > $(PROOF_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(PROOF_DIR)/$(1)/ref.log; exit 1; }
+	$(call synthesize_mutant,$(2),$(PROOF_DIR)/$(1)/in/mutant.sv,$(PROOF_DIR)/$(1)/in/net.v) > $(PROOF_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(PROOF_DIR)/$(1)/synth.log; exit 1; }
+	$(call write_mutant_job,$(PROOF_DIR)/$(1)/job.yaml,$(2),$(3),$(4))
+	cd $$(realpath $(PROOF_DIR)/$(1)) && /usr/bin/time -f 'proof $(1) %e s' -o time.txt $(PROOF_RUN) job.yaml > run.log 2>&1; \
+	  status=$$?; tail -1 run.log; cat time.txt; echo "exit $$status, expected $(5)"; test $$status -eq $(5)
+endef
 
 # Scan shift through every chain of the latest netlist
 .PHONY: check-scan check-reset-x

@@ -8,7 +8,7 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Only faults that could be shown
 by a failing case were kept. The plan was fixed for every finding, with no
 requirement eased, and the Mapusa-HTG specification is the fixed plan. A
-second review of the plan added six cases, and the protocol models added four
+second review of the plan added six cases, and the protocol models added five
 counterexamples of their own.
 
 Bench runs are named by their plusarg (``+test=NAME``). All twelve runs pass
@@ -110,8 +110,9 @@ Protocol models
 ===============
 
 Each counterexample of the Murphi models was a failing trace of a rule that
-the plan had left open or stated wrongly. The rule that fixes it is in the
-RTL, and each has a bench test of its own.
+the plan had left open or stated wrongly. The rule that fixes the first four
+is in the RTL, and each has a bench test of its own. The fifth was found by
+the aligned window model in the frozen RTL and stays open.
 
 ==== ======================================= ============================================ ================================ ======================
 #    Model finding                           Fix                                          Bench test                       Status
@@ -133,8 +134,17 @@ M4   Release pipeline, marker address kept   Recorded marker addresses are forgo
      over a drop: the controller realigns at drop.                                        flight, then a realignment: no
      once on the old marker and reads a row                                               row leaves twice
      twice
+M5   Aligned window, a fill with a bad       None in the frozen RTL. A lane's marker      a fill with a bad header and a   open. The run passes
+     header and a damaged payload just       with no block written since its last marker  damaged payload right before     because it checks the
+     before the marker of the last lane is   could be ignored, which no model has         lane 1's marker at 48 blocks:    RTL as it is (align)
+     taken as the marker and ends the        checked.                                     alignment lost (a deskew
+     check. The real marker one block                                                     overflow) until new markers,
+     later opens a window of its own off                                                  every lost record counted. The
+     its expected address, the release                                                    same fill with the exact fill
+     stops there, and alignment is lost                                                   payload costs nothing
+     for a whole marker period
 ==== ======================================= ============================================ ================================ ======================
 
 The two-error case of the alignment model (a damaged fill a few rows before a
 marker, then a bad header on the last data block before it) has no bench
-test.
+test. On the last lane to show its marker it fails as M5 does.

@@ -746,9 +746,13 @@ Protocol models
 Lane alignment and the release pipeline were model-checked in Murphi before
 their RTL was written, each at the smallest size at which its requests
 collide. The release model was checked again when the release changed to stop
-on row credits alone. ``make model`` runs both outside CI. It compiles each
-model's checker at -O2 with -mcx16, and it fails on any error and on a run
-longer than five minutes. Both models were seen to fail on a bad variant.
+on row credits alone. A third model, of the marker window while aligned, was
+written from the frozen RTL. ``make model`` runs all three outside CI. It
+compiles each model's checker at -O2 with -mcx16, and it fails on any error
+and on a run longer than five minutes. It also runs the window model with
+damaged fills where a marker is due, a case that the RTL does not survive
+(counterexample 5 below), and that run must end with that counterexample.
+Every model was seen to fail on a bad variant.
 
 ================= ================================================ ========== ============ =======================
 Model             Size                                             States     Time         Result
@@ -757,12 +761,15 @@ lane_alignment    2 lanes, 4 data rows per marker period, window   94,044     2 
                   of 1 row, 4 rows per lane                                                always reachable
 release_pipeline  2 lanes, memory depth 4, 2 stages, row buffer    19,353,166 about 3 min  no error, no stuck
                   of 2 rows, one-beat skid entry, 2 row credits                            state
+aligned_window    2 lanes, 2 data rows per marker period, window   457,570    8 s          no error, alignment
+                  of 1 block period, margin of 2 rows, 4 rows per                          always reachable
+                  lane, skew of 1 block
 ================= ================================================ ========== ============ =======================
 
 The times are for four threads. The release model takes most of the five
-minutes that ``make model`` allows. One run of the alignment model at 3 lanes
-(2,653,478 states, 178 s) also found no error, but it is not part of
-``make model``.
+minutes that ``make model`` allows, and on a loaded machine it took 249 s.
+One run of the alignment model at 3 lanes (2,653,478 states, 178 s) also
+found no error, but it is not part of ``make model``.
 
 Lane alignment
 --------------
@@ -787,10 +794,61 @@ descrambler's spreading of a bad block, lock timing (one good header locks),
 fills as time, and more than one error per lane between two marker positions.
 With 4 rows per period two shifts would alias a whole period, which cannot
 happen in 16,384. It also has no window while aligned, since it checks each
-marker on its own row phase at once. The rules of the aligned window are
-therefore not model-checked: the 8-block margin for a missing marker, the
-release held at recorded markers until their check ends, and a later marker
-replacing the first while aligned.
+marker on its own row phase at once. The aligned window model below covers
+those rules.
+
+Aligned window
+--------------
+
+The aligned window model follows the release controller of the RTL. Each
+deskew memory is a queue from the read address to the write address, and the
+controller holds, for each lane, its recorded marker and its expected marker
+address as counts of queued rows. A window opens at the first marker and lasts
+a fixed number of block periods of the leading lane. It records each lane's
+marker, and a later marker of a lane replaces the first. Once every lane has a
+marker, the check passes if each lies at its expected address, and otherwise
+the lanes realign on the recorded markers. A lane that has written the margin
+of rows past its expected address with no marker is missing, and the check
+then passes at once if every recorded marker is in phase. An expired window
+passes in the same way or drops alignment. The release is held at every
+recorded marker until its check ends. A lane reset or a loss of lock drops
+alignment or abandons an open window, and no marker opens a window while a
+lane is out.
+
+The lanes send data, markers, bad headers, markers with more than 4 wrong
+bits, data blocks turned into control blocks, and fills with a bad header and
+a damaged payload, with at most one error per lane between two marker
+positions. A bad header or a damaged fill where a marker is due is taken as
+the marker, as in the RTL. The model checks ownership, order, the first row
+after an alignment, locked lanes while aligned, realignment within three
+marker periods after errors stop and stuck states, as the alignment model
+does. It also checks three claims of the window rules:
+
+* an expired window drops alignment only after errors on two lanes
+* the deskew memory holds the skew and the hold at the markers without a
+  stall
+* a lane's second marker within one window never opens a window of its own.
+
+The 50-block window is scaled to 1 block period, the 8-row margin to 2 rows,
+the 16,383 data rows between markers to 2, the skew to 1 block and the memory
+to 4 rows. Each is the smallest that keeps the collisions. A margin of 1 takes
+a lane for missing before a marker that a slip moved by one row can arrive,
+and the model then fails. A window of 0 is shorter than the skew, 3 rows of
+memory overflow during the hold at the markers, and at 2 data rows a window of
+2 reaches the next markers. At this size a lane can be missing before the
+window expires, a window can expire before a late lane's margin, a failed
+check realigns, the release waits at recorded markers and a lane reset falls
+into an open window, each shown reachable by a run with an assertion placed
+in it. A run at 4 data rows, a window of 2 and 5 rows per lane (1,819,370
+states, 42 s) also found no error.
+
+It leaves out the count and release pipelines, so a lane that goes out is
+seen at once, and memory addresses, whose 7-bit counts the queues stand for.
+It has no core cycles, lock timing, record counting, credits or output. The
+writer decided that a lane out of lock writes nothing and knows no marker
+position until its next exact marker, that the expected address moves only
+when a check passes, and that a window expires before the block of the
+leading lane that would exceed it.
 
 Release pipeline
 ----------------
@@ -832,7 +890,9 @@ The models settled these rules, which the data flow above follows:
 * The release needs row credits, and the credits alone keep the row buffer
   and the skid entry from overflowing.
 
-Each counterexample became a bench test, and all of them pass.
+Each counterexample became a bench test, and all of them pass. The fifth was
+found in the frozen RTL and is not fixed, so its test checks what the RTL
+does.
 
 ==== =============================================== =========================================== ===============================
 #    Failing trace                                   Rule that fixes it                          Bench test
@@ -868,19 +928,37 @@ Each counterexample became a bench test, and all of them pass.
      the old marker and reads a row twice.                                                       releases are in flight, then a
                                                                                                  realignment. No row leaves
                                                                                                  twice.
+5    A fill with a bad header and a damaged payload  None in the RTL. A marker of a lane that    align: such a fill right before
+     just before the marker of the last lane is      has written no block since its last         lane 1's marker at 48 blocks,
+     taken as that lane's marker and ends the        marker could be ignored, which no model     while aligned, after the same
+     check. The real marker one block later opens    has checked.                                fill with the exact payload,
+     a window of its own at an address that the                                                  which costs nothing. The
+     check has passed. The release waits at it                                                   damaged one loses alignment
+     until the window expires and drops                                                          until new markers (a deskew
+     alignment.                                                                                  overflow at this skew), and
+                                                                                                 every lost record is counted.
 ==== =============================================== =========================================== ===============================
 
 A run with two errors per period gave the same second marker in one window
 for a lane that had slipped a row and then met a bad header in the due
-position, and the replacement rule covers it. No bench run has that case (a
-damaged fill a few rows before a marker, then a bad header on the last data
-block before it), so it is not tested.
+position, and the replacement rule covers it while the window is open. When
+that lane shows the last marker, its first marker ends the check,
+and the case then fails as counterexample 5 does. No bench run has the
+two-error form.
+
+In counterexample 5 the lane is safe if its real marker still arrives before
+the last lane's marker, because the real marker then replaces the damaged fill
+within the open window. Otherwise the release stops at the real marker. At
+large skew the lead lane's deskew memory overflows before the window expires,
+and at small skew the window expires first. Either way alignment is found
+again only at the next markers, 16,384 blocks later, and the records in
+between are thrown away and counted in LOST_RECORDS.
 
 The RTL's release stops on its row credits alone, which the release model now
 checks with 2 credits against the RTL's 4. The alignment model measures the
-window in time, as the RTL does. The rules of the aligned window, listed under
-Lane alignment, are in no model. Of them, only a missing marker while aligned
-has a bench test (the errors run).
+window in time, as the RTL does, and the aligned window model checks the
+margin for a missing marker, the release held at recorded markers and
+realignment on a failed check.
 
 Verification
 ============

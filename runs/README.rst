@@ -50,4 +50,5 @@ Record                                 Decided
 012-clock-pin-slew.rst                 RAM and gate buffers, lane roots
 013-global-route-overflow.rst          blockages round the deskew RAMs
 014-signoff-clean-checkout.rst         the whole sign-off, SIGNOFF PASS
+017-proofs-and-models.rst              lane lock mutant proved, aligned window
 =====================================  =====================================

@@ -1018,6 +1018,88 @@ module htg_tb;
     // counterexample 1 of the alignment model: the reference lane drops blocks after its AM
     align_with_dropped_blocks(52);
     align_with_dropped_blocks(48);
+
+    // counterexample 5 of the alignment models
+    damaged_fill_before_marker();
+  endtask
+
+  // Lane 1 is the latest lane, at 48 blocks. A fill with a bad header right before its
+  // marker is dropped as fill and costs nothing. With a damaged payload as well, it is taken
+  // as the marker where one is due and completes the check. The real marker one block later
+  // then opens a window of its own, off the expected address, and the release waits at it
+  // until the lead lane overflows its deskew memory or the window expires. Alignment is lost
+  // until the next markers. This is a known weakness of the RTL: the run checks that it
+  // happens and that the loss is counted.
+  task automatic damaged_fill_before_marker();
+    longint    am_position;
+    longint    lost_before;
+    longint    delivered_before;
+    int        delay [4];
+    bit [31:0] realigns_before;
+    bit [31:0] drops_before;
+    bit [31:0] drops;
+    bit [31:0] counted_before;
+    bit [31:0] counted;
+    bit [31:0] value;
+    bit [31:0] status;
+
+    // the same fill with an exact payload
+    am_position = source.am_anchor[source.am_anchor.size() - 1] + AM_INTERVAL;
+    tx[1].fill_before_am[am_position] = 2'b00;
+    reg_read(REG_REALIGN_COUNT, realigns_before);
+    reg_read(REG_LOST_RECORDS, counted_before);
+    reg_read(REG_SKEW_ERRORS, drops_before);
+    reg_read(REG_DESKEW_OVERFLOWS, value);
+    drops_before = drops_before + value;
+    while (tx[1].next_position < am_position + 100)
+      #(200.0);
+    #(300.0);
+    reg_read(REG_SKEW_ERRORS, drops);
+    reg_read(REG_DESKEW_OVERFLOWS, value);
+    drops = drops + value;
+    reg_read(REG_LANE_STATUS, status);
+    if (tx[1].fill_before_am.size() != 0)
+      fail("bench: the fill before lane 1's marker was not sent");
+    if (drops != drops_before || !status[8])
+      fail("a fill with a bad header before the latest marker lost alignment");
+    reg_expect(REG_REALIGN_COUNT, realigns_before, '1, "REALIGN_COUNT after a fill before the latest marker");
+    reg_expect(REG_LOST_RECORDS, counted_before, '1, "LOST_RECORDS after a fill before the latest marker");
+
+    // lane 1 back to 48 blocks, then the damaged fill
+    delay = '{0, 48, 2, 2};
+    set_lane_delays(delay);
+    am_position = am_position + AM_INTERVAL;
+    tx[1].fill_before_am[am_position] = 2'b00;
+    tx[1].fill_flip_before_am[am_position] = 64'h0000_0000_0000_0100;
+    while (tx[0].next_position < am_position - 20)
+      #(200.0);
+    reg_read(REG_LOST_RECORDS, counted_before);
+    lost_before = lost_rows;
+    loss_allowed = 1;
+    while (tx[1].next_position < am_position + 100)
+      #(200.0);
+    #(300.0);
+    reg_read(REG_SKEW_ERRORS, drops);
+    reg_read(REG_DESKEW_OVERFLOWS, value);
+    drops = drops + value;
+    reg_read(REG_LANE_STATUS, status);
+    note($sformatf("damaged fill before lane 1's marker: skew errors and overflows +%0d, aligned %b",
+                   drops - drops_before, status[8]));
+    if (tx[1].fill_before_am.size() != 0 || tx[1].fill_flip_before_am.size() != 0)
+      fail("bench: the damaged fill was not sent");
+    if (drops != drops_before + 1 || status[8])
+      fail("a damaged fill before the latest marker did not lose alignment as the RTL is known to");
+
+    // new markers align the lanes again, and every record lost is counted
+    restart_alignment_markers();
+    #(1000.0);
+    delivered_before = rows_delivered;
+    #(600.0);
+    loss_allowed = 0;
+    reg_read(REG_LOST_RECORDS, counted);
+    check_counted_loss("damaged fill before the latest marker", lost_rows - lost_before, counted - counted_before, 0);
+    if (rows_delivered <= delivered_before + 100)
+      fail("no stream after the markers that follow a damaged fill");
   endtask
 
   // Lanes only ever move later, since a slow lane cannot catch up
@@ -2195,7 +2277,7 @@ module htg_tb;
   function automatic real watchdog_ns();
     case (test_name)
       "align":
-        return 60000.0;
+        return 150000.0;
       "histogram":
         return 90000.0;
       "errors":

@@ -29,6 +29,7 @@ package htg_tb_lane_tx_pkg;
     int            error_blocks_sent;
     bit            garbage;
     bit [1:0]      fill_before_am [longint];
+    bit [63:0]     fill_flip_before_am [longint];
     int            junk_after_am;
     int            junk_left;
     int            junk_sent;
@@ -223,7 +224,14 @@ package htg_tb_lane_tx_pkg;
           fill_before_am.delete(next_position);
           add_delay(1);
           last_kind = BLOCK_FILL;
-          return {scramble(FILL_PAYLOAD), header};
+
+          // a damaged payload is no longer dropped as fill
+          payload = FILL_PAYLOAD;
+          if (fill_flip_before_am.exists(next_position)) begin
+            payload = payload ^ fill_flip_before_am[next_position];
+            fill_flip_before_am.delete(next_position);
+          end
+          return {scramble(payload), header};
         end
         header = 2'b10;
         payload = AM_PATTERN;

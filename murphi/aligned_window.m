@@ -1,0 +1,532 @@
+-- Marker window while aligned, at two lanes, two data rows between AMs, a window of one block
+-- period and a margin of two rows for a missing marker
+
+const
+  LANES: 2;
+  DATA_ROWS: 2;
+  PERIOD: DATA_ROWS + 1;
+  SPAN: 2 * PERIOD;
+  SKEW: 1;
+  WINDOW: 1;
+  MARGIN: 2;
+  DEPTH: 4;
+  FAULTS: 1;
+  FILL_AT_MARKER: false;
+  SETTLE_AMS: 3;
+  RECENT: 2 * PERIOD + WINDOW + SKEW;
+
+type
+  lane_t: scalarset(LANES);
+  position_t: 0..SPAN - 1;
+
+  -- row SPAN stands for a kept block that carries no source row
+  row_t: 0..SPAN;
+
+  count_t: 0..DATA_ROWS;
+  length_t: 0..DEPTH;
+
+  -- rows from the read position to the address where the next marker is expected
+  expect_t: -2 * PERIOD..DATA_ROWS + DEPTH;
+
+  fault_t: enum { CLEAN, BAD_HEADER, MANY_BITS, AS_CONTROL };
+  link_t: enum { IN_RESET, UNLOCKED, LOCKED };
+
+  entry_t: record
+    row: row_t;
+    suspect: boolean;
+  end;
+
+  lane_state_t: record
+    position: position_t;
+    link: link_t;
+    count: count_t;
+    slipped: boolean;
+    queue: array [0..DEPTH - 1] of entry_t;
+    length: length_t;
+    faults: 0..FAULTS;
+    shifted: boolean;
+    filled: boolean;
+
+    -- for the checks alone
+    since_marker: 0..WINDOW + 1;
+    since_fault: 0..RECENT;
+    settled_ams: 0..SETTLE_AMS;
+
+    -- release controller's view of the lane
+    seen: boolean;
+    mark: length_t;
+    expect: expect_t;
+  end;
+
+var
+  lane: array [lane_t] of lane_state_t;
+  aligned: boolean;
+  window_open: boolean;
+  age: 0..WINDOW;
+  next_row: position_t;
+  fresh: boolean;
+  errors_on: boolean;
+
+-- source rows
+
+function next_data(p: position_t): position_t;
+begin
+  if (p + 1) % PERIOD = 0 then
+    return (p + 2) % SPAN;
+  end;
+  return (p + 1) % SPAN;
+end;
+
+function ahead_by(a: position_t; b: position_t): 0..SPAN - 1;
+begin
+  return (a + SPAN - b) % SPAN;
+end;
+
+function is_am_position(p: position_t): boolean;
+begin
+  return p % PERIOD = 0;
+end;
+
+-- deskew memories, each a queue from its read address to its write address
+
+procedure clear_queue(l: lane_t);
+begin
+  for i: 0..DEPTH - 1 do
+    undefine lane[l].queue[i];
+  end;
+  lane[l].length := 0;
+end;
+
+procedure drop_front(l: lane_t; rows: length_t);
+begin
+  for i: 0..DEPTH - 1 do
+    if i + rows < lane[l].length then
+      lane[l].queue[i] := lane[l].queue[i + rows];
+    else
+      undefine lane[l].queue[i];
+    end;
+  end;
+  lane[l].length := lane[l].length - rows;
+end;
+
+function any_bad(): boolean;
+begin
+  return exists j: lane_t do lane[j].link != LOCKED end;
+end;
+
+-- release controller
+
+procedure close_window();
+begin
+  window_open := false;
+  undefine age;
+  for j: lane_t do
+    lane[j].seen := false;
+    undefine lane[j].mark;
+  end;
+end;
+
+-- Rows written before a lane's marker are skipped at alignment, so the model keeps none while
+-- the lanes are not aligned.
+procedure drop_alignment();
+begin
+  aligned := false;
+  close_window();
+  undefine next_row;
+  fresh := false;
+  for j: lane_t do
+    clear_queue(j);
+    undefine lane[j].expect;
+  end;
+end;
+
+procedure take_alignment();
+begin
+  for j: lane_t do
+    drop_front(j, lane[j].mark);
+    lane[j].expect := DATA_ROWS;
+  end;
+  aligned := true;
+  fresh := true;
+  undefine next_row;
+  close_window();
+end;
+
+procedure pass_check();
+begin
+  for j: lane_t do
+    lane[j].expect := lane[j].expect + DATA_ROWS;
+  end;
+  close_window();
+end;
+
+function in_phase(l: lane_t): boolean;
+begin
+  return !lane[l].seen | lane[l].mark = lane[l].expect;
+end;
+
+function missing(l: lane_t): boolean;
+begin
+  return !lane[l].seen & lane[l].length - lane[l].expect >= MARGIN;
+end;
+
+-- Every recorded marker in phase and the other lanes past their margin: the check passes
+-- without waiting for the window.
+procedure check_missing();
+begin
+  if aligned & window_open
+     & forall j: lane_t do in_phase(j) & (lane[j].seen | missing(j)) end then
+    pass_check();
+  end;
+end;
+
+procedure marker_seen(l: lane_t);
+begin
+  if any_bad() then
+    return;
+  end;
+  if !window_open then
+    -- a lane's second marker inside one window must replace its first
+    assert !aligned | lane[l].since_marker > WINDOW
+      "a lane's second marker within one window opens a window of its own";
+    window_open := true;
+    age := 0;
+  end;
+  lane[l].seen := true;
+  lane[l].since_marker := 0;
+  if aligned then
+    lane[l].mark := lane[l].length;
+  else
+    clear_queue(l);
+    lane[l].mark := 0;
+  end;
+
+  if forall j: lane_t do lane[j].seen end then
+    if aligned & forall j: lane_t do lane[j].mark = lane[j].expect end then
+      pass_check();
+    else
+      take_alignment();
+    end;
+  else
+    check_missing();
+  end;
+end;
+
+procedure lane_went_bad();
+begin
+  if aligned then
+    drop_alignment();
+  elsif window_open then
+    close_window();
+    for j: lane_t do
+      clear_queue(j);
+    end;
+  end;
+end;
+
+-- The window is timed in block periods of the leading lane.
+procedure count_window(l: lane_t);
+begin
+  if window_open
+     & forall j: lane_t do ahead_by(lane[l].position, lane[j].position) <= SPAN / 2 end then
+    if age = WINDOW then
+      if aligned & forall j: lane_t do in_phase(j) end then
+        pass_check();
+      else
+        -- errors on one lane alone must cost no alignment
+        assert !aligned
+          | exists j: lane_t do exists k: lane_t do
+              j != k & lane[j].since_fault < RECENT & lane[k].since_fault < RECENT end end
+          "an expired window drops alignment after errors on one lane";
+        drop_alignment();
+      end;
+    else
+      age := age + 1;
+    end;
+  end;
+end;
+
+-- deskew write
+
+procedure write_row(l: lane_t; row: row_t);
+begin
+  if !aligned & !lane[l].seen then
+    return;
+  end;
+  if lane[l].length = DEPTH then
+    assert aligned "deskew memory too shallow for the window";
+    assert errors_on "deskew overflow without a stall";
+    drop_alignment();
+    return;
+  end;
+  lane[l].queue[lane[l].length].row := row;
+  lane[l].queue[lane[l].length].suspect := lane[l].slipped;
+  lane[l].length := lane[l].length + 1;
+  check_missing();
+end;
+
+-- lane receive after block lock
+
+procedure take_marker(l: lane_t; real_am: boolean);
+begin
+  lane[l].count := 0;
+  lane[l].slipped := !real_am;
+  marker_seen(l);
+end;
+
+procedure keep_block(l: lane_t; row: row_t);
+begin
+  if !isundefined(lane[l].count) then
+    if lane[l].count = DATA_ROWS then
+      lane[l].count := 1;
+    else
+      lane[l].count := lane[l].count + 1;
+    end;
+  end;
+  write_row(l, row);
+end;
+
+procedure receive(l: lane_t; p: position_t; fault: fault_t);
+var
+  due: boolean;
+begin
+  due := !isundefined(lane[l].count) & lane[l].count = DATA_ROWS;
+  if is_am_position(p) then
+    switch fault
+    case CLEAN:
+      take_marker(l, true);
+    case BAD_HEADER:
+      if due then
+        take_marker(l, true);
+      end;
+    case MANY_BITS:
+    else
+      error "unexpected fault on an AM";
+    endswitch;
+  else
+    switch fault
+    case CLEAN:
+      keep_block(l, p);
+    case BAD_HEADER:
+      if due then
+        take_marker(l, false);
+      else
+        keep_block(l, p);
+      end;
+    case AS_CONTROL:
+      lane[l].slipped := true;
+    else
+      error "unexpected fault on a data block";
+    endswitch;
+  end;
+end;
+
+-- skew bound
+
+function release_ready(): boolean;
+begin
+  return aligned & !any_bad()
+    & forall j: lane_t do lane[j].length > 0 & !(lane[j].seen & lane[j].mark = 0) end;
+end;
+
+function may_advance(l: lane_t): boolean;
+begin
+  return forall j: lane_t do
+    j = l | ahead_by(lane[l].position, lane[j].position) <= SKEW
+      | ahead_by(lane[l].position, lane[j].position) > SPAN / 2
+  end;
+end;
+
+-- blocks
+
+ruleset l: lane_t; fault: fault_t do
+  rule "source block"
+    may_advance(l)
+    & (fault = CLEAN | (errors_on & lane[l].faults < FAULTS))
+    & !(lane[l].link = IN_RESET & !errors_on)
+    & (fault != AS_CONTROL | (!is_am_position(lane[l].position) & !lane[l].shifted))
+    & (fault != MANY_BITS | is_am_position(lane[l].position))
+    & !(!errors_on & lane[l].length = DEPTH & release_ready())
+  ==>
+  var
+    p: position_t;
+  begin
+    count_window(l);
+    p := lane[l].position;
+    lane[l].position := (p + 1) % SPAN;
+    lane[l].filled := false;
+    if lane[l].since_marker <= WINDOW then
+      lane[l].since_marker := lane[l].since_marker + 1;
+    end;
+    if lane[l].since_fault < RECENT then
+      lane[l].since_fault := lane[l].since_fault + 1;
+    end;
+    if is_am_position(p) then
+      lane[l].faults := 0;
+      lane[l].shifted := false;
+      if !errors_on & lane[l].settled_ams < SETTLE_AMS then
+        lane[l].settled_ams := lane[l].settled_ams + 1;
+      end;
+    end;
+    if fault != CLEAN then
+      lane[l].faults := lane[l].faults + 1;
+      lane[l].since_fault := 0;
+    end;
+    if fault = AS_CONTROL then
+      lane[l].shifted := true;
+    end;
+
+    switch lane[l].link
+    case IN_RESET:
+    case UNLOCKED:
+      -- one good header locks
+      if fault != BAD_HEADER then
+        lane[l].link := LOCKED;
+      end;
+    case LOCKED:
+      receive(l, p, fault);
+    endswitch;
+  end;
+end;
+
+-- A fill with a bad header and a damaged payload is kept as an error block, so the lane gains a row.
+-- Where a marker is due the RTL takes it as the marker, and FILL_AT_MARKER lets the model send it there.
+ruleset l: lane_t do
+  rule "damaged fill"
+    errors_on & !lane[l].filled & lane[l].faults < FAULTS & !lane[l].shifted
+    & lane[l].link = LOCKED
+    & (FILL_AT_MARKER | isundefined(lane[l].count) | lane[l].count != DATA_ROWS)
+  ==>
+  begin
+    lane[l].filled := true;
+    lane[l].faults := lane[l].faults + 1;
+    lane[l].since_fault := 0;
+    lane[l].shifted := true;
+    lane[l].slipped := true;
+
+    -- where a marker is due, a bad header without the fill payload is taken as the marker
+    if !isundefined(lane[l].count) & lane[l].count = DATA_ROWS then
+      take_marker(l, false);
+    else
+      keep_block(l, SPAN);
+    end;
+  end;
+end;
+
+-- lock and reset
+
+ruleset l: lane_t do
+  rule "lose block lock"
+    errors_on & lane[l].link = LOCKED
+  ==>
+  begin
+    lane[l].link := UNLOCKED;
+    undefine lane[l].count;
+    lane_went_bad();
+  end;
+
+  rule "assert lane reset"
+    errors_on & lane[l].link != IN_RESET
+  ==>
+  begin
+    lane[l].link := IN_RESET;
+    undefine lane[l].count;
+    lane_went_bad();
+  end;
+
+  rule "release lane reset"
+    lane[l].link = IN_RESET
+  ==>
+  begin
+    lane[l].link := UNLOCKED;
+  end;
+end;
+
+-- release of one row from every lane
+
+rule "release row"
+  release_ready()
+==>
+var
+  clean_row: row_t;
+begin
+  undefine clean_row;
+  for j: lane_t do
+    if !lane[j].queue[0].suspect then
+      clean_row := lane[j].queue[0].row;
+    end;
+  end;
+
+  -- rows that no slip has touched
+  if !isundefined(clean_row) then
+    assert forall j: lane_t do
+      lane[j].queue[0].suspect | lane[j].queue[0].row = clean_row
+    end "released row mixes source rows";
+    assert clean_row != SPAN "released row holds no source row";
+    if fresh then
+      assert clean_row % PERIOD = 1 "first row after alignment does not follow an AM";
+    elsif !isundefined(next_row) then
+      assert clean_row = next_row "released rows out of order";
+    end;
+    next_row := next_data(clean_row);
+  else
+    undefine next_row;
+  end;
+  fresh := false;
+
+  for j: lane_t do
+    drop_front(j, 1);
+    lane[j].expect := lane[j].expect - 1;
+    if lane[j].seen then
+      lane[j].mark := lane[j].mark - 1;
+    end;
+  end;
+end;
+
+rule "errors stop"
+  errors_on
+==>
+begin
+  errors_on := false;
+  for j: lane_t do
+    lane[j].settled_ams := 0;
+    lane[j].faults := 0;
+  end;
+end;
+
+startstate
+begin
+  for j: lane_t do
+    lane[j].position := 0;
+    lane[j].link := UNLOCKED;
+    undefine lane[j].count;
+    lane[j].slipped := false;
+    clear_queue(j);
+    lane[j].faults := 0;
+    lane[j].shifted := false;
+    lane[j].filled := false;
+    lane[j].since_marker := WINDOW + 1;
+    lane[j].since_fault := RECENT;
+    lane[j].settled_ams := 0;
+    lane[j].seen := false;
+    undefine lane[j].mark;
+    undefine lane[j].expect;
+  end;
+  aligned := false;
+  window_open := false;
+  undefine age;
+  undefine next_row;
+  fresh := false;
+  errors_on := true;
+end;
+
+-- properties
+
+invariant "aligned lanes are locked and in phase"
+  aligned -> forall j: lane_t do lane[j].link = LOCKED & !isundefined(lane[j].count) end;
+
+invariant "alignment regained within three AMs after errors stop"
+  (!errors_on & forall j: lane_t do lane[j].settled_ams = SETTLE_AMS end) -> aligned;
+
+liveness "alignment reachable"
+  aligned;
