@@ -21,6 +21,7 @@ set ram_leaf_cell BUFx16f_ASAP7_75t_SL
 set ram_leaf_delay 35
 set forward_leaf_cell BUFx8_ASAP7_75t_SL
 set forward_group_size 16
+set branch_delay_cell BUFx4f_ASAP7_75t_SL
 set gate_group_size 8
 set clock_reach 80
 set delay_index 0
@@ -151,6 +152,22 @@ foreach inst [$block getInsts] {
 
 # Gates on a lane or ring root, and on a tap that carries many of them, hang in groups from buffers beside them.
 # Thirty gates on one tap left 86 ps of slew at their clock pins.
+# Groups are formed by halving across the longer side. Chunks taken in order of x + y split the four output
+# rows between two buffers, one of them 40 um from its far gates, and left two rows 14 ps late.
+proc split_by_location {members size} {
+  if {[llength $members] <= $size} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]
+}
+
 set gate_index 0
 dict for {target clock_pins} $gates_on {
   foreach clock_pin $clock_pins {
@@ -162,14 +179,12 @@ dict for {target clock_pins} $gates_on {
     }
     continue
   }
-  set placed [lsort -real -index 1 [lmap clock_pin $clock_pins {
-    lassign [iterm_location $clock_pin] x y
-    list $clock_pin [expr {$x + $y}] $x $y
-  }]]
-  for {set first 0} {$first < [llength $placed]} {incr first $gate_group_size} {
-    set members [lrange $placed $first [expr {$first + $gate_group_size - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / [llength $members]}]
+  set placed [lmap clock_pin $clock_pins {
+    list $clock_pin {*}[iterm_location $clock_pin]
+  }]
+  foreach members [split_by_location $placed $gate_group_size] {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
 
     # A group far from its driver gets repeaters on the way. The 190 um run to the ring's gate left 146 ps of slew.
     lassign [iterm_location [[net_driver $target] findITerm Y]] from_x from_y
@@ -255,15 +270,122 @@ balance_columns $::env(REPORT_DIR)/5_cts_columns.rpt
 detailed_placement
 estimate_parasitics -placement
 
-# Each RAM gets a leaf of its own, driven from the tree that serves the registers it works with.
-# A histogram copy's forward register joins its RAM's leaf; other RAMs go beside the nearest free leaf.
-# The leaf hangs from the level of that tree that arrives a leaf buffer's delay ahead of the median register.
+# Median register arrival
 set register_arrivals {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   lappend register_arrivals [get_property $pin arrival_max_rise]
 }
 set register_arrivals [lsort -real $register_arrivals]
 set median_arrival [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+
+# Register clock pins below a tree net, through its buffers
+proc tree_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$output != "NULL" && [$output getNet] != "NULL"} {
+      lappend pins {*}[tree_sinks [$output getNet]]
+    } else {
+      lappend pins [get_pins [$inst getName]/[clock_pin_name $iterm]]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}
+}
+
+# Delay stages in front of some loads of a tree net, added while they bring the sinks below those loads
+# closer to the median register
+proc delay_branch {net loads pins x y} {
+  global block median_arrival branch_delay_cell branch_delay_index
+  set before [mean_arrival $pins]
+  set behind [expr {$median_arrival - $before}]
+  set stages 0
+  while {$behind > 0} {
+    set name clock_branch_delay_$branch_delay_index
+    set delayed [add_clock_buffer $name $branch_delay_cell $x $y $net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    estimate_parasitics -placement
+    set added [expr {[mean_arrival $pins] - ($median_arrival - $behind)}]
+    if {$behind - $added < -$behind} {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy [$block findInst $name]
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      break
+    }
+    set behind [expr {$behind - $added}]
+    set net $delayed
+    incr stages
+    incr branch_delay_index
+  }
+  list $before $stages [expr {-$behind}]
+}
+
+proc tree_loads {net} {
+  lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set iterm
+  }
+}
+
+# Branches below the taps end at different depths. A register word of 8 to 13 flops needs one buffer below its
+# gate, and a column's tree without gates came out two levels shallower than its neighbours, so both landed
+# 20 to 40 ps ahead of the median. An early branch gets delay stages at its top until it is within half a
+# stage of the median register. Behind a gate they go below it, so that the enable keeps its own timing.
+set branch_delay_index 0
+set delay_report [open $::env(REPORT_DIR)/5_cts_branch_delays.rpt w]
+foreach gate [$block getInsts] {
+  if {![is_clock_gate $gate] || [clock_root [$gate findITerm CLK]] ne "core_clk"} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set pins [tree_sinks $output]
+  if {![llength $pins]} {
+    continue
+  }
+  lassign [delay_branch $output [tree_loads $output] $pins {*}[iterm_location [$gate findITerm GCLK]]] mean stages left
+  puts $delay_report [format "%-60s %5d sinks, mean arrival %6.1f ps, %d stages added, %+.1f ps from the median" \
+    [$gate getName] [llength $pins] $mean $stages $left]
+}
+foreach tap $taps {
+  set loads {}
+  foreach iterm [tree_loads $tap] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm Y] != "NULL" && ![string match clock_gate_buffer_* [$inst getName]]} {
+      lappend loads $iterm
+    }
+  }
+  set pins [concat {*}[lmap iterm $loads {tree_sinks [[[$iterm getInst] findITerm Y] getNet]}]]
+  if {![llength $pins]} {
+    continue
+  }
+  set driver [net_driver $tap]
+  lassign [delay_branch $tap $loads $pins {*}[iterm_location [$driver findITerm Y]]] mean stages left
+  puts $delay_report [format "%-60s %5d sinks, mean arrival %6.1f ps, %d stages added, %+.1f ps from the median" \
+    "[$driver getName], no gate" [llength $pins] $mean $stages $left]
+}
+close $delay_report
+detailed_placement
+estimate_parasitics -placement
+
+# Each RAM gets a leaf of its own, driven from the tree that serves the registers it works with.
+# A histogram copy's forward register joins its RAM's leaf; other RAMs go beside the nearest free leaf.
+# The leaf hangs from the level of that tree that arrives a leaf buffer's delay ahead of the median register.
 set core_leaves [free_leaf_nets core_clk]
 set rams {}
 foreach entry $ram_clock_pins {
