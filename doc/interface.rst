@@ -226,7 +226,9 @@ away counts as two records in LOST_RECORDS, a few cycles later:
   the marker that replaces it.
 
 Blocks written before the first alignment, and blocks that a lane in reset
-never wrote, are not counted. LOST_RECORDS reads all ones once 2^31 blocks
+never wrote, are not counted. Nor are blocks that an elastic buffer overwrote
+while core_clk was stopped, which only set the lane's overflow flag in
+LANE_STATUS (Mapusa-HTG specification, When core_clk stops). LOST_RECORDS reads all ones once 2^31 blocks
 have been counted.
 
 Record stream
@@ -420,7 +422,8 @@ Address      Register                Access Fields and meaning
                                             wrote between its marker and lane N's at the last
                                             alignment
 0x005        REALIGN_COUNT           RO     alignments after the first, clearable
-0x006        LOST_RECORDS            RO     records dropped by realignment or overflow, clearable
+0x006        LOST_RECORDS            RO     records dropped by realignment or deskew overflow,
+                                            clearable
 0x007        DESKEW_OVERFLOWS        RO     clearable
 0x008        SKEW_ERRORS             RO     clearable
 0x009        AM_CHECK_FAILS          RO     clearable

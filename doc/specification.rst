@@ -62,7 +62,8 @@ Data, marker and error blocks are written into an 8-entry elastic buffer of
 pointer in core_clk. The core side pops whenever the buffer is not empty and
 never pushes back, and it can pop twice as fast as the lane writes. The buffer
 cannot overflow in normal operation (see the depth under Sizes and budgets),
-so its overflow flag is a check that should never set.
+so its overflow flag sets only when core_clk stops or runs slower than the
+lanes write.
 
 The buffer is reset as a pair. Each side sees the other side's reset through a
 reset synchronizer, and both pointers are held at zero while either reset is
@@ -127,6 +128,43 @@ blocks of skew the expiry comes before a late lane's margin is reached.
 Loss of lock in any lane, a lane reset, a skew beyond the window and a deskew
 overflow drop alignment. The records thrown away until the next alignment
 are counted in LOST_RECORDS.
+
+When core_clk stops
+-------------------
+
+The lanes do not depend on core_clk, so when it stops (a PLL relock, for
+example) every lane goes on writing its elastic buffer. Eight blocks fill the
+buffer. The ninth block written with no read overwrites the oldest unread
+entry and sets the lane's overflow flag (LANE_STATUS[15:12]), which stays set
+until a reset of the lane or the core. The flag is status only. Alignment is
+not dropped, and no counter counts the lost blocks.
+
+The write pointer runs on around its 4-bit count. When core_clk returns, the
+core reads every entry between its own pointer and the write pointer, and
+each entry holds the last block written to it. After n blocks written into an
+empty buffer the core therefore reads n mod 16 entries. Up to 8 of them are
+the last blocks written, in order. Above 8 the core reads the newest
+(n mod 16) - 8 blocks and then the last 8 in order, so those newest blocks
+arrive twice. For example, 8 blocks are all read and the flag stays clear, 9
+blocks read as block 8, blocks 1 to 7 and block 8 again, and 70 blocks read as
+blocks 64 to 69, with blocks 0 to 63 lost.
+
+If every lane wrote the same number of blocks during the stop, the lanes stay
+in step and the stream goes on at once, with the rows above missing or
+repeated. A stop in mid-traffic usually costs each lane a different number of
+blocks, and the rows released until the next markers then mix records of
+different rows. Those markers are off their expected addresses, so the check
+fails and the lanes realign on them (AM_CHECK_FAILS and REALIGN_COUNT count
+one, and the skipped blocks count in LOST_RECORDS), or alignment is dropped
+when they fall outside the window. A user who finds an overflow flag set
+should take the records up to the next realignment as suspect. A lane reset
+clears the flag and aligns the lanes again at the following markers.
+
+A core_clk that runs but is too slow fails earlier in the deskew memories.
+Below twice the row rate (about 1.0 GHz) rows arrive faster than two beats
+a row can leave, a deskew memory overflows, alignment is dropped and the
+records are counted in LOST_RECORDS. Below the lane block rate the elastic
+buffers overflow as well.
 
 Release and record stream
 -------------------------
@@ -991,15 +1029,19 @@ Run             What it drives and checks
 workload        full rate, 48 blocks of skew, a different ppm on each lane, the
                 allowed stalls, the four figures above
 workload_fast   the same with every lane at +200 ppm
-resets          each reset alone in mid-traffic at its minimum length, and an
-                access in the first cycle after each
+resets          core_clk stopped while the lanes send 8, 9 and 70 blocks (the
+                overflow flag, the entries read and no count), then each reset
+                alone in mid-traffic at its minimum length, and an access in the
+                first cycle after each
 reset_random    all resets together from a random start, at every phase of a
                 crossing
 align           48 blocks of skew at opposite ppm at several clock phases, 52
                 blocks, and a lane that drops blocks after its marker
 errors          bad headers on data, fill and marker blocks, markers within 4
                 bits, a fill with a bad header before a due marker, a marker
-                lost while aligned
+                lost while aligned, and due markers with 1 to 5 wrong bits in
+                one byte or across bytes, taken or refused with the block that
+                a refused one spoils
 backpressure    random, bursty and cyclic ready, and deskew overflows
 histogram       both mappings, hits on one bin and one word, saturation by
                 preset, refused commands, percentile and triggers

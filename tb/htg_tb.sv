@@ -143,6 +143,7 @@ module htg_tb;
   int               skew_sent_lane [4];
   bit [7:0]         trigger_never;
   bit               trigger_never_seen;
+  bit               core_clock_stopped;
 
   htg_tb_source     source;
   htg_tb_lane_tx    tx [4];
@@ -164,6 +165,10 @@ module htg_tb;
   bit               core_reset_acted;
   bit               valid_in_reset_seen;
 
+  // rows that an elastic overflow loses without a count, by the row where they start
+  int               overwritten_rows [int];
+  longint           overwritten_lost;
+
   // drain windows after stalls
   int               drain_left;
   longint           drain_beats;
@@ -182,6 +187,12 @@ module htg_tb;
       #(edge_time - $realtime);
       core_clk = ~core_clk;
       edge_time = edge_time + core_period / 2.0;
+
+      // a stop holds the clock low and restarts it with a full high phase
+      if (core_clock_stopped && !core_clk) begin
+        wait (!core_clock_stopped);
+        edge_time = $realtime + core_period / 2.0;
+      end
     end
   end
 
@@ -292,6 +303,10 @@ module htg_tb;
     if (!scoreboard_enable)
       return;
     if (expected_beat == 0) begin
+      if (overwritten_rows.exists(expected_row)) begin
+        overwritten_lost = overwritten_lost + overwritten_rows[expected_row];
+        expected_row = expected_row + overwritten_rows[expected_row];
+      end
       expected = source.expected_beat(expected_row, 0);
       if (data != expected) begin
         found = -1;
@@ -552,14 +567,16 @@ module htg_tb;
   endtask
 
   // The pause ends on each lane with that lane's own delay kept
-  task automatic resume_stream();
-    int last;
+  task automatic end_pause(int pause_index);
     real paused_at;
-    last = source.pause_position.size() - 1;
-    paused_at = tx[0].start_time + source.pause_position[last] * source.row_period;
-    for (int index = 0; index < last; index++)
+    paused_at = tx[0].start_time + source.pause_position[pause_index] * source.row_period;
+    for (int index = 0; index < pause_index; index++)
       paused_at = paused_at + source.pause_length[index];
-    source.pause_length[last] = $realtime - paused_at + 20.0;
+    source.pause_length[pause_index] = $realtime - paused_at + 20.0;
+  endtask
+
+  task automatic resume_stream();
+    end_pause(source.pause_position.size() - 1);
   endtask
 
   // Waits until every row sent has been taken, then for several scan visits
@@ -791,6 +808,107 @@ module htg_tb;
       fail($sformatf("%s: %0d rows lost at the port but LOST_RECORDS grew by %0d", what, rows, counted));
   endtask
 
+  // Lets every lane send a number of positions from a paused stream, with core_clk held
+  // low meanwhile when asked, and starts the clock again once the blocks are written
+  task automatic send_positions(int positions, bit stop_core);
+    longint position;
+    int     waited;
+    bit     sent;
+    position = tx[0].next_position;
+    foreach (tx[lane])
+      if (tx[lane].next_position != position)
+        fail($sformatf("bench: lane %0d paused at position %0d, lane 0 at %0d", lane, tx[lane].next_position, position));
+    for (longint index = position; index < position + positions; index++)
+      if (source.is_am(index))
+        fail($sformatf("bench: an AM falls at position %0d", index));
+    if (stop_core) begin
+      core_clock_stopped = 1;
+      #(2.0 * core_period);
+    end
+    source.pause(position + positions, 1.0e9);
+    end_pause(source.pause_position.size() - 2);
+    waited = 0;
+    sent = 0;
+    while (!sent && waited < 1000) begin
+      #(2.0);
+      waited++;
+      sent = 1;
+      foreach (tx[lane])
+        if (tx[lane].next_position < position + positions)
+          sent = 0;
+    end
+    if (!sent)
+      fail($sformatf("bench: lanes did not send positions %0d to %0d", position, position + positions - 1));
+
+    // pin register, receive pipeline and the buffer write take four lane cycles
+    #(20.0);
+    core_clock_stopped = 0;
+  endtask
+
+  // The core reads what its 4-bit pointers show after a stop in which every lane wrote
+  // blocks into an empty buffer: blocks mod 16 entries, each holding the last block
+  // written to it. The rest are lost, and nothing counts them.
+  function automatic void predict_overwrite(int first_row, int blocks);
+    int shown;
+    int row;
+    bit [255:0] content;
+    shown = blocks % 16;
+    if (blocks > shown)
+      overwritten_rows[first_row] = blocks - shown;
+    for (int index = 0; index < shown - 8; index++) begin
+      row = first_row + blocks - shown + index;
+      content = source.row(row + 8);
+      foreach (tx[lane])
+        source.received_payload[4 * longint'(row) + lane] = content[64 * lane +: 64];
+    end
+  endfunction
+
+  // core_clk stopped while the lanes send, as in a PLL relock. Eight blocks fill a buffer
+  // without overflow, from four pointer phases one position apart; the ninth overwrites the
+  // oldest entry and sets the flag, and a long stop loses whole turns of the pointers.
+  task automatic core_clock_stop();
+    bit [31:0] counts_before [5];
+    bit [31:0] counts_after [5];
+    string     names [5];
+    int        first_row;
+    names = '{"REALIGN_COUNT", "LOST_RECORDS", "DESKEW_OVERFLOWS", "SKEW_ERRORS", "AM_CHECK_FAILS"};
+    pause_stream();
+    wait_quiet(200.0);
+    for (int index = 0; index < 5; index++)
+      reg_read(REG_REALIGN_COUNT + 12'(index), counts_before[index]);
+
+    for (int round = 0; round < 4; round++) begin
+      send_positions(8, 1);
+      wait_quiet(200.0);
+      expect_lane_status(32'h10F, 32'hF10F, $sformatf("LANE_STATUS after 8 blocks with core_clk stopped, round %0d",
+                                                      round));
+      send_positions(1, 0);
+      wait_quiet(100.0);
+    end
+
+    first_row = tx[0].next_row;
+    predict_overwrite(first_row, 9);
+    send_positions(9, 1);
+    wait_quiet(200.0);
+    expect_lane_status(32'hF10F, 32'hF10F, "LANE_STATUS after 9 blocks with core_clk stopped");
+
+    first_row = tx[0].next_row;
+    predict_overwrite(first_row, 70);
+    send_positions(70, 1);
+    wait_quiet(200.0);
+    expect_lane_status(32'hF10F, 32'hF10F, "LANE_STATUS after 70 blocks with core_clk stopped");
+    note($sformatf("core_clk stops: %0d rows overwritten in the elastic buffers", overwritten_lost));
+    if (overwritten_lost != 64)
+      fail($sformatf("%0d rows were lost to elastic overflow, 64 expected", overwritten_lost));
+    for (int index = 0; index < 5; index++) begin
+      reg_read(REG_REALIGN_COUNT + 12'(index), counts_after[index]);
+      if (counts_after[index] != counts_before[index])
+        fail($sformatf("%s went from %0d to %0d across the core_clk stops", names[index], counts_before[index],
+                       counts_after[index]));
+    end
+    resume_stream();
+  endtask
+
   // Each reset alone in mid-traffic at its minimum length
   task automatic test_resets();
     real lane_ppm [4];
@@ -799,6 +917,7 @@ module htg_tb;
     bit [31:0] counted_after;
     longint    lost_before;
     longint    delivered_before;
+    bit [3:0]  flags_left;
     lane_ppm = '{-150.0, 120.0, 200.0, -200.0};
     skew = '{5, 40, 0, 22};
     bring_up_with_lanes(lane_ppm, skew);
@@ -807,6 +926,8 @@ module htg_tb;
     start_stream(skew);
     wait_first_beat(3000.0);
     #(800.0);
+    core_clock_stop();
+    #(300.0);
 
     // ring reset alone: the stream goes on and the registers keep their values
     @(posedge ring_clk);
@@ -843,6 +964,11 @@ module htg_tb;
       check_counted_loss($sformatf("rx_rst_n%0d", lane), lost_rows - lost_before, counted_after - counted_before,
                          1);
       loss_allowed = 0;
+
+      // the overflow flags of the core_clk stops clear lane by lane
+      flags_left = 4'hF << (lane + 1);
+      reg_expect(REG_LANE_STATUS, {16'd0, flags_left, 12'd0}, 32'hF000,
+                 $sformatf("elastic overflow flags after rx_rst_n%0d", lane));
     end
 
     // core reset alone, three times
@@ -1243,6 +1369,76 @@ module htg_tb;
     reg_expect(REG_DESKEW_OVERFLOWS, 0, '1, "DESKEW_OVERFLOWS after a missing marker");
     reg_expect(REG_LANE_STATUS, 32'h10F, 32'hF10F, "LANE_STATUS after a missing marker");
     check_analysis("missing marker", 1);
+    damaged_markers(3 * AM_INTERVAL);
+  endtask
+
+  // Markers damaged where they are due, in two marker periods from first_position, with 1
+  // to 5 wrong bits within one byte or spread over bytes. A good header with more than 4
+  // wrong bits is refused, so the lane misses the marker and its next data block is
+  // spoiled; a bad header is taken whatever the payload. One lane of each period keeps its
+  // marker, so each period costs exactly one check failure.
+  task automatic damaged_markers(longint first_position);
+    bit [63:0] flip [2][4];
+    bit [1:0]  header [2][4];
+    int        refused [4];
+    int        spoiled_before [4];
+    longint    position;
+    longint    last_position;
+    bit [31:0] check_fails;
+    bit [31:0] realigns;
+    bit        behind;
+    flip[0] = '{64'h0000_0000_0000_001F, 64'h0000_2000_0000_0000, 64'h000C_0000_0000_0000, 64'h0000_0000_0700_0300};
+    flip[1] = '{64'h0F00_0000_0000_0000, 64'h0000_0000_0007_0000, 64'h4000_0300_4000_0100, 64'h0000_0000_1F00_0000};
+    header[0] = '{2'b10, 2'b10, 2'b10, 2'b10};
+    header[1] = '{2'b10, 2'b10, 2'b10, 2'b00};
+    refused = '{0, 0, 0, 0};
+    reg_read(REG_AM_CHECK_FAILS, check_fails);
+    reg_read(REG_REALIGN_COUNT, realigns);
+    for (int period = 0; period < 2; period++) begin
+      position = first_position + period * AM_INTERVAL;
+      foreach (tx[lane]) begin
+        if (!source.is_am(position))
+          fail($sformatf("bench: no AM at position %0d", position));
+        tx[lane].am_flip[position] = flip[period][lane];
+        if (header[period][lane] != 2'b10)
+          tx[lane].am_header[position] = header[period][lane];
+        if (header[period][lane] == 2'b10 && $countones(flip[period][lane]) > 4)
+          refused[lane]++;
+      end
+    end
+    foreach (tx[lane])
+      spoiled_before[lane] = tx[lane].spoiled_blocks;
+
+    // two more periods of traffic would take histogram 0 past trigger 3's bound
+    configure_trigger(3, 0, 2, 0, 255, 32'd1_000_000);
+
+    last_position = first_position + AM_INTERVAL + 300;
+    resume_stream();
+    behind = 1;
+    while (behind) begin
+      #(1000.0);
+      behind = 0;
+      foreach (tx[lane])
+        if (tx[lane].next_position < last_position)
+          behind = 1;
+    end
+    pause_stream();
+    wait_quiet(800.0);
+
+    foreach (tx[lane])
+      if (tx[lane].spoiled_blocks - spoiled_before[lane] != refused[lane])
+        fail($sformatf("bench: lane %0d spoiled %0d data blocks after %0d refused markers", lane,
+                       tx[lane].spoiled_blocks - spoiled_before[lane], refused[lane]));
+    reg_expect(REG_AM_CHECK_FAILS, check_fails + 2, '1, "AM_CHECK_FAILS after damaged markers");
+    reg_expect(REG_REALIGN_COUNT, realigns, '1, "REALIGN_COUNT after damaged markers");
+    reg_expect(REG_SKEW_ERRORS, 0, '1, "SKEW_ERRORS after damaged markers");
+    reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after damaged markers");
+    reg_expect(REG_DESKEW_OVERFLOWS, 0, '1, "DESKEW_OVERFLOWS after damaged markers");
+    reg_expect(REG_LANE_STATUS, 32'h10F, 32'hF10F, "LANE_STATUS after damaged markers");
+    for (int lane = 0; lane < 4; lane++)
+      reg_expect(REG_BAD_HEADERS + 12'(lane), tx[lane].error_blocks_sent, '1,
+                 $sformatf("BAD_HEADERS_%0d after damaged markers", lane));
+    check_analysis("damaged markers", 1);
   endtask
 
   // Random and bursty ready without loss, then a stall that overflows
@@ -2281,7 +2477,7 @@ module htg_tb;
       "histogram":
         return 90000.0;
       "errors":
-        return 100000.0;
+        return 170000.0;
       default:
         return 30000.0;
     endcase
@@ -2355,6 +2551,8 @@ module htg_tb;
     skew_sent_lane = '{0, 0, 0, 0};
     trigger_never = 8'd0;
     trigger_never_seen = 0;
+    core_clock_stopped = 0;
+    overwritten_lost = 0;
     drain_left = 0;
     drain_beats = 0;
     drain_cycles = 0;
