@@ -27,11 +27,19 @@ F9     61cb398      final     +16.7      0              +12.8       84          
 F10    ad65ece      final     +16.2      0              +13.8       68          0            34,096
 F11    ad65ece+     final     +15.2      0              +13.4       76          0            34,096
 F12    154427f      final     +29.5      0              +14.4       95          0            34,096
+G3     04bbddd+     groute    +29.7      0              +15.0       76          --           34,096
+G3     04bbddd+     final     +32.4      0              +12.1       76          0            34,096
+G4     04bbddd+     groute    +29.2      0              +15.0       37          --           34,096
+G7     04bbddd+     groute    +20.3      0              +15.0       28          --           34,096
+F13    1382d45      final     +28.4      0              +12.7       80          0            34,096
+G3T    1382d45+     final     +38.1      0              +13.9       98          0            34,096
 =====  ===========  ========  =========  =============  ==========  ==========  ===========  ======================
 
 A commit with + ran with later uncommitted changes of the flow; with - it ran
 the RTL of the commit before. WNS and TNS are core_clk's, the only clock that
 was ever short: the lane clocks keep over 600 ps and ring_clk over 3 ns.
+G3 to G7 are global-route trials on F12's trees, and G3T is G3 on the trees
+of F13.
 
 =====================================  =====================================
 Record                                 Decided
@@ -50,5 +58,9 @@ Record                                 Decided
 012-clock-pin-slew.rst                 RAM and gate buffers, lane roots
 013-global-route-overflow.rst          blockages round the deskew RAMs
 014-signoff-clean-checkout.rst         the whole sign-off, SIGNOFF PASS
+015-global-route-zero.rst              overflow causes, G3 not kept on F13
+016-mutant-tests.rst                   core_clk stop, damaged markers
 017-proofs-and-models.rst              lane lock mutant proved, aligned window
+018-clock-skew-definition.rst          skew defined, measured at SS and FF
+019-clock-tree-margin.rst              gates by location, early branch delays
 =====================================  =====================================
