@@ -51,7 +51,7 @@ UNITS = [
 CLOCK_UNIT = len(UNITS) - 2
 UNTRACED_UNIT = len(UNITS) - 1
 unit_patterns = [(index, re.compile(pattern)) for index, (_, _, patterns) in enumerate(UNITS) for pattern in patterns]
-clock_cell = re.compile(r"^(clkbuf_|clkload|ram_clock_|core_clk_|clock_gate_buffer_)|_root$")
+clock_cell = re.compile(r"^(clkbuf_|clkload|ram_clock_|core_clk_|clock_gate_buffer_|clock_branch_delay_)|_root$")
 generated_name = re.compile(r"^(_\d+_|rebuffer\d+|remap\d+|hold\d+|input\d+|output\d+|load_slew\d+|split\d+|wire\d+|max_length\d+)$")
 filler_master = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
