@@ -11,8 +11,8 @@ in Mapusa-HTG interface, and the design in Mapusa-HTG specification.
 Figures measured on the layout name the run that gave them. The tables marked
 as generated are written by ``make integration-tables`` from the final
 database, its hand-off views and its reports, and are regenerated for each
-release. Those in this issue come from run F12 (commit 154427f), which passed
-the whole sign-off.
+release. Those in this edition come from run F13 (commit d696406), which
+the release's whole sign-off run judged (see the README).
 
 Clocks
 ======
@@ -47,7 +47,7 @@ block's sign-off times its paths, and their spread is given for information.
 .. include:: clock_arrivals_fast.rst
 
 The clock gates sit higher in the trees and are clocked before the flops that
-they feed (core_clk's 45 gates at 178.9 to 205.2 ps at SS in run F12). They
+they feed (core_clk's 45 gates at 169.8 to 205.4 ps at SS in run F13). They
 are not sinks, and the chip does not see them, since every gated path ends
 inside the block.
 
@@ -60,8 +60,8 @@ the difference to its own timing of the record link. The lane inputs are
 timed against rx_clk at the pin, as the PHY launches them, so the lane trees'
 insertion needs no balancing outside the block.
 
-The Liberty views carry the trees as clock-tree-path arcs as well. In run F12
-the slow view gives core_clk 201.6 to 287.6 ps (rising, with an ideal edge at
+The Liberty views carry the trees as clock-tree-path arcs as well. In run F13
+the slow view gives core_clk 224.7 to 281.9 ps (rising, with an ideal edge at
 the pin). The timing model picks its own registers for these arcs, so they do
 not match the tables above, and the tables should be used for balancing.
 
@@ -136,11 +136,11 @@ The specification allows 2.5% of static IR drop at each rail, and that limit
 covers the whole path from the chip's supply to the cells, so the block and
 the chip share it. The block's own drop is measured by sign-off from its M9
 straps, each held at the supply along its whole length, at TT (0.70 V) with
-the block's power of 161.6 mW. The rest of the 2.5% is the chip's share for
+the block's power of 161.5 mW. The rest of the 2.5% is the chip's share for
 its grid down to the block's straps.
 
 ====== ================================ ================================
-Rail   Block's drop, run F12            Left to the chip
+Rail   Block's drop, run F13            Left to the chip
 ====== ================================ ================================
 VDD    9.5 mV (1.36%)                   8.0 mV (1.14%)
 VSS    10.1 mV (1.45%)                  7.4 mV (1.05%)
@@ -195,10 +195,10 @@ parasitics and the shift constraints.
 A negative setup means that the input may arrive after the capturing edge
 at the pin, since the flops see that edge one insertion later. For example,
 a value of record_ready launched at one core_clk edge must reach the pin
-between 174.8 ps and 941.1 + 39.3 = 980.4 ps after that edge reaches the
-block's core_clk pin at SS, and between 131.9 and 987.2 ps at FF, less the
+between 145.3 ps and 941.1 - 3.0 = 938.1 ps after that edge reaches the
+block's core_clk pin at SS, and between 118.8 and 963.5 ps at FF, less the
 chip's own uncertainty. The constraints' budget of 0 to 0.38 ns after the
-mean arrival (271.2 to 651.2 ps after the pin at SS) lies inside that
+mean arrival (270.9 to 650.9 ps after the pin at SS) lies inside that
 window.
 
 Capture buffer
@@ -275,7 +275,7 @@ Hand-off views
 
 ``make handoff`` writes the views from the flow's final database into
 ``build/flow/handoff``, together with a SHA256SUMS file over them. The
-abstract, the timing views and the pin list of run F12 are also kept in
+abstract, the timing views and the pin list of run F13 are also kept in
 ``views/``, and sign-off checks that a rebuild gives the same views.
 
 ============ ==================================== ============================================
@@ -351,8 +351,8 @@ alone as a top's only instance with propagated clocks, and compares the
 latest and earliest arrival at every output. A difference of more than 1 ps,
 or 1% where that is more, fails the target. The fast view checked against slow
 flat timing fails, as it must. The reports are in
-``build/flow/reports/handoff_CORNER_clock_to_output.rpt``. In run F12 the
-worst difference was 0.9 ps late and 0.5 ps early. Clock-to-output at the slow
+``build/flow/reports/handoff_CORNER_clock_to_output.rpt``. In run F13 the
+worst difference was 0.9 ps late and 0.4 ps early. Clock-to-output at the slow
 corner (latest) and the fast corner (earliest), with the derates, was as
 follows.
 
@@ -361,12 +361,12 @@ Clock      Slow flat    Slow view    Fast flat    Fast view
            latest (ps)  latest (ps)  earliest     earliest
                                      (ps)         (ps)
 ========== ============ ============ ============ ============
-core_clk   654.4        655.1        236.7        236.7
-ring_clk   630.0        630.6        168.2        168.2
-rx_clk0    521.3        521.6        236.2        236.0
-rx_clk1    479.1        479.4        215.8        215.8
-rx_clk2    443.6        443.9        194.1        194.0
-rx_clk3    567.4        567.7        250.1        250.1
+core_clk   642.6        643.3        238.0        237.9
+ring_clk   649.1        649.8        170.1        170.1
+rx_clk0    522.4        522.8        238.5        238.3
+rx_clk1    503.0        503.3        224.6        224.6
+rx_clk2    464.1        464.4        201.5        201.5
+rx_clk3    578.6        579.5        254.8        254.7
 ========== ============ ============ ============ ============
 
 The outputs on a lane clock are the scan outputs of chains 0 to 3, which
@@ -377,6 +377,6 @@ Parasitics
 ----------
 
 The kit has one set of extraction rules, so the three files carry the same
-values and differ only in how some nets number their inner nodes. In run F12
-the extraction left 612 drivers without wires, and the clock check found none
+values and differ only in how some nets number their inner nodes. In run F13
+the extraction left 611 drivers without wires, and the clock check found none
 of them driving a load in a clock network.

@@ -63,4 +63,5 @@ Record                                 Decided
 017-proofs-and-models.rst              lane lock mutant proved, aligned window
 018-clock-skew-definition.rst          skew defined, measured at SS and FF
 019-clock-tree-margin.rst              gates by location, early branch delays
+020-release-signoff.rst                the release's whole sign-off, SIGNOFF PASS
 =====================================  =====================================

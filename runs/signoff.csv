@@ -4,16 +4,16 @@ mapusa_htg,bench_cycles,16025
 mapusa_htg,bench_lost_records,0
 mapusa_htg,bench_records_per_cycle,4
 mapusa_htg,bench_scan_cadence_ns,2042.2
-mapusa_htg,cell_area_um2,13094.1
+mapusa_htg,cell_area_um2,13021.4
 mapusa_htg,core_area_um2,34095.6
 mapusa_htg,die_area_um2,35308.7
 mapusa_htg,excepted_endpoints,1636
 mapusa_htg,exceptions,45
-mapusa_htg,hold_slack_ns,0.014138
+mapusa_htg,hold_slack_ns,0.012145
 mapusa_htg,max_delays_ns,0.6
 mapusa_htg,period_ns,0.9411
-mapusa_htg,power_mw,161.579
-mapusa_htg,setup_slack_ns,0.032872
+mapusa_htg,power_mw,161.544
+mapusa_htg,setup_slack_ns,0.033892
 mapusa_htg,synth_cells,72774
 mapusa_htg,timed_endpoints,86753
-mapusa_htg,wire_length_um,647850
+mapusa_htg,wire_length_um,655201
