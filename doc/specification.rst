@@ -1036,7 +1036,9 @@ resets          core_clk stopped while the lanes send 8, 9 and 70 blocks (the
 reset_random    all resets together from a random start, at every phase of a
                 crossing
 align           48 blocks of skew at opposite ppm at several clock phases, 52
-                blocks, and a lane that drops blocks after its marker
+                blocks, a lane that drops blocks after its marker, and a fill
+                with a bad header just before the last lane's marker, exact and
+                damaged (model counterexample 5)
 errors          bad headers on data, fill and marker blocks, markers within 4
                 bits, a fill with a bad header before a due marker, a marker
                 lost while aligned, and due markers with 1 to 5 wrong bits in
@@ -1053,8 +1055,10 @@ test_mode       resets reaching the logic directly with test_mode high
 lock            block lock header by header against a model of the rule
 =============== ==================================================================
 
-Of the mutants that sign-off inserts into the RTL, the bench catches 27 of 30
-over all modules and 20 of 20 in the control logic.
+Of the mutants that sign-off inserts into the RTL, the bench catches 29 of 30
+over all modules and 20 of 20 in the control logic (run F13). The one left,
+bit 1 of the lane lock's window count inverted, is proved by
+``make prove-mutants`` to change no output from reset.
 
 Utilization, clock skew and insertion of each clock, Gray bus skew and delay,
 the SLVT share, scan shift through every chain, a four-state check that no

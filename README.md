@@ -131,7 +131,9 @@ something.
   alignment is lost for one marker period (about 33 us), with every lost
   record counted. The aligned window model found it in the frozen RTL; the
   RTL is unchanged, the align run shows the case, and the design review lists
-  it open (M5).
+  it open (M5). The model's two-error form of it (a damaged fill a few rows
+  before the marker, then a bad header on the last data block) has no bench
+  run.
 * Sign-off's mutant draw still counts one survivor, bit 1 of the lane lock's
   window count. `make prove-mutants` proves by sequential equivalence that it
   changes no output from reset.
