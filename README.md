@@ -42,8 +42,8 @@ The project's own checks that the target runs after it (`make own-checks`)
 passed as well. The run's figures are recorded in `runs/signoff.csv`, the run
 is described in `runs/020-release-signoff.rst`, and `signoff/pending` is
 empty. The commits after d696406 add only this run's records, the generated
-tables of the integration notes and this README; nothing that the flow or
-sign-off reads has changed. Sign-off's own release mode (`signoff run
+tables of the integration notes and text in the documents and this README;
+no RTL, bench, constraint, flow script or view has changed. Sign-off's own release mode (`signoff run
 --release`, which compares every figure with the record) was not run.
 
 The exit criteria, as measured by that run:
