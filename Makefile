@@ -287,6 +287,64 @@ build/murphi/aligned_window_fill.log: build/murphi/aligned_window_fill.m
 	grep -q "a lane's second marker within one window opens a window of its own" $@.part
 	mv $@.part $@
 
+# Release 1.1 runs of the window model, outside CI. A lane ignores a marker when it has kept no block
+# since the last block that it took as a marker. The runs use 4 data rows, a window of 2 block
+# periods and 5 rows per lane, so that the window keeps a block to spare over the skew as the RTL's
+# does, and they allow one error per lane between markers or the two-error form.
+.PHONY: model-1.1
+MODELS_1_1 := aligned_window_progress aligned_window_repeat
+REFUTED_1_1 := aligned_window_norule aligned_window_stall aligned_window_nospare aligned_window_faults
+
+model-1.1: $(MODELS_1_1:%=build/murphi/%.log) $(REFUTED_1_1:%=build/murphi/%.refuted)
+
+set_constant = -e 's/^  $(1): [a-z0-9]*;/  $(1): $(2);/'
+WINDOW_1_1 := $(call set_constant,DATA_ROWS,4) $(call set_constant,WINDOW,2) $(call set_constant,DEPTH,5)
+ERRORS_1_1 := $(call set_constant,FILL_AT_MARKER,true) $(call set_constant,TWO_ERROR_FORM,true) \
+  $(call set_constant,PROGRESS,true)
+RULE_1_1 := $(call set_constant,IGNORE_REPEAT,true)
+
+VARIANT_aligned_window_progress := $(call set_constant,PROGRESS,true)
+VARIANT_aligned_window_repeat := $(WINDOW_1_1) $(ERRORS_1_1) $(RULE_1_1)
+VARIANT_aligned_window_norule := $(WINDOW_1_1) $(ERRORS_1_1)
+VARIANT_aligned_window_stall := $(WINDOW_1_1) $(ERRORS_1_1) $(call set_constant,WINDOW_CLAIMS,false)
+VARIANT_aligned_window_nospare := $(call set_constant,DATA_ROWS,3) $(ERRORS_1_1) $(RULE_1_1)
+VARIANT_aligned_window_faults := $(WINDOW_1_1) $(call set_constant,FILL_AT_MARKER,true) \
+  $(call set_constant,FAULTS,2) $(call set_constant,PROGRESS,true) $(RULE_1_1)
+
+# Without the rule the damaged fill where the marker is due is counterexample 5 again, and without
+# the window claims the bound on a stall must find it on its own.
+FAILURE_aligned_window_norule := a lane's second marker within one window opens a window of its own
+FAILURE_aligned_window_stall := rows stop leaving after errors on one lane
+
+# A window with no block to spare over the skew misses the last lane's marker when the leading lane
+# takes a damaged fill or a bad header as its marker one block early.
+FAILURE_aligned_window_nospare := an expired window drops alignment after errors on one lane
+
+# A lane a row ahead that misses its marker and then takes a damaged fill where the marker is due is
+# not covered by the rule, since it keeps a block before the real marker.
+FAILURE_aligned_window_faults := a lane's second marker within one window opens a window of its own
+
+# A copy that the edit script leaves unchanged would run the wrong model, so every expression must
+# change exactly one line.
+$(addprefix build/murphi/,$(MODELS_1_1:%=%.m) $(REFUTED_1_1:%=%.m)): build/murphi/%.m: murphi/aligned_window.m
+	mkdir -p build/murphi
+	sed $(VARIANT_$*) $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq $(words $(filter -e,$(VARIANT_$*)))
+
+$(MODELS_1_1:%=build/murphi/%.log): build/murphi/%.log: build/murphi/%.m
+	rumur --threads 4 --output build/murphi/$*.c $<
+	cc -std=c11 -O2 -mcx16 -o build/murphi/$* build/murphi/$*.c -lpthread
+	timeout 300 build/murphi/$* > $@.part
+	grep -q "No error found" $@.part
+	mv $@.part $@
+
+$(REFUTED_1_1:%=build/murphi/%.refuted): build/murphi/%.refuted: build/murphi/%.m
+	rumur --threads 4 --output build/murphi/$*.c $<
+	cc -std=c11 -O2 -mcx16 -o build/murphi/$* build/murphi/$*.c -lpthread
+	timeout 300 build/murphi/$* > $@.part; test $$? -eq 1
+	grep -q "$(FAILURE_$*)" $@.part
+	mv $@.part $@
+
 # Surviving mutants proved to change no output from reset, and a mutant of the same count that must fail
 PROOF_DIR := build/prove
 .PHONY: prove-mutants

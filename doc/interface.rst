@@ -146,6 +146,17 @@ than 4 wrong bits is therefore dropped as fill and counts as missing. Since
 it then passes the descrambler, it also spoils the lane's next data block
 (two records). The pattern is the same on every lane.
 
+Release 1.1 adds one rule. A marker that a lane takes when it has kept no
+block since the last block it took as a marker is not passed on to the core.
+Such a second marker carries the same write address as the first, and in a
+clean stream two markers are 16,384 blocks apart, so it arises only when an
+error block was taken as the marker where the marker was due. The lane's count
+and descrambler treat it as a marker, as before. Release 1.0 passes every
+taken marker on. A fill with a bad header and a damaged payload where the
+marker is due is then followed by the real marker, which opens a window of
+its own in the core when the first one ended the check, and the block loses
+alignment until the next markers.
+
 The source stripes one record stream over the four lanes at a common row
 rate. Row r holds 8 records, and lane L carries records 2L (payload[31:0]) and
 2L+1 (payload[63:32]). A lane whose clock runs faster than the row rate sends

@@ -113,6 +113,18 @@ errors still give a lane two markers within one window, the later one
 replaces the first. After a loss of alignment the recorded marker addresses
 are forgotten, and only markers written later can align the lanes.
 
+Release 1.1 stops a lane from passing on a marker when it has kept no block
+since the last block it took as a marker. In release 1.0 a fill with a bad
+header and a damaged payload where the marker is due is taken as the marker,
+and when it completes the check the real marker one block later opens a
+window of its own, which stalls the release and drops alignment (counterexample
+5 under Protocol models). Both markers carry the same write address, so in
+1.1 the second one is dropped in the lane and the check stands. The same
+holds when a damaged fill a few rows earlier has added a row and a bad header
+on the last data block is then taken as the marker. The lane then keeps its
+phase, but its rows from the damaged fill up to the marker are one row late
+and its last data block is lost.
+
 A lane can also miss a marker, for instance when more than 4 bits of it are
 wrong. The lane then keeps its phase and counts the block in the marker's
 place as the first of the next period. The controller takes a lane as
@@ -788,26 +800,56 @@ on row credits alone. A third model, of the marker window while aligned, was
 written from the frozen RTL. ``make model`` runs all three outside CI. It
 compiles each model's checker at -O2 with -mcx16, and it fails on any error
 and on a run longer than five minutes. It also runs the window model with
-damaged fills where a marker is due, a case that the RTL does not survive
+damaged fills where a marker is due, a case that release 1.0 does not survive
 (counterexample 5 below), and that run must end with that counterexample.
-Every model was seen to fail on a bad variant.
+``make model-1.1`` runs the window model under the marker rule of release 1.1,
+with the same limits, and the variants of it that must fail. Every model was
+seen to fail on a bad variant.
 
-================= ================================================ ========== ============ =======================
-Model             Size                                             States     Time         Result
-================= ================================================ ========== ============ =======================
-lane_alignment    2 lanes, 4 data rows per marker period, window   94,044     2 s          no error, alignment
-                  of 1 row, 4 rows per lane                                                always reachable
-release_pipeline  2 lanes, memory depth 4, 2 stages, row buffer    19,353,166 about 3 min  no error, no stuck
-                  of 2 rows, one-beat skid entry, 2 row credits                            state
-aligned_window    2 lanes, 2 data rows per marker period, window   457,570    8 s          no error, alignment
-                  of 1 block period, margin of 2 rows, 4 rows per                          always reachable
-                  lane, skew of 1 block
-================= ================================================ ========== ============ =======================
+======================== ================================================ ========== ============ =======================
+Model                    Size                                             States     Time         Result
+======================== ================================================ ========== ============ =======================
+lane_alignment           2 lanes, 4 data rows per marker period, window   94,044     2 s          no error, alignment
+                         of 1 row, 4 rows per lane                                                always reachable
+release_pipeline         2 lanes, memory depth 4, 2 stages, row buffer    19,353,166 about 3 min  no error, no stuck
+                         of 2 rows, one-beat skid entry, 2 row credits                            state
+aligned_window           2 lanes, 2 data rows per marker period, window   457,570    8 s          no error, alignment
+                         of 1 block period, margin of 2 rows, 4 rows per                          always reachable
+                         lane, skew of 1 block
+aligned_window_progress  as aligned_window, with the stall bound of 5     507,422    9 s          no error
+                         blocks
+aligned_window_repeat    rule of release 1.1, 2 lanes, 4 data rows, a     2,684,868  55 s         no error, both forms
+                         window of 2 block periods, margin of 2 rows, 5                           of a repeated marker
+                         rows per lane, skew of 1 block, damaged fills                            reached, stall bound
+                         where a marker is due, the two-error form                                of 5 blocks held
+======================== ================================================ ========== ============ =======================
 
 The times are for four threads. The release model takes most of the five
 minutes that ``make model`` allows, and on a loaded machine it took 249 s.
 One run of the alignment model at 3 lanes (2,653,478 states, 178 s) also
 found no error, but it is not part of ``make model``.
+
+These runs of the window model must fail. The first three are counterexample
+5 under the rule of release 1.0, and the last two are the cases that the rule
+of release 1.1 does not cover (see Decisions and counterexamples). Each must
+end with the assertion given here. A run that fails stops at the first error
+that one of the four threads finds, so its state count differs from run to
+run. No checker ran longer than 15 s.
+
+======================== =============================================== ========== ==========================================
+Run                      Change from the run it is based on              States     Must fail with
+======================== =============================================== ========== ==========================================
+aligned_window_fill      aligned_window with damaged fills where a       17,304     a lane's second marker within one window
+                         marker is due                                              opens a window of its own
+aligned_window_norule    aligned_window_repeat under the rule of         34,778     a lane's second marker within one window
+                         release 1.0                                                opens a window of its own
+aligned_window_stall     aligned_window_norule without the window        1,727,022  rows stop leaving after errors on one
+                         claims                                                     lane
+aligned_window_nospare   aligned_window_repeat at 3 data rows, a window  449,795    an expired window drops alignment after
+                         of 1 block period and 4 rows per lane                      errors on one lane
+aligned_window_faults    aligned_window_repeat with any two errors per   2,706,946  a lane's second marker within one window
+                         lane between two marker positions                          opens a window of its own
+======================== =============================================== ========== ==========================================
 
 Lane alignment
 --------------
@@ -857,10 +899,19 @@ The lanes send data, markers, bad headers, markers with more than 4 wrong
 bits, data blocks turned into control blocks, and fills with a bad header and
 a damaged payload, with at most one error per lane between two marker
 positions. A bad header or a damaged fill where a marker is due is taken as
-the marker, as in the RTL. The model checks ownership, order, the first row
-after an alignment, locked lanes while aligned, realignment within three
-marker periods after errors stop and stuck states, as the alignment model
-does. It also checks three claims of the window rules:
+the marker, as in the RTL. The model has both marker rules:
+
+* Release 1.0. A lane passes every block that it takes as a marker to the
+  controller.
+* Release 1.1. A lane that has kept no block since the last block that it
+  took as a marker takes the next marker without passing it on, and its count
+  of kept blocks restarts at 0 as before. In the model the lane has kept no
+  block when its count is known and 0, as in the RTL.
+
+The model checks ownership, order, the first row after an alignment, locked
+lanes while aligned, realignment within three marker periods after errors
+stop and stuck states, as the alignment model does. It also checks three
+claims of the window rules:
 
 * an expired window drops alignment only after errors on two lanes
 * the deskew memory holds the skew and the hold at the markers without a
@@ -880,9 +931,57 @@ into an open window, each shown reachable by a run with an assertion placed
 in it. A run at 4 data rows, a window of 2 and 5 rows per lane (1,819,370
 states, 42 s) also found no error.
 
+The runs of release 1.1 are larger, at 4 data rows, a window of 2 block
+periods and 5 rows per lane. A marker taken one block early, on a damaged
+fill or a bad header where the marker is due, opens the window one block
+early. The RTL's window always accepts a true skew of 49 blocks, one block
+more than the 48 that the lanes may have, and that block absorbs the early
+marker. A window of 1 block period at 1 block of skew has no block to spare,
+and the early marker on the leading lane then costs alignment
+(aligned_window_nospare). With a window of 2, fewer than 4 data rows let a
+window take a lane's early marker of the next period when that lane's own
+marker came while another lane was out of lock, which 16,384 blocks between
+markers rule out.
+
+The runs of release 1.1 also allow the two-error form. A lane keeps a
+damaged fill, so that it gains a row, and later in the same marker period a
+bad header lands on the data block where its marker has become due and is
+taken as the marker. That marker is at the lane's expected address, so the
+check passes, and the real marker follows with no block kept between. No
+other second error is allowed between two marker positions. The rows that a
+lane writes after a slip are marked suspect and left out of the ownership
+check, as in the release 1.0 run, so the rows between the damaged fill and
+the marker, which hold the lane's blocks one row late, are not compared.
+Two covers fail the run unless a repeated marker is ignored while aligned,
+once after a damaged fill taken as the marker and once in the two-error form.
+Runs with an assertion placed in them showed both forms with the repeated
+marker coming inside the open window and after the check had passed.
+
+A stall is not a state that a reachability check can flag, so the runs
+aligned_window_progress and aligned_window_repeat count the blocks of the
+leading lane in a row in which no row can leave, from the first release on,
+and fail when that count passes a bound. A lane writes no row for at most
+three blocks in a row (its marker and a dropped block on either side), a hold
+at a recorded marker ends at most a window plus one block after the first
+marker, and the last lane is at most the skew plus one block behind the
+leading one. The bound is therefore the larger of the window plus one block
+and 3, plus the skew and one block, which is 5 in both runs. The count stops
+at a loss of lock, a lane reset, a deskew overflow and errors on two lanes,
+which may all drop alignment, and it restarts whenever a row could leave,
+since the model may hold back a release as the capture buffer can. The
+liveness properties of Rumur only ask that a good state stays reachable, and
+the stall of counterexample 5 ends in a realignment, so they do not see it.
+Under the rule of release 1.1 the count never passes 5, and a bound of 4 fails.
+Under the rule of release 1.0, with the window claims taken out, the count
+passes 5 on counterexample 5 itself (aligned_window_stall).
+
 It leaves out the count and release pipelines, so a lane that goes out is
 seen at once, and memory addresses, whose 7-bit counts the queues stand for.
-It has no core cycles, lock timing, record counting, credits or output. The
+It has no core cycles, lock timing, record counting, credits or output, and
+no descrambler, so a damaged marker does not spoil the next block. It drops a
+marker with a bad header where none is due, which the RTL keeps as an error
+block. Within its errors that block never comes, because a lane is off its
+phase at a marker position only after an error in the period before. The
 writer decided that a lane out of lock writes nothing and knows no marker
 position until its next exact marker, that the expected address moves only
 when a check passes, and that a window expires before the block of the
@@ -927,10 +1026,12 @@ The models settled these rules, which the data flow above follows:
 * On a loss of alignment the recorded marker addresses are forgotten.
 * The release needs row credits, and the credits alone keep the row buffer
   and the skid entry from overflowing.
+* From release 1.1, a lane that has kept no block since the last block that
+  it took as a marker does not pass the next marker on.
 
-Each counterexample became a bench test, and all of them pass. The fifth was
-found in the frozen RTL and is not fixed, so its test checks what the RTL
-does.
+Each counterexample became a bench test, and all of them pass on release 1.0.
+The fifth was found in the frozen RTL of release 1.0, so its test checks what
+that release does. Release 1.1 fixes it.
 
 ==== =============================================== =========================================== ===============================
 #    Failing trace                                   Rule that fixes it                          Bench test
@@ -966,31 +1067,50 @@ does.
      the old marker and reads a row twice.                                                       releases are in flight, then a
                                                                                                  realignment. No row leaves
                                                                                                  twice.
-5    A fill with a bad header and a damaged payload  None in the RTL. A marker of a lane that    align: such a fill right before
-     just before the marker of the last lane is      has written no block since its last         lane 1's marker at 48 blocks,
-     taken as that lane's marker and ends the        marker could be ignored, which no model     while aligned, after the same
-     check. The real marker one block later opens    has checked.                                fill with the exact payload,
-     a window of its own at an address that the                                                  which costs nothing. The
-     check has passed. The release waits at it                                                   damaged one loses alignment
-     until the window expires and drops                                                          until new markers (a deskew
-     alignment.                                                                                  overflow at this skew), and
-                                                                                                 every lost record is counted.
+5    Release 1.0. A fill with a bad header and a     Release 1.0 has none. Release 1.1: a lane   align: such a fill right before
+     damaged payload just before the marker of the   that has kept no block since the last       lane 1's marker at 48 blocks,
+     last lane is taken as that lane's marker and    block that it took as a marker does not     while aligned, after the same
+     ends the check. The real marker one block       pass the next marker on, so the real        fill with the exact payload,
+     later opens a window of its own at an address   marker stays in the lane.                   which costs nothing. On release
+     that the check has passed. The release waits                                                1.0 the damaged one loses
+     at it until the window expires and drops                                                    alignment until new markers (a
+     alignment.                                                                                  deskew overflow at this skew),
+                                                                                                 and every lost record is
+                                                                                                 counted. On release 1.1 the
+                                                                                                 alignment must be kept and no
+                                                                                                 record lost.
 ==== =============================================== =========================================== ===============================
 
-A run with two errors per period gave the same second marker in one window
-for a lane that had slipped a row and then met a bad header in the due
-position, and the replacement rule covers it while the window is open. When
-that lane shows the last marker, its first marker ends the check,
-and the case then fails as counterexample 5 does. No bench run has the
-two-error form.
+In the two-error form of counterexample 5 a lane keeps a damaged fill a few
+rows before its marker and so gains a row, and then a bad header on its last
+data block lands where the marker is due and is taken as the marker. The
+check passes on it. On release 1.0 the real marker one block later opens a
+window of its own, and the case fails as counterexample 5 does. On release
+1.1 that marker is dropped in the lane, and the lane keeps its phase. Its
+rows from the damaged fill to the marker carry its blocks one row late, and
+its last data block is lost as the marker, which no counter shows. No bench
+run has the two-error form.
 
-In counterexample 5 the lane is safe if its real marker still arrives before
-the last lane's marker, because the real marker then replaces the damaged fill
-within the open window. Otherwise the release stops at the real marker. At
-large skew the lead lane's deskew memory overflows before the window expires,
-and at small skew the window expires first. Either way alignment is found
-again only at the next markers, 16,384 blocks later, and the records in
-between are thrown away and counted in LOST_RECORDS.
+In counterexample 5 on release 1.0 the lane is safe if its real marker still
+arrives before the last lane's marker, because the real marker then replaces
+the damaged fill within the open window. Otherwise the release stops at the
+real marker. At large skew the lead lane's deskew memory overflows before the
+window expires, and at small skew the window expires first. Either way
+alignment is found again only at the next markers, 16,384 blocks later, and
+the records in between are thrown away and counted in LOST_RECORDS.
+
+The runs of release 1.1 found two cases that its rule does not cover. When
+the lane whose marker opens the window takes a damaged fill, or a bad header
+in the two-error form, as its marker, the window opens one block early. If
+the last lane's marker then misses the window, the check passes without that
+lane, and its marker opens a window of its own as in counterexample 5. The
+RTL's window absorbs that block at 48 blocks of skew, and at 49 blocks the
+outcome can go either way. The second case needs three errors on one lane
+within two marker periods. The lane keeps a damaged fill and so runs a row
+ahead, it then misses its marker (more than 4 wrong bits), and a damaged fill
+lands where its next marker is due, one kept block before the real marker.
+That kept block makes the real marker new to the lane, so it opens a window
+of its own. Neither case has a bench test yet.
 
 The RTL's release stops on its row credits alone, which the release model now
 checks with 2 credits against the RTL's 4. The alignment model measures the

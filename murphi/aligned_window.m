@@ -12,6 +12,23 @@ const
   DEPTH: 4;
   FAULTS: 1;
   FILL_AT_MARKER: false;
+
+  -- the rule of release 1.1, which ignores a marker on a lane that has kept no block since the
+  -- last block that it took as a marker
+  IGNORE_REPEAT: false;
+
+  -- A second error between two marker positions is allowed only as a bad header where the marker is
+  -- due, after a damaged fill that the lane kept.
+  TWO_ERROR_FORM: false;
+
+  -- window claims and stall bound
+  WINDOW_CLAIMS: true;
+  PROGRESS: false;
+
+  -- A lane writes no row for at most three blocks in a row (its marker and a dropped block on either
+  -- side), a hold at a marker ends at most WINDOW + 1 blocks after the first marker, and the last
+  -- lane runs at most SKEW + 1 blocks behind the leading one.
+  STALL_BOUND: (WINDOW + 1 > 3 ? WINDOW + 1 : 3) + SKEW + 1;
   SETTLE_AMS: 3;
   RECENT: 2 * PERIOD + WINDOW + SKEW;
 
@@ -31,6 +48,9 @@ type
   fault_t: enum { CLEAN, BAD_HEADER, MANY_BITS, AS_CONTROL };
   link_t: enum { IN_RESET, UNLOCKED, LOCKED };
 
+  -- how the lane took its last marker, for the two-error form and its covers
+  marker_form_t: enum { PLAIN, FILL_KEPT, HEADER_AFTER_FILL };
+
   entry_t: record
     row: row_t;
     suspect: boolean;
@@ -43,7 +63,7 @@ type
     slipped: boolean;
     queue: array [0..DEPTH - 1] of entry_t;
     length: length_t;
-    faults: 0..FAULTS;
+    faults: 0..FAULTS + 1;
     shifted: boolean;
     filled: boolean;
 
@@ -51,6 +71,7 @@ type
     since_marker: 0..WINDOW + 1;
     since_fault: 0..RECENT;
     settled_ams: 0..SETTLE_AMS;
+    marker_form: marker_form_t;
 
     -- release controller's view of the lane
     seen: boolean;
@@ -66,6 +87,9 @@ var
   next_row: position_t;
   fresh: boolean;
   errors_on: boolean;
+
+  -- blocks of the leading lane in a row in which no row could leave, from the first release on
+  stall: 0..STALL_BOUND;
 
 -- source rows
 
@@ -112,6 +136,11 @@ end;
 function any_bad(): boolean;
 begin
   return exists j: lane_t do lane[j].link != LOCKED end;
+end;
+
+function leading(l: lane_t): boolean;
+begin
+  return forall j: lane_t do ahead_by(lane[l].position, lane[j].position) <= SPAN / 2 end;
 end;
 
 -- release controller
@@ -187,7 +216,7 @@ begin
   end;
   if !window_open then
     -- a lane's second marker inside one window must replace its first
-    assert !aligned | lane[l].since_marker > WINDOW
+    assert !WINDOW_CLAIMS | !aligned | lane[l].since_marker > WINDOW
       "a lane's second marker within one window opens a window of its own";
     window_open := true;
     age := 0;
@@ -214,6 +243,7 @@ end;
 
 procedure lane_went_bad();
 begin
+  undefine stall;
   if aligned then
     drop_alignment();
   elsif window_open then
@@ -227,14 +257,13 @@ end;
 -- The window is timed in block periods of the leading lane.
 procedure count_window(l: lane_t);
 begin
-  if window_open
-     & forall j: lane_t do ahead_by(lane[l].position, lane[j].position) <= SPAN / 2 end then
+  if window_open & leading(l) then
     if age = WINDOW then
       if aligned & forall j: lane_t do in_phase(j) end then
         pass_check();
       else
         -- errors on one lane alone must cost no alignment
-        assert !aligned
+        assert !WINDOW_CLAIMS | !aligned
           | exists j: lane_t do exists k: lane_t do
               j != k & lane[j].since_fault < RECENT & lane[k].since_fault < RECENT end end
           "an expired window drops alignment after errors on one lane";
@@ -256,6 +285,7 @@ begin
   if lane[l].length = DEPTH then
     assert aligned "deskew memory too shallow for the window";
     assert errors_on "deskew overflow without a stall";
+    undefine stall;
     drop_alignment();
     return;
   end;
@@ -268,10 +298,25 @@ end;
 -- lane receive after block lock
 
 procedure take_marker(l: lane_t; real_am: boolean);
+var
+  repeated: boolean;
 begin
+  repeated := IGNORE_REPEAT & !isundefined(lane[l].count) & lane[l].count = 0;
+  if real_am then
+    cover "aligned, a marker right after a damaged fill taken as the marker is ignored"
+      !IGNORE_REPEAT | !FILL_AT_MARKER
+      | (aligned & repeated & lane[l].marker_form = PLAIN & lane[l].slipped);
+    cover "aligned, a marker after a bad header taken where it was due is ignored"
+      !IGNORE_REPEAT | !TWO_ERROR_FORM
+      | (aligned & repeated & lane[l].marker_form = HEADER_AFTER_FILL);
+    lane[l].marker_form := PLAIN;
+  end;
+
   lane[l].count := 0;
   lane[l].slipped := !real_am;
-  marker_seen(l);
+  if !repeated then
+    marker_seen(l);
+  end;
 end;
 
 procedure keep_block(l: lane_t; row: row_t);
@@ -309,6 +354,9 @@ begin
       keep_block(l, p);
     case BAD_HEADER:
       if due then
+        if lane[l].marker_form = FILL_KEPT then
+          lane[l].marker_form := HEADER_AFTER_FILL;
+        end;
         take_marker(l, false);
       else
         keep_block(l, p);
@@ -319,6 +367,15 @@ begin
       error "unexpected fault on a data block";
     endswitch;
   end;
+end;
+
+-- error budget
+
+function second_error(l: lane_t; fault: fault_t): boolean;
+begin
+  return TWO_ERROR_FORM & fault = BAD_HEADER & lane[l].marker_form = FILL_KEPT
+    & lane[l].link = LOCKED & !is_am_position(lane[l].position)
+    & !isundefined(lane[l].count) & lane[l].count = DATA_ROWS;
 end;
 
 -- skew bound
@@ -342,7 +399,7 @@ end;
 ruleset l: lane_t; fault: fault_t do
   rule "source block"
     may_advance(l)
-    & (fault = CLEAN | (errors_on & lane[l].faults < FAULTS))
+    & (fault = CLEAN | (errors_on & (lane[l].faults < FAULTS | second_error(l, fault))))
     & !(lane[l].link = IN_RESET & !errors_on)
     & (fault != AS_CONTROL | (!is_am_position(lane[l].position) & !lane[l].shifted))
     & (fault != MANY_BITS | is_am_position(lane[l].position))
@@ -351,6 +408,20 @@ ruleset l: lane_t; fault: fault_t do
   var
     p: position_t;
   begin
+    -- A row must be able to leave within STALL_BOUND blocks of the leading lane. Errors on two
+    -- lanes may drop alignment, so they end the count until the next release.
+    if !isundefined(stall) then
+      if exists j: lane_t do exists k: lane_t do
+           j != k & lane[j].since_fault < RECENT & lane[k].since_fault < RECENT end end then
+        undefine stall;
+      elsif release_ready() then
+        stall := 0;
+      elsif leading(l) then
+        assert stall < STALL_BOUND "rows stop leaving after errors on one lane";
+        stall := stall + 1;
+      end;
+    end;
+
     count_window(l);
     p := lane[l].position;
     lane[l].position := (p + 1) % SPAN;
@@ -364,6 +435,9 @@ ruleset l: lane_t; fault: fault_t do
     if is_am_position(p) then
       lane[l].faults := 0;
       lane[l].shifted := false;
+      if lane[l].marker_form = FILL_KEPT then
+        lane[l].marker_form := PLAIN;
+      end;
       if !errors_on & lane[l].settled_ams < SETTLE_AMS then
         lane[l].settled_ams := lane[l].settled_ams + 1;
       end;
@@ -406,8 +480,12 @@ ruleset l: lane_t do
 
     -- where a marker is due, a bad header without the fill payload is taken as the marker
     if !isundefined(lane[l].count) & lane[l].count = DATA_ROWS then
+      lane[l].marker_form := PLAIN;
       take_marker(l, false);
     else
+      if IGNORE_REPEAT | TWO_ERROR_FORM then
+        lane[l].marker_form := FILL_KEPT;
+      end;
       keep_block(l, SPAN);
     end;
   end;
@@ -422,6 +500,7 @@ ruleset l: lane_t do
   begin
     lane[l].link := UNLOCKED;
     undefine lane[l].count;
+    lane[l].marker_form := PLAIN;
     lane_went_bad();
   end;
 
@@ -431,6 +510,7 @@ ruleset l: lane_t do
   begin
     lane[l].link := IN_RESET;
     undefine lane[l].count;
+    lane[l].marker_form := PLAIN;
     lane_went_bad();
   end;
 
@@ -473,6 +553,9 @@ begin
     undefine next_row;
   end;
   fresh := false;
+  if PROGRESS then
+    stall := 0;
+  end;
 
   for j: lane_t do
     drop_front(j, 1);
@@ -508,6 +591,7 @@ begin
     lane[j].since_marker := WINDOW + 1;
     lane[j].since_fault := RECENT;
     lane[j].settled_ams := 0;
+    lane[j].marker_form := PLAIN;
     lane[j].seen := false;
     undefine lane[j].mark;
     undefine lane[j].expect;
@@ -518,6 +602,7 @@ begin
   undefine next_row;
   fresh := false;
   errors_on := true;
+  undefine stall;
 end;
 
 -- properties
