@@ -57,3 +57,21 @@ define replace_view_headers
 	sed -i '1s|^/\* generated-by: .*\*/$$|/* Timing view of $(DESIGN), written by make handoff */|' $(2)
 	! grep -q 'generated-by' $(1) $(2)
 endef
+
+# A run that must fail: the checker finds a difference that names the register (exit 1), or leaves
+# undecided compare points (exit 2), each of which must be a register of that name in the reference.
+# A refused job or a tool that could not run (exit 3 to 5) does not count.
+# $(1) folder of the run, $(2) name of the register
+define equivalence_fails_at
+	grep -q '"exit_code":[12],' $(1)/report.json
+	if grep -q '"exit_code":1,' $(1)/report.json; then \
+	  grep -q '$(2)' $(1)/report.json; \
+	else \
+	  points=$$(grep -o 'compare points are not decided: [^"]*' $(1)/report.json | sed 's/.*decided: //; s/\[[0-9]*\]@[0-9]*//g; s/,/ /g'); \
+	  test -n "$$points" || { echo "no undecided points in $(1)/report.json"; exit 1; }; \
+	  for point in $$points; do \
+	    grep -A3 -F ") $$point (" $(1)/in/ref.v | grep -q '$(2)' || { echo "undecided point $$point is not $(2)"; exit 1; }; \
+	  done; \
+	  echo "undecided compare points: $$points, each a register $(2)"; \
+	fi
+endef
