@@ -4,6 +4,11 @@ REPORTS := $(BUILD)/reports
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# Release 1.1 is built as an ECO on the final database of release 1.0, in a folder of its own
+ECO := build/eco1
+ECO_FLOW := $(ECO)/flow
+ECO_START := build/flow
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -13,7 +18,8 @@ include tools/sim.mk
 include tools/prove.mk
 
 # Sources
-RTL_FILES := rtl/htg_pkg.sv $(sort $(filter-out rtl/htg_pkg.sv,$(wildcard rtl/*.sv))) $(RTL_EXTRA)
+RTL_DIR ?= rtl
+RTL_FILES := $(RTL_DIR)/htg_pkg.sv $(sort $(filter-out $(RTL_DIR)/htg_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))) $(RTL_EXTRA)
 
 # Constraints, with a stand-in until the team's file is in
 FUNC_SDC := $(firstword $(wildcard constraints/func.sdc) $(BUILD)/func.sdc)
@@ -119,12 +125,21 @@ $(BUILD)/6_groute.sum: $(BUILD)/5_cts.odb FORCE
 $(BUILD)/6_groute.odb: $(BUILD)/6_groute.sum
 	$(call run_stage,groute,6_groute)
 
-# Detailed route
+# Detailed route. In the build folder of release 1.1 this stage is the ECO on the final database of 1.0.
+ifneq ($(BUILD),$(ECO_FLOW))
 $(BUILD)/7_route.sum: $(BUILD)/6_groute.odb FORCE
 	$(call content_sum,$< $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/route.tcl,$(FAST_CELL_LIBS))
 
 $(BUILD)/7_route.odb: $(BUILD)/7_route.sum
 	$(call run_stage,route,7_route)
+else
+$(BUILD)/7_route.sum: $(ECO_START)/8_final.odb FORCE
+	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/eco.tcl,$(FAST_CELL_LIBS))
+
+$(BUILD)/7_route.odb: export START_DB := $(ECO_START)/8_final.odb
+$(BUILD)/7_route.odb: $(BUILD)/7_route.sum
+	$(call run_stage,eco,7_route)
+endif
 
 # Fill, the final database and its timing on extracted wires
 $(BUILD)/8_final.sum: $(BUILD)/7_route.odb FORCE
@@ -204,6 +219,7 @@ $(BUILD)/placed.png: $(BUILD)/4_place.odb flow/lib/image.tcl
 
 # Equivalence of the synthesized and the placed netlists to the source
 EQUIVALENCE_DIR := $(BUILD)/equivalence
+EQUIVALENCE_HINTS ?= $(BUILD)/1_synth.stages
 
 equivalence: equivalence-synth equivalence-place
 
@@ -213,6 +229,10 @@ equivalence-synth: $(BUILD)/1_synth.v
 equivalence-place: $(BUILD)/4_place.odb
 	$(call run_equivalence,place,$(BUILD)/4_place.v)
 
+.PHONY: equivalence-final
+equivalence-final: $(BUILD)/8_final.odb
+	$(call run_equivalence,final,$(BUILD)/8_final.v)
+
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real folder with inputs below it.
 # $(1) name, $(2) netlist
 define run_equivalence
@@ -220,7 +240,7 @@ define run_equivalence
 	mkdir -p $(EQUIVALENCE_DIR)/$(1)/in
 	$(call write_reference,$(EQUIVALENCE_DIR)/$(1)/in/ref.v,$(EQUIVALENCE_DIR)/$(1)/findings.txt) > $(EQUIVALENCE_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/$(1)/ref.log; exit 1; }
 	$(call remove_scan_outputs,$(2),$(EQUIVALENCE_DIR)/$(1)/in/net.v)
-	cp -r $(BUILD)/1_synth.stages $(EQUIVALENCE_DIR)/$(1)/in/stages
+	cp -r $(EQUIVALENCE_HINTS) $(EQUIVALENCE_DIR)/$(1)/in/stages
 	$(call write_equivalence_job,$(EQUIVALENCE_DIR)/$(1)/job.yaml,in/net.v)
 	cd $$(realpath $(EQUIVALENCE_DIR)/$(1)) && /usr/bin/time -f 'equivalence $(1) %e s' -o time.txt $(EQUIVALENCE_RUN) job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; cat time.txt; test $$status -eq 0
@@ -461,6 +481,7 @@ checks-self-test: $(CHECKS_DIR)/routed.spef
 # Hand-off views of the final database: abstract, timing views and parasitics by corner, netlist, layout,
 # constraints and the pin list
 HANDOFF := $(BUILD)/handoff
+PIN_ORDERS_FILE ?= doc/pin_orders.rst
 TYPICAL_CELL_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS))
 VIEW_SDC := $(HANDOFF)/check/func_views.sdc
 
@@ -469,7 +490,7 @@ export HANDOFF_DIR := $(HANDOFF)
 export VIEW_SDC_FILE := $(VIEW_SDC)
 
 .PHONY: handoff
-handoff: $(HANDOFF)/SHA256SUMS doc/pin_orders.rst
+handoff: $(HANDOFF)/SHA256SUMS $(PIN_ORDERS_FILE)
 
 $(HANDOFF)/handoff.sum: $(BUILD)/8_final.odb $(BUILD)/8_final.gds FORCE
 	$(call content_sum,$(BUILD)/8_final.odb $(BUILD)/8_final.v $(BUILD)/8_final.gds $(FUNC_SDC) $(SHIFT_SDC_FILE) \
@@ -525,12 +546,12 @@ $(HANDOFF)/SHA256SUMS: $(HANDOFF)/handoff.sum
 # Pin order of each edge for the chip's owners. The generator must also fail on a lane pin moved to
 # the south edge, a pin left out and a line it cannot read.
 PIN_ORDERS = python3 scripts/pin_orders.py --lef $(HANDOFF)/lef/$(DESIGN).lef --ports rtl/$(DESIGN).sv
-PIN_ORDERS_DIR := build/check/pin_orders
+PIN_ORDERS_DIR ?= build/check/pin_orders
 
 .PHONY: pin-orders
-pin-orders: doc/pin_orders.rst
+pin-orders: $(PIN_ORDERS_FILE)
 
-doc/pin_orders.rst: $(HANDOFF)/SHA256SUMS scripts/pin_orders.py rtl/$(DESIGN).sv
+$(PIN_ORDERS_FILE): $(HANDOFF)/SHA256SUMS scripts/pin_orders.py rtl/$(DESIGN).sv
 	rm -rf $(PIN_ORDERS_DIR)
 	mkdir -p $(PIN_ORDERS_DIR)
 	awk '$$1 == "rx_data2[5]" { $$4 = "south"; $$6 = "0.096" } { print }' $(HANDOFF)/$(DESIGN).pins > $(PIN_ORDERS_DIR)/moved.pins
@@ -545,3 +566,144 @@ doc/pin_orders.rst: $(HANDOFF)/SHA256SUMS scripts/pin_orders.py rtl/$(DESIGN).sv
 	test ! -e $(PIN_ORDERS_DIR)/moved.rst -a ! -e $(PIN_ORDERS_DIR)/missing.rst -a ! -e $(PIN_ORDERS_DIR)/unparsed.rst
 	$(PIN_ORDERS) --pins $(HANDOFF)/$(DESIGN).pins --out $@.next
 	mv $@.next $@
+
+# Release 1.1. The fix comes as a patch on copies of the sources and as an ECO on the final database
+# of release 1.0, whose targets above build unchanged. The copies, their synthesis and the layout of 1.1
+# go under $(ECO), and the rules above serve them through make calls with BUILD=$(ECO_FLOW).
+ECO_PATCH := eco/release-1.1.patch
+ECO_SRC := $(ECO)/src
+ECO_DIRS := $(sort $(wildcard rtl tb model $(if $(wildcard $(ECO_PATCH)),$(shell sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $(ECO_PATCH)))))
+ECO_INPUTS := $(sort $(shell find $(ECO_DIRS) -type f))
+ECO_MAKE = $(MAKE) BUILD=$(ECO_FLOW) RTL_DIR=$(ECO_SRC)/rtl PIN_ORDERS_FILE=$(ECO_FLOW)/handoff/pin_orders.rst \
+  PIN_ORDERS_DIR=$(ECO)/check/pin_orders CI_DIR=$(ECO)/ci SCAN_DIR=$(ECO)/check/scan RESET_DIR=$(ECO)/check/reset_x \
+  CHECKS_DIR=$(ECO)/checks
+ECO_SIGNOFF_JOBS ?= 3
+
+.PHONY: eco-sources eco-synth eco eco-gds eco-handoff eco-picture eco-equivalence eco-timing eco-checks eco-signoff
+
+eco-sources: $(ECO)/sources.log
+
+$(ECO)/sources.sum: FORCE
+	$(call content_sum,$(ECO_PATCH) $(ECO_INPUTS),$(ECO_DIRS))
+
+# The patch must apply as written, with no offset or fuzz.
+$(ECO)/sources.log: $(ECO)/sources.sum
+	rm -rf $(ECO_SRC) $(ECO)/src.part
+	mkdir -p $(ECO)/src.part
+	cp -r $(ECO_DIRS) $(ECO)/src.part/
+	patch -p1 -d $(ECO)/src.part --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH) > $@.next 2>&1 || { cat $@.next; exit 1; }
+	cat $@.next
+	! grep -q -i 'offset\|fuzz\|reject\|FAILED' $@.next
+	test -z "$$(find $(ECO)/src.part -name '*.rej' -o -name '*.orig')"
+	mv $(ECO)/src.part $(ECO_SRC)
+	mv $@.next $@
+
+# The copy must refuse a patch whose first hunk lands off its line, and one whose context is not in the source.
+.PHONY: eco-patch-self-test
+ECO_PATCH_TEST := $(ECO)/patch_self_test
+
+eco-patch-self-test:
+	rm -rf $(ECO_PATCH_TEST)
+	mkdir -p $(ECO_PATCH_TEST)
+	sed '0,/^@@ -[0-9]*/s//@@ -1/' $(ECO_PATCH) > $(ECO_PATCH_TEST)/offset.patch
+	sed '0,/^ ./s/^ .*/ a line that is not in the source/' $(ECO_PATCH) > $(ECO_PATCH_TEST)/context.patch
+	! cmp -s $(ECO_PATCH) $(ECO_PATCH_TEST)/offset.patch
+	! cmp -s $(ECO_PATCH) $(ECO_PATCH_TEST)/context.patch
+	! $(MAKE) ECO=$(ECO_PATCH_TEST)/offset ECO_PATCH=$(ECO_PATCH_TEST)/offset.patch eco-sources > $(ECO_PATCH_TEST)/offset.log 2>&1
+	grep 'succeeded at .*(offset' $(ECO_PATCH_TEST)/offset.log
+	test ! -e $(ECO_PATCH_TEST)/offset/src
+	! $(MAKE) ECO=$(ECO_PATCH_TEST)/context ECO_PATCH=$(ECO_PATCH_TEST)/context.patch eco-sources > $(ECO_PATCH_TEST)/context.log 2>&1
+	grep 'FAILED' $(ECO_PATCH_TEST)/context.log
+	test ! -e $(ECO_PATCH_TEST)/context/src
+
+eco-synth: eco-sources
+	$(ECO_MAKE) synth
+
+eco: eco-sources $(ECO_START)/8_final.odb
+	$(ECO_MAKE) final
+
+eco-gds: eco
+	$(ECO_MAKE) gds
+
+eco-handoff: eco-gds
+	$(ECO_MAKE) handoff
+
+eco-equivalence: eco-synth eco
+	$(ECO_MAKE) equivalence-final
+	$(ECO_MAKE) RTL_DIR=rtl EQUIVALENCE_HINTS=$(ECO_START)/1_synth.stages EQUIVALENCE_DIR=$(ECO_FLOW)/equivalence_release_1.0 \
+	  equivalence-final; \
+	  test $$? -ne 0
+	$(call equivalence_fails_at,$(ECO_FLOW)/equivalence_release_1.0/final,u_receive.block_valid_q)
+
+# Slack of release 1.0 and release 1.1 at each corner, with the paths into block valid that the fix changes
+ECO_TIMING := $(ECO)/timing
+
+# $(1) build folder, $(2) corner, $(3) report folder
+define report_final_timing
+	mkdir -p $(3)
+	env BUILD_DIR=$(1) REPORT_DIR=$(3) CORNER=$(2) $(LAYOUT) -log $(3)/$(2).log $(BLOCK_DIR)/timing.tcl > /dev/null 2>&1 || { tail -20 $(3)/$(2).log; exit 1; }
+endef
+
+eco-timing: eco
+	rm -rf $(ECO_TIMING)
+	$(call report_final_timing,$(ECO_START),slow,$(ECO_TIMING)/release_1.0)
+	$(call report_final_timing,$(ECO_START),fast,$(ECO_TIMING)/release_1.0)
+	$(call report_final_timing,$(ECO_FLOW),slow,$(ECO_TIMING)/release_1.1)
+	$(call report_final_timing,$(ECO_FLOW),fast,$(ECO_TIMING)/release_1.1)
+	cd $(ECO_TIMING) && for corner in slow fast; do \
+	  for check in setup hold block_valid; do echo "$$corner $$check"; paste release_1.0/$${corner}_$$check.rpt release_1.1/$${corner}_$$check.rpt; done; \
+	  cat release_1.1/$${corner}_new_gates.rpt; \
+	done
+	test $$(grep -c ' setup ' $(ECO_TIMING)/release_1.1/slow_new_gates.rpt) -eq 20
+
+# The layout with the new gates marked; the drawing must also refuse a mark that names no instance.
+ECO_CELLS := u_front\.g_lane\[[0-3]\]\.u_receive\.repeat_.*
+ECO_PICTURE = $(PYTHON_EXE) flow/lib/picture.py --def $(ECO_FLOW)/8_final.def --netlist $(ECO_FLOW)/8_final.v --lef $(LEF_FILES) \
+  --mark-label 'gates of release 1.1'
+
+eco-picture: eco
+	rm -f $(ECO)/eco_cells.png $(ECO)/absent_mark.png
+	$(ECO_PICTURE) --mark '$(ECO_CELLS)' --out $(ECO)/eco_cells.png > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
+	cat $(ECO)/picture.log
+	grep -q 'marked .*: 20$$' $(ECO)/picture.log
+	! $(ECO_PICTURE) --mark 'u_front\.g_lane\[[0-3]\]\.u_receive\.absent_.*' --out $(ECO)/absent_mark.png > $(ECO)/absent_mark.log 2>&1
+	grep -q 'no instance matches the mark' $(ECO)/absent_mark.log
+	test ! -e $(ECO)/absent_mark.png
+
+# The project's own checks on the layout of release 1.1, the reset run on the patched sources. The
+# floorplan check reads the final database, since the ECO has no placement stage of its own.
+eco-checks: eco
+	mkdir -p $(ECO)/ci
+	DEF_FILE=$(ECO_FLOW)/8_final.def START_DEF=$(ECO_START)/2_floorplan.def $(FLOORPLAN_CHECK)
+	$(ECO_MAKE) check-clocks check-gray check-vt check-scan check-reset-x checks-self-test
+	$(MAKE) eco-self-test eco-patch-self-test
+
+# The ECO's own check of its start cells must fail on a cell moved by one site.
+.PHONY: eco-self-test
+eco-self-test: eco-sources $(ECO_START)/8_final.odb
+	rm -rf $(ECO)/self_test
+	mkdir -p $(ECO)/self_test/reports
+	! env SELF_TEST=1 START_DB=$(ECO_START)/8_final.odb BUILD_DIR=$(ECO)/self_test REPORT_DIR=$(ECO)/self_test/reports \
+	  $(LAYOUT) -log $(ECO)/self_test/eco.log $(BLOCK_DIR)/eco.tcl > /dev/null 2>&1
+	grep 'start cells moved' $(ECO)/self_test/eco.log
+	grep -q '^moved: u_front.g_lane.*block_valid_q' $(ECO)/self_test/eco.log
+	test ! -e $(ECO)/self_test/7_route.odb
+
+# Timing views of release 1.1, kept apart from those of release 1.0
+.PHONY: eco-views
+eco-views: eco-handoff
+	mkdir -p views/1.1
+	cp $(ECO_FLOW)/handoff/lib/$(DESIGN)_*.lib views/1.1/
+
+# Sign-off of release 1.1, and its own checks, whatever the verdict
+eco-signoff: eco-synth eco-gds eco-handoff eco-picture
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_eco1; \
+	  verdict=$$?; \
+	  $(MAKE) -k eco-checks eco-equivalence; \
+	  own=$$?; \
+	  test $$verdict -eq 0 && test $$own -eq 0
+
+# Both releases side by side, each sign-off run on three jobs, so that the two fit the machine together
+.PHONY: signoff-releases
+signoff-releases:
+	$(MAKE) -j 2 signoff eco-signoff SIGNOFF_JOBS=3 ECO_SIGNOFF_JOBS=3

@@ -15,6 +15,8 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=960)
+parser.add_argument("--mark", nargs="+", default=[], help="patterns of instance names drawn as marks over the units")
+parser.add_argument("--mark-label", default="marked cells")
 arguments = parser.parse_args()
 
 
@@ -192,6 +194,7 @@ text_layer = layout.layer(102, 0)
 line_layer = layout.layer(103, 0)
 pin_layer = layout.layer(110, 0)
 clock_pin_layer = layout.layer(111, 0)
+mark_layer = layout.layer(120, 0)
 
 
 def box(x1, y1, x2, y2):
@@ -235,6 +238,20 @@ for name, (master, x, y, orientation) in components.items():
     unit = assigned.get(name, UNTRACED_UNIT)
     cell_counts[unit] += 1
     top.shapes(unit_layers[unit]).insert(box(x, y, x + width, y + height))
+
+# Marked cells are too small to see at this scale, so each gets a square of 4 um around it.
+mark_patterns = [re.compile(pattern) for pattern in arguments.mark]
+marked = Counter()
+for name, (master, x, y, orientation) in components.items():
+    for pattern in mark_patterns:
+        if pattern.fullmatch(name):
+            width, height = sizes[master]
+            centre_x, centre_y = x + width / 2, y + height / 2
+            top.shapes(mark_layer).insert(box(centre_x - 2.0, centre_y - 2.0, centre_x + 2.0, centre_y + 2.0))
+            marked[pattern.pattern] += 1
+for pattern in mark_patterns:
+    if not marked[pattern.pattern]:
+        fail(f"no instance matches the mark {pattern.pattern}")
 
 # Macros, named by what they hold
 macro_names = [
@@ -324,6 +341,8 @@ swatch = 3.6
 gap = 7.0
 entries = [(unit_layers[index], name) for index, (name, _colour, _patterns) in enumerate(UNITS)]
 entries += [(macro_layer, "SRAM macro"), (pin_layer, "pin rows"), (clock_pin_layer, "core_clk pin")]
+if mark_patterns:
+    entries.append((mark_layer, arguments.mark_label))
 left, right = die[0] - 8.0, die[2] + 8.0
 x, y = left, below - 8.0
 for layer, name in entries:
@@ -355,6 +374,8 @@ def show(layer, fill, frame, dither=0, width=1):
 for index, (_name, colour, _patterns) in enumerate(UNITS):
     show(unit_layers[index], colour, colour)
 show(outline_layer, 0xffffff, 0x000000, dither=1, width=2)
+if mark_patterns:
+    show(mark_layer, 0xff0000, 0x000000, width=2)
 show(macro_layer, 0xffffff, 0x000000, dither=0, width=2)
 show(pin_layer, 0x000000, 0x000000)
 show(clock_pin_layer, 0xd00000, 0xd00000)
@@ -432,3 +453,5 @@ print(f"picture {arguments.out}: {image_width} x {image_height} px, die {die_wid
 print(f"{len(macros)} macros, {len(pins)} signal pins, {total} cells, {100 * share:.0f}% of the die drawn")
 for index, (name, _colour, _patterns) in enumerate(UNITS):
     print(f"  {name:24s} {cell_counts[index]:6d}")
+for pattern, count in marked.items():
+    print(f"  marked {pattern}: {count}")
