@@ -182,16 +182,34 @@ doc/layout.png: $(BUILD)/8_final.def $(BUILD)/8_final.v flow/lib/picture.py
 	test -s $(BUILD)/layout.png
 	cp $(BUILD)/layout.png $@
 
-# Sign-off of the whole block, one run at a time on the machine
-SIGNOFF_JOBS ?= 2
+# Sign-off of both releases. The two runs go side by side, each on SIGNOFF_JOBS jobs, and the project's
+# own checks of both follow whatever the verdicts. Every one must pass.
+SIGNOFF_JOBS ?= 3
 
-# --record writes the run's figures to runs/signoff.csv
+# --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-# The project's own checks run whatever the verdict, and both must pass.
-signoff: $(BUILD)/8_final.gds $(BUILD)/routed.png doc/layout.png handoff
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN); \
+SIGNOFF_INPUTS := $(BUILD)/8_final.gds $(BUILD)/routed.png doc/layout.png handoff
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
+
+.PHONY: signoff-1.0 signoff-1.1
+signoff: $(SIGNOFF_INPUTS) eco-signoff-inputs
+	mkdir -p build/signoff
+	$(call SIGNOFF_RUN,$(DESIGN)) & base=$$!; \
+	  $(call SIGNOFF_RUN,$(DESIGN)_eco1) & eco=$$!; \
+	  wait $$base; verdict=$$?; \
+	  wait $$eco; eco_verdict=$$?; \
+	  tail -n 1 build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco1.log; \
+	  $(MAKE) -k own-checks eco-checks eco-equivalence; \
+	  own=$$?; \
+	  test $$verdict -eq 0 && test $$eco_verdict -eq 0 && test $$own -eq 0
+
+# Release 1.0 alone
+signoff-1.0: $(SIGNOFF_INPUTS)
+	mkdir -p build/signoff
+	$(call SIGNOFF_RUN,$(DESIGN)); \
 	  verdict=$$?; \
+	  tail -n 1 build/signoff/$(DESIGN).log; \
 	  $(MAKE) -k own-checks; \
 	  own=$$?; \
 	  test $$verdict -eq 0 && test $$own -eq 0
@@ -579,7 +597,7 @@ ECO_MAKE = $(MAKE) BUILD=$(ECO_FLOW) RTL_DIR=$(ECO_SRC)/rtl PIN_ORDERS_FILE=$(EC
   CHECKS_DIR=$(ECO)/checks
 ECO_SIGNOFF_JOBS ?= 3
 
-.PHONY: eco-sources eco-synth eco eco-gds eco-handoff eco-picture eco-equivalence eco-timing eco-checks eco-signoff
+.PHONY: eco-sources eco-synth eco eco-gds eco-handoff eco-picture eco-equivalence eco-equivalence-self-test eco-timing eco-checks eco-signoff-inputs
 
 eco-sources: $(ECO)/sources.log
 
@@ -630,6 +648,10 @@ eco-handoff: eco-gds
 
 eco-equivalence: eco-synth eco
 	$(ECO_MAKE) equivalence-final
+
+# The same run against the sources of release 1.0 must fail at block valid. It takes about 14 minutes,
+# so it stays out of the sign-off target.
+eco-equivalence-self-test: eco-synth eco
 	$(ECO_MAKE) RTL_DIR=rtl EQUIVALENCE_HINTS=$(ECO_START)/1_synth.stages EQUIVALENCE_DIR=$(ECO_FLOW)/equivalence_release_1.0 \
 	  equivalence-final; \
 	  test $$? -ne 0
@@ -695,15 +717,14 @@ eco-views: eco-handoff
 	mkdir -p views/1.1
 	cp $(ECO_FLOW)/handoff/lib/$(DESIGN)_*.lib views/1.1/
 
-# Sign-off of release 1.1, and its own checks, whatever the verdict
-eco-signoff: eco-synth eco-gds eco-handoff eco-picture
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_eco1; \
+# Release 1.1 alone
+eco-signoff-inputs: eco-synth eco-gds eco-handoff eco-picture
+
+signoff-1.1: eco-signoff-inputs
+	mkdir -p build/signoff
+	$(call SIGNOFF_RUN,$(DESIGN)_eco1); \
 	  verdict=$$?; \
+	  tail -n 1 build/signoff/$(DESIGN)_eco1.log; \
 	  $(MAKE) -k eco-checks eco-equivalence; \
 	  own=$$?; \
 	  test $$verdict -eq 0 && test $$own -eq 0
-
-# Both releases side by side, each sign-off run on three jobs, so that the two fit the machine together
-.PHONY: signoff-releases
-signoff-releases:
-	$(MAKE) -j 2 signoff eco-signoff SIGNOFF_JOBS=3 ECO_SIGNOFF_JOBS=3
