@@ -193,7 +193,11 @@ and after a loss of alignment only markers that arrive later count.
 Once aligned, the block releases one row a cycle at most, and never passes a
 marker until that marker's window is resolved. Each later window is a check.
 Every lane's marker is expected one address below its previous marker,
-modulo 64, since a marker takes no row. The expected address moves on at
+since a marker takes no row. The address is compared as a 7-bit count of the
+blocks written, modulo 128, although the memory has 64 rows. After a core_clk
+stop in which every lane lost 64 blocks, the next markers are therefore off
+their expected addresses and the lanes realign on them, and a loss of a
+multiple of 128 blocks is not seen. The expected address moves on at
 every check that passes or keeps the phase. A lane whose marker is missing
 is taken as missing once it has written 8 blocks past its expected address
 with no marker recorded.

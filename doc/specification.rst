@@ -104,8 +104,10 @@ when every lane has written its block, and never past a marker whose window is
 still open.
 
 Each later marker must fall on one row in every lane, one address before the
-previous marker modulo 64, since 16,383 rows separate two markers and a marker
-takes no row. When the check fails, the markers that failed become the new
+previous marker, since 16,383 rows separate two markers and a marker takes no
+row. The controller keeps each lane's write count and marker addresses in 7
+bits, one more than the memory's address, and compares all 7, so the check is
+made modulo 128. When the check fails, the markers that failed become the new
 alignment if they lie within the window, and otherwise alignment is found
 again at the next markers. A fill is recognized before the due-position rule,
 so a fill with a bad header just ahead of a marker is never taken for it. If
@@ -168,7 +170,10 @@ blocks, and the rows released until the next markers then mix records of
 different rows. Those markers are off their expected addresses, so the check
 fails and the lanes realign on them (AM_CHECK_FAILS and REALIGN_COUNT count
 one, and the skipped blocks count in LOST_RECORDS), or alignment is dropped
-when they fall outside the window. A user who finds an overflow flag set
+when they fall outside the window. Because the check is made modulo 128, a
+stop that costs every lane exactly 64 blocks also realigns the lanes at the
+next markers, and only a loss of a multiple of 128 blocks in every lane
+passes the check unseen. A user who finds an overflow flag set
 should take the records up to the next realignment as suspect. A lane reset
 clears the flag and aligns the lanes again at the following markers.
 
@@ -790,6 +795,49 @@ corrected to 73,000 logic cells in synthesis, from the 72,610 that the frozen
 RTL gives at high effort. The early estimate of about 50,000 placed instances
 stays in this section as the figure that the plan started from.
 
+Release 1.1
+===========
+
+Release 1.1 changes one rule of the lane receive path (see Alignment) and is
+built as a functional ECO on the routed database of release 1.0, so that the
+floorplan, the placement, the clock trees and the routing of every untouched
+net stay as signed off. The RTL change is kept as a patch of the sources
+(``eco/release-1.1.patch``), which make applies to a copy under ``build/``.
+Release 1.0 still builds from the unpatched sources.
+
+The rule needs one term in each lane. When a marker is repeated, the marker
+count is 0, so the due rule cannot fire and the block is taken only as an
+exact marker. The next state of ``block_valid_q`` is therefore its old next
+state and not (``marker_exact_q`` and ``marker_known_q`` and a zero
+``marker_count_q``). Every input is an existing register, so no flop, scan
+cell or clock-tree sink is added. Each lane needs five gates: three AND
+gates over the complemented outputs of the 14 count bits (5, 5 and 4 inputs),
+a NAND3 that gives "count not zero", and an OA31 that gates the old next
+state. The kit's NAND4 and NAND5 come only in the sizes that synthesis does
+not use, so the zero test takes the AND gates. The gates go into free sites
+next to the registers that they join, and no placed cell moves.
+
+This estimate sets the goals of the ECO's sign-off configuration.
+
+=============== ======== ====================================================
+Figure          Goal     Derivation
+=============== ======== ====================================================
+cells_added     20       five gates in each of four lanes
+cells_removed   0        no logic cell goes; the fillers under the new gates
+                         are not counted
+cells_moved     0        new gates in free sites only
+nets_rerouted   100      20 new nets, and 17 nets a lane whose pins change
+                         (the old next state, the two flags, 14 count bits),
+                         88 in all, with 12 for nets that the router moves
+                         aside
+=============== ======== ====================================================
+
+The paths through the new gates stay in the lane clocks, whose setup slack
+at the lane's ``block_valid_q`` exceeds 800 ps at SS. Each count bit gains one
+load. Chain 2 of the scan ends at a count bit of lane 2, so ``scan_out[2]``
+leaves a few picoseconds later, and release 1.1 has timing views of its own.
+Its abstract and pin list equal those of release 1.0.
+
 Protocol models
 ===============
 
@@ -1088,8 +1136,8 @@ check passes on it. On release 1.0 the real marker one block later opens a
 window of its own, and the case fails as counterexample 5 does. On release
 1.1 that marker is dropped in the lane, and the lane keeps its phase. Its
 rows from the damaged fill to the marker carry its blocks one row late, and
-its last data block is lost as the marker, which no counter shows. No bench
-run has the two-error form.
+its last data block is lost as the marker, which no counter shows. The align
+run of release 1.1 has the two-error form and checks those rows one by one.
 
 In counterexample 5 on release 1.0 the lane is safe if its real marker still
 arrives before the last lane's marker, because the real marker then replaces
@@ -1110,7 +1158,9 @@ within two marker periods. The lane keeps a damaged fill and so runs a row
 ahead, it then misses its marker (more than 4 wrong bits), and a damaged fill
 lands where its next marker is due, one kept block before the real marker.
 That kept block makes the real marker new to the lane, so it opens a window
-of its own. Neither case has a bench test yet.
+of its own. Neither case has a bench test yet. The second lies outside the
+errors that release 1.1 is specified to survive (one error per lane between
+two marker positions, or the two-error form), and it stays open.
 
 The RTL's release stops on its row credits alone, which the release model now
 checks with 2 credits against the RTL's 4. The alignment model measures the
@@ -1152,13 +1202,19 @@ workload_fast   the same with every lane at +200 ppm
 resets          core_clk stopped while the lanes send 8, 9 and 70 blocks (the
                 overflow flag, the entries read and no count), then each reset
                 alone in mid-traffic at its minimum length, and an access in the
-                first cycle after each
+                first cycle after each, then core_clk stopped for 36 ns and for
+                132 ns while all four lanes send at full rate (every lane loses
+                16 and 64 blocks; each lane's rows, the flags, the counters and
+                the realignment at the next markers)
 reset_random    all resets together from a random start, at every phase of a
                 crossing
 align           48 blocks of skew at opposite ppm at several clock phases, 52
                 blocks, a lane that drops blocks after its marker, and a fill
                 with a bad header just before the last lane's marker, exact and
-                damaged (model counterexample 5)
+                damaged (model counterexample 5, loss of alignment in release
+                1.0). In release 1.1 the damaged fill costs nothing, and the
+                two-error form is added: a damaged fill six rows before the
+                last lane's marker, then a bad header on its last data block
 errors          bad headers on data, fill and marker blocks, markers within 4
                 bits, a fill with a bad header before a due marker, a marker
                 lost while aligned, and due markers with 1 to 5 wrong bits in

@@ -169,6 +169,12 @@ module htg_tb;
   int               overwritten_rows [int];
   longint           overwritten_lost;
 
+  // a core_clk stop in traffic: each lane's rows move on by stop_shift once its overwritten blocks are passed
+  bit               stop_window;
+  int               stop_shift;
+  int               lane_shift [4];
+  int               resync_row;
+
   // drain windows after stalls
   int               drain_left;
   longint           drain_beats;
@@ -302,6 +308,10 @@ module htg_tb;
     beats_taken++;
     if (!scoreboard_enable)
       return;
+    if (stop_window) begin
+      take_stop_beat(data);
+      return;
+    end
     if (expected_beat == 0) begin
       if (overwritten_rows.exists(expected_row)) begin
         overwritten_lost = overwritten_lost + overwritten_rows[expected_row];
@@ -332,6 +342,12 @@ module htg_tb;
         ready_pattern.add_stall(core_cycle + 2, 14);
         stall_record = 0;
       end
+
+      // a realignment that skips no row still closes the open tags
+      if (expected_row == resync_row) begin
+        resync_pending = 1;
+        resync_row = -1;
+      end
       model.take_beat(data, 1, resync_pending);
       resync_pending = 0;
       expected_beat = 1;
@@ -343,6 +359,47 @@ module htg_tb;
       expected_beat = 0;
       expected_row++;
       rows_delivered++;
+    end
+  endfunction
+
+  // Each lane shows its own row, or the row stop_shift later once it has passed the blocks
+  // that its elastic buffer overwrote. The window ends when every lane has moved on.
+  function automatic void take_stop_beat(bit [127:0] data);
+    bit [255:0] own;
+    bit [255:0] later;
+    bit [63:0]  block;
+    int         lane;
+    bit         moved;
+    for (int half = 0; half < 2; half++) begin
+      lane = 2 * expected_beat + half;
+      block = data[64 * half +: 64];
+      own = source.expected_row(expected_row + lane_shift[lane]);
+      later = source.expected_row(expected_row + stop_shift);
+      if (block != own[64 * lane +: 64]) begin
+        if (lane_shift[lane] == 0 && block == later[64 * lane +: 64])
+          lane_shift[lane] = stop_shift;
+        else
+          fail($sformatf("row %0d lane %0d after a core_clk stop is %h, expected row %0d (%h) or row %0d (%h)",
+                         expected_row, lane, block, expected_row + lane_shift[lane], own[64 * lane +: 64],
+                         expected_row + stop_shift, later[64 * lane +: 64]));
+      end
+    end
+    model.take_beat(data, expected_beat == 0, 0);
+    if (expected_beat == 0) begin
+      expected_beat = 1;
+    end else begin
+      expected_beat = 0;
+      expected_row++;
+      rows_delivered++;
+      moved = 1;
+      foreach (lane_shift[index])
+        if (lane_shift[index] != stop_shift)
+          moved = 0;
+      if (moved) begin
+        stop_window = 0;
+        expected_row = expected_row + stop_shift;
+        overwritten_lost = overwritten_lost + stop_shift;
+      end
     end
   endfunction
 
@@ -909,6 +966,108 @@ module htg_tb;
     resume_stream();
   endtask
 
+  // New markers a multiple of 128 positions after the last ones, so a lane that lost no block
+  // shows them at its expected address; returns the row that follows them
+  function automatic int markers_in_phase();
+    longint anchor;
+    longint position;
+    anchor = source.am_anchor[source.am_anchor.size() - 1];
+    position = lead_position() + 2;
+    position = position + (128 - (position - anchor) % 128) % 128;
+    foreach (tx[lane])
+      for (longint index = tx[lane].next_position; index < position; index++)
+        if (source.is_am(index))
+          fail($sformatf("bench: lane %0d has an AM at %0d before the new markers", lane, index));
+    source.restart_am(position);
+    return tx[0].next_row + int'(position - tx[0].next_position);
+  endfunction
+
+  // core_clk held low for length ns while every lane sends at full rate. Each buffer then
+  // holds its unread entries plus the blocks written, and the core reads that count mod 16,
+  // so every lane loses shift blocks and the lanes stay in step.
+  task automatic stop_in_traffic(string what, real length, int shift);
+    bit [31:0] counts_before [5];
+    longint    delivered_before;
+    for (int index = 0; index < 5; index++)
+      reg_read(REG_REALIGN_COUNT + 12'(index), counts_before[index]);
+    lane_shift = '{0, 0, 0, 0};
+    stop_shift = shift;
+    stop_window = 1;
+    @(posedge core_clk);
+    core_clock_stopped = 1;
+    #(length);
+    core_clock_stopped = 0;
+    delivered_before = rows_delivered;
+    #(500.0);
+    note($sformatf("%s: lanes moved on by %0d %0d %0d %0d rows", what, lane_shift[0], lane_shift[1], lane_shift[2],
+                   lane_shift[3]));
+    if (stop_window)
+      fail($sformatf("%s: the lanes were not back in step", what));
+    if (rows_delivered <= delivered_before + 100)
+      fail($sformatf("%s: the stream did not go on", what));
+    expect_lane_status(32'hF10F, 32'hF1FF, $sformatf("LANE_STATUS after %s", what));
+    for (int index = 0; index < 5; index++)
+      reg_expect(REG_REALIGN_COUNT + 12'(index), counts_before[index], '1, $sformatf("counter after %s", what));
+  endtask
+
+  // Stops in full traffic. A stop of about 20 blocks costs every lane 16, so the next markers
+  // lie 16 below their expected addresses and the lanes realign on them, skipping nothing.
+  // A stop of about 68 blocks costs 64, which the 7-bit compare also sees, so the lanes
+  // realign in the same way. The blocks overwritten are counted nowhere.
+  task automatic core_clock_stop_in_traffic();
+    bit [31:0] counts_before [5];
+    string     names [5];
+    longint    delivered_before;
+    int        increase [5];
+    names = '{"REALIGN_COUNT", "LOST_RECORDS", "DESKEW_OVERFLOWS", "SKEW_ERRORS", "AM_CHECK_FAILS"};
+    expect_lane_status(32'h10F, 32'hF1FF, "LANE_STATUS before the core_clk stops in traffic");
+
+    // markers in phase with no stop pass the check
+    for (int index = 0; index < 5; index++)
+      reg_read(REG_REALIGN_COUNT + 12'(index), counts_before[index]);
+    void'(markers_in_phase());
+    #(1000.0);
+    for (int index = 0; index < 5; index++)
+      reg_expect(REG_REALIGN_COUNT + 12'(index), counts_before[index], '1, {names[index], " after markers in phase"});
+
+    // 16 blocks lost
+    stop_in_traffic("core_clk stopped for 36 ns in traffic", 36.0, 16);
+    resync_row = markers_in_phase();
+    delivered_before = rows_delivered;
+    #(1200.0);
+    increase = '{1, 0, 0, 0, 1};
+    for (int index = 0; index < 5; index++)
+      reg_expect(REG_REALIGN_COUNT + 12'(index), counts_before[index] + increase[index], '1,
+                 {names[index], " at the markers after a stop of 16 blocks"});
+    expect_lane_status(32'hF10F, 32'hF1FF, "LANE_STATUS at the markers after a stop of 16 blocks");
+    if (resync_row >= 0)
+      fail("no row after the markers that follow a stop of 16 blocks");
+    if (rows_delivered <= delivered_before + 100)
+      fail("stream stopped at the markers after a stop of 16 blocks");
+    pause_stream();
+    wait_quiet(600.0);
+    check_analysis("core_clk stop of 16 blocks", 1);
+    resume_stream();
+    #(400.0);
+
+    // 64 blocks lost
+    for (int index = 0; index < 5; index++)
+      reg_read(REG_REALIGN_COUNT + 12'(index), counts_before[index]);
+    stop_in_traffic("core_clk stopped for 132 ns in traffic", 132.0, 64);
+    resync_row = markers_in_phase();
+    delivered_before = rows_delivered;
+    #(1200.0);
+    for (int index = 0; index < 5; index++)
+      reg_expect(REG_REALIGN_COUNT + 12'(index), counts_before[index] + increase[index], '1,
+                 {names[index], " at the markers after a stop of 64 blocks"});
+    expect_lane_status(32'hF10F, 32'hF1FF, "LANE_STATUS at the markers after a stop of 64 blocks");
+    if (resync_row >= 0)
+      fail("no row after the markers that follow a stop of 64 blocks");
+    if (rows_delivered <= delivered_before + 100)
+      fail("stream stopped at the markers after a stop of 64 blocks");
+    note($sformatf("core_clk stops in traffic: %0d rows overwritten in all", overwritten_lost));
+  endtask
+
   // Each reset alone in mid-traffic at its minimum length
   task automatic test_resets();
     real lane_ppm [4];
@@ -970,6 +1129,7 @@ module htg_tb;
       reg_expect(REG_LANE_STATUS, {16'd0, flags_left, 12'd0}, 32'hF000,
                  $sformatf("elastic overflow flags after rx_rst_n%0d", lane));
     end
+    core_clock_stop_in_traffic();
 
     // core reset alone, three times
     for (int round = 0; round < 3; round++) begin
@@ -986,6 +1146,7 @@ module htg_tb;
       reg_expect(hist_address(0, HIST_CONFIG), 0, '1, "HIST_CONFIG after core reset");
       reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after core reset");
       reg_expect(REG_TRIG_CONFIG, 0, '1, "TRIG_CONFIG after core reset");
+      reg_expect(REG_LANE_STATUS, 0, 32'hF000, "elastic overflow flags after core reset");
       configure_histogram(0, 1, 0, 6'd1, 5'd16, 32'd0, 8'd128);
       configure_trigger(0, 0, 2, 0, 255, 10);
       expected_beat = 0;
@@ -2478,6 +2639,8 @@ module htg_tb;
         return 90000.0;
       "errors":
         return 170000.0;
+      "resets":
+        return 45000.0;
       default:
         return 30000.0;
     endcase
@@ -2553,6 +2716,10 @@ module htg_tb;
     trigger_never_seen = 0;
     core_clock_stopped = 0;
     overwritten_lost = 0;
+    stop_window = 0;
+    stop_shift = 0;
+    lane_shift = '{0, 0, 0, 0};
+    resync_row = -1;
     drain_left = 0;
     drain_beats = 0;
     drain_cycles = 0;
