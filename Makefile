@@ -278,12 +278,15 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
 	done
 
-# Continuous integration: sources and bench, the flow to placement, its equivalence, early sign-off, floorplan
+# Continuous integration: sources and bench of both releases, the flow to placement, its equivalence, early sign-off,
+# floorplan
 CI_DIR := build/ci
 FLOORPLAN_CHECK = openroad -exit -no_splash scripts/check_floorplan.tcl
 
 ci: check-tools
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
+	$(MAKE) eco-sources
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(CI_DIR)/eco1
 	$(MAKE) place equivalence-place
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/4_place.def --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
