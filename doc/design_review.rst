@@ -134,17 +134,22 @@ M4   Release pipeline, marker address kept   Recorded marker addresses are forgo
      over a drop: the controller realigns at drop.                                        flight, then a realignment: no
      once on the old marker and reads a row                                               row leaves twice
      twice
-M5   Aligned window, a fill with a bad       None in the frozen RTL. A lane's marker      a fill with a bad header and a   open. The run passes
-     header and a damaged payload just       with no block written since its last marker  damaged payload right before     because it checks the
-     before the marker of the last lane is   could be ignored, which no model has         lane 1's marker at 48 blocks:    RTL as it is (align)
-     taken as the marker and ends the        checked.                                     alignment lost (a deskew
-     check. The real marker one block                                                     overflow) until new markers,
-     later opens a window of its own off                                                  every lost record counted. The
-     its expected address, the release                                                    same fill with the exact fill
-     stops there, and alignment is lost                                                   payload costs nothing
+M5   Aligned window, a fill with a bad       Release 1.0 has none. Release 1.1: a lane    release 1.0: alignment lost (a   fixed in release 1.1
+     header and a damaged payload just       that has kept no block since the last block  deskew overflow) until new       (align passes on the
+     before the marker of the last lane is   that it took as a marker does not pass the   markers, every lost record       1.1 configuration).
+     taken as the marker and ends the        next marker on; checked in the window model  counted. Release 1.1: alignment  Release 1.0 keeps the
+     check. The real marker one block        under the 1.1 rule with a bound on blocks    kept, no counter moves, every    fault, and its align
+     later opens a window of its own off     without a release                            row exact; the two-error form    run checks the loss
+     its expected address, the release                                                    keeps alignment with that lane's
+     stops there, and alignment is lost                                                   rows one row late
      for a whole marker period
 ==== ======================================= ============================================ ================================ ======================
 
 The two-error case of the alignment model (a damaged fill a few rows before a
-marker, then a bad header on the last data block before it) has no bench
-test. On the last lane to show its marker it fails as M5 does.
+marker, then a bad header on the last data block before it) fails on release
+1.0 as M5 does, and release 1.1's align run checks that it keeps alignment.
+The window model under the 1.1 rule found two cases that the rule does not
+cover, a false marker one block early on the lane that opens the window when
+the window has no block to spare, and three errors on one lane in two marker
+periods. The first is absorbed by the RTL's spare block of window at 48
+blocks of skew. Neither has a bench test, and both stay open.

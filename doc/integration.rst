@@ -296,6 +296,16 @@ Pin list     ``mapusa_htg.pins``                  every pin shape of the final d
                                                   its direction, layer, edge and centre in um
 ============ ==================================== ============================================
 
+Release 1.1 is built by ``make eco-handoff`` into ``build/eco1/flow/handoff``
+with the same files. Its abstract, pin list and pin orders equal those of
+release 1.0, and its sign-off configuration compares them with the files in
+``views/`` and ``doc/pin_orders.rst``. Its timing views are kept in
+``views/1.1/``. They differ from release 1.0's only at ``scan_out[2]``, whose
+clock-to-output is 5 to 14 ps later, because scan chain 2 ends at a count bit
+of lane 2 that the new gates load. The clock and port tables below are those
+of release 1.0. The ECO changes no clock tree and no port path but that of
+``scan_out[2]``.
+
 The kit's memories have typical timing views only and no layout. Several
 figures rest on them and are estimates:
 
