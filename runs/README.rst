@@ -33,13 +33,15 @@ G4     04bbddd+     groute    +29.2      0              +15.0       37          
 G7     04bbddd+     groute    +20.3      0              +15.0       28          --           34,096
 F13    1382d45      final     +28.4      0              +12.7       80          0            34,096
 G3T    1382d45+     final     +38.1      0              +13.9       98          0            34,096
+E1     825e868      eco       +28.4      0              +12.7       --          0            34,096
 =====  ===========  ========  =========  =============  ==========  ==========  ===========  ======================
 
 A commit with + ran with later uncommitted changes of the flow; with - it ran
 the RTL of the commit before. WNS and TNS are core_clk's, the only clock that
 was ever short: the lane clocks keep over 600 ps and ring_clk over 3 ns.
 G3 to G7 are global-route trials on F12's trees, and G3T is G3 on the trees
-of F13.
+of F13. E1 is release 1.1, the ECO on F13's final database, whose incremental
+global route reports no overflow count.
 
 =====================================  =====================================
 Record                                 Decided
@@ -64,4 +66,6 @@ Record                                 Decided
 018-clock-skew-definition.rst          skew defined, measured at SS and FF
 019-clock-tree-margin.rst              gates by location, early branch delays
 020-release-signoff.rst                the release's whole sign-off, SIGNOFF PASS
+021-repeated-marker-rule.rst           rule of 1.1, window model, bench cases
+022-release-1.1-eco.rst                the ECO of release 1.1 and both sign-offs
 =====================================  =====================================

@@ -17,3 +17,21 @@ mapusa_htg,setup_slack_ns,0.033892
 mapusa_htg,synth_cells,72774
 mapusa_htg,timed_endpoints,86753
 mapusa_htg,wire_length_um,655201
+mapusa_htg_eco1,bench_counted_losses,0
+mapusa_htg_eco1,bench_cycles,16025
+mapusa_htg_eco1,bench_lost_records,0
+mapusa_htg_eco1,bench_records_per_cycle,4
+mapusa_htg_eco1,bench_scan_cadence_ns,2042.2
+mapusa_htg_eco1,cell_area_um2,13024.3
+mapusa_htg_eco1,core_area_um2,34095.6
+mapusa_htg_eco1,die_area_um2,35308.7
+mapusa_htg_eco1,excepted_endpoints,1636
+mapusa_htg_eco1,exceptions,45
+mapusa_htg_eco1,hold_slack_ns,0.012144
+mapusa_htg_eco1,max_delays_ns,0.6
+mapusa_htg_eco1,period_ns,0.9411
+mapusa_htg_eco1,power_mw,161.545
+mapusa_htg_eco1,setup_slack_ns,0.033892
+mapusa_htg_eco1,synth_cells,72721
+mapusa_htg_eco1,timed_endpoints,86753
+mapusa_htg_eco1,wire_length_um,655470
