@@ -189,6 +189,10 @@ something.
   whole run of its own after the record run (about 90 minutes), which did not
   fit in the time that the two record runs left.
 * The release pipeline model used 249 s of its 300 s on a loaded machine.
+  The window model's runs that must fail are judged by their assertion's
+  message, and with four threads their traces and state counts vary from run
+  to run; the two traces of the stall run that were read were
+  counterexample 5.
 * Power and IR drop rest on the RAMs' typical views. Sign-off adds the
   specification's RAM power to that of the kit's RAM views, so the RAMs count
   131.8 of the 161.5 mW, more than the specification's figures alone.
