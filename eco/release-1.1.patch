@@ -25,12 +25,12 @@ index 6bf12b6..fab7cc8 100644
  
    always_ff @(posedge rx_clk) begin
 diff --git a/tb/htg_tb.sv b/tb/htg_tb.sv
-index 9015424..5586b47 100644
+index 6678565..95c9224 100644
 --- a/tb/htg_tb.sv
 +++ b/tb/htg_tb.sv
-@@ -1306,33 +1306,32 @@ module htg_tb;
-     align_with_dropped_blocks(52);
-     align_with_dropped_blocks(48);
+@@ -1425,27 +1425,26 @@ module htg_tb;
+     early_marker_on_lead_lane(1);
+     three_errors_on_one_lane();
  
 -    // counterexample 5 of the alignment models
 +    // counterexample 5 of the alignment models, and its two-error form
@@ -64,32 +64,9 @@ index 9015424..5586b47 100644
      bit [31:0] value;
      bit [31:0] status;
  
-     // the same fill with an exact payload
-     am_position = source.am_anchor[source.am_anchor.size() - 1] + AM_INTERVAL;
--    tx[1].fill_before_am[am_position] = 2'b00;
-+    tx[1].fill_before[am_position] = 2'b00;
-     reg_read(REG_REALIGN_COUNT, realigns_before);
-     reg_read(REG_LOST_RECORDS, counted_before);
-     reg_read(REG_SKEW_ERRORS, drops_before);
-@@ -1345,7 +1344,7 @@ module htg_tb;
-     reg_read(REG_DESKEW_OVERFLOWS, value);
-     drops = drops + value;
-     reg_read(REG_LANE_STATUS, status);
--    if (tx[1].fill_before_am.size() != 0)
-+    if (tx[1].fill_before.size() != 0)
-       fail("bench: the fill before lane 1's marker was not sent");
-     if (drops != drops_before || !status[8])
-       fail("a fill with a bad header before the latest marker lost alignment");
-@@ -1356,37 +1355,78 @@ module htg_tb;
-     delay = '{0, 48, 2, 2};
-     set_lane_delays(delay);
-     am_position = am_position + AM_INTERVAL;
--    tx[1].fill_before_am[am_position] = 2'b00;
--    tx[1].fill_flip_before_am[am_position] = 64'h0000_0000_0000_0100;
--    while (tx[0].next_position < am_position - 20)
-+    tx[1].fill_before[am_position] = 2'b00;
-+    tx[1].fill_flip_before[am_position] = 64'h0000_0000_0000_0100;
-+    while (tx[0].next_position < am_position - 500)
+@@ -1479,33 +1478,74 @@ module htg_tb;
+     tx[1].fill_flip_before[am_position] = 64'h0000_0000_0000_0100;
+     while (tx[0].next_position < am_position - 500)
        #(200.0);
 -    reg_read(REG_LOST_RECORDS, counted_before);
 -    lost_before = lost_rows;
@@ -107,8 +84,7 @@ index 9015424..5586b47 100644
 -    reg_read(REG_LANE_STATUS, status);
 -    note($sformatf("damaged fill before lane 1's marker: skew errors and overflows +%0d, aligned %b",
 -                   drops - drops_before, status[8]));
--    if (tx[1].fill_before_am.size() != 0 || tx[1].fill_flip_before_am.size() != 0)
-+    if (tx[1].fill_before.size() != 0 || tx[1].fill_flip_before.size() != 0)
+     if (tx[1].fill_before.size() != 0 || tx[1].fill_flip_before.size() != 0)
        fail("bench: the damaged fill was not sent");
 -    if (drops != drops_before + 1 || status[8])
 -      fail("a damaged fill before the latest marker did not lose alignment as the RTL is known to");
@@ -183,196 +159,12 @@ index 9015424..5586b47 100644
    endtask
  
    // Lanes only ever move later, since a slow lane cannot catch up
-@@ -1471,7 +1511,7 @@ module htg_tb;
-     workload_configuration();
- 
-     // a fill with a bad header directly before lane 2's first AM
--    tx[2].fill_before_am[0] = 2'b11;
-+    tx[2].fill_before[0] = 2'b11;
-     start_stream(skew);
- 
-     // data blocks, one lane a row
-@@ -1512,7 +1552,7 @@ module htg_tb;
-     // counterexample 2 of the alignment model while aligned, and a marker lost on lane 1:
-     // the lane keeps its phase and only its next data block is spoiled
-     am_position = 2 * AM_INTERVAL;
--    tx[3].fill_before_am[am_position] = 2'b00;
-+    tx[3].fill_before[am_position] = 2'b00;
-     tx[1].am_flip[am_position] = 64'h0100_0000_0880_0041;
-     resume_stream();
-     while (tx[0].next_position < am_position + 300 || tx[1].next_position < am_position + 300
-@@ -1520,9 +1560,9 @@ module htg_tb;
-       #(1000.0);
-     pause_stream();
-     wait_quiet(800.0);
--    if (tx[1].spoiled_blocks != 1 || tx[3].fill_before_am.size() != 0 || tx[2].fill_before_am.size() != 0)
-+    if (tx[1].spoiled_blocks != 1 || tx[3].fill_before.size() != 0 || tx[2].fill_before.size() != 0)
-       fail($sformatf("bench: lane 1 spoiled %0d data blocks, fills left before AMs %0d %0d", tx[1].spoiled_blocks,
--                     tx[2].fill_before_am.size(), tx[3].fill_before_am.size()));
-+                     tx[2].fill_before.size(), tx[3].fill_before.size()));
-     reg_expect(REG_AM_CHECK_FAILS, 1, '1, "AM_CHECK_FAILS after a missing marker");
-     reg_expect(REG_REALIGN_COUNT, realigns, '1, "REALIGN_COUNT after a missing marker");
-     reg_expect(REG_SKEW_ERRORS, 0, '1, "SKEW_ERRORS after a missing marker");
-@@ -2634,7 +2674,7 @@ module htg_tb;
+@@ -2903,7 +2943,7 @@ module htg_tb;
    function automatic real watchdog_ns();
      case (test_name)
        "align":
--        return 150000.0;
-+        return 200000.0;
+-        return 300000.0;
++        return 350000.0;
        "histogram":
          return 90000.0;
        "errors":
-diff --git a/tb/htg_tb_lane_tx.sv b/tb/htg_tb_lane_tx.sv
-index a4adc6d..4c08f66 100644
---- a/tb/htg_tb_lane_tx.sv
-+++ b/tb/htg_tb_lane_tx.sv
-@@ -28,8 +28,8 @@ package htg_tb_lane_tx_pkg;
-     int            bad_headers_sent;
-     int            error_blocks_sent;
-     bit            garbage;
--    bit [1:0]      fill_before_am [longint];
--    bit [63:0]     fill_flip_before_am [longint];
-+    bit [1:0]      fill_before [longint];
-+    bit [63:0]     fill_flip_before [longint];
-     int            junk_after_am;
-     int            junk_left;
-     int            junk_sent;
-@@ -41,9 +41,10 @@ package htg_tb_lane_tx_pkg;
-     bit [63:0]     spoiled_payload;
-     int            spoiled_blocks;
- 
--    // what went out last
-+    // what went out last; an error block kept in place of a fill puts this lane's later rows one row late
-     block_kind_t   last_kind;
-     int            kept_since_am;
-+    int            row_shift;
- 
-     // forced bad headers, and block lock as the receiver should follow it
-     real           bad_before;
-@@ -73,6 +74,7 @@ package htg_tb_lane_tx_pkg;
-       spoiled = 0;
-       spoiled_blocks = 0;
-       kept_since_am = 0;
-+      row_shift = 0;
-       last_kind = BLOCK_FILL;
-       bad_before = 0.0;
-       lock_locked = 0;
-@@ -144,6 +146,13 @@ package htg_tb_lane_tx_pkg;
-         spoil_history = {spoil_history[56:0], payload[index]};
-     endfunction
- 
-+    // A block that the receiver takes as the marker where one is due never enters its
-+    // descrambler, although it was scrambled here
-+    function void taken_as_marker(bit [57:0] history_before);
-+      spoil_pending = 1;
-+      spoil_history = history_before;
-+    endfunction
-+
-     function bit [1:0] bad_header();
-       bad_headers_sent++;
-       return ($urandom_range(1, 0) == 1) ? 2'b11 : 2'b00;
-@@ -198,6 +207,9 @@ package htg_tb_lane_tx_pkg;
-       bit [63:0] payload;
-       bit [1:0]  header;
-       bit [255:0] row;
-+      bit [65:0] block;
-+      bit [57:0] saved_history;
-+      bit        marker_taken;
-       if (now < start_time)
-         return fill_block();
-       due = source.positions_due(now - start_time);
-@@ -217,22 +229,36 @@ package htg_tb_lane_tx_pkg;
-         return {scramble(payload), 2'b10};
-       end
- 
--      // alignment marker, with a fill ahead of it where one is asked for
--      if (source.is_am(next_position)) begin
--        if (fill_before_am.exists(next_position)) begin
--          header = fill_before_am[next_position];
--          fill_before_am.delete(next_position);
--          add_delay(1);
--          last_kind = BLOCK_FILL;
--
--          // a damaged payload is no longer dropped as fill
--          payload = FILL_PAYLOAD;
--          if (fill_flip_before_am.exists(next_position)) begin
--            payload = payload ^ fill_flip_before_am[next_position];
--            fill_flip_before_am.delete(next_position);
-+      // a fill ahead of a block where one is asked for; with a bad header and a damaged
-+      // payload it is taken as the marker where one is due, and kept as an error block elsewhere
-+      if (fill_before.exists(next_position)) begin
-+        header = fill_before[next_position];
-+        fill_before.delete(next_position);
-+        add_delay(1);
-+        last_kind = BLOCK_FILL;
-+        payload = FILL_PAYLOAD;
-+        if (fill_flip_before.exists(next_position)) begin
-+          payload = payload ^ fill_flip_before[next_position];
-+          fill_flip_before.delete(next_position);
-+        end
-+        saved_history = history;
-+        block = {scramble(payload), header};
-+        if (header != 2'b01 && header != 2'b10 && payload != FILL_PAYLOAD) begin
-+          bad_headers_sent++;
-+          if (kept_since_am == AM_INTERVAL - 1) begin
-+            taken_as_marker(saved_history);
-+          end else begin
-+            error_blocks_sent++;
-+            kept_since_am++;
-+            source.received_payload[4 * longint'(next_row + row_shift) + lane] = 64'd0;
-+            row_shift++;
-           end
--          return {scramble(payload), header};
-         end
-+        return block;
-+      end
-+
-+      // alignment marker
-+      if (source.is_am(next_position)) begin
-         header = 2'b10;
-         payload = AM_PATTERN;
-         if (am_header.exists(next_position)) begin
-@@ -251,25 +277,37 @@ package htg_tb_lane_tx_pkg;
-         return {payload, header};
-       end
- 
--      // data block
-+      // data block; a bad header where the marker is due makes it the marker, and the block is lost
-       row = source.row(next_row);
-       payload = row[64 * lane +: 64];
-       header = 2'b01;
-+      marker_taken = 0;
-       if (row_header.exists(next_row)) begin
-         header = row_header[next_row];
-         bad_headers_sent++;
--        error_blocks_sent++;
--        source.error_mask[next_row][2 * lane] = 1;
--        source.error_mask[next_row][2 * lane + 1] = 1;
-+        if (kept_since_am == AM_INTERVAL - 1) begin
-+          marker_taken = 1;
-+        end else begin
-+          error_blocks_sent++;
-+          source.error_mask[next_row][2 * lane] = 1;
-+          source.error_mask[next_row][2 * lane + 1] = 1;
-+        end
-       end
-       last_kind = BLOCK_DATA;
-       kept_since_am++;
-       next_position++;
-       next_row++;
-+      saved_history = history;
-       payload = scramble(payload);
--      if (spoiled) begin
-+      if (marker_taken) begin
-+        taken_as_marker(saved_history);
-+        if (row_shift > 0)
-+          row_shift--;
-+      end else if (spoiled) begin
-         spoiled_blocks++;
--        source.received_payload[4 * longint'(next_row - 1) + lane] = spoiled_payload;
-+        source.received_payload[4 * longint'(next_row - 1 + row_shift) + lane] = spoiled_payload;
-+      end else if (row_shift > 0) begin
-+        source.received_payload[4 * longint'(next_row - 1 + row_shift) + lane] = row[64 * lane +: 64];
-       end
-       return {payload, header};
-     endfunction

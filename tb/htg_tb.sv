@@ -169,11 +169,14 @@ module htg_tb;
   int               overwritten_rows [int];
   longint           overwritten_lost;
 
-  // a core_clk stop in traffic: each lane's rows move on by stop_shift once its overwritten blocks are passed
+  // A core_clk stop in traffic: each lane's rows move on by its stop_loss once its overwritten
+  // blocks are passed. After unequal losses the rows stay mixed until the lanes realign on the
+  // next markers, and stop_jump takes the rows that the port skips there.
   bit               stop_window;
-  int               stop_shift;
+  int               stop_loss [4];
   int               lane_shift [4];
   int               resync_row;
+  int               stop_jump;
 
   // drain windows after stalls
   int               drain_left;
@@ -308,6 +311,12 @@ module htg_tb;
     beats_taken++;
     if (!scoreboard_enable)
       return;
+    if (stop_window && expected_beat == 0 && resync_row >= 0 && data == source.expected_beat(resync_row, 0)) begin
+      stop_jump = resync_row - expected_row;
+      lost_rows = lost_rows + stop_jump;
+      expected_row = resync_row;
+      stop_window = 0;
+    end
     if (stop_window) begin
       take_stop_beat(data);
       return;
@@ -362,8 +371,9 @@ module htg_tb;
     end
   endfunction
 
-  // Each lane shows its own row, or the row stop_shift later once it has passed the blocks
-  // that its elastic buffer overwrote. The window ends when every lane has moved on.
+  // Each lane shows its own row, or the row stop_loss later once it has passed the blocks
+  // that its elastic buffer overwrote. The window ends when every lane has moved on by the
+  // same number of rows, or at the first row after a realignment.
   function automatic void take_stop_beat(bit [127:0] data);
     bit [255:0] own;
     bit [255:0] later;
@@ -374,14 +384,14 @@ module htg_tb;
       lane = 2 * expected_beat + half;
       block = data[64 * half +: 64];
       own = source.expected_row(expected_row + lane_shift[lane]);
-      later = source.expected_row(expected_row + stop_shift);
+      later = source.expected_row(expected_row + stop_loss[lane]);
       if (block != own[64 * lane +: 64]) begin
-        if (lane_shift[lane] == 0 && block == later[64 * lane +: 64])
-          lane_shift[lane] = stop_shift;
+        if (lane_shift[lane] == 0 && stop_loss[lane] != 0 && block == later[64 * lane +: 64])
+          lane_shift[lane] = stop_loss[lane];
         else
           fail($sformatf("row %0d lane %0d after a core_clk stop is %h, expected row %0d (%h) or row %0d (%h)",
                          expected_row, lane, block, expected_row + lane_shift[lane], own[64 * lane +: 64],
-                         expected_row + stop_shift, later[64 * lane +: 64]));
+                         expected_row + stop_loss[lane], later[64 * lane +: 64]));
       end
     end
     model.take_beat(data, expected_beat == 0, 0);
@@ -393,12 +403,12 @@ module htg_tb;
       rows_delivered++;
       moved = 1;
       foreach (lane_shift[index])
-        if (lane_shift[index] != stop_shift)
+        if (lane_shift[index] != stop_loss[index] || stop_loss[index] != stop_loss[0])
           moved = 0;
       if (moved) begin
         stop_window = 0;
-        expected_row = expected_row + stop_shift;
-        overwritten_lost = overwritten_lost + stop_shift;
+        expected_row = expected_row + stop_loss[0];
+        overwritten_lost = overwritten_lost + stop_loss[0];
       end
     end
   endfunction
@@ -966,6 +976,28 @@ module htg_tb;
     resume_stream();
   endtask
 
+  // REALIGN_COUNT, LOST_RECORDS, DESKEW_OVERFLOWS, SKEW_ERRORS and AM_CHECK_FAILS
+  task automatic read_alignment_counters(ref bit [31:0] counts [5]);
+    for (int index = 0; index < 5; index++)
+      reg_read(REG_REALIGN_COUNT + 12'(index), counts[index]);
+  endtask
+
+  task automatic expect_alignment_counters(bit [31:0] counts [5], int increase [5], string what);
+    string names [5];
+    names = '{"REALIGN_COUNT", "LOST_RECORDS", "DESKEW_OVERFLOWS", "SKEW_ERRORS", "AM_CHECK_FAILS"};
+    for (int index = 0; index < 5; index++)
+      reg_expect(REG_REALIGN_COUNT + 12'(index), counts[index] + increase[index], '1, {names[index], " ", what});
+  endtask
+
+  // The first marker position at least margin positions ahead of every lane
+  function automatic longint next_marker(longint margin);
+    longint position;
+    position = source.am_anchor[source.am_anchor.size() - 1];
+    while (position < lead_position() + margin)
+      position = position + AM_INTERVAL;
+    return position;
+  endfunction
+
   // New markers a multiple of 128 positions after the last ones, so a lane that lost no block
   // shows them at its expected address; returns the row that follows them
   function automatic int markers_in_phase();
@@ -991,7 +1023,7 @@ module htg_tb;
     for (int index = 0; index < 5; index++)
       reg_read(REG_REALIGN_COUNT + 12'(index), counts_before[index]);
     lane_shift = '{0, 0, 0, 0};
-    stop_shift = shift;
+    stop_loss = '{shift, shift, shift, shift};
     stop_window = 1;
     @(posedge core_clk);
     core_clock_stopped = 1;
@@ -1008,6 +1040,84 @@ module htg_tb;
     expect_lane_status(32'hF10F, 32'hF1FF, $sformatf("LANE_STATUS after %s", what));
     for (int index = 0; index < 5; index++)
       reg_expect(REG_REALIGN_COUNT + 12'(index), counts_before[index], '1, $sformatf("counter after %s", what));
+  endtask
+
+  // core_clk held low for 36 ns while lanes 0 and 2 send at full rate and lanes 1 and 3, 48
+  // blocks behind, wait in a pause of the source with their buffers empty. Lanes 0 and 2 lose
+  // 16 blocks and set their overflow flags, lanes 1 and 3 lose none, and until the next
+  // markers every row carries lanes 0 and 2 sixteen rows ahead. Those markers of lanes 0 and 2
+  // lie 16 below their expected addresses and hold the release there, so the lanes realign on
+  // them, and lanes 1 and 3 each skip the 16 blocks written up to their own marker.
+  task automatic unequal_stop_in_traffic();
+    int        delay [4];
+    int        increase [5];
+    int        sent [4];
+    longint    first_sent [4];
+    longint    position;
+    longint    delivered_before;
+    bit [31:0] counts_before [5];
+    delay = '{0, 48, 0, 48};
+    set_lane_delays(delay);
+    #(400.0);
+    read_alignment_counters(counts_before);
+
+    // the pause has passed lanes 0 and 2 by the time that lanes 1 and 3 reach it
+    position = lead_position() + 40;
+    source.pause(position, 80.0);
+    while (tx[1].next_position < position || tx[3].next_position < position)
+      #(1.0);
+    #(20.0);
+    lane_shift = '{0, 0, 0, 0};
+    stop_loss = '{16, 0, 16, 0};
+    stop_window = 1;
+    @(posedge core_clk);
+    foreach (tx[lane])
+      first_sent[lane] = tx[lane].next_position;
+    core_clock_stopped = 1;
+    #(36.0);
+    core_clock_stopped = 0;
+    foreach (tx[lane])
+      sent[lane] = int'(tx[lane].next_position - first_sent[lane]);
+    if (sent[1] != 0 || sent[3] != 0 || sent[0] < 17 || sent[0] > 19 || sent[2] < 17 || sent[2] > 19)
+      fail($sformatf("bench: lanes sent %0d %0d %0d %0d blocks while core_clk was stopped", sent[0], sent[1], sent[2],
+                     sent[3]));
+    delivered_before = rows_delivered;
+    #(500.0);
+    note($sformatf("core_clk stopped for 36 ns with lanes 1 and 3 paused: lanes moved on by %0d %0d %0d %0d rows",
+                   lane_shift[0], lane_shift[1], lane_shift[2], lane_shift[3]));
+    foreach (tx[lane])
+      if (lane_shift[lane] != stop_loss[lane])
+        fail($sformatf("lane %0d moved on by %0d rows after an unequal core_clk stop, %0d expected", lane,
+                       lane_shift[lane], stop_loss[lane]));
+    if (rows_delivered <= delivered_before + 100)
+      fail("the stream did not go on after an unequal core_clk stop");
+    expect_lane_status(32'h510F, 32'hF1FF, "LANE_STATUS after an unequal core_clk stop");
+    increase = '{0, 0, 0, 0, 0};
+    expect_alignment_counters(counts_before, increase, "after an unequal core_clk stop");
+
+    // realignment at the next markers
+    stop_jump = 0;
+    resync_row = markers_in_phase();
+    delivered_before = rows_delivered;
+    #(1200.0);
+    note($sformatf("markers after an unequal core_clk stop: %0d rows skipped at the port", stop_jump));
+    increase = '{1, 64, 0, 0, 1};
+    expect_alignment_counters(counts_before, increase, "at the markers after an unequal core_clk stop");
+    expect_lane_status(32'h510F, 32'hF1FF, "LANE_STATUS at the markers after an unequal core_clk stop");
+    if (stop_window || resync_row >= 0)
+      fail("no row after the markers that follow an unequal core_clk stop");
+    if (stop_jump != 16)
+      fail($sformatf("the port skipped %0d rows at the markers after an unequal core_clk stop, 16 expected",
+                     stop_jump));
+    if (rows_delivered <= delivered_before + 100)
+      fail("stream stopped at the markers after an unequal core_clk stop");
+    delay = '{5, 40, 0, 22};
+    set_lane_delays(delay);
+    pause_stream();
+    wait_quiet(600.0);
+    check_analysis("unequal core_clk stop", 1);
+    resume_stream();
+    #(400.0);
   endtask
 
   // Stops in full traffic. A stop of about 20 blocks costs every lane 16, so the next markers
@@ -1030,7 +1140,11 @@ module htg_tb;
     for (int index = 0; index < 5; index++)
       reg_expect(REG_REALIGN_COUNT + 12'(index), counts_before[index], '1, {names[index], " after markers in phase"});
 
+    // unequal losses
+    unequal_stop_in_traffic();
+
     // 16 blocks lost
+    read_alignment_counters(counts_before);
     stop_in_traffic("core_clk stopped for 36 ns in traffic", 36.0, 16);
     resync_row = markers_in_phase();
     delivered_before = rows_delivered;
@@ -1306,6 +1420,11 @@ module htg_tb;
     align_with_dropped_blocks(52);
     align_with_dropped_blocks(48);
 
+    // false markers on the lane that opens the window, and three errors on one lane
+    early_marker_on_lead_lane(0);
+    early_marker_on_lead_lane(1);
+    three_errors_on_one_lane();
+
     // counterexample 5 of the alignment models
     damaged_fill_before_marker();
   endtask
@@ -1332,7 +1451,7 @@ module htg_tb;
 
     // the same fill with an exact payload
     am_position = source.am_anchor[source.am_anchor.size() - 1] + AM_INTERVAL;
-    tx[1].fill_before_am[am_position] = 2'b00;
+    tx[1].fill_before[am_position] = 2'b00;
     reg_read(REG_REALIGN_COUNT, realigns_before);
     reg_read(REG_LOST_RECORDS, counted_before);
     reg_read(REG_SKEW_ERRORS, drops_before);
@@ -1345,7 +1464,7 @@ module htg_tb;
     reg_read(REG_DESKEW_OVERFLOWS, value);
     drops = drops + value;
     reg_read(REG_LANE_STATUS, status);
-    if (tx[1].fill_before_am.size() != 0)
+    if (tx[1].fill_before.size() != 0)
       fail("bench: the fill before lane 1's marker was not sent");
     if (drops != drops_before || !status[8])
       fail("a fill with a bad header before the latest marker lost alignment");
@@ -1356,9 +1475,9 @@ module htg_tb;
     delay = '{0, 48, 2, 2};
     set_lane_delays(delay);
     am_position = am_position + AM_INTERVAL;
-    tx[1].fill_before_am[am_position] = 2'b00;
-    tx[1].fill_flip_before_am[am_position] = 64'h0000_0000_0000_0100;
-    while (tx[0].next_position < am_position - 20)
+    tx[1].fill_before[am_position] = 2'b00;
+    tx[1].fill_flip_before[am_position] = 64'h0000_0000_0000_0100;
+    while (tx[0].next_position < am_position - 500)
       #(200.0);
     reg_read(REG_LOST_RECORDS, counted_before);
     lost_before = lost_rows;
@@ -1372,7 +1491,7 @@ module htg_tb;
     reg_read(REG_LANE_STATUS, status);
     note($sformatf("damaged fill before lane 1's marker: skew errors and overflows +%0d, aligned %b",
                    drops - drops_before, status[8]));
-    if (tx[1].fill_before_am.size() != 0 || tx[1].fill_flip_before_am.size() != 0)
+    if (tx[1].fill_before.size() != 0 || tx[1].fill_flip_before.size() != 0)
       fail("bench: the damaged fill was not sent");
     if (drops != drops_before + 1 || status[8])
       fail("a damaged fill before the latest marker did not lose alignment as the RTL is known to");
@@ -1458,6 +1577,156 @@ module htg_tb;
     loss_allowed = 0;
   endtask
 
+  // Lane 0 opens the window with a false marker one block early: a damaged fill where its
+  // marker is due or, in the two-error form, a bad header on its last data block after a
+  // damaged fill six rows before. Its real marker is 48 blocks ahead of lane 1's, so lane 1's
+  // comes 49 blocks after the false one, which the window always accepts. The real marker
+  // carries the address of the false one, so the check passes and no row is lost. The block
+  // taken as the marker stays out of the descrambler and spoils lane 0's next data block.
+  task automatic early_marker_on_lead_lane(bit two_errors);
+    longint    am_position;
+    int        delay [4];
+    int        increase [5];
+    int        last_row;
+    int        spoiled_before;
+    bit [31:0] counts_before [5];
+    bit [31:0] bad_headers;
+    string     what;
+    what = two_errors ? "two errors before lane 0's marker" : "a damaged fill before lane 0's marker";
+    am_position = next_marker(1000);
+    delay = '{0, 49, 3, 3};
+    set_lane_delays(delay);
+    last_row = tx[0].next_row + int'(am_position - 1 - tx[0].next_position);
+    if (two_errors) begin
+      tx[0].fill_before[am_position - 6] = 2'b11;
+      tx[0].fill_flip_before[am_position - 6] = 64'h0000_0100_0000_0000;
+      tx[0].row_header[last_row] = 2'b00;
+    end else begin
+      tx[0].fill_before[am_position] = 2'b00;
+      tx[0].fill_flip_before[am_position] = 64'h0000_0000_0000_0100;
+    end
+    while (tx[0].next_position < am_position - 500)
+      #(200.0);
+    read_alignment_counters(counts_before);
+    reg_read(REG_BAD_HEADERS, bad_headers);
+    spoiled_before = tx[0].spoiled_blocks;
+    while (tx[1].next_position < am_position + 100)
+      #(200.0);
+    #(300.0);
+    if (tx[0].fill_before.size() != 0 || tx[0].row_shift != 0 || tx[0].spoiled_blocks != spoiled_before + 1)
+      fail($sformatf("bench: %s was not sent as asked (fills left %0d, shift %0d, spoiled %0d)", what,
+                     tx[0].fill_before.size(), tx[0].row_shift, tx[0].spoiled_blocks - spoiled_before));
+    expect_lane_status(32'h10F, 32'h1FF, {"LANE_STATUS after ", what});
+    increase = '{0, 0, 0, 0, 0};
+    expect_alignment_counters(counts_before, increase, {"after ", what});
+    reg_expect(REG_BAD_HEADERS, bad_headers + (two_errors ? 1 : 0), '1, {"BAD_HEADERS_0 after ", what});
+    if (expected_row < last_row + 50)
+      fail($sformatf("rows stopped at row %0d after %s, row %0d follows its marker", expected_row, what,
+                     last_row + 1));
+  endtask
+
+  // Three errors on lane 1, the latest lane, within two marker periods. A damaged fill kept as
+  // an error block puts the lane a row ahead, so its count is due one block early and it misses
+  // its next marker, which has 5 wrong bits. It keeps that phase, and the check passes without
+  // it. At the following marker a damaged fill lands where the count is due and completes the
+  // check, but the lane keeps its last data block after it, so the real marker is new to the
+  // lane and opens a window of its own. Alignment is dropped and found again at new markers.
+  // Every record thrown away is counted, lane 1 losing one block more than the others, since
+  // its error block pushed its rows back by one.
+  task automatic three_errors_on_one_lane();
+    longint    first_marker;
+    longint    second_marker;
+    longint    lost_before;
+    longint    delivered_before;
+    longint    rows;
+    int        delay [4];
+    int        increase [5];
+    int        spoiled_before;
+    bit [31:0] counts_before [5];
+    bit [31:0] counts_after [5];
+    bit [31:0] bad_headers;
+    bit [31:0] status;
+    bit [31:0] drops;
+    delay = '{0, 48, 2, 2};
+    set_lane_delays(delay);
+    first_marker = next_marker(1000);
+    second_marker = first_marker + AM_INTERVAL;
+    tx[1].fill_before[first_marker - 600] = 2'b11;
+    tx[1].fill_flip_before[first_marker - 600] = 64'h0000_0100_0000_0000;
+    tx[1].am_flip[first_marker] = 64'h0100_0000_0880_0041;
+    tx[1].fill_before[second_marker - 1] = 2'b00;
+    tx[1].fill_flip_before[second_marker - 1] = 64'h0000_0000_0000_0100;
+
+    // lane 1 misses its marker a row ahead, and the others keep alignment
+    while (tx[0].next_position < first_marker - 1000)
+      #(200.0);
+    read_alignment_counters(counts_before);
+    reg_read(REG_BAD_HEADERS + 12'd1, bad_headers);
+    spoiled_before = tx[1].spoiled_blocks;
+    while (tx[1].next_position < first_marker + 100)
+      #(200.0);
+    #(300.0);
+    if (tx[1].row_shift != 1 || tx[1].spoiled_blocks != spoiled_before + 1)
+      fail($sformatf("bench: lane 1 is %0d rows late and spoiled %0d blocks after its first two errors",
+                     tx[1].row_shift, tx[1].spoiled_blocks - spoiled_before));
+    expect_lane_status(32'h10F, 32'h1FF, "LANE_STATUS after lane 1 missed its marker a row ahead");
+    increase = '{0, 0, 0, 0, 1};
+    expect_alignment_counters(counts_before, increase, "after lane 1 missed its marker a row ahead");
+    reg_expect(REG_BAD_HEADERS + 12'd1, bad_headers + 1, '1, "BAD_HEADERS_1 after a damaged fill kept");
+
+    // the damaged fill taken as lane 1's next marker
+    while (tx[0].next_position < second_marker - 500)
+      #(200.0);
+    read_alignment_counters(counts_before);
+    lost_before = lost_rows;
+    loss_allowed = 1;
+    while (tx[1].next_position < second_marker + 100)
+      #(200.0);
+    #(300.0);
+    read_alignment_counters(counts_after);
+    reg_read(REG_LANE_STATUS, status);
+    drops = counts_after[2] - counts_before[2] + counts_after[3] - counts_before[3];
+    note($sformatf("three errors on lane 1: deskew overflows +%0d, skew errors +%0d, check failures +%0d, aligned %b",
+                   counts_after[2] - counts_before[2], counts_after[3] - counts_before[3],
+                   counts_after[4] - counts_before[4], status[8]));
+    if (tx[1].fill_before.size() != 0 || tx[1].row_shift != 0 || tx[1].spoiled_blocks != spoiled_before + 2)
+      fail($sformatf("bench: lane 1's third error was not taken as its marker (fills left %0d, shift %0d)",
+                     tx[1].fill_before.size(), tx[1].row_shift));
+    if (drops != 1 || status[8])
+      fail("three errors on lane 1 did not drop alignment once");
+    if (counts_after[0] != counts_before[0])
+      fail("REALIGN_COUNT moved when three errors on lane 1 dropped alignment");
+    if (counts_after[4] - counts_before[4] != counts_after[3] - counts_before[3])
+      fail("AM_CHECK_FAILS does not follow SKEW_ERRORS when three errors on lane 1 dropped alignment");
+    reg_expect(REG_BAD_HEADERS + 12'd1, bad_headers + 1, '1, "BAD_HEADERS_1 after a damaged fill taken as the marker");
+
+    // new markers with lane 1 back at 48 blocks
+    delay = '{0, 48, 2, 2};
+    set_lane_delays(delay);
+    restart_alignment_markers();
+    #(1000.0);
+    delivered_before = rows_delivered;
+    #(600.0);
+    loss_allowed = 0;
+    read_alignment_counters(counts_after);
+    rows = lost_rows - lost_before;
+    note($sformatf("three errors on lane 1: %0d rows lost at the port, LOST_RECORDS grew by %0d", rows,
+                   counts_after[1] - counts_before[1]));
+    if (rows == 0)
+      fail("three errors on lane 1: no rows were lost at the port");
+    if (longint'(counts_after[1] - counts_before[1]) != 8 * rows + 2)
+      fail($sformatf("three errors on lane 1: %0d rows lost at the port but LOST_RECORDS grew by %0d", rows,
+                     counts_after[1] - counts_before[1]));
+    if (counts_after[0] != counts_before[0] + 1)
+      fail("REALIGN_COUNT did not count the alignment after three errors on lane 1");
+    if (rows_delivered <= delivered_before + 100)
+      fail("no stream after the markers that follow three errors on lane 1");
+    pause_stream();
+    wait_quiet(600.0);
+    check_analysis("three errors on one lane", 0);
+    resume_stream();
+  endtask
+
   // Bad headers on data, fill and AM blocks, and payload errors in AMs
   task automatic test_errors();
     real lane_ppm [4];
@@ -1471,7 +1740,7 @@ module htg_tb;
     workload_configuration();
 
     // a fill with a bad header directly before lane 2's first AM
-    tx[2].fill_before_am[0] = 2'b11;
+    tx[2].fill_before[0] = 2'b11;
     start_stream(skew);
 
     // data blocks, one lane a row
@@ -1512,7 +1781,7 @@ module htg_tb;
     // counterexample 2 of the alignment model while aligned, and a marker lost on lane 1:
     // the lane keeps its phase and only its next data block is spoiled
     am_position = 2 * AM_INTERVAL;
-    tx[3].fill_before_am[am_position] = 2'b00;
+    tx[3].fill_before[am_position] = 2'b00;
     tx[1].am_flip[am_position] = 64'h0100_0000_0880_0041;
     resume_stream();
     while (tx[0].next_position < am_position + 300 || tx[1].next_position < am_position + 300
@@ -1520,9 +1789,9 @@ module htg_tb;
       #(1000.0);
     pause_stream();
     wait_quiet(800.0);
-    if (tx[1].spoiled_blocks != 1 || tx[3].fill_before_am.size() != 0 || tx[2].fill_before_am.size() != 0)
+    if (tx[1].spoiled_blocks != 1 || tx[3].fill_before.size() != 0 || tx[2].fill_before.size() != 0)
       fail($sformatf("bench: lane 1 spoiled %0d data blocks, fills left before AMs %0d %0d", tx[1].spoiled_blocks,
-                     tx[2].fill_before_am.size(), tx[3].fill_before_am.size()));
+                     tx[2].fill_before.size(), tx[3].fill_before.size()));
     reg_expect(REG_AM_CHECK_FAILS, 1, '1, "AM_CHECK_FAILS after a missing marker");
     reg_expect(REG_REALIGN_COUNT, realigns, '1, "REALIGN_COUNT after a missing marker");
     reg_expect(REG_SKEW_ERRORS, 0, '1, "SKEW_ERRORS after a missing marker");
@@ -2634,13 +2903,13 @@ module htg_tb;
   function automatic real watchdog_ns();
     case (test_name)
       "align":
-        return 150000.0;
+        return 300000.0;
       "histogram":
         return 90000.0;
       "errors":
         return 170000.0;
       "resets":
-        return 45000.0;
+        return 55000.0;
       default:
         return 30000.0;
     endcase
@@ -2717,9 +2986,10 @@ module htg_tb;
     core_clock_stopped = 0;
     overwritten_lost = 0;
     stop_window = 0;
-    stop_shift = 0;
+    stop_loss = '{0, 0, 0, 0};
     lane_shift = '{0, 0, 0, 0};
     resync_row = -1;
+    stop_jump = 0;
     drain_left = 0;
     drain_beats = 0;
     drain_cycles = 0;

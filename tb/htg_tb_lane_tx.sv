@@ -28,8 +28,8 @@ package htg_tb_lane_tx_pkg;
     int            bad_headers_sent;
     int            error_blocks_sent;
     bit            garbage;
-    bit [1:0]      fill_before_am [longint];
-    bit [63:0]     fill_flip_before_am [longint];
+    bit [1:0]      fill_before [longint];
+    bit [63:0]     fill_flip_before [longint];
     int            junk_after_am;
     int            junk_left;
     int            junk_sent;
@@ -41,9 +41,12 @@ package htg_tb_lane_tx_pkg;
     bit [63:0]     spoiled_payload;
     int            spoiled_blocks;
 
-    // what went out last
+    // What went out last. kept_since_am follows the receiver's marker count, which a refused
+    // marker leaves alone. An error block kept in place of a fill puts this lane's later rows
+    // one row late until the lane takes a marker again.
     block_kind_t   last_kind;
     int            kept_since_am;
+    int            row_shift;
 
     // forced bad headers, and block lock as the receiver should follow it
     real           bad_before;
@@ -73,6 +76,7 @@ package htg_tb_lane_tx_pkg;
       spoiled = 0;
       spoiled_blocks = 0;
       kept_since_am = 0;
+      row_shift = 0;
       last_kind = BLOCK_FILL;
       bad_before = 0.0;
       lock_locked = 0;
@@ -144,6 +148,13 @@ package htg_tb_lane_tx_pkg;
         spoil_history = {spoil_history[56:0], payload[index]};
     endfunction
 
+    // A block that the receiver takes as the marker where one is due never enters its
+    // descrambler, although it was scrambled here
+    function void taken_as_marker(bit [57:0] history_before);
+      spoil_pending = 1;
+      spoil_history = history_before;
+    endfunction
+
     function bit [1:0] bad_header();
       bad_headers_sent++;
       return ($urandom_range(1, 0) == 1) ? 2'b11 : 2'b00;
@@ -198,6 +209,9 @@ package htg_tb_lane_tx_pkg;
       bit [63:0] payload;
       bit [1:0]  header;
       bit [255:0] row;
+      bit [65:0] block;
+      bit [57:0] saved_history;
+      bit        marker_taken;
       if (now < start_time)
         return fill_block();
       due = source.positions_due(now - start_time);
@@ -217,22 +231,37 @@ package htg_tb_lane_tx_pkg;
         return {scramble(payload), 2'b10};
       end
 
-      // alignment marker, with a fill ahead of it where one is asked for
-      if (source.is_am(next_position)) begin
-        if (fill_before_am.exists(next_position)) begin
-          header = fill_before_am[next_position];
-          fill_before_am.delete(next_position);
-          add_delay(1);
-          last_kind = BLOCK_FILL;
-
-          // a damaged payload is no longer dropped as fill
-          payload = FILL_PAYLOAD;
-          if (fill_flip_before_am.exists(next_position)) begin
-            payload = payload ^ fill_flip_before_am[next_position];
-            fill_flip_before_am.delete(next_position);
-          end
-          return {scramble(payload), header};
+      // a fill ahead of a block where one is asked for; with a bad header and a damaged
+      // payload it is taken as the marker where one is due, and kept as an error block elsewhere
+      if (fill_before.exists(next_position)) begin
+        header = fill_before[next_position];
+        fill_before.delete(next_position);
+        add_delay(1);
+        last_kind = BLOCK_FILL;
+        payload = FILL_PAYLOAD;
+        if (fill_flip_before.exists(next_position)) begin
+          payload = payload ^ fill_flip_before[next_position];
+          fill_flip_before.delete(next_position);
         end
+        saved_history = history;
+        block = {scramble(payload), header};
+        if (header != 2'b01 && header != 2'b10 && payload != FILL_PAYLOAD) begin
+          bad_headers_sent++;
+          if (kept_since_am == AM_INTERVAL - 1) begin
+            taken_as_marker(saved_history);
+            kept_since_am = 0;
+          end else begin
+            error_blocks_sent++;
+            kept_since_am++;
+            source.received_payload[4 * longint'(next_row + row_shift) + lane] = 64'd0;
+            row_shift++;
+          end
+        end
+        return block;
+      end
+
+      // alignment marker
+      if (source.is_am(next_position)) begin
         header = 2'b10;
         payload = AM_PATTERN;
         if (am_header.exists(next_position)) begin
@@ -243,33 +272,56 @@ package htg_tb_lane_tx_pkg;
           payload = payload ^ am_flip[next_position];
           marker_sent(header, payload, am_flip[next_position]);
         end
+        if (header != 2'b10 || !am_flip.exists(next_position) || $countones(am_flip[next_position]) <= 4) begin
+          kept_since_am = 0;
+          row_shift = 0;
+        end
         next_position++;
-        kept_since_am = 0;
         junk_left = junk_after_am;
         junk_after_am = 0;
         last_kind = BLOCK_AM;
         return {payload, header};
       end
 
-      // data block
+      // data block; a bad header where the marker is due makes it the marker, and the block is lost
       row = source.row(next_row);
       payload = row[64 * lane +: 64];
       header = 2'b01;
+      marker_taken = 0;
       if (row_header.exists(next_row)) begin
         header = row_header[next_row];
         bad_headers_sent++;
-        error_blocks_sent++;
-        source.error_mask[next_row][2 * lane] = 1;
-        source.error_mask[next_row][2 * lane + 1] = 1;
+        if (kept_since_am == AM_INTERVAL - 1) begin
+          marker_taken = 1;
+        end else begin
+          error_blocks_sent++;
+          void'(source.row(next_row + row_shift));
+          source.error_mask[next_row + row_shift][2 * lane] = 1;
+          source.error_mask[next_row + row_shift][2 * lane + 1] = 1;
+        end
       end
       last_kind = BLOCK_DATA;
-      kept_since_am++;
+
+      // a block kept where the marker is due starts the next period
+      if (marker_taken)
+        kept_since_am = 0;
+      else if (kept_since_am == AM_INTERVAL - 1)
+        kept_since_am = 1;
+      else
+        kept_since_am++;
       next_position++;
       next_row++;
+      saved_history = history;
       payload = scramble(payload);
-      if (spoiled) begin
+      if (marker_taken) begin
+        taken_as_marker(saved_history);
+        if (row_shift > 0)
+          row_shift--;
+      end else if (spoiled) begin
         spoiled_blocks++;
-        source.received_payload[4 * longint'(next_row - 1) + lane] = spoiled_payload;
+        source.received_payload[4 * longint'(next_row - 1 + row_shift) + lane] = spoiled_payload;
+      end else if (row_shift > 0) begin
+        source.received_payload[4 * longint'(next_row - 1 + row_shift) + lane] = row[64 * lane +: 64];
       end
       return {payload, header};
     endfunction
