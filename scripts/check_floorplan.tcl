@@ -16,6 +16,18 @@ set lane_spread 0.0625
 set middle_tolerance 0.01
 set chain_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk core_clk core_clk core_clk}
 
+# Rules that a block's setup takes up in floorplan_rules. The limits are those of release 1.2's
+# placement with a margin of about 20%: medians of 33.1 um (matcher 2), 25.7 um (the increment loop
+# of histogram 1's copy 0) and 27.1 um (lane 1), and a worst spare reach of 43.7 um.
+set unit_limits {matcher 40.0 histogram 31.0 lane 33.0}
+set spare_mix {
+  INVx2 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 AO22x1 1
+  AND4x1 1 AND5x1 1 NAND3x1 1 OA31x2 1 XOR2x1 1 SDFHx1 2
+}
+set spare_share 0.01
+set spare_grid 2.0
+set spare_reach 52.0
+
 set failures 0
 set failed_items {}
 
@@ -466,8 +478,18 @@ proc check_scan_chains {} {
 
   set scan_flops 0
   set off_chain {}
+  set spare_flops 0
+  set spares_on_chain {}
   foreach inst [[block] getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+      if {[dict exists $on_chain [$inst getId]]} {
+        lappend spares_on_chain [$inst getName]
+      }
+    } else {
       incr scan_flops
       if {![dict exists $on_chain [$inst getId]]} {
         lappend off_chain [$inst getName]
@@ -476,6 +498,345 @@ proc check_scan_chains {} {
   }
   report [expr {$scan_flops > 0 && [llength $off_chain] == 0}] \
     "$scan_flops scan flops, [llength $off_chain] on no chain [lrange $off_chain 0 2]" $off_chain
+
+  # Spare flops have their inputs tied low and stay off the chains.
+  if {$spare_flops || "spares" in $::floorplan_rules} {
+    report [expr {[llength $spares_on_chain] == 0}] \
+      "$spare_flops spare flops, [llength $spares_on_chain] on a chain [lrange $spares_on_chain 0 2]" $spares_on_chain
+  }
+}
+
+proc plain_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  set middle [expr {[llength $sorted] / 2}]
+  if {[llength $sorted] % 2} {
+    return [lindex $sorted $middle]
+  }
+  expr {([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2.0}
+}
+
+# Units beside their RAMs, and each lane's front registers beside its pins.
+# A histogram copy is held by its increment loop alone, because its mapper's output registers are
+# a pipeline towards the matchers and stand behind every RAM that turns its back to them.
+proc unit_of {name} {
+  if {[regexp {^u_analysis\.g_slot\[(\d+)\]\.u_matcher\.} $name -> slot]} {
+    return "matcher $slot"
+  }
+  if {[regexp {^u_analysis\.g_hist\[(\d+)\]\.u_histogram\.g_copy\[(\d+)\]\.u_counter\.} $name -> histogram copy]} {
+    return "histogram $histogram copy $copy"
+  }
+  if {[regexp {^u_front\.g_lane\[(\d+)\]\.u_(?:receive|elastic)\.} $name -> lane]} {
+    return "lane $lane"
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]
+}
+
+proc check_units {} {
+  global unit_limits
+  set rams [dict create]
+  set registers [dict create]
+  foreach inst [[block] getInsts] {
+    set unit [unit_of [plain_name $inst]]
+    if {$unit eq ""} {
+      continue
+    }
+    if {[is_macro $inst]} {
+      dict lappend rams $unit $inst
+    } elseif {[is_register $inst]} {
+      if {![$inst isPlaced]} {
+        error "[$inst getName] is not placed"
+      }
+      dict lappend registers $unit [box_centre [$inst getBBox]]
+    }
+  }
+
+  set pin_rows [dict create]
+  foreach bterm [[block] getBTerms] {
+    if {[regexp {^(?:rx_data(\d)\[\d+\]|rx_clk(\d)|rx_rst_n(\d))$} [$bterm getName] -> data clock reset]} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          dict lappend pin_rows "lane $data$clock$reset" [box_centre $box]
+        }
+      }
+    }
+  }
+
+  set matchers [llength [dict keys $rams {matcher *}]]
+  set copies [llength [dict keys $rams {histogram *}]]
+  report [expr {$matchers == 4 && $copies >= 8 && $copies % 4 == 0}] \
+    "RAMs of $matchers matchers and $copies histogram copies, target 4 and a multiple of 4" units
+
+  set units [concat [lsort -dictionary [dict keys $rams]] {{lane 0} {lane 1} {lane 2} {lane 3}}]
+  foreach unit $units {
+    set limit [dict get $unit_limits [lindex $unit 0]]
+    if {![dict exists $registers $unit]} {
+      report 0 "$unit: no registers" [list $unit]
+      continue
+    }
+    set points [dict get $registers $unit]
+
+    if {[lindex $unit 0] eq "lane"} {
+      if {![dict exists $pin_rows $unit]} {
+        report 0 "$unit: no pins" [list $unit]
+        continue
+      }
+      set pins [dict get $pin_rows $unit]
+      set pin_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}]
+      set pin_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+      set distances [lmap point $points {
+        expr {abs([lindex $point 0] - $pin_x) + abs([lindex $point 1] - $pin_y)}
+      }]
+      set middle [median $distances]
+      report [expr {$middle <= $limit}] \
+        [format "%s: %d receive and elastic registers at a median %.1f um from the centre of its pin row (limit %.1f um), farthest %.1f um" \
+          $unit [llength $points] $middle $limit [tcl::mathfunc::max {*}$distances]] [list "$unit distance"]
+      continue
+    }
+
+    if {[llength [dict get $rams $unit]] != 1} {
+      report 0 "$unit: [llength [dict get $rams $unit]] RAMs" [list $unit]
+      continue
+    }
+    set ram [dict get $rams $unit]
+    set box [$ram getBBox]
+    set edge [pin_edge $ram]
+    lassign [box_centre $box] centre_x centre_y
+    set direction [dict get {west {-1 0} east {1 0} south {0 -1} north {0 1}} $edge]
+    switch $edge {
+      west {set edge_x [microns [$box xMin]]; set edge_y $centre_y}
+      east {set edge_x [microns [$box xMax]]; set edge_y $centre_y}
+      south {set edge_x $centre_x; set edge_y [microns [$box yMin]]}
+      north {set edge_x $centre_x; set edge_y [microns [$box yMax]]}
+    }
+    set distances [lmap point $points {
+      expr {abs([lindex $point 0] - $edge_x) + abs([lindex $point 1] - $edge_y)}
+    }]
+    set middle [median $distances]
+
+    # The side is taken from the RAM's centre line, since part of a loop may stand above its RAM.
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set out [expr {[lindex $direction 0] * ($mean_x - $centre_x) + [lindex $direction 1] * ($mean_y - $centre_y)}]
+    set items {}
+    if {$middle > $limit} {
+      lappend items "$unit distance"
+    }
+    if {$out <= 0} {
+      lappend items "$unit side"
+    }
+    report [expr {![llength $items]}] \
+      [format "%s: %d registers at a median %.1f um from the %s pin edge of its RAM (limit %.1f um), centroid %.1f um %s the RAM's centre line" \
+        $unit [llength $points] $middle $edge $limit [expr {abs($out)}] [expr {$out > 0 ? "on the pin side of" : "behind"}]] $items
+  }
+}
+
+# RAM columns: no RAM within pin_edge_halo of another's column, and the deskew RAMs clear of the tag row
+proc check_ram_columns {} {
+  set spans {}
+  foreach inst [macros] {
+    set box [$inst getBBox]
+    lappend spans [list $inst [microns [$box xMin]] [microns [$box xMax]]]
+  }
+  set shared {}
+  foreach first $spans {
+    lassign $first first_ram first_x0 first_x1
+    foreach second $spans {
+      lassign $second second_ram second_x0 second_x1
+      if {[$second_ram getId] <= [$first_ram getId]} {
+        continue
+      }
+      if {$first_x0 - $::pin_edge_halo < $second_x1 && $second_x0 < $first_x1 + $::pin_edge_halo} {
+        lappend shared "[plain_name $first_ram] [plain_name $second_ram]"
+      }
+    }
+  }
+  report [expr {[llength $spans] >= 16 && [llength $shared] == 0}] \
+    "[llength $spans] RAM columns, pairs closer than $::pin_edge_halo um: [llength $shared] [lrange $shared 0 1]" $shared
+
+  set row {}
+  set deskew {}
+  foreach span $spans {
+    set name [plain_name [lindex $span 0]]
+    if {[string match u_analysis.g_slot*.u_matcher.* $name]} {
+      lappend row {*}[lrange $span 1 2]
+    } elseif {[string match u_front.g_lane*.u_deskew.* $name]} {
+      lappend deskew $span
+    }
+  }
+  if {[llength $row] != 8 || [llength $deskew] != 4} {
+    report 0 "found [expr {[llength $row] / 2}] tag RAMs and [llength $deskew] deskew RAMs, target 4 of each" tag_row
+    return
+  }
+  set row_x0 [tcl::mathfunc::min {*}$row]
+  set row_x1 [tcl::mathfunc::max {*}$row]
+  set inside {}
+  foreach span $deskew {
+    lassign $span ram x0 x1
+    if {$x0 - $::pin_edge_halo < $row_x1 && $row_x0 < $x1 + $::pin_edge_halo} {
+      lappend inside [plain_name $ram]
+    }
+  }
+  report [expr {[llength $inside] == 0}] \
+    [format "tag RAM row from x %.1f to %.1f um, deskew RAMs within %.2f um of it: %d %s" \
+      $row_x0 $row_x1 $::pin_edge_halo [llength $inside] [lrange $inside 0 1]] $inside
+}
+
+# Spare cells: their share, each island's mix, inputs tied low, outputs open, and their reach over the core
+proc spare_island {inst} {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> island]} {
+    return $island
+  }
+  return ""
+}
+
+proc is_tie_low {inst} {
+  expr {[[$inst getMaster] getType] eq "CORE_TIELOW"}
+}
+
+proc check_spares {} {
+  global spare_mix spare_share spare_reach spare_grid
+  set logic 0
+  set islands [dict create]
+  foreach inst [[block] getInsts] {
+    set island [spare_island $inst]
+    set master [$inst getMaster]
+    if {$island ne ""} {
+      dict lappend islands $island $inst
+    } elseif {![$master isBlock] && ![string match CORE_SPACER* [$master getType]] && ![string match ENDCAP* [$master getType]]
+        && [$master getType] ni {CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW}} {
+      incr logic
+    }
+  }
+
+  # Share of the logic cells, tie cells left out
+  set gates {}
+  dict for {island cells} $islands {
+    foreach inst $cells {
+      if {[$inst getName] ne "spare_${island}_tie"} {
+        lappend gates $inst
+      }
+    }
+  }
+  set share [expr {$logic ? double([llength $gates]) / $logic : 0.0}]
+  report [expr {$share >= $spare_share}] \
+    [format "%d spare gates for %d logic cells, %.2f%% (at least %.0f%%)" [llength $gates] $logic [expr {100 * $share}] [expr {100 * $spare_share}]] spare_share
+
+  set wanted [dict create]
+  foreach {kind count} $spare_mix {
+    dict set wanted ${kind}_ASAP7_75t_R $count
+  }
+  set short {}
+  dict for {island cells} $islands {
+    set counts [dict create]
+    set tie ""
+    foreach inst $cells {
+      set master [[$inst getMaster] getName]
+      if {[$inst getName] eq "spare_${island}_tie"} {
+        set tie $master
+      } else {
+        dict incr counts $master
+      }
+    }
+    if {$tie ne "TIELOx1_ASAP7_75t_R" || [lsort -stride 2 $counts] ne [lsort -stride 2 $wanted]} {
+      lappend short "island $island"
+    }
+  }
+  report [expr {[dict size $islands] > 0 && [llength $short] == 0}] \
+    "[dict size $islands] spare islands, [llength $short] without the full mix and a TIELO tie cell: [lrange $short 0 3]" $short
+
+  # Inputs on nets that a TIELO cell drives alone, outputs open
+  set untied {}
+  set connected {}
+  set inputs 0
+  set outputs 0
+  foreach inst $gates {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        incr outputs
+        if {$net != "NULL"} {
+          lappend connected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        continue
+      }
+      incr inputs
+      set drivers {}
+      if {$net != "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend drivers [$other getInst]
+          }
+        }
+      }
+      set tied [expr {$net != "NULL" && [llength $drivers] > 0 && [llength [$net getBTerms]] == 0}]
+      foreach driver $drivers {
+        if {![is_tie_low $driver]} {
+          set tied 0
+        }
+      }
+      if {!$tied} {
+        lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  report [expr {$inputs > 0 && [llength $untied] == 0}] \
+    "$inputs spare inputs, [llength $untied] not on a net driven by a TIELO cell alone [lrange $untied 0 2]" $untied
+  report [expr {$outputs > 0 && [llength $connected] == 0}] \
+    "$outputs spare outputs, [llength $connected] connected [lrange $connected 0 2]" $connected
+
+  # Manhattan distance from every grid point of the core to the nearest island's centre
+  set centres {}
+  dict for {island cells} $islands {
+    set x0 Inf
+    set y0 Inf
+    set x1 -Inf
+    set y1 -Inf
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    lappend centres [microns [expr {($x0 + $x1) / 2.0}]] [microns [expr {($y0 + $y1) / 2.0}]]
+  }
+  if {![llength $centres]} {
+    report 0 "no spare islands to reach the core from" spare_reach
+    return
+  }
+  set core [[block] getCoreArea]
+  set core_x0 [microns [$core xMin]]
+  set core_y0 [microns [$core yMin]]
+  set core_x1 [microns [$core xMax]]
+  set core_y1 [microns [$core yMax]]
+  set worst 0.0
+  set worst_point {}
+  for {set x $core_x0} {$x <= $core_x1 + 1e-6} {set x [expr {$x + $spare_grid}]} {
+    for {set y $core_y0} {$y <= $core_y1 + 1e-6} {set y [expr {$y + $spare_grid}]} {
+      set nearest Inf
+      foreach {centre_x centre_y} $centres {
+        set nearest [expr {min($nearest, abs($x - $centre_x) + abs($y - $centre_y))}]
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_point [list $x $y]
+      }
+    }
+  }
+  report [expr {$worst <= $spare_reach}] \
+    [format "every core point on a %.1f um grid within %.1f um of a spare island (limit %.1f um), farthest at x %.1f y %.1f" \
+      $spare_grid $worst $spare_reach {*}$worst_point] spare_reach
 }
 
 # Routing layers: signals up to M7, the grid on M8 and M9
@@ -514,7 +875,109 @@ proc check_all {} {
   check_pins
   check_macro_orientation
   check_scan_chains
+  foreach rule $::floorplan_rules {
+    check_$rule
+  }
   check_layers
+}
+
+# Planted defects of the rules that a setup takes up
+proc move_unit {kind baseline} {
+  set rams [dict create]
+  set registers [dict create]
+  foreach inst [[block] getInsts] {
+    set unit [unit_of [plain_name $inst]]
+    set item [expr {$kind eq "lane" ? "$unit distance" : "$unit side"}]
+    if {[lindex $unit 0] ne $kind || $item in $baseline} {
+      continue
+    }
+    if {[is_macro $inst]} {
+      dict set rams $unit $inst
+    } elseif {[is_register $inst]} {
+      dict lappend registers $unit $inst
+    }
+  }
+  set unit [lindex [lsort -dictionary [dict keys $registers]] 0]
+  if {$unit eq ""} {
+    error "no $kind unit left to move"
+  }
+  set core [[block] getCoreArea]
+
+  # Registers mirrored about their RAM's centre line, or a lane's sent to the far bottom corner
+  foreach inst [dict get $registers $unit] {
+    set box [$inst getBBox]
+    lassign [$inst getLocation] origin_x origin_y
+    if {$kind eq "lane"} {
+      set x [expr {[lindex $unit 1] < 2 ? [$core xMax] - [$box getDX] : [$core xMin]}]
+      $inst setLocation [expr {$origin_x + $x - [$box xMin]}] [expr {$origin_y + [$core yMin] - [$box yMin]}]
+    } else {
+      set ram_box [[dict get $rams $unit] getBBox]
+      set x [expr {[$ram_box xMin] + [$ram_box xMax] - [$box xMax]}]
+      $inst setLocation [expr {$origin_x + $x - [$box xMin]}] $origin_y
+    }
+  }
+}
+
+proc ram_x {pattern} {
+  foreach inst [macros] {
+    if {[string match $pattern [plain_name $inst]]} {
+      return [[$inst getBBox] xMin]
+    }
+  }
+  error "no RAM matches $pattern"
+}
+
+proc shift_ram {pattern x} {
+  foreach inst [macros] {
+    if {[string match $pattern [plain_name $inst]]} {
+      lassign [$inst getLocation] origin_x origin_y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$origin_x + $x - [[$inst getBBox] xMin]}] $origin_y
+      return
+    }
+  }
+  error "no RAM matches $pattern"
+}
+
+proc spare_cell {name} {
+  set inst [[block] findInst $name]
+  if {$inst == "NULL"} {
+    error "no spare cell $name"
+  }
+  return $inst
+}
+
+proc remove_west_islands {} {
+  set core [[block] getCoreArea]
+  set edge [expr {[$core xMin] + [$core dx] / 8}]
+  set islands {}
+  foreach inst [[block] getInsts] {
+    set island [spare_island $inst]
+    if {$island ne "" && [[$inst getBBox] xMax] < $edge} {
+      lappend islands $island
+    }
+  }
+  foreach inst [[block] getInsts] {
+    if {[spare_island $inst] in $islands} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# The spare flop goes between scan_in[0] and the chain's first flop.
+proc thread_spare_flop {name} {
+  set spare [spare_cell $name]
+  set scan_in [[block] findBTerm "scan_in\[0\]"]
+  lassign [next_in_chain [$scan_in getNet] "scan_out\[0\]"] kind first
+  set input [$first findITerm SI]
+  set net [$input getNet]
+  set link [odb::dbNet_create [block] planted_spare_link]
+  $input disconnect
+  $input connect $link
+  set spare_input [$spare findITerm SI]
+  $spare_input disconnect
+  $spare_input connect $net
+  [$spare findITerm QN] connect $link
 }
 
 # Each defect, applied to the design in memory, must give its check a failure that it did not have.
@@ -567,6 +1030,38 @@ proc self_test {} {
       odb::dbInst_create $start_block $master extra_macro_1
     }
   }
+  if {"units" in $::floorplan_rules} {
+    lappend defects {matcher registers behind their RAM} check_units {
+      move_unit matcher $baseline
+    } {increment loop behind its RAM} check_units {
+      move_unit histogram $baseline
+    } {lane registers in the far corner} check_units {
+      move_unit lane $baseline
+    }
+  }
+  if {"ram_columns" in $::floorplan_rules} {
+    lappend defects {deskew RAM in the tag row} check_ram_columns {
+      set middle [expr {([ram_x {u_analysis.g_slot\[1\].*}] + [ram_x {u_analysis.g_slot\[2\].*}]) / 2}]
+      shift_ram {u_front.g_lane\[1\].u_deskew.*} $middle
+    } {deskew RAM over a histogram RAM} check_ram_columns {
+      shift_ram {u_front.g_lane\[3\].u_deskew.*} [ram_x {u_analysis.g_hist\[1\].u_histogram.g_copy\[1\].*}]
+    }
+  }
+  if {"spares" in $::floorplan_rules} {
+    lappend defects {spare gate missing from an island} check_spares {
+      odb::dbInst_destroy [spare_cell spare_5_xor2x1_0]
+    } {spare input on a logic net} check_spares {
+      set input [[spare_cell spare_6_nand2x1_0] findITerm A]
+      $input disconnect
+      $input connect [[[block] findBTerm ring_in_valid] getNet]
+    } {spare output connected} check_spares {
+      [[spare_cell spare_7_invx2_0] findITerm Y] connect [odb::dbNet_create [block] planted_spare_output]
+    } {west column of spare islands removed} check_spares {
+      remove_west_islands
+    } {spare flop on a chain} check_scan_chains {
+      thread_spare_flop spare_9_sdfhx1_0
+    }
+  }
   foreach {name check defect} $defects {
     set failed_items {}
     $check
@@ -597,6 +1092,14 @@ if {[catch {
     }
   }
   source $::env(BLOCK_DIR)/setup.tcl
+  if {![info exists floorplan_rules]} {
+    set floorplan_rules {}
+  }
+  foreach rule $floorplan_rules {
+    if {$rule ni {units ram_columns spares}} {
+      error "unknown floorplan rule $rule"
+    }
+  }
   foreach lef $::env(LEF_FILES) {
     read_lef $lef
   }

@@ -19,6 +19,8 @@ FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp\d+|CKBUF\w*)_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^(INVx\w+|INVxp\d+|CKINV\w+)_ASAP7_75t_(L|R|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(L|R|SL)$")
+TIE_LOW = re.compile(r"^TIELOx\d+_ASAP7_75t_(L|R|SL)$")
+SPARE_INPUTS = ("CLK", "D", "SE", "SI")
 INSTANCE = re.compile(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()]*?)\s*\)")
 ASSIGN = re.compile(r"^assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)$")
@@ -30,6 +32,7 @@ class Netlist:
         self.pins = {}
         self.loads = {}
         self.drivers = {}
+        self.driven_twice = set()
         self.ports = set()
         with open(path) as handle:
             text = handle.read()
@@ -86,6 +89,8 @@ class Netlist:
             if not net:
                 continue
             if self.is_output(cell, pin):
+                if net in self.drivers:
+                    self.driven_twice.add(net)
                 self.drivers[net] = (name, pin)
             else:
                 self.loads.setdefault(net, []).append((name, pin))
@@ -105,6 +110,12 @@ class Netlist:
         if CLOCK_GATE.match(cell):
             return "clock_gate"
         return "other"
+
+    def tied_low(self, net):
+        driver = self.drivers.get(net)
+        if not net or net in self.ports or net in self.driven_twice or driver is None:
+            return False
+        return bool(TIE_LOW.match(self.cells[driver[0]]))
 
     def scan_targets(self, net):
         """Scan inputs and scan outputs reached from a net through buffers and inverters"""
@@ -188,12 +199,20 @@ def trace_chains(netlist):
             faults.append(f"chain {index} clocks {clocks}, not {CHAIN_CLOCKS[index]} alone")
         chains.append({"flops": flops, "parity": parity, "inverters": inverters, "clocks": clocks, "broken": bool(ending)})
 
-    flops = [name for name in netlist.cells if netlist.kind(name) == "flop"]
+    # Spare flops stay off the chains, every input tied low.
+    flops = [name for name in netlist.cells if netlist.kind(name) == "flop" and not name.startswith("spare_")]
+    spares = [name for name in netlist.cells if netlist.kind(name) == "flop" and name.startswith("spare_")]
     outside = [name for name in flops if name not in placed]
     if outside:
         faults.append(f"{len(outside)} scan flops on no chain, first {outside[0]}")
     if not flops:
         faults.append("no scan flops in the netlist")
+    for name in spares:
+        if name in placed:
+            faults.append(f"spare flop {name} is on a chain")
+        loose = [pin for pin in SPARE_INPUTS if not netlist.tied_low(netlist.pins[name].get(pin, ""))]
+        if loose:
+            faults.append(f"spare flop {name} has {', '.join(loose)} not tied low")
     return chains, faults
 
 
@@ -414,11 +433,14 @@ def plant_faults(netlist_path, work):
         statement = re.sub(pattern, lambda match: f".{pin}({net})", source[start:end], count=1)
         return source[:start] + statement + source[end:]
 
+    def escaped(net):
+        return net + (" " if net.startswith("\\") else "")
+
     cases = []
 
     # SI of one flop cut in the middle of chain 2
     flop = chains[2]["flops"][len(chains[2]["flops"]) // 2]
-    cases.append(("cut", 2, repin(text, flop, "SI", "")))
+    cases.append(("cut", "cut in chain 2", "chain 2", repin(text, flop, "SI", "")))
 
     # SI nets of two flops in chains 0 and 4 swapped
     first = chains[0]["flops"][10]
@@ -426,20 +448,40 @@ def plant_faults(netlist_path, work):
     first_net = netlist.pins[first]["SI"]
     second_net = netlist.pins[second]["SI"]
     swapped = repin(text, first, "SI", "__SECOND__ ")
-    swapped = repin(swapped, second, "SI", first_net + (" " if first_net.startswith("\\") else ""))
-    swapped = swapped.replace("__SECOND__ ", second_net + (" " if second_net.startswith("\\") else ""))
-    cases.append(("swap", 0, swapped))
+    swapped = repin(swapped, second, "SI", escaped(first_net))
+    swapped = swapped.replace("__SECOND__ ", escaped(second_net))
+    cases.append(("swap", "swap in chain 0", "chain 0", swapped))
 
     # scan enable of one flop in chain 6 tied low
     flop = chains[6]["flops"][len(chains[6]["flops"]) // 3]
-    cases.append(("enable", 6, repin(text, flop, "SE", "1'b0")))
+    cases.append(("enable", "enable in chain 6", "chain 6", repin(text, flop, "SE", "1'b0")))
+
+    # a spare flop whose scan enable is the scan_en port
+    end = text.rindex("endmodule")
+    added = ("  wire spare_planted_low;\n"
+             "  TIELOx1_ASAP7_75t_R spare_planted_tie (.L(spare_planted_low));\n"
+             "  SDFHx1_ASAP7_75t_R spare_planted_sdfhx1_0 (.CLK(spare_planted_low), .D(spare_planted_low), "
+             ".SE(scan_en), .SI(spare_planted_low));\n")
+    cases.append(("untied", "an untied spare flop", "spare flop", text[:end] + added + text[end:]))
+
+    # the first spare flop put between scan_in[0] and the chain's first flop
+    spares = sorted(name for name in netlist.cells if netlist.kind(name) == "flop" and name.startswith("spare_"))
+    if spares:
+        first = chains[0]["flops"][0]
+        threaded = repin(text, spares[0], "SI", escaped(netlist.pins[first]["SI"]))
+        threaded = repin(threaded, first, "SI", "spare_planted_link")
+        threaded = re.sub(r"^(\s*\S+\s+" + re.escape(spares[0]) + r"\s*\()", r"\1.QN(spare_planted_link), ",
+                          threaded, count=1, flags=re.M)
+        header = threaded.index(";") + 1
+        threaded = threaded[:header] + "\n  wire spare_planted_link;" + threaded[header:]
+        cases.append(("threaded", "a spare flop on chain 0", "spare flop", threaded))
 
     paths = []
-    for name, chain, mutated in cases:
+    for name, description, prefix, mutated in cases:
         path = os.path.join(work, f"planted_{name}.v")
         with open(path, "w") as handle:
             handle.write(mutated)
-        paths.append((name, chain, path))
+        paths.append((name, description, prefix, path))
     return paths
 
 
@@ -462,14 +504,14 @@ def main():
         print("SCAN FAIL" if faults else "SCAN PASS")
         return 1 if faults else 0
 
-    # Every planted fault must fail the check and name its chain.
+    # Every planted fault must fail the check and name its chain or spare flop.
     os.makedirs(args.work, exist_ok=True)
     misses = 0
-    for name, chain, path in plant_faults(args.netlist, args.work):
+    for name, description, prefix, path in plant_faults(args.netlist, args.work):
         faults, report = run_check(args, path, os.path.join(args.work, name))
-        named = [fault for fault in faults if fault.startswith(f"chain {chain}")]
+        named = [fault for fault in faults if fault.startswith(prefix)]
         caught = bool(faults) and bool(named)
-        print(f"planted {name} in chain {chain}: {'caught' if caught else 'MISSED'}")
+        print(f"planted {description}: {'caught' if caught else 'MISSED'}")
         for fault in faults:
             print(f"  FAULT {fault}")
         if not caught:
