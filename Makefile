@@ -92,35 +92,35 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 
 # Floorplan, pins, macros, taps and the scan flops
 $(BUILD)/2_floorplan.sum: $(BUILD)/1_synth.v FORCE
-	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/scan.tcl,$(LEF_FILES))
+	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BASE_BLOCK_FILES) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/scan.tcl,$(LEF_FILES))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sum
 	$(call run_stage,floorplan,2_floorplan)
 
 # Power grid
 $(BUILD)/3_pdn.sum: $(BUILD)/2_floorplan.odb FORCE
-	$(call content_sum,$< $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/pdn.tcl,)
+	$(call content_sum,$< $(FLOW_LIB) $(BASE_BLOCK_FILES) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/pdn.tcl,)
 
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sum
 	$(call run_stage,pdn,3_pdn)
 
 # Placement, with the scan chains stitched between its two passes
 $(BUILD)/4_place.sum: $(BUILD)/3_pdn.odb FORCE
-	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/scan.tcl,)
+	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BASE_BLOCK_FILES) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/scan.tcl,)
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.sum
 	$(call run_stage,place,4_place)
 
 # Clock trees with the core trunk, then setup and hold repair at both corners
 $(BUILD)/5_cts.sum: $(BUILD)/4_place.odb FORCE
-	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/cts.tcl $(BLOCK_DIR)/scan.tcl,$(FAST_CELL_LIBS))
+	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BASE_BLOCK_FILES) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/cts.tcl $(BLOCK_DIR)/scan.tcl,$(FAST_CELL_LIBS))
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sum
 	$(call run_stage,cts,5_cts)
 
 # Global route with repair on its wires
 $(BUILD)/6_groute.sum: $(BUILD)/5_cts.odb FORCE
-	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/groute.tcl,$(FAST_CELL_LIBS))
+	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BASE_BLOCK_FILES) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/groute.tcl,$(FAST_CELL_LIBS))
 
 $(BUILD)/6_groute.odb: $(BUILD)/6_groute.sum
 	$(call run_stage,groute,6_groute)
@@ -128,13 +128,13 @@ $(BUILD)/6_groute.odb: $(BUILD)/6_groute.sum
 # Detailed route. In the build folder of release 1.1 this stage is the ECO on the final database of 1.0.
 ifneq ($(BUILD),$(ECO_FLOW))
 $(BUILD)/7_route.sum: $(BUILD)/6_groute.odb FORCE
-	$(call content_sum,$< $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/route.tcl,$(FAST_CELL_LIBS))
+	$(call content_sum,$< $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIB) $(BASE_BLOCK_FILES) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/route.tcl,$(FAST_CELL_LIBS))
 
 $(BUILD)/7_route.odb: $(BUILD)/7_route.sum
 	$(call run_stage,route,7_route)
 else
 $(BUILD)/7_route.sum: $(ECO_START)/8_final.odb FORCE
-	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/eco.tcl,$(FAST_CELL_LIBS))
+	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BASE_BLOCK_FILES) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/eco.tcl,$(FAST_CELL_LIBS))
 
 $(BUILD)/7_route.odb: export START_DB := $(ECO_START)/8_final.odb
 $(BUILD)/7_route.odb: $(BUILD)/7_route.sum
@@ -143,7 +143,7 @@ endif
 
 # Fill, the final database and its timing on extracted wires
 $(BUILD)/8_final.sum: $(BUILD)/7_route.odb FORCE
-	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/final.tcl,$(FAST_CELL_LIBS))
+	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BASE_BLOCK_FILES) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/final.tcl,$(FAST_CELL_LIBS))
 
 $(BUILD)/8_final.odb: $(BUILD)/8_final.sum
 	$(call run_stage,final,8_final)
@@ -182,8 +182,8 @@ doc/layout.png: $(BUILD)/8_final.def $(BUILD)/8_final.v flow/lib/picture.py
 	test -s $(BUILD)/layout.png
 	cp $(BUILD)/layout.png $@
 
-# Sign-off of both releases. The two runs go side by side, each on SIGNOFF_JOBS jobs, and the project's
-# own checks of both follow whatever the verdicts. Every one must pass.
+# Sign-off of the three releases. The runs go side by side, each on SIGNOFF_JOBS jobs, and the project's
+# own checks of each follow whatever the verdicts. Every one must pass.
 SIGNOFF_JOBS ?= 3
 
 # --record writes the runs' figures to runs/signoff.csv
@@ -193,16 +193,18 @@ SIGNOFF_INPUTS := $(BUILD)/8_final.gds $(BUILD)/routed.png doc/layout.png handof
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
 
 .PHONY: signoff-1.0 signoff-1.1
-signoff: $(SIGNOFF_INPUTS) eco-signoff-inputs
+signoff: $(SIGNOFF_INPUTS) eco-signoff-inputs release12-signoff-inputs
 	mkdir -p build/signoff
 	$(call SIGNOFF_RUN,$(DESIGN)) & base=$$!; \
 	  $(call SIGNOFF_RUN,$(DESIGN)_eco1) & eco=$$!; \
+	  $(call SIGNOFF_RUN,$(DESIGN)_release12) & relayout=$$!; \
 	  wait $$base; verdict=$$?; \
 	  wait $$eco; eco_verdict=$$?; \
-	  tail -n 1 build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco1.log; \
-	  $(MAKE) -k own-checks eco-checks eco-equivalence; \
+	  wait $$relayout; relayout_verdict=$$?; \
+	  tail -n 1 build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco1.log build/signoff/$(DESIGN)_release12.log; \
+	  $(MAKE) -k own-checks eco-checks eco-equivalence release12-checks release12-equivalence; \
 	  own=$$?; \
-	  test $$verdict -eq 0 && test $$eco_verdict -eq 0 && test $$own -eq 0
+	  test $$verdict -eq 0 && test $$eco_verdict -eq 0 && test $$relayout_verdict -eq 0 && test $$own -eq 0
 
 # Release 1.0 alone
 signoff-1.0: $(SIGNOFF_INPUTS)
@@ -278,8 +280,8 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
 	done
 
-# Continuous integration: sources and bench of both releases, the flow to placement, its equivalence, early sign-off,
-# floorplan
+# Continuous integration: sources and bench of releases 1.0 and 1.1, and for releases 1.0 and 1.2 the flow to
+# placement, its equivalence, early sign-off and floorplan
 CI_DIR := build/ci
 FLOORPLAN_CHECK = openroad -exit -no_splash scripts/check_floorplan.tcl
 
@@ -290,6 +292,10 @@ ci: check-tools
 	$(MAKE) place equivalence-place
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/4_place.def --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
+	$(MAKE) release12-place
+	$(RELEASE12_MAKE) equivalence-place
+	signoff run signoff/$(DESIGN)_release12.toml -j 4 --early $(RELEASE12_FLOW)/4_place.def --out $(RELEASE12)/ci/early
+	$(RELEASE12_MAKE) check-floorplan
 
 # The check must pass on the placed block, catch its own planted defects, and fail without its inputs.
 check-floorplan: $(BUILD)/4_place.odb
@@ -515,7 +521,7 @@ handoff: $(HANDOFF)/SHA256SUMS $(PIN_ORDERS_FILE)
 
 $(HANDOFF)/handoff.sum: $(BUILD)/8_final.odb $(BUILD)/8_final.gds FORCE
 	$(call content_sum,$(BUILD)/8_final.odb $(BUILD)/8_final.v $(BUILD)/8_final.gds $(FUNC_SDC) $(SHIFT_SDC_FILE) \
-	  $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/handoff.tcl,$(CELL_LIBS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS))
+	  $(FLOW_LIB) $(BASE_BLOCK_FILES) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/handoff.tcl,$(CELL_LIBS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS))
 
 # $(1) view, $(2) settings of the session
 define run_handoff
@@ -729,5 +735,102 @@ signoff-1.1: eco-signoff-inputs
 	  verdict=$$?; \
 	  tail -n 1 build/signoff/$(DESIGN)_eco1.log; \
 	  $(MAKE) -k eco-checks eco-equivalence; \
+	  own=$$?; \
+	  test $$verdict -eq 0 && test $$own -eq 0
+
+# Release 1.2. The sources of release 1.1 are laid out again from synthesis on a floorplan drawn from the
+# data flow, with spare cells. Its stage scripts are in flow/$(DESIGN)_release12, where the stages that
+# it shares with release 1.0 source that release's files, and its build goes under $(RELEASE12).
+RELEASE12 := build/release12
+RELEASE12_FLOW := $(RELEASE12)/flow
+RELEASE12_MAKE = $(MAKE) BUILD=$(RELEASE12_FLOW) RTL_DIR=$(ECO_SRC)/rtl BLOCK_DIR=flow/$(DESIGN)_release12 \
+  BASE_BLOCK_FILES='$(sort $(wildcard flow/$(DESIGN)/*.tcl))' PIN_ORDERS_FILE=$(RELEASE12_FLOW)/handoff/pin_orders.rst \
+  PIN_ORDERS_DIR=$(RELEASE12)/check/pin_orders CI_DIR=$(RELEASE12)/ci SCAN_DIR=$(RELEASE12)/check/scan \
+  RESET_DIR=$(RELEASE12)/check/reset_x CHECKS_DIR=$(RELEASE12)/checks
+
+# Units, their cell areas and the wires between them, from the synthesized netlist of release 1.2
+UNIT_WIRES_LIBS := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) $(MACRO_LIBS)
+
+.PHONY: unit-wires
+unit-wires: doc/unit_wires.rst
+
+doc/unit_wires.rst: $(RELEASE12_FLOW)/1_synth.v scripts/unit_wires.py
+	python3 scripts/unit_wires.py --netlist $< --liberty $(UNIT_WIRES_LIBS) --lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES)) \
+	  --min-bits 30 --out $@.next > $(RELEASE12)/unit_wires.log
+	{ echo '.. Generated by make unit-wires (scripts/unit_wires.py) from the synthesized netlist of release 1.2'; echo; cat $@.next; } > $@
+	rm $@.next
+
+.PHONY: release12-synth release12-place release12-groute release12-gds release12-handoff release12-picture \
+  release12-equivalence release12-checks release12-timing release12-views release12-signoff-inputs signoff-1.2
+
+release12-synth: eco-sources
+	$(RELEASE12_MAKE) synth
+
+release12-place: eco-sources
+	$(RELEASE12_MAKE) place
+
+release12-groute: eco-sources
+	$(RELEASE12_MAKE) groute
+
+release12-gds: eco-sources
+	$(RELEASE12_MAKE) gds
+
+release12-handoff: release12-gds
+	$(RELEASE12_MAKE) handoff
+
+release12-equivalence: release12-gds
+	$(RELEASE12_MAKE) equivalence-final
+
+# The layout with a shade for each matcher and the spare cells marked
+RELEASE12_PICTURE := doc/layout_release12.png
+
+release12-picture: $(RELEASE12_PICTURE)
+
+$(RELEASE12_PICTURE): $(RELEASE12_FLOW)/8_final.def $(RELEASE12_FLOW)/8_final.v flow/lib/picture.py
+	rm -f $(RELEASE12)/layout.png
+	$(PYTHON_EXE) flow/lib/picture.py --def $(RELEASE12_FLOW)/8_final.def --netlist $(RELEASE12_FLOW)/8_final.v --lef $(LEF_FILES) \
+	  --matcher-slots --mark 'spare_.*' --mark-label 'spare cells' --out $(RELEASE12)/layout.png > $(RELEASE12)/picture.log 2>&1 \
+	  || { tail -20 $(RELEASE12)/picture.log; exit 1; }
+	cat $(RELEASE12)/picture.log
+	test -s $(RELEASE12)/layout.png
+	cp $(RELEASE12)/layout.png $@
+
+# The own checks on the layout of release 1.2, with the rules of its floorplan, and the reset run on its sources
+release12-checks: release12-gds
+	$(RELEASE12_MAKE) checks checks-self-test check-scan check-reset-x
+
+# Slack of release 1.1 and release 1.2 at each corner, with the paths from and to each tag RAM
+RELEASE12_TIMING := $(RELEASE12)/timing
+
+release12-timing: release12-gds eco
+	$(RELEASE12_MAKE) release12-timing-reports
+
+.PHONY: release12-timing-reports
+release12-timing-reports:
+	rm -rf $(RELEASE12_TIMING)
+	$(call report_final_timing,$(ECO_FLOW),slow,$(RELEASE12_TIMING)/release_1.1)
+	$(call report_final_timing,$(ECO_FLOW),fast,$(RELEASE12_TIMING)/release_1.1)
+	$(call report_final_timing,$(RELEASE12_FLOW),slow,$(RELEASE12_TIMING)/release_1.2)
+	$(call report_final_timing,$(RELEASE12_FLOW),fast,$(RELEASE12_TIMING)/release_1.2)
+	cd $(RELEASE12_TIMING) && for corner in slow fast; do \
+	  for check in setup hold tag_rams; do echo "$$corner $$check"; paste release_1.1/$${corner}_$$check.rpt release_1.2/$${corner}_$$check.rpt; done; \
+	done
+
+# Timing views of release 1.2, kept apart from those of the earlier releases
+release12-views: release12-handoff
+	mkdir -p views/1.2
+	cp $(RELEASE12_FLOW)/handoff/lib/$(DESIGN)_*.lib views/1.2/
+
+release12-signoff-inputs: release12-synth release12-gds release12-handoff release12-picture
+
+# Release 1.2 alone
+signoff-1.2: release12-signoff-inputs
+	mkdir -p build/signoff
+	$(call SIGNOFF_RUN,$(DESIGN)_release12); \
+	  verdict=$$?; \
+	  tail -n 1 build/signoff/$(DESIGN)_release12.log; \
+	  $(MAKE) -k release12-checks release12-equivalence; \
 	  own=$$?; \
 	  test $$verdict -eq 0 && test $$own -eq 0

@@ -17,6 +17,8 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=960)
 parser.add_argument("--mark", nargs="+", default=[], help="patterns of instance names drawn as marks over the units")
 parser.add_argument("--mark-label", default="marked cells")
+parser.add_argument("--congestion", help="global-route congestion report, whose overflowing gcells are drawn over the units")
+parser.add_argument("--matcher-slots", action="store_true", help="a shade for each matcher")
 arguments = parser.parse_args()
 
 
@@ -50,6 +52,11 @@ UNITS = [
     ("clock trees", 0x404040, []),
     ("other cells", 0xbdbdbd, []),
 ]
+if arguments.matcher_slots:
+    slot_shades = [0xff7f0e, 0xffc890, 0x9c4a00, 0xe05a00]
+    index = [name for name, _colour, _patterns in UNITS].index("matchers")
+    UNITS[index:index + 1] = [(f"matcher {slot}", shade, [rf"u_analysis\.g_slot\[{slot}\]\.u_matcher\."])
+                              for slot, shade in enumerate(slot_shades)]
 CLOCK_UNIT = len(UNITS) - 2
 UNTRACED_UNIT = len(UNITS) - 1
 unit_patterns = [(index, re.compile(pattern)) for index, (_, _, patterns) in enumerate(UNITS) for pattern in patterns]
@@ -161,6 +168,8 @@ for name, (master, *_rest) in components.items():
     if filler_master.match(master):
         continue
     unit = unit_of(name)
+    if unit is None and name.startswith("spare_"):
+        unit = UNTRACED_UNIT
     if unit is None and clock_cell.search(name):
         unit = CLOCK_UNIT
     if unit is None and not generated_name.match(name):
@@ -253,6 +262,21 @@ for pattern in mark_patterns:
     if not marked[pattern.pattern]:
         fail(f"no instance matches the mark {pattern.pattern}")
 
+# Overflowing gcells of global routing, each as a square of 1.6 um at least
+congestion_layer = layout.layer(121, 0)
+overflowing = 0
+if arguments.congestion:
+    report = read_text(arguments.congestion)
+    for found in re.finditer(r"comment: capacity:\d+ usage:\d+ congestion:\d+\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)",
+                             report):
+        x1, y1, x2, y2 = (float(value) for value in found.groups())
+        centre_x, centre_y = (x1 + x2) / 2, (y1 + y2) / 2
+        half = max(0.8, (x2 - x1) / 2)
+        top.shapes(congestion_layer).insert(box(centre_x - half, centre_y - half, centre_x + half, centre_y + half))
+        overflowing += 1
+    if overflowing != report.count("violation type:"):
+        fail(f"read {overflowing} of {report.count('violation type:')} gcells in {arguments.congestion}")
+
 # Macros, named by what they hold
 macro_names = [
     (r"u_front\.g_lane\[(\d)\]\.u_deskew\.", "deskew {}"),
@@ -343,6 +367,8 @@ entries = [(unit_layers[index], name) for index, (name, _colour, _patterns) in e
 entries += [(macro_layer, "SRAM macro"), (pin_layer, "pin rows"), (clock_pin_layer, "core_clk pin")]
 if mark_patterns:
     entries.append((mark_layer, arguments.mark_label))
+if arguments.congestion:
+    entries.append((congestion_layer, "overflowing gcell"))
 left, right = die[0] - 8.0, die[2] + 8.0
 x, y = left, below - 8.0
 for layer, name in entries:
@@ -376,6 +402,8 @@ for index, (_name, colour, _patterns) in enumerate(UNITS):
 show(outline_layer, 0xffffff, 0x000000, dither=1, width=2)
 if mark_patterns:
     show(mark_layer, 0xff0000, 0x000000, width=2)
+if arguments.congestion:
+    show(congestion_layer, 0x000000, 0x000000, width=1)
 show(macro_layer, 0xffffff, 0x000000, dither=0, width=2)
 show(pin_layer, 0x000000, 0x000000)
 show(clock_pin_layer, 0xd00000, 0xd00000)
@@ -455,3 +483,5 @@ for index, (name, _colour, _patterns) in enumerate(UNITS):
     print(f"  {name:24s} {cell_counts[index]:6d}")
 for pattern, count in marked.items():
     print(f"  marked {pattern}: {count}")
+if arguments.congestion:
+    print(f"  overflowing gcells: {overflowing}")
