@@ -838,6 +838,219 @@ load. Chain 2 of the scan ends at a count bit of lane 2, so ``scan_out[2]``
 leaves a few picoseconds later, and release 1.1 has timing views of its own.
 Its abstract and pin list equal those of release 1.0.
 
+Release 1.2
+===========
+
+Release 1.2 lays out the sources of release 1.1 again, from synthesis, on a
+floorplan drawn from the wires between the units, and adds spare cells for
+metal-only fixes. Its function, pins, pin orders and outline are those of
+releases 1.0 and 1.1, so it drops into the chip in place of either. The two
+earlier releases still build as before. The stage scripts of release 1.2 are
+in ``flow/mapusa_htg_release12``, where the stages that it shares with
+release 1.0 source that release's files, and its build goes to
+``build/release12``.
+
+Units and their wires
+---------------------
+
+The table below comes from ``scripts/unit_wires.py`` on the synthesized
+netlist of release 1.2 (``make unit-wires`` writes ``doc/unit_wires.rst``,
+which lists every connection of 30 bits or more). A register belongs to the
+unit that its name gives, and a gate to the unit whose registers and RAM pins
+it feeds most. A wire is one register or RAM output bit that reaches a
+register or RAM input of another unit, through any number of gates.
+
+======================== ========= ============ ==========
+Unit                     Cells     Cell area    RAM area
+                                   (um2)        (um2)
+======================== ========= ============ ==========
+Lane receive (each)      about     394          none
+                         1,980
+Lane deskew (each)       about 310 38           234
+Release controller       2,372     348          none
+Row buffer and output    2,745     565          none
+Matcher (each)           about     820          351
+                         6,230
+Histogram copy (each)    about     147          281
+                         1,160
+Histogram input (each)   about 630 98           none
+Scan engine (each)       about     440          none
+                         3,060
+Trigger                  4,637     641          none
+Register ring            3,708     638          none
+All                      72,619    10,594       5,712
+======================== ========= ============ ==========
+
+The widest flows are these, in bits:
+
+* each matcher takes 102 from the row buffer, sends 39 to the input of every
+  histogram and 128 of counters to the register ring, and has 74 to its own
+  tag RAM;
+* each histogram copy sends 133 to its scan engine, and each scan engine 122
+  to the trigger and 108 to the register ring;
+* the register ring sends 424 to the trigger and 81 to every copy;
+* each lane sends 67 from its pins to its receive path and 69 into its
+  deskew RAM, and each deskew RAM 64 to the row buffer.
+
+A matcher has only 74 wires to its tag RAM against 297 to the other units.
+With the tag RAMs in one group at the centre, as in release 1.0, global
+placement drew the four matchers, 3,300 um2 of cells, to where room was free
+at the east end, 96 to 167 um from their RAMs (median distance of their
+registers from the RAM's pin edge). Release 1.2 therefore gives each matcher
+a region of its own at its RAM's pins, and makes room for the regions by
+moving the third histogram cluster to the east end. The lanes' receive paths
+had drifted too, lane 1's to 50 um west of its pins in release 1.0 and to
+100 um in the first floorplans of 1.2, where the register ring and the
+trigger took the room under its pins, so each lane also gets a region under
+its pins.
+
+Floorplan
+---------
+
+From west to east along the south edge the block holds the clusters of
+histograms 2 and 0, at 0.1W and 0.3W as in release 1.0, the row of tag RAMs,
+and the cluster of histogram 1 at the east end. The clusters are built as in
+release 1.0, each 67.4 um wide with its copies in two facing pairs. Copy s
+takes its values from matcher s, so in each cluster the copy of the nearest
+matcher sits at the end next to the tag row.
+
+=================== ===================== ===================== ============================
+RAMs                x (um)                y (um)                Pins
+=================== ===================== ===================== ============================
+Histogram 2         1.4 to 68.9           1.4 to 35.0           into the two channels
+Histogram 0         71.8 to 139.2         1.4 to 35.0           into the two channels
+Tag 0, tag 1        143.5, 178.8          15.4 to 57.4          east
+Tag 2, tag 3        236.8, 272.1          15.4 to 57.4          west
+Histogram 1         282.7 to 350.1        1.4 to 35.0           into the two channels
+Deskew, lanes 0, 1  14.1, 120.1           59.1 to 87.1          east (towards the lane)
+Deskew, lane 2      293.3                 59.1 to 87.1          east (towards lane 3's RAM)
+Deskew, lane 3      329.1                 59.1 to 87.1          west (towards the lane)
+=================== ===================== ===================== ============================
+
+The tag row stands in the 143 um between the clusters. Its RAMs stand 14 um above
+the core edge, which leaves a band under the row for the output stage by the
+record pins. Tags 0 and 1 face east and tags 2 and 3 face west, so that each
+RAM has a channel of 23.7 um at its pins, clear of the keep-outs, and the two
+inner ones share a double channel of 49.6 um between their RAMs in the
+middle. During global placement each
+matcher is held in a region made of its channel and its RAM's column, from
+the bottom of the RAM upwards, until the region holds twice the matcher's
+cell area (a density of 50%, near the 45% to 55% that the block reaches after
+placement). The regions reach 78.6 to 80.5 um. Each lane's receive path and
+elastic buffer take a band 60 um wide under its pins, from the north edge
+down to 81.5 to 83.7 um, sized the same way. The regions are taken away
+before repair and legalization, so that buffers and the tree may use any
+site. With them the median distance of each matcher's registers from its
+RAM's pin edge fell from 134 to 168 um in release 1.0 to 32 to 33 um, and
+that of each lane's front registers from its pin row is 22 to 27 um.
+
+A deskew RAM stands outboard of its lane, in a column that no other RAM
+uses, since a RAM above a RAM leaves the wires across that column only M6
+(see the global-route record of release 1.0), and never within the tag row's
+span. The middle of the block carries the matchers' wires to the register
+ring and to the western clusters, and a deskew RAM there blocks M2 and M4 in
+the band that they use. Lanes 0 and 1 take the nearest free column to their
+west, and lanes 2 and 3 the two channels of the east cluster, lane 2's RAM
+73 um east of its pins. That RAM faces lane 3's RAM across the channel
+between them, where the logic of both sits, since facing its own lane it
+turned its pins away from its cells. Lane 2's write data (69 bits) and read
+data (64 bits) run about 73 um further than in release 1.0, on core_clk
+paths whose slack the run record gives.
+
+=============================== ========== ========== ============= ============
+Area after placement            Core       RAMs with  Cells and     Density
+                                (um2)      a 1.08 um  taps (um2)
+                                           keep-out
+                                           (um2)
+=============================== ========== ========== ============= ============
+West, histograms 2 and 0        13,786     3,644      4,593         45.3%
+Middle, tag row and matchers    13,605     1,858      6,137         52.2%
+East, histogram 1               6,704      2,139      1,824         40.0%
+=============================== ========== ========== ============= ============
+
+The figures come from the placed database of run N13 (see the run record of
+the release 1.2 floorplans). With the 2.16 um keep-out at each pin edge the
+densities rise by about one point.
+
+The core_clk tree keeps the trunk of release 1.0 along the strip, and each
+RAM gets its own leaf buffer at its clock pins, found by name. Counted along x
+and y from the core_clk pin at mid-south, the farthest RAM clock pins are
+those of the deskew RAMs of lanes 0 and 3, about 226 um away at each end,
+against about 217 um in release 1.0, and the histogram RAMs at the two ends
+stand about 184 um away. The tree is therefore balanced east to west as
+before, with about 9 um more to each far end, and its insertion should stay
+within a few picoseconds of release 1.0's 297 ps at SS, against the limit of
+350 ps. The tag RAMs now spread over 137 um instead of 61, on four columns
+of the trunk instead of two. The lane trees stay local to their lanes, and
+the deskew RAMs are clocked by core_clk. The power grid is the same script,
+with a macro grid over every RAM found by its master. The east cluster's
+span now holds four histogram RAMs and the deskew RAMs of lanes 2 and 3, 8.0
+mW, against 7.2 mW for a western cluster with one deskew RAM in release 1.0,
+so its static drop may rise by about a tenth, to about 1.6% against the
+limit of 2.5%. The tag RAMs stand further apart than before. Each of these
+is measured on the routed block (see the run record of release 1.2).
+
+Spare cells
+-----------
+
+Release 1.2 carries 840 spare gates and flops, 1.06% of the 78,900 logic
+cells that placement leaves (1.16% of the 72,600 of synthesis), in 40
+islands on a grid of 8 by 5 over the core, one island every 43.6 um along
+the block and 19.5 um across it. An island that falls on a RAM's keep-out
+moves along its row to the nearest place where all of it stands clear of
+every keep-out. Every point of the core lies within 44 um (Manhattan) of an
+island. Each island holds 21 spare cells and its tie cell, all RVT:
+
+=============================== ====== =============================================
+Cells                           Count  For
+=============================== ====== =============================================
+INVx2, BUFx2                    2, 1   polarity and a stage of delay
+NAND2x1, NOR2x1                 2, 2   any small function
+AOI21x1, OAI21x1                1 each a gated enable or a set and clear
+AND2x2, OR2x2                   1, 1   enables
+AOI22x1, OAI22x1, AO22x1        1 each a two-way select (AO22 with an inverter is
+                                       the multiplexer, which the kit lacks)
+AND4x1, AND5x1, NAND3x1, OA31x2 1 each the gates of release 1.1's fix
+XOR2x1                          1      a counter bit or a compare
+SDFHx1                          2      a register in any clock domain
+TIELOx1                         1      the island's tie
+=============================== ====== =============================================
+
+Every input of a spare cell, the flops' clock, data, scan input and scan
+enable among them, is tied to the island's TIELO output, and no output is
+connected. The cells are dont_touch, so no repair resizes or removes them,
+and they are placed after global placement and legalized with the rest. The
+spare flops are on no scan chain and no clock tree.
+
+A metal-only fix connects a spare gate by cutting its inputs off the tie net
+and wiring them, and its output, to the nets of the fix. The tie, the spare
+and every base layer stay, and only the metal of the touched nets changes.
+A spare flop joins its domain's clock by taking its clock pin off the tie net
+and onto the nearest leaf net of that domain's tree that no clock gate
+drives, since behind a gate the flop would be clocked only while the gate is
+enabled. The islands in the north band sit about 21 um from each lane's pin
+centre, and those on the west edge by the register ring. That adds one sink,
+about 0.6 fF and the wire to the leaf, often 10 to 20 um, to a leaf that
+drives 16 or so flops. The shift in that leaf's arrival must be measured
+after the fix, and is expected to be a few picoseconds, inside the skew
+limit. A spare flop joins a scan chain in its domain between two
+neighbouring flops: the previous flop's output moves to the spare's scan
+input, the spare's output goes to the next flop's scan input, and its scan
+enable moves off the tie net onto the scan_en net, without which it would
+load its data input while shifting. The chain grows by one flop and the
+patterns are generated again. The new shift paths need their hold checked,
+for which the island's buffer can serve. A spare flop that stays off the
+chains is not tested by scan.
+
+The fix that the open list holds, counting the rows that the two-error form
+displaces, needs about three flops and six gates beside each lane's receive
+logic (a flag set when a kept block precedes the marker, its two-stage
+synchronizer into core_clk) and a few gates at the loss counters of the
+release controller. The two islands of each lane's column in the north band
+hold four flops and 38 gates, and the islands around the centre serve the
+counters. A repeat of release 1.1's fix needs two AND5 gates a lane, so it
+takes two islands.
+
 Protocol models
 ===============
 
