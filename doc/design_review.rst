@@ -152,4 +152,52 @@ The window model under the 1.1 rule found two cases that the rule does not
 cover, a false marker one block early on the lane that opens the window when
 the window has no block to spare, and three errors on one lane in two marker
 periods. The first is absorbed by the RTL's spare block of window at 48
-blocks of skew. Neither has a bench test, and both stay open.
+blocks of skew, which the align run now checks on both releases, as a damaged
+fill and in the two-error form. The second lies outside the errors that
+release 1.1 is specified to survive. The align run checks its outcome on both
+releases: alignment is lost once, the lost records are counted, and the lanes
+realign at the next markers.
+
+Release 1.2 floorplan
+---------------------
+
+A reviewer who had no part in the floorplan of release 1.2 was given the
+specification with its section on release 1.2 and asked to break the
+derivation: the area by region, the wires of the matchers and histograms, the
+clock trees across the new RAM places, the static drop at the moved RAMs and
+the spare cells.
+
+==== ======================================= ========== ============================================ ==============================
+#    Failing case                            Severity   Fix                                          Covered by
+==== ======================================= ========== ============================================ ==============================
+L1   The insertion argument counted only x:  medium     Distances counted along x and y; lane 0's    ``make check-clocks`` on the
+     the farthest RAM clock pins are the                RAM moved outboard, so both far ends stand   1.2 layout (core_clk 304.2 ps
+     deskew RAMs of lanes 0 and 3, 207 and              about 226 um away, against 217 um in 1.0     at SS, limit 350) and the
+     240 um from the core_clk pin, not the                                                           sign-off's clocks check
+     end clusters, and the tree was lopsided
+L2   A spare flop joined to a chain through  medium     Its scan enable moves onto scan_en as well,  specification text; no spare
+     its scan input alone loads its data                and it takes a leaf that no clock gate       is used yet
+     input while shifting, since its scan               drives
+     enable stays tied low
+L3   Lanes 0 and 1's deskew RAMs faced away  low        Every deskew RAM outboard of its lane;       floorplan check (RAM pin edge
+     from their lanes                                   lane 2's, 73 um from its lane, faces lane    faces its cells), run N13
+                                                        3's RAM where the cells of both sit
+L4   Lane 2's read data cannot have 700 ps   low        The text gives the slack from the timing     ``make release12-timing``
+     to spare: the RAM's clock to data takes            report
+     240 ps
+L5   The east cluster carries two deskew     low        The estimate says about 1.6%, to be          sign-off's ir check on the
+     RAMs, 8.0 mW against 7.2 mW, so it is              measured                                     1.2 layout
+     denser than a western cluster of 1.0
+L6   Three spare islands landed in gaps of   low        An island moves to the nearest place where   floorplan check (every island's
+     0.08 and 0.74 um between keep-outs                 all of it stands clear of every keep-out     full mix, reach 43.7 um)
+L7   Two islands hold 34 gates, not 36, and  low        Two gates more in each island (AOI21, OAI21) specification text
+     one island cannot repeat release 1.1's             and the text corrected: two islands a lane
+     fix of a lane, which needs two AND5
+L8   The area table took 1.08 um keep-outs   low        The table states its keep-out              specification text
+     on every edge
+==== ======================================= ========== ============================================ ==============================
+
+The reviewer found that the matcher regions hold their cells at 44 to 50%,
+that no RAM or keep-out overlaps another, and that the bands left beside the
+regions hold the row buffer, release controller, trigger and lane 2's front
+at about 44%.

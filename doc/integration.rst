@@ -306,6 +306,17 @@ of lane 2 that the new gates load. The clock and port tables below are those
 of release 1.0. The ECO changes no clock tree and no port path but that of
 ``scan_out[2]``.
 
+Release 1.2 is built by ``make release12-handoff`` into
+``build/release12/flow/handoff`` with the same files. It is the design of
+release 1.1 laid out again, so its function is 1.1's, and its abstract, pin
+list and pin orders equal release 1.0's: its sign-off configuration compares
+them with the files in ``views/`` and ``doc/pin_orders.rst``, and it drops
+into the chip in place of either earlier release. Its timing views are kept
+in ``views/1.2/``, since every port path has new trees and wires. The clock
+arrivals of its layout differ from the tables below, which are release
+1.0's. Release 1.2 carries 840 spare gates and flops for metal-only fixes,
+which are tied off and change no function.
+
 The kit's memories have typical timing views only and no layout. Several
 figures rest on them and are estimates:
 

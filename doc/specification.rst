@@ -1371,9 +1371,24 @@ within two marker periods. The lane keeps a damaged fill and so runs a row
 ahead, it then misses its marker (more than 4 wrong bits), and a damaged fill
 lands where its next marker is due, one kept block before the real marker.
 That kept block makes the real marker new to the lane, so it opens a window
-of its own. Neither case has a bench test yet. The second lies outside the
-errors that release 1.1 is specified to survive (one error per lane between
-two marker positions, or the two-error form), and it stays open.
+of its own. The second lies outside the errors that release 1.1 is specified
+to survive (one error per lane between two marker positions, or the
+two-error form).
+
+The align run checks both cases on every release. With lane 0's marker 48
+blocks ahead of lane 1's, a damaged fill where lane 0's marker is due, and
+then the two-error form on lane 0, keep alignment: no alignment counter
+moves, lane 0's first block after its marker is spoiled, and in the
+two-error form BAD_HEADERS_0 grows by one and lane 0's rows are one row late
+up to its marker, whose last data block is lost. Release 1.0 gives the same,
+because a later marker in an open window replaces the first at the same
+address. With three errors on lane 1, the last lane at 48 blocks (a damaged
+fill kept 600 positions before its marker, that marker with five wrong bits,
+and a damaged fill where the next marker is due), the first marker's check
+fails and alignment is kept, lane 1 then runs a row late, and at the second
+marker alignment is lost once. LOST_RECORDS then grows by eight records for
+each row lost at the port and by two more for lane 1's extra block, and the
+lanes realign at the next markers.
 
 The RTL's release stops on its row credits alone, which the release model now
 checks with 2 credits against the RTL's 4. The alignment model measures the
@@ -1418,7 +1433,11 @@ resets          core_clk stopped while the lanes send 8, 9 and 70 blocks (the
                 first cycle after each, then core_clk stopped for 36 ns and for
                 132 ns while all four lanes send at full rate (every lane loses
                 16 and 64 blocks; each lane's rows, the flags, the counters and
-                the realignment at the next markers)
+                the realignment at the next markers), and before those a 36 ns
+                stop while lanes 0 and 2 send and lanes 1 and 3 wait at 48
+                blocks of skew (only lanes 0 and 2 overflow and run 16 rows
+                ahead; at the next markers the check fails once, the block
+                realigns and LOST_RECORDS grows by 64)
 reset_random    all resets together from a random start, at every phase of a
                 crossing
 align           48 blocks of skew at opposite ppm at several clock phases, 52
@@ -1427,7 +1446,10 @@ align           48 blocks of skew at opposite ppm at several clock phases, 52
                 damaged (model counterexample 5, loss of alignment in release
                 1.0). In release 1.1 the damaged fill costs nothing, and the
                 two-error form is added: a damaged fill six rows before the
-                last lane's marker, then a bad header on its last data block
+                last lane's marker, then a bad header on its last data block.
+                On every release, the same false markers one block early on
+                the lane that opens the window at 48 blocks, and three errors
+                on the last lane within two marker periods
 errors          bad headers on data, fill and marker blocks, markers within 4
                 bits, a fill with a bad header before a due marker, a marker
                 lost while aligned, and due markers with 1 to 5 wrong bits in

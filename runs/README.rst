@@ -34,6 +34,13 @@ G7     04bbddd+     groute    +20.3      0              +15.0       28          
 F13    1382d45      final     +28.4      0              +12.7       80          0            34,096
 G3T    1382d45+     final     +38.1      0              +13.9       98          0            34,096
 E1     825e868      eco       +28.4      0              +12.7       --          0            34,096
+N1     88bb7a1+     groute    +20.5      0              --          68          --           34,096
+N2     88bb7a1+     groute    --         --             --          471         --           34,096
+N3     88bb7a1+     groute    +27.5      0              --          42          --           34,096
+N9     88bb7a1+     groute    +39.3      0              --          41          --           34,096
+N10    88bb7a1+     groute    +20.1      0              --          46          --           34,096
+N13    88bb7a1+     groute    +19.1      0              +15.0       75          --           34,096
+N13    88bb7a1+     final     +24.3      0              +14.9       75          0            34,096
 =====  ===========  ========  =========  =============  ==========  ==========  ===========  ======================
 
 A commit with + ran with later uncommitted changes of the flow; with - it ran
@@ -41,7 +48,9 @@ the RTL of the commit before. WNS and TNS are core_clk's, the only clock that
 was ever short: the lane clocks keep over 600 ps and ring_clk over 3 ns.
 G3 to G7 are global-route trials on F12's trees, and G3T is G3 on the trees
 of F13. E1 is release 1.1, the ECO on F13's final database, whose incremental
-global route reports no overflow count.
+global route reports no overflow count. N1 to N13 are the floorplans of
+release 1.2 (overflow after the repair on global routes, hold where the stage
+reports it), and N13 is the one kept.
 
 =====================================  =====================================
 Record                                 Decided
@@ -68,4 +77,5 @@ Record                                 Decided
 020-release-signoff.rst                the release's whole sign-off, SIGNOFF PASS
 021-repeated-marker-rule.rst           rule of 1.1, window model, bench cases
 022-release-1.1-eco.rst                the ECO of release 1.1 and both sign-offs
+023-release-1.2-floorplans.rst         floorplan of release 1.2, N13 kept
 =====================================  =====================================
