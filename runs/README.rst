@@ -41,6 +41,7 @@ N9     88bb7a1+     groute    +39.3      0              --          41          
 N10    88bb7a1+     groute    +20.1      0              --          46          --           34,096
 N13    88bb7a1+     groute    +19.1      0              +15.0       75          --           34,096
 N13    88bb7a1+     final     +24.3      0              +14.9       75          0            34,096
+N14    9e0b1ff      signoff   +31.2      0              +14.8       75          0            34,096
 =====  ===========  ========  =========  =============  ==========  ==========  ===========  ======================
 
 A commit with + ran with later uncommitted changes of the flow; with - it ran
@@ -50,7 +51,8 @@ G3 to G7 are global-route trials on F12's trees, and G3T is G3 on the trees
 of F13. E1 is release 1.1, the ECO on F13's final database, whose incremental
 global route reports no overflow count. N1 to N13 are the floorplans of
 release 1.2 (overflow after the repair on global routes, hold where the stage
-reports it), and N13 is the one kept.
+reports it), and N13 is the one kept. N14 is the sign-off of release 1.2 from
+a clean checkout, whose layout equals N13's, with sign-off's figures.
 
 =====================================  =====================================
 Record                                 Decided
@@ -78,4 +80,5 @@ Record                                 Decided
 021-repeated-marker-rule.rst           rule of 1.1, window model, bench cases
 022-release-1.1-eco.rst                the ECO of release 1.1 and both sign-offs
 023-release-1.2-floorplans.rst         floorplan of release 1.2, N13 kept
+024-release-1.2.rst                    release 1.2 against 1.1, its sign-off
 =====================================  =====================================

@@ -10,25 +10,77 @@ engine watches the histograms and drives an 8-bit trigger vector, and a
 block is built flat in ASAP7 as `mapusa_htg`, with three histograms and 20
 SRAM macros.
 
-![Layout of run F13: RAMs, cells by unit and pin rows](doc/layout.png)
+![Layout of release 1.2, run N14: RAMs, cells by unit, spare cells and pin rows](doc/layout_release12.png)
 
-The picture shows the routed block of run F13 (351.54 x 100.44 um), drawn
-from its final DEF by `flow/lib/picture.py` with `make picture`. The 20 RAMs
-are outlined and named. Each lane's deskew RAM sits under its pins on the
-north edge, the matchers' four tag RAMs stand in a row at the centre, and the
-twelve histogram RAMs lie along the south edge (H0 C1 is copy 1 of
-histogram 0), with histogram 2 at the west end, histogram 0 west of the
-centre and histogram 1 east of it. The standard cells are coloured by the
-unit they belong to, taken from the instance names of the netlist. A gate
-that synthesis named afresh takes the unit of the named cells it connects to.
-The bars outside the outline are the pin rows: 68 pins for each lane on the
-north edge, the record stream with core_clk in its middle, the triggers and
-the scan pins at mid-south, the ring's input on the west edge and its output
-on the east edge. The south-east end, which holds no histogram RAM, is filled
-by the matchers' logic, and the front ends of lanes 0 and 1 spread west of
-their pins. The pin order of every edge is in `doc/pin_orders.rst`.
+The picture shows release 1.2 as run N14 built it from commit 9e0b1ff
+(351.54 x 100.44 um), drawn from its final DEF by `flow/lib/picture.py` with
+`make release12-picture`. The 20 RAMs are outlined and named (H0 C1 is copy 1
+of histogram 0). The twelve histogram RAMs stand along the south edge in
+three clusters, histograms 2 and 0 at the west end and histogram 1 at the
+east end. Between them the four tag RAMs stand in a row, each matcher's
+logic (one shade of orange each) in the channel at its RAM's pins, with the
+output stage along the record pins below them. Each lane's front sits under
+its pins on the north edge, and each deskew RAM stands outboard of its lane.
+The standard cells are coloured by the unit they belong to, taken from the
+instance names of the netlist; a gate that synthesis named afresh takes the
+unit of the named cells it connects to. The red squares mark the 840 spare
+cells and their 40 tie cells, in 40 islands. The bars outside the outline are the pin rows: 68
+pins for each lane on the north edge, the record stream with core_clk in its
+middle, the triggers and the scan pins at mid-south, the ring's input on the
+west edge and its output on the east edge. The pin order of every edge is in
+`doc/pin_orders.rst`. Releases 1.0 and 1.1 have the floorplan of
+`doc/layout.png` (run F13).
 
 ## Status
+
+**Release 1.2** is the block of commit 9e0b1ff, signed off by run N14. It is
+the design of release 1.1, whose sources it takes (the locked RTL with
+`eco/release-1.1.patch`), laid out again from synthesis on a floorplan drawn
+from the wires between the units, with 840 spare cells for metal-only fixes.
+Its function, pins, pin orders and outline are those of releases 1.0 and 1.1,
+so it drops into the chip in place of either, and its abstract, pin list and
+pin orders equal release 1.0's. Its timing views are in `views/1.2`. The
+floorplan is derived in the specification's section Release 1.2 and was
+judged at global route in thirteen runs (`runs/023-release-1.2-floorplans.rst`).
+Each matcher now sits at its tag RAM's pins (its registers a median 32 to 33
+um from them, against 134 to 168 um in release 1.0) and each lane's front
+under its pins, and the third histogram cluster moved to the east end.
+What it gained and cost against release 1.1 is in
+`runs/024-release-1.2.rst`: the tag RAM paths gained up to 39 ps, core_clk
+skew rose from 55.8 to 69.2 ps (sign-off's figure), and the wires grew by
+13%. Its global route still ends with overflow (107 / 75 edges against 101 /
+80), so the goal of none is not met (see Open).
+
+`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=3` on a fresh clone of
+9e0b1ff (run N14) rebuilt release 1.0 from the RTL to GDS, applied the patch,
+ran the ECO of release 1.1, laid out release 1.2, wrote the views and
+pictures of each and ran the three sign-offs side by side:
+
+    SIGNOFF PASS mapusa_htg_release12: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mapusa_htg: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Both runs took 108 minutes. The project's own checks of the three releases
+that the target runs after them (`make own-checks`, `make eco-checks`,
+`make eco-equivalence`, `make release12-checks`, `make release12-equivalence`)
+all passed, and the whole target took 176 minutes. Its exit status was 2,
+because the run of release 1.1 had stopped, as the next paragraph says. The
+figures of both runs are recorded in `runs/signoff.csv`, and
+`signoff/pending` is empty.
+
+Release 1.1's run in that target stopped with no verdict: the machine ran
+out of memory while a CI run went on beside the three sign-offs, and the
+kernel stopped it (`runs/024-release-1.2.rst`). It was run again alone in
+the same clone, with `--record`:
+
+    SIGNOFF PASS mapusa_htg_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+Its own checks had passed in the target.
+
+Sign-off's release mode ran on release 1.2 on a fresh clone of its own. Its
+first run started before the record rows were committed and failed only its
+record check. Run again on 6fc6354, which commits them:
+
+    SIGNOFF PASS mapusa_htg_release12: 30 passed; not applicable: frozen, antenna, levels, faults
 
 **Release 1.1** is the block of commit 825e868, signed off by run E1. It is
 release 1.0 with one fix, made as a functional ECO on release 1.0's routed
@@ -53,78 +105,85 @@ side by side, which ended after 82 and 86 minutes:
 
 The project's own checks of both releases that the target runs after them
 (`make own-checks`, `make eco-checks`, `make eco-equivalence`) passed as
-well, and the whole target took 122 minutes. The figures of both runs are
-recorded in `runs/signoff.csv`, and `signoff/pending` is empty. The commits after 825e868
-add only the runs' records and text in the documents and this README.
-Sign-off's release mode (`signoff run --release`) was not run on either
-configuration (see Open).
+well, and the whole target took 122 minutes. Since then the bench has gained
+three cases, which move the transmitter's fault injection from the patch into
+the base bench; the patch's RTL part is unchanged, and so are release 1.1's
+layout and views.
 
 **Release 1.0** stays the block of commit d696406, signed off by run F13
 (`runs/020-release-signoff.rst`). Its RTL, layout stage scripts,
-configuration and views are unchanged, make rebuilds the same layout, and run
-E1 signed its configuration off again at 825e868 with the same figures, after
-the bench gained a core_clk stop in full traffic. Its sources are the locked `rtl/` and `macros/`.
+configuration and views are unchanged, make rebuilds the same layout, and runs
+E1 (825e868) and N14 (9e0b1ff) signed its configuration off again with the
+same figures, after the bench gained its later cases. Its sources are the
+locked `rtl/` and `macros/`.
 
-The exit criteria of both releases, as measured by run E1 (release 1.0's
-figures equal F13's):
+The exit criteria of the three releases, as measured by runs N14 (releases
+1.0 and 1.2) and E1 (release 1.1); the bench figures are the same in all
+three:
 
 * The bench runs lossless at full rate with 48 blocks of skew and a
   different ppm offset on each lane, within +/-200 ppm (`+test=workload`):
   4.000 records per core cycle, 0 records lost, 0 losses counted.
 * The measured scan revisit interval is 2,042.2 ns at full load (at most
   2,057.2 ns over all runs), within 2,500 ns.
-* The Gray bus report from routed parasitics is `runs/gray-buses-E1.txt`
-  for release 1.1 and `runs/gray-buses-F13.txt` for release 1.0.
-* The hand-off views are built by `make handoff` and `make eco-handoff` in
-  the same target (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per
-  corner, both SDCs, pin list and pin orders). The abstract, the timing views
-  and the pin list are kept in `views/`, with the timing views of 1.1 in
-  `views/1.1`, and each sign-off's rebuilt check found them equal to the new
-  ones; 1.1's abstract, pin list and pin orders equal 1.0's.
+* The Gray bus report from routed parasitics is `runs/gray-buses-N14.txt`
+  for release 1.2, `runs/gray-buses-E1.txt` for release 1.1 and
+  `runs/gray-buses-F13.txt` for release 1.0.
+* The hand-off views are built by `make handoff`, `make eco-handoff` and
+  `make release12-handoff` in the same target (GDS, LEF, Liberty at SS, TT
+  and FF, netlist, SPEF per corner, both SDCs, pin list and pin orders). The
+  abstract, the timing views and the pin list are kept in `views/`, with the
+  timing views of 1.1 and 1.2 in `views/1.1` and `views/1.2`, and each
+  sign-off's rebuilt check found them equal to the new ones; the abstract,
+  pin list and pin orders of 1.1 and 1.2 equal 1.0's.
   `doc/integration.rst` lists the views for chip integration.
 
 The outline is fixed at 351.54 x 100.44 um (35,309 um2), derived in the
 specification's Floorplan section from 52% starting utilization on the frozen
-RTL (commit 44e1334). The RTL of release 1.0 is unchanged since, and release
-1.1 changes it only through its patch.
+RTL (commit 44e1334). The RTL of release 1.0 is unchanged since, and releases
+1.1 and 1.2 change it only through the patch.
 
 ## Targets and results
 
-The figures of release 1.1 come from run E1 (commit 825e868): sign-off items
-from the whole run of `signoff/mapusa_htg_eco1.toml`, the rest from the
-project's own checks on the 1.1 layout in the same `make signoff`. Release
-1.0's column gives run F13 (commit d696406), whose figures run E1 repeated
-for the 1.0 configuration.
+The figures of release 1.2 come from run N14 (commit 9e0b1ff): sign-off items
+from the whole run of `signoff/mapusa_htg_release12.toml`, the rest from the
+project's own checks on the 1.2 layout in the same `make signoff`. Those of
+release 1.1 come from run E1 (commit 825e868). Release 1.0's figures (run F13,
+whose sign-off figures run N14 repeated) equal 1.1's but for its size, 72,610
+logic cells, and its worst rx_clk skew, 56.4 ps.
 
-| Target (specification) | Limit | Release 1.1 (E1) | Release 1.0 (F13) | Source |
+| Target (specification) | Limit | Release 1.2 (N14) | Release 1.1 (E1) | Source |
 |---|---|---|---|---|
-| Setup, SS, 5% OCV, both modes | met | least slack +33.9 ps | same | sign-off slack |
-| Hold, SS, TT and FF, both modes | met | least slack +12.1 ps | same | sign-off slack |
-| Lane inputs against rx_clk at the pin | 0.1 to 0.9 ns | met | same | sign-off slack |
-| Record stream, triggers, ring port budgets | 0.38, 0.47, 4.0 ns | met | same | sign-off slack |
+| Setup, SS, 5% OCV, both modes | met | least slack +31.2 ps | +33.9 ps | sign-off slack |
+| Hold, SS, TT and FF, both modes | met | least slack +14.8 ps | +12.1 ps | sign-off slack |
+| Lane inputs against rx_clk at the pin | 0.1 to 0.9 ns | met | met | sign-off slack |
+| Record stream, triggers, ring port budgets | 0.38, 0.47, 4.0 ns | met | met | sign-off slack |
 | Every crossing bounded | 0.6 ns | met, 12 of 12 crossings listed | same | sign-off crossings |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 297.4 / 46.6 ps; 189.8 / 27.7 ps | same | `make check-clocks` |
-| rx_clk insertion and skew, SS, worst lane | 350 ps, 80 ps | 167.7 ps, 56.5 ps | 167.7 ps, 56.4 ps | `make check-clocks` |
-| Clock-pin slew at TT | 60 ps | 28.4 ps | same | sign-off clocks |
-| Gray buses, delay and bit-to-bit skew | 600 ps, 150 ps | 117.9 ps (write2, bit 1), 13.0 ps (read0, bit 2 to bit 0) | same | `make check-gray` (`runs/gray-buses-E1.txt`) |
-| SLVT share of cells | 32% | 7.19% | same | `make check-vt` |
-| Starting utilization | 52% | 51.9% | same | `make check-floorplan` |
+| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 304.2 / 68.1 ps; 196.3 / 44.8 ps | 297.4 / 46.6 ps; 189.8 / 27.7 ps | `make check-clocks` |
+| rx_clk insertion and skew, SS, worst lane | 350 ps, 80 ps | 147.3 ps, 57.4 ps | 167.7 ps, 56.5 ps | `make check-clocks` |
+| Clock-pin slew at TT | 60 ps | 27.5 ps | 28.4 ps | sign-off clocks |
+| Gray buses, delay and bit-to-bit skew | 600 ps, 150 ps | 114.6 ps (write1, bit 1), 17.3 ps (read3, bit 2 to bit 0) | 117.9 ps, 13.0 ps | `make check-gray` (`runs/gray-buses-N14.txt`, `runs/gray-buses-E1.txt`) |
+| SLVT share of cells | 32% | 6.55% | 7.19% | `make check-vt` |
+| Starting utilization | 52% | 51.8% | 51.9% | `make check-floorplan` |
 | Outline | 3.5:1, 35,310 um2 at most | 351.54 x 100.44 um, 35,309 um2 | same | `make check-floorplan`, sign-off goals |
-| Static IR drop per rail | 2.5% | 1.36% VDD, 1.45% VSS | same | sign-off ir |
-| Signal layers M1 to M7, power on M8 and M9 |  | met | same | sign-off routing |
+| Static IR drop per rail | 2.5% | 1.36% VDD, 1.30% VSS | 1.36% VDD, 1.45% VSS | sign-off ir |
+| Signal layers M1 to M7, power on M8 and M9 |  | met | met | sign-off routing |
 | Scan shift at 100 MHz through 8 chains |  | met, chains of 867 (x4), 329, 4,177, 4,177, 4,176 flops | same | sign-off slack (shift) and `make check-scan` |
-| No control output unknown after reset |  | met | same | `make check-reset-x` |
-| Records per core cycle while a backlog drains | at least 4.0 | 4.000 | same | bench `+test=workload` |
-| Records lost at full rate, 48 blocks of skew, per-lane ppm | 0 | 0 | same | bench `+test=workload` |
-| Scan revisit interval at full load | at most 2,500 ns | 2,042.2 ns | same | bench `+test=workload` |
-| Size, as the specification corrected it | 73,000 logic cells planned (1.5 x as the bar) | 72,600 logic cells (synthesis of the patched sources) | 72,610 logic cells | sign-off size |
-| SRAM macros | 20 | 20 | same | sign-off macros |
+| No control output unknown after reset |  | met | met | `make check-reset-x` |
+| Records per core cycle while a backlog drains | at least 4.0 | 4.000 | 4.000 | bench `+test=workload` |
+| Records lost at full rate, 48 blocks of skew, per-lane ppm | 0 | 0 | 0 | bench `+test=workload` |
+| Scan revisit interval at full load | at most 2,500 ns | 2,042.2 ns | 2,042.2 ns | bench `+test=workload` |
+| Size, as the specification corrected it | 73,000 logic cells planned (1.5 x as the bar) | 72,600 logic cells (synthesis of the patched sources) | 72,600 | sign-off size |
+| SRAM macros | 20 | 20 | 20 | sign-off macros |
 | Bench, gate-level bench, mutants, coverage | pass | 12 runs; both netlists from 3 random starts and all ones; mutants 29 of 30 and 20 of 20; lines 99.0%, branches 97.1% | same | sign-off bench, gatesim, mutants, coverage |
 | Equivalence, routing, LVS, DRC | pass | pass, 0 DRC faults beyond a stock block's | same | sign-off equiv, rtl, routing, lvs, drc |
-| Power on the workload, TT |  | 161.5 mW | 161.5 mW | sign-off power |
-| Global-route overflow | 0 | **80 edges**, from 1.0 (the ECO routes incrementally) | **80 edges** | flow's global route |
-| ECO size, from the specification's estimate | 20 cells added, 0 removed, 0 moved, 100 nets rerouted | 20, 0, 0, 90 | -- | sign-off goals |
-| Kept from 1.0: ports, pins, pin order, outline, placement, clock trees | unchanged | 0 changes each | -- | sign-off frozen |
+| Power on the workload, TT |  | 161.7 mW | 161.5 mW | sign-off power |
+| Global-route overflow, first / after repair | 0 | **107 / 75 edges** | **101 / 80 edges**, from 1.0 | flow's global route |
+| Routed wire length |  | 740,950 um | 655,470 um | sign-off |
+| Spare cells | about 1% of logic cells | 840 in 40 islands (1.06% of the 78,900 placed logic cells) | none | `make check-floorplan` |
+| Abstract, pin list and pin orders equal release 1.0's | equal | equal | equal | sign-off rebuilt |
+| ECO size, from the specification's estimate | 20 cells added, 0 removed, 0 moved, 100 nets rerouted | -- | 20, 0, 0, 90 | sign-off goals |
+| Kept from 1.0: ports, pins, pin order, outline, placement, clock trees | unchanged | -- (laid out again) | 0 changes each | sign-off frozen |
 
 The size row needs a word. The plan started from about 50,000 placed
 instances, an estimate of about 14,000 flops and one gate each. The first
@@ -136,7 +195,9 @@ corrected the planned size to 73,000 logic cells in synthesis (section
 Cells). F13 places 86,103 cells, fill, decap and taps aside, after the clock
 trees, repair and hold buffers, and release 1.1 adds its 20 gates (86,123).
 Sign-off sizes 1.1 by the synthesis of its patched sources, which gives 10
-fewer logic cells than that of 1.0; the ECO itself only adds.
+fewer logic cells than that of 1.0; the ECO itself only adds. Release 1.2,
+from the same synthesis, places 88,613 cells, its 840 spare cells and 40 tie
+cells among them.
 
 Figures that rest on the RAMs' typical-only views (their timing, power and so
 IR drop) are estimates. The run records in `runs/` give each run that decided
@@ -144,40 +205,46 @@ something.
 
 ## Open
 
-* Global routing ends with 80 gcell edges over the adjusted capacity (all
-  with free tracks), against the rule of no overflow before detailed routing.
-  Detailed routing is clean. Sixteen placement and floorplan trials found the
-  causes: the band along the top of the tag RAM row, where the histograms'
-  input registers and mappers in the channels between the tag RAMs turn west
-  and meet the lanes' read data on their way to the row buffer, and lane 1's
-  deskew RAM, over which lane 1's own data returns from logic placed west of
-  its pins. The lowest count seen was 28 (a cell-free strip above the tag row
-  and lane 1's logic held before its RAM), but it fails the floorplan check,
-  because slot 2's matcher cells then lie east of its tag RAM, away from its
-  pins. The best count that passes it was 76 (deskew RAMs in free columns, on
-  F12's trees), which rose to 98 on the new trees and was not kept
-  (`runs/015-global-route-zero.rst`).
+* Global routing of release 1.2 ends with 107 gcell edges over the adjusted
+  capacity, 75 after the repair on global routes (all with free tracks),
+  against the goal of none before detailed routing; releases 1.0 and 1.1 end
+  with 101 / 80. Detailed routing is clean in all three. Three floorplans
+  and ten changes on the third were judged at global route
+  (`runs/023-release-1.2-floorplans.rst`). The lowest count, 50 / 42 (N3),
+  left lane 1's front 100 um from its pins and was not kept. What remains is
+  the crowding where the units' regions meet: the trigger, the register ring
+  and the release controller take the gaps between the lanes' bands, the
+  matchers' regions and the output stage, and their wires to every unit
+  cross those gaps. Regions for those three units were not tried.
+* Release 1.2's wires are 13% longer than release 1.1's (740,950 against
+  655,470 um). Holding the matchers and lanes at their RAMs and pins
+  shortens the wires inside them, but the east cluster's scan and
+  configuration wires cross the block, and lane 2's deskew RAM stands 73 um
+  from its lane, because every nearer column lies in the tag row.
+* Release 1.2's core_clk skew is 69.2 ps by sign-off's figure (68.1 ps by the
+  project's check at SS), against 55.8 ps for release 1.0, within the limit
+  of 80 ps. Its worst setup path is an increment loop of histogram 0 whose
+  RAM is clocked 56 ps after the forward register.
+* No metal-only fix has been made with the spare cells yet. The
+  specification describes how a spare gate and a spare flop are connected;
+  the clock-leaf shift of a spare flop is an estimate until one is used.
 * Release 1.0 keeps review finding M5: a fill with a bad sync header and a
   damaged payload on the block just before the last lane's alignment marker
   is taken as that lane's marker, and alignment is lost for one marker period
-  (about 33 us), with every lost record counted. Release 1.1 fixes it, and
-  release 1.0's align run checks the loss.
-* Two cases of the window model are not covered by the rule of release 1.1
-  and have no bench case: a false marker one block early on the lane that
-  opens the window, when the window has no block to spare over the skew (the
-  RTL's window keeps one block at 48 blocks of skew, and at 49 it can go
-  either way), and three errors on one lane in two marker periods, which
-  lies outside the errors that 1.1 is specified to survive
-  (`runs/021-repeated-marker-rule.rst`).
-* In the two-error form that release 1.1 survives, one lane's rows between the
-  damaged fill and the marker leave one row late and its last data block is
-  lost, and no counter shows it.
-* The core_clk stop in full traffic is run only where every lane loses the
-  same number of blocks (16 and 64). A stop that costs the lanes different
-  numbers, and the natural markers 16,384 blocks after a stop, are not run.
-  The first form of the case failed on the documents' "modulo 64" marker
-  check; the RTL compares 7-bit counts (modulo 128), and the documents were
-  corrected to it.
+  (about 33 us), with every lost record counted. Releases 1.1 and 1.2 fix
+  it, and release 1.0's align run checks the loss.
+* In the two-error form that releases 1.1 and 1.2 survive, one lane's rows
+  between the damaged fill and the marker leave one row late and its last
+  data block is lost, and no counter shows it. The spare cells of release
+  1.2 are sized for the fix that would count it.
+* The bench runs the false marker one block early on the opening lane at 48
+  blocks of skew, where the window has a block to spare; at 49 blocks the
+  outcome can go either way and is not run. Three errors on one lane within
+  two marker periods lie outside what the releases are specified to
+  survive, and the bench checks that alignment is lost once and counted.
+* The core_clk stop in traffic is run with equal losses (16 and 64 blocks)
+  and with unequal ones (lanes 0 and 2 lose 16, lanes 1 and 3 none). The
+  natural markers 16,384 blocks after a stop are not run.
 * Sign-off's mutant draw still counts one survivor, bit 1 of the lane lock's
   window count. `make prove-mutants` proves by sequential equivalence that it
   changes no output from reset.
@@ -185,9 +252,13 @@ something.
   fail, ends with no answer (exit 2) and only the four changed registers
   undecided, not with a trace. It was run once (815 s) and is not part of
   `make signoff`.
-* `signoff run --release` was not run on either configuration. It needs a
-  whole run of its own after the record run (about 90 minutes), which did not
-  fit in the time that the two record runs left.
+* Release 1.0's hand-off check compares each view with the worst-slack path
+  to each output only. On release 1.2 that path was not the earliest one at
+  `record_valid` (a path with more clock reconvergence credit arrived 4.2 ps
+  earlier), and the check failed against a correct view. Release 1.2's copy
+  of the hand-off script reads every path to each output; release 1.0's was
+  left as it is, and its views match its flat timing within 0.4 ps.
+* `signoff run --release` ran on release 1.2 (see Status) and was not run on release 1.1.
 * The release pipeline model used 249 s of its 300 s on a loaded machine.
   The window model's runs that must fail are judged by their assertion's
   message, and with four threads their traces and state counts vary from run
@@ -195,11 +266,12 @@ something.
   counterexample 5.
 * Power and IR drop rest on the RAMs' typical views. Sign-off adds the
   specification's RAM power to that of the kit's RAM views, so the RAMs count
-  131.8 of the 161.5 mW, more than the specification's figures alone.
-* The DRC deck ran on 80 of the die's 396 windows, as sign-off samples them.
+  131.8 of the 161.7 mW, more than the specification's figures alone.
+* The DRC deck ran on a sample of the die's windows, as sign-off samples them.
 * core_clk skew is judged at one corner without derates, as the specification
   defines it (section Insertion and skew). The derated early-against-late
-  spread, for information, is 83.0 ps at SS.
+  spread of release 1.0, for information, is 83.0 ps at SS; it was not
+  measured on release 1.2.
 
 ## Using the repository
 
@@ -211,23 +283,27 @@ something.
 | `make gds` | the rest of the flow: clock trees, routing, fill, the final database and GDS |
 | `make picture` | draws `doc/layout.png` from the final DEF and netlist |
 | `make handoff` | hand-off views from the final database, and `doc/pin_orders.rst` from their pin list (see `doc/integration.rst`) |
-| `make signoff` | both releases from a clean checkout: the flow to GDS, the ECO of 1.1, the pictures and views of both, the two whole sign-off runs side by side, then `make own-checks`, `make eco-checks` and `make eco-equivalence` (add `SIGNOFF_ARGS=--record` to record the figures) |
-| `make signoff-1.0`, `make signoff-1.1` | one release alone |
+| `make signoff` | the three releases from a clean checkout: the flow of 1.0 to GDS, the ECO of 1.1, the flow of 1.2, the pictures and views of each, the three whole sign-off runs side by side, then `make own-checks`, `make eco-checks`, `make eco-equivalence`, `make release12-checks` and `make release12-equivalence` (add `SIGNOFF_ARGS=--record` to record the figures) |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | one release alone |
 | `make own-checks` | the project's own checks on the routed block, each with its self-test, and the mutant proof |
 | `make eco-sources`, `make eco` | release 1.1: the patch applied to copies of the sources in `build/eco1/src`, and the ECO on the final database of 1.0 in `build/eco1/flow` |
 | `make eco-handoff`, `make eco-picture`, `make eco-timing` | the views of 1.1, the picture with the new gates marked, the slack of both releases at SS and FF |
 | `make eco-checks`, `make eco-equivalence` | the own checks on the 1.1 layout, and its proof against the patched sources (`eco-equivalence-self-test` runs the one against 1.0's sources that must fail) |
+| `make release12-place`, `make release12-groute`, `make release12-gds` | release 1.2: the patched sources laid out again with the stage scripts of `flow/mapusa_htg_release12`, in `build/release12/flow` |
+| `make release12-handoff`, `make release12-views`, `make release12-picture`, `make release12-timing` | the views of 1.2 (timing views to `views/1.2`), `doc/layout_release12.png`, the slack of 1.1 and 1.2 at SS and FF with the tag RAM paths |
+| `make release12-checks`, `make release12-equivalence`, `make signoff-1.2` | the own checks on the 1.2 layout with the rules of its floorplan, its proof against the patched sources, and its sign-off alone |
+| `make unit-wires` | `doc/unit_wires.rst`: cell area of each unit and the wires between units, from the synthesized netlist of 1.2 |
 | `make integration-tables TABLE_RUN='NAME, commit HASH'` | regenerates the clock, port, scan tables of the integration notes from a signed-off build |
 | `make ci` | what CI runs (see below) |
 | `make model`, `make model-1.1` | the protocol models, and the window model under the rule of 1.1 with its must-fail variants (need the Debian package rumur; not in CI) |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command on the sources, the bench and the mutants, applies the patch of
-release 1.1 and runs its lock, design and bench checks, then the flow through
-placement with its equivalence proof, the early sign-off on the placed DEF and
-the floorplan check. CI leaves out the ECO itself, gate-level simulation,
-coverage and mutants of 1.1, and everything after placement; `make signoff`
-runs those.
+release 1.1 and runs its lock, design and bench checks, then for releases 1.0
+and 1.2 the flow through placement with its equivalence proof, the early
+sign-off on the placed DEF and the floorplan check. CI leaves out the ECO
+itself, gate-level simulation, coverage and mutants of the patched sources,
+and everything after placement; `make signoff` runs those.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only its SIGNOFF PASS signs the block off. Synthesis, layout,
@@ -244,11 +320,11 @@ folder outside the checkout, made by hand.
 | `murphi/` | protocol models of lane alignment, the release pipeline and the aligned window |
 | `formal/` | the mutant edits that `make prove-mutants` proves against the RTL |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | the layout scripts, a library and the block's stages |
+| `flow/` | the layout scripts, a library, the block's stages, and those of release 1.2 in `flow/mapusa_htg_release12` |
 | `tools/` | tool command lines, the synthesis script and tool versions |
-| `scripts/` | the project's own checks and the generators of the pin and integration tables |
-| `signoff/` | the locked limits, the sign-off configurations of release 1.0 and release 1.1 (`mapusa_htg_eco1.toml`) and the open items |
+| `scripts/` | the project's own checks and the generators of the pin, integration and unit tables |
+| `signoff/` | the locked limits, the sign-off configurations of release 1.0, release 1.1 (`mapusa_htg_eco1.toml`) and release 1.2 (`mapusa_htg_release12.toml`), and the open items |
 | `eco/` | the patch of release 1.1 against the sources of 1.0, and the design file of the patched copy |
 | `doc/` | specification, interface, design review, integration notes and their generated tables |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
-| `views/` | the hand-off abstract, timing views and pin list, as `make handoff` writes them, and the timing views of 1.1 in `views/1.1` |
+| `views/` | the hand-off abstract, timing views and pin list, as `make handoff` writes them, and the timing views of 1.1 and 1.2 in `views/1.1` and `views/1.2` |
