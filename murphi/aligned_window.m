@@ -21,6 +21,26 @@ const
   -- due, after a damaged fill that the lane kept.
   TWO_ERROR_FORM: false;
 
+  -- Release 1.3 counts the block lost in the two-error form from what the lane passes and drops,
+  -- and CHECK_LOSS compares that count and the late-rows flag with the blocks that the lanes lost.
+  -- The lane steps its toggle at a repeat only after a marker that closed a period with an error
+  -- block (CLOSED_PERIOD).
+  COUNT_LOSS: false;
+  CHECK_LOSS: false;
+  CLOSED_PERIOD: true;
+
+  -- the RTL keeps a marker with a bad header where none is due as an error block
+  MARKER_ERROR_KEPT: false;
+
+  -- The lane keeps its lock and stays out of reset from the bad header taken as the marker in the
+  -- two-error form to the real marker. Otherwise it drops no repeat and its lost block goes
+  -- uncounted.
+  FORM_KEEPS_LOCK: false;
+
+  -- The two-error form comes after the first alignment, since a block lost as the marker that
+  -- forms it lies before the counters start and is still counted.
+  FORM_ALIGNED: false;
+
   -- window claims and stall bound
   WINDOW_CLAIMS: true;
   PROGRESS: false;
@@ -77,6 +97,15 @@ type
     seen: boolean;
     mark: length_t;
     expect: expect_t;
+
+    -- release 1.3 flags of the lane
+    period_error: boolean;
+    closed_period_error: boolean;
+
+    -- a block that the lane lost as its marker and that no step of its toggle has counted, and
+    -- whether the loss count must take it (lost after the first alignment)
+    uncounted: boolean;
+    count_due: boolean;
   end;
 
 var
@@ -87,6 +116,9 @@ var
   next_row: position_t;
   fresh: boolean;
   errors_on: boolean;
+
+  -- the loss counters run from the first alignment on
+  counting: boolean;
 
   -- blocks of the leading lane in a row in which no row could leave, from the first release on
   stall: 0..STALL_BOUND;
@@ -176,6 +208,9 @@ begin
     lane[j].expect := DATA_ROWS;
   end;
   aligned := true;
+  if COUNT_LOSS | CHECK_LOSS then
+    counting := true;
+  end;
   fresh := true;
   undefine next_row;
   close_window();
@@ -295,6 +330,27 @@ begin
   check_missing();
 end;
 
+-- Release 1.3. A step of the lane's toggle sets its late-rows flag and, from the first alignment
+-- on, adds a block to the loss count. The flag is sticky until a reset of the lane, so checking
+-- every step against a lost block checks the flag as well, and the model does not keep it.
+procedure count_loss(l: lane_t);
+begin
+  assert !CHECK_LOSS | lane[l].uncounted "the loss count takes a block that no lane lost";
+  if counting then
+    assert !CHECK_LOSS | lane[l].count_due "the loss count takes a block lost before the first alignment";
+  end;
+  lane[l].uncounted := false;
+  undefine lane[l].count_due;
+end;
+
+-- The lane drops its flags while out of lock. A block lost just before can no longer be counted.
+procedure leave_lock(l: lane_t);
+begin
+  assert !lane[l].uncounted "a block lost in the two-error form is not counted";
+  lane[l].period_error := false;
+  lane[l].closed_period_error := false;
+end;
+
 -- lane receive after block lock
 
 procedure take_marker(l: lane_t; real_am: boolean);
@@ -309,14 +365,34 @@ begin
     cover "aligned, a marker after a bad header taken where it was due is ignored"
       !IGNORE_REPEAT | !TWO_ERROR_FORM
       | (aligned & repeated & lane[l].marker_form = HEADER_AFTER_FILL);
+    cover "aligned, a block lost in the two-error form is counted"
+      !COUNT_LOSS | !CHECK_LOSS | (aligned & repeated & lane[l].uncounted & counting);
     lane[l].marker_form := PLAIN;
   end;
 
   lane[l].count := 0;
   lane[l].slipped := !real_am;
-  if !repeated then
+  if repeated then
+    if COUNT_LOSS & (lane[l].closed_period_error | !CLOSED_PERIOD) then
+      count_loss(l);
+    end;
+  else
+    if COUNT_LOSS then
+      lane[l].closed_period_error := lane[l].period_error;
+      lane[l].period_error := false;
+    end;
     marker_seen(l);
   end;
+end;
+
+-- a data block with a bad header taken where the marker is due
+procedure lose_block(l: lane_t);
+begin
+  if CHECK_LOSS then
+    lane[l].uncounted := true;
+    lane[l].count_due := counting;
+  end;
+  take_marker(l, false);
 end;
 
 procedure keep_block(l: lane_t; row: row_t);
@@ -328,7 +404,20 @@ begin
       lane[l].count := lane[l].count + 1;
     end;
   end;
+
+  -- only a repeat reads the closed-period flag, and none comes before the next passed marker
+  if COUNT_LOSS then
+    undefine lane[l].closed_period_error;
+  end;
   write_row(l, row);
+end;
+
+procedure keep_error(l: lane_t; row: row_t);
+begin
+  if COUNT_LOSS then
+    lane[l].period_error := true;
+  end;
+  keep_block(l, row);
 end;
 
 procedure receive(l: lane_t; p: position_t; fault: fault_t);
@@ -343,6 +432,9 @@ begin
     case BAD_HEADER:
       if due then
         take_marker(l, true);
+      elsif MARKER_ERROR_KEPT then
+        lane[l].slipped := true;
+        keep_error(l, SPAN);
       end;
     case MANY_BITS:
     else
@@ -357,9 +449,9 @@ begin
         if lane[l].marker_form = FILL_KEPT then
           lane[l].marker_form := HEADER_AFTER_FILL;
         end;
-        take_marker(l, false);
+        lose_block(l);
       else
-        keep_block(l, p);
+        keep_error(l, p);
       end;
     case AS_CONTROL:
       lane[l].slipped := true;
@@ -375,7 +467,8 @@ function second_error(l: lane_t; fault: fault_t): boolean;
 begin
   return TWO_ERROR_FORM & fault = BAD_HEADER & lane[l].marker_form = FILL_KEPT
     & lane[l].link = LOCKED & !is_am_position(lane[l].position)
-    & !isundefined(lane[l].count) & lane[l].count = DATA_ROWS;
+    & !isundefined(lane[l].count) & lane[l].count = DATA_ROWS
+    & (counting | !FORM_ALIGNED);
 end;
 
 -- skew bound
@@ -407,7 +500,10 @@ ruleset l: lane_t; fault: fault_t do
   ==>
   var
     p: position_t;
+    owed: boolean;
   begin
+    owed := lane[l].uncounted;
+
     -- A row must be able to leave within STALL_BOUND blocks of the leading lane. Errors on two
     -- lanes may drop alignment, so they end the count until the next release.
     if !isundefined(stall) then
@@ -460,6 +556,9 @@ ruleset l: lane_t; fault: fault_t do
     case LOCKED:
       receive(l, p, fault);
     endswitch;
+
+    -- the lane's next block after the loss is the repeated marker
+    assert !owed | !lane[l].uncounted "a block lost in the two-error form is not counted";
   end;
 end;
 
@@ -486,7 +585,7 @@ ruleset l: lane_t do
       if IGNORE_REPEAT | TWO_ERROR_FORM then
         lane[l].marker_form := FILL_KEPT;
       end;
-      keep_block(l, SPAN);
+      keep_error(l, SPAN);
     end;
   end;
 end;
@@ -496,8 +595,10 @@ end;
 ruleset l: lane_t do
   rule "lose block lock"
     errors_on & lane[l].link = LOCKED
+    & !(FORM_KEEPS_LOCK & lane[l].marker_form = HEADER_AFTER_FILL)
   ==>
   begin
+    leave_lock(l);
     lane[l].link := UNLOCKED;
     undefine lane[l].count;
     lane[l].marker_form := PLAIN;
@@ -506,8 +607,10 @@ ruleset l: lane_t do
 
   rule "assert lane reset"
     errors_on & lane[l].link != IN_RESET
+    & !(FORM_KEEPS_LOCK & lane[l].marker_form = HEADER_AFTER_FILL)
   ==>
   begin
+    leave_lock(l);
     lane[l].link := IN_RESET;
     undefine lane[l].count;
     lane[l].marker_form := PLAIN;
@@ -595,8 +698,13 @@ begin
     lane[j].seen := false;
     undefine lane[j].mark;
     undefine lane[j].expect;
+    lane[j].period_error := false;
+    lane[j].closed_period_error := false;
+    lane[j].uncounted := false;
+    undefine lane[j].count_due;
   end;
   aligned := false;
+  counting := false;
   window_open := false;
   undefine age;
   undefine next_row;
