@@ -9,6 +9,11 @@ ECO := build/eco1
 ECO_FLOW := $(ECO)/flow
 ECO_START := build/flow
 
+# Release 1.3 is an ECO on the final database of release 1.2 in the same way
+RELEASE13 := build/release13
+RELEASE13_FLOW := $(RELEASE13)/flow
+RELEASE13_START := build/release12/flow
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -125,18 +130,23 @@ $(BUILD)/6_groute.sum: $(BUILD)/5_cts.odb FORCE
 $(BUILD)/6_groute.odb: $(BUILD)/6_groute.sum
 	$(call run_stage,groute,6_groute)
 
-# Detailed route. In the build folder of release 1.1 this stage is the ECO on the final database of 1.0.
-ifneq ($(BUILD),$(ECO_FLOW))
+# Detailed route. In the build folders of releases 1.1 and 1.3 this stage is the ECO on the final
+# database of the release before.
+ECO_STAGE_START := $(if $(filter $(ECO_FLOW),$(BUILD)),$(ECO_START),$(if $(filter $(RELEASE13_FLOW),$(BUILD)),$(RELEASE13_START)))
+
+ifeq ($(ECO_STAGE_START),)
 $(BUILD)/7_route.sum: $(BUILD)/6_groute.odb FORCE
 	$(call content_sum,$< $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIB) $(BASE_BLOCK_FILES) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/route.tcl,$(FAST_CELL_LIBS))
 
 $(BUILD)/7_route.odb: $(BUILD)/7_route.sum
 	$(call run_stage,route,7_route)
 else
-$(BUILD)/7_route.sum: $(ECO_START)/8_final.odb FORCE
-	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BASE_BLOCK_FILES) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/eco.tcl,$(FAST_CELL_LIBS))
+ECO_STAGE_FILES := $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/eco.tcl
 
-$(BUILD)/7_route.odb: export START_DB := $(ECO_START)/8_final.odb
+$(BUILD)/7_route.sum: $(ECO_STAGE_START)/8_final.odb FORCE
+	$(call content_sum,$< $(FUNC_SDC) $(FLOW_LIB) $(BASE_BLOCK_FILES) $(ECO_STAGE_FILES),$(FAST_CELL_LIBS))
+
+$(BUILD)/7_route.odb: export START_DB := $(ECO_STAGE_START)/8_final.odb
 $(BUILD)/7_route.odb: $(BUILD)/7_route.sum
 	$(call run_stage,eco,7_route)
 endif
@@ -182,29 +192,34 @@ doc/layout.png: $(BUILD)/8_final.def $(BUILD)/8_final.v flow/lib/picture.py
 	test -s $(BUILD)/layout.png
 	cp $(BUILD)/layout.png $@
 
-# Sign-off of the three releases. The runs go side by side, each on SIGNOFF_JOBS jobs, and the project's
-# own checks of each follow whatever the verdicts. Every one must pass.
+# Sign-off of the four releases. At most SIGNOFF_PARALLEL runs go side by side, each on SIGNOFF_JOBS
+# jobs, and the next starts as one finishes. The project's own checks of each follow whatever the
+# verdicts, and every one must pass.
 SIGNOFF_JOBS ?= 3
+SIGNOFF_PARALLEL ?= 2
 
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
 SIGNOFF_INPUTS := $(BUILD)/8_final.gds $(BUILD)/routed.png doc/layout.png handoff
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_release12 $(DESIGN)_release13
+SIGNOFF_EXITS := $(SIGNOFF_CONFIGS:%=build/signoff/%.exit)
 
 .PHONY: signoff-1.0 signoff-1.1
-signoff: $(SIGNOFF_INPUTS) eco-signoff-inputs release12-signoff-inputs
+signoff: $(SIGNOFF_INPUTS) eco-signoff-inputs release12-signoff-inputs release13-signoff-inputs
 	mkdir -p build/signoff
-	$(call SIGNOFF_RUN,$(DESIGN)) & base=$$!; \
-	  $(call SIGNOFF_RUN,$(DESIGN)_eco1) & eco=$$!; \
-	  $(call SIGNOFF_RUN,$(DESIGN)_release12) & relayout=$$!; \
-	  wait $$base; verdict=$$?; \
-	  wait $$eco; eco_verdict=$$?; \
-	  wait $$relayout; relayout_verdict=$$?; \
-	  tail -n 1 build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco1.log build/signoff/$(DESIGN)_release12.log; \
-	  $(MAKE) -k own-checks eco-checks eco-equivalence release12-checks release12-equivalence; \
+	rm -f $(SIGNOFF_EXITS)
+	$(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_EXITS); \
+	  tail -n 1 $(SIGNOFF_CONFIGS:%=build/signoff/%.log); \
+	  $(MAKE) -k own-checks eco-checks eco-equivalence release12-checks release12-equivalence release13-checks release13-equivalence; \
 	  own=$$?; \
-	  test $$verdict -eq 0 && test $$eco_verdict -eq 0 && test $$relayout_verdict -eq 0 && test $$own -eq 0
+	  grep -H . $(SIGNOFF_EXITS); \
+	  test $$(cat $(SIGNOFF_EXITS) | grep -cx 0) -eq $(words $(SIGNOFF_CONFIGS)) && test $$own -eq 0
+
+# A run's exit code goes to a file, so that a failed run does not stop the others.
+build/signoff/%.exit: FORCE
+	$(call SIGNOFF_RUN,$*); echo $$? > $@
 
 # Release 1.0 alone
 signoff-1.0: $(SIGNOFF_INPUTS)
@@ -250,8 +265,11 @@ equivalence-place: $(BUILD)/4_place.odb
 	$(call run_equivalence,place,$(BUILD)/4_place.v)
 
 .PHONY: equivalence-final
+# The netlist under proof; release 1.3 gives a copy in which its spare flops carry their registers' names
+EQUIVALENCE_NETLIST ?= $(BUILD)/8_final.v
+
 equivalence-final: $(BUILD)/8_final.odb
-	$(call run_equivalence,final,$(BUILD)/8_final.v)
+	$(call run_equivalence,final,$(EQUIVALENCE_NETLIST))
 
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real folder with inputs below it.
 # $(1) name, $(2) netlist
@@ -280,8 +298,8 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
 	done
 
-# Continuous integration: sources and bench of releases 1.0 and 1.1, and for releases 1.0 and 1.2 the flow to
-# placement, its equivalence, early sign-off and floorplan
+# Continuous integration: sources and bench of releases 1.0, 1.1 and 1.3, and for releases 1.0 and 1.2 the
+# flow to placement, its equivalence, early sign-off and floorplan
 CI_DIR := build/ci
 FLOORPLAN_CHECK = openroad -exit -no_splash scripts/check_floorplan.tcl
 
@@ -289,6 +307,8 @@ ci: check-tools
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 	$(MAKE) eco-sources
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(CI_DIR)/eco1
+	$(MAKE) release13-sources
+	signoff run signoff/$(DESIGN)_release13.toml --only lock,design,bench --out $(CI_DIR)/release13
 	$(MAKE) place equivalence-place
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/4_place.def --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
@@ -386,6 +406,61 @@ $(MODELS_1_1:%=build/murphi/%.log): build/murphi/%.log: build/murphi/%.m
 	mv $@.part $@
 
 $(REFUTED_1_1:%=build/murphi/%.refuted): build/murphi/%.refuted: build/murphi/%.m
+	rumur --threads 4 --output build/murphi/$*.c $<
+	cc -std=c11 -O2 -mcx16 -o build/murphi/$* build/murphi/$*.c -lpthread
+	timeout 300 build/murphi/$* > $@.part; test $$? -eq 1
+	grep -q "$(FAILURE_$*)" $@.part
+	mv $@.part $@
+
+# Release 1.3 runs of the window model, outside CI. Each lane counts the block that it loses in the
+# two-error form from the blocks it passes and drops, and the checks compare that count with the
+# blocks that the lanes lost. They build on the runs of release 1.1.
+.PHONY: model-1.3
+MODELS_1_3 := aligned_window_count
+REFUTED_1_3 := aligned_window_toggle aligned_window_nocount aligned_window_lockloss aligned_window_firstalign \
+  aligned_window_errorfill
+
+model-1.3: $(MODELS_1_3:%=build/murphi/%.log) $(REFUTED_1_3:%=build/murphi/%.refuted)
+
+RULE_1_3 := $(call set_constant,COUNT_LOSS,true)
+CHECKS_1_3 := $(call set_constant,CHECK_LOSS,true) $(call set_constant,MARKER_ERROR_KEPT,true)
+LIMITS_1_3 := $(call set_constant,FORM_KEEPS_LOCK,true) $(call set_constant,FORM_ALIGNED,true)
+BASE_1_3 := $(WINDOW_1_1) $(ERRORS_1_1) $(RULE_1_1) $(CHECKS_1_3)
+
+VARIANT_aligned_window_count := $(BASE_1_3) $(LIMITS_1_3) $(RULE_1_3)
+VARIANT_aligned_window_toggle := $(VARIANT_aligned_window_count) $(call set_constant,CLOSED_PERIOD,false)
+VARIANT_aligned_window_nocount := $(BASE_1_3) $(LIMITS_1_3)
+VARIANT_aligned_window_lockloss := $(BASE_1_3) $(RULE_1_3) $(call set_constant,FORM_ALIGNED,true)
+VARIANT_aligned_window_firstalign := $(BASE_1_3) $(RULE_1_3) $(call set_constant,FORM_KEEPS_LOCK,true)
+VARIANT_aligned_window_errorfill := $(VARIANT_aligned_window_count) $(call set_constant,FAULTS,2)
+
+# A toggle that steps on every dropped marker counts counterexample 5, and the rule of release 1.1
+# alone leaves the two-error form uncounted.
+FAILURE_aligned_window_toggle := the loss count takes a block that no lane lost
+FAILURE_aligned_window_nocount := a block lost in the two-error form is not counted
+
+# A lane that loses lock or is reset before its real marker drops no repeat, and a block lost as
+# the marker that forms the first alignment is counted although the counters had not started.
+FAILURE_aligned_window_lockloss := a block lost in the two-error form is not counted
+FAILURE_aligned_window_firstalign := the loss count takes a block lost before the first alignment
+
+# A bad header kept as an error block and then a damaged fill taken as the marker in the same period
+# is counted as a loss, although no data block was lost.
+FAILURE_aligned_window_errorfill := the loss count takes a block that no lane lost
+
+$(addprefix build/murphi/,$(MODELS_1_3:%=%.m) $(REFUTED_1_3:%=%.m)): build/murphi/%.m: murphi/aligned_window.m
+	mkdir -p build/murphi
+	sed $(VARIANT_$*) $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq $(words $(filter -e,$(VARIANT_$*)))
+
+$(MODELS_1_3:%=build/murphi/%.log): build/murphi/%.log: build/murphi/%.m
+	rumur --threads 4 --output build/murphi/$*.c $<
+	cc -std=c11 -O2 -mcx16 -o build/murphi/$* build/murphi/$*.c -lpthread
+	timeout 300 build/murphi/$* > $@.part
+	grep -q "No error found" $@.part
+	mv $@.part $@
+
+$(REFUTED_1_3:%=build/murphi/%.refuted): build/murphi/%.refuted: build/murphi/%.m
 	rumur --threads 4 --output build/murphi/$*.c $<
 	cc -std=c11 -O2 -mcx16 -o build/murphi/$* build/murphi/$*.c -lpthread
 	timeout 300 build/murphi/$* > $@.part; test $$? -eq 1
@@ -669,10 +744,10 @@ eco-equivalence-self-test: eco-synth eco
 # Slack of release 1.0 and release 1.1 at each corner, with the paths into block valid that the fix changes
 ECO_TIMING := $(ECO)/timing
 
-# $(1) build folder, $(2) corner, $(3) report folder
+# $(1) build folder, $(2) corner, $(3) report folder, $(4) more settings of the session
 define report_final_timing
 	mkdir -p $(3)
-	env BUILD_DIR=$(1) REPORT_DIR=$(3) CORNER=$(2) $(LAYOUT) -log $(3)/$(2).log $(BLOCK_DIR)/timing.tcl > /dev/null 2>&1 || { tail -20 $(3)/$(2).log; exit 1; }
+	env BUILD_DIR=$(1) REPORT_DIR=$(3) CORNER=$(2) $(4) $(LAYOUT) -log $(3)/$(2).log $(BLOCK_DIR)/timing.tcl > /dev/null 2>&1 || { tail -20 $(3)/$(2).log; exit 1; }
 endef
 
 eco-timing: eco
@@ -762,7 +837,7 @@ doc/unit_wires.rst: $(RELEASE12_FLOW)/1_synth.v scripts/unit_wires.py
 	{ echo '.. Generated by make unit-wires (scripts/unit_wires.py) from the synthesized netlist of release 1.2'; echo; cat $@.next; } > $@
 	rm $@.next
 
-.PHONY: release12-synth release12-place release12-groute release12-gds release12-handoff release12-picture \
+.PHONY: release12-synth release12-place release12-groute release12-final release12-gds release12-handoff release12-picture \
   release12-equivalence release12-checks release12-timing release12-views release12-signoff-inputs signoff-1.2
 
 release12-synth: eco-sources
@@ -773,6 +848,9 @@ release12-place: eco-sources
 
 release12-groute: eco-sources
 	$(RELEASE12_MAKE) groute
+
+release12-final: eco-sources
+	$(RELEASE12_MAKE) final
 
 release12-gds: eco-sources
 	$(RELEASE12_MAKE) gds
@@ -832,5 +910,205 @@ signoff-1.2: release12-signoff-inputs
 	  verdict=$$?; \
 	  tail -n 1 build/signoff/$(DESIGN)_release12.log; \
 	  $(MAKE) -k release12-checks release12-equivalence; \
+	  own=$$?; \
+	  test $$verdict -eq 0 && test $$own -eq 0
+
+# Release 1.3. Its sources are those of release 1.1 with a second patch, and its layout is an ECO in
+# spare cells and metal on the final database of release 1.2, with the stage scripts of
+# flow/$(DESIGN)_release13. The copies, their synthesis and the layout go under $(RELEASE13).
+RELEASE13_PATCH := eco/release-1.3.patch
+RELEASE13_PATCHES := $(ECO_PATCH) $(RELEASE13_PATCH)
+RELEASE13_SRC := $(RELEASE13)/src
+RELEASE13_DIRS := $(sort $(wildcard rtl tb model $(foreach patch,$(wildcard $(RELEASE13_PATCHES)),$(shell sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $(patch)))))
+RELEASE13_INPUTS := $(sort $(shell find $(RELEASE13_DIRS) -type f))
+RELEASE13_MAKE = $(MAKE) BUILD=$(RELEASE13_FLOW) RTL_DIR=$(RELEASE13_SRC)/rtl BLOCK_DIR=flow/$(DESIGN)_release13 \
+  BASE_BLOCK_FILES='$(sort $(wildcard flow/$(DESIGN)/*.tcl flow/$(DESIGN)_release12/*.tcl))' \
+  PIN_ORDERS_FILE=$(RELEASE13_FLOW)/handoff/pin_orders.rst PIN_ORDERS_DIR=$(RELEASE13)/check/pin_orders CI_DIR=$(RELEASE13)/ci \
+  SCAN_DIR=$(RELEASE13)/check/scan RESET_DIR=$(RELEASE13)/check/reset_x CHECKS_DIR=$(RELEASE13)/checks
+
+# The ECO lists the spare cells that it uses, one instance name a line, and its fix cell by cell.
+RELEASE13_SPARES := $(RELEASE13_FLOW)/reports/eco_used_spares.txt
+RELEASE13_FIX := $(RELEASE13_FLOW)/reports/eco_fix.rpt
+
+.PHONY: release13-sources release13-patch-self-test release13-synth release13-eco release13-final release13-gds \
+  release13-handoff release13-views release13-picture release13-equivalence release13-equivalence-self-test \
+  release13-checks release13-timing release13-timing-reports release13-signoff-inputs signoff-1.3
+
+release13-sources: $(RELEASE13)/sources.log
+
+$(RELEASE13)/sources.sum: FORCE
+	$(call content_sum,$(RELEASE13_PATCHES) $(RELEASE13_INPUTS),$(RELEASE13_DIRS))
+
+# Each patch must apply as written, with no offset or fuzz, release 1.1's first.
+$(RELEASE13)/sources.log: $(RELEASE13)/sources.sum
+	rm -rf $(RELEASE13_SRC) $(RELEASE13)/src.part
+	mkdir -p $(RELEASE13)/src.part
+	cp -r $(RELEASE13_DIRS) $(RELEASE13)/src.part/
+	rm -f $@.next
+	for patch in $(RELEASE13_PATCHES); do \
+	  patch -p1 -d $(RELEASE13)/src.part --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch >> $@.next 2>&1 || { cat $@.next; exit 1; }; \
+	done
+	cat $@.next
+	! grep -q -i 'offset\|fuzz\|reject\|FAILED' $@.next
+	test -z "$$(find $(RELEASE13)/src.part -name '*.rej' -o -name '*.orig')"
+	mv $(RELEASE13)/src.part $(RELEASE13_SRC)
+	mv $@.next $@
+
+# The copy must refuse a patch of release 1.3 whose first hunk lands off its line, and one whose
+# context is not in the source.
+RELEASE13_PATCH_TEST := $(RELEASE13)/patch_self_test
+
+release13-patch-self-test:
+	rm -rf $(RELEASE13_PATCH_TEST)
+	mkdir -p $(RELEASE13_PATCH_TEST)
+	sed '0,/^@@ -[0-9]*/s//@@ -1/' $(RELEASE13_PATCH) > $(RELEASE13_PATCH_TEST)/offset.patch
+	sed '0,/^ ./s/^ .*/ a line that is not in the source/' $(RELEASE13_PATCH) > $(RELEASE13_PATCH_TEST)/context.patch
+	! cmp -s $(RELEASE13_PATCH) $(RELEASE13_PATCH_TEST)/offset.patch
+	! cmp -s $(RELEASE13_PATCH) $(RELEASE13_PATCH_TEST)/context.patch
+	! $(MAKE) RELEASE13=$(RELEASE13_PATCH_TEST)/offset RELEASE13_PATCH=$(RELEASE13_PATCH_TEST)/offset.patch release13-sources \
+	  > $(RELEASE13_PATCH_TEST)/offset.log 2>&1
+	grep 'succeeded at .*(offset' $(RELEASE13_PATCH_TEST)/offset.log
+	test ! -e $(RELEASE13_PATCH_TEST)/offset/src
+	! $(MAKE) RELEASE13=$(RELEASE13_PATCH_TEST)/context RELEASE13_PATCH=$(RELEASE13_PATCH_TEST)/context.patch release13-sources \
+	  > $(RELEASE13_PATCH_TEST)/context.log 2>&1
+	grep 'FAILED' $(RELEASE13_PATCH_TEST)/context.log
+	test ! -e $(RELEASE13_PATCH_TEST)/context/src
+
+release13-synth: release13-sources
+	$(RELEASE13_MAKE) synth
+
+# The ECO reads the final database of release 1.2 and its own scripts, not the sources.
+release13-eco: release12-final
+	$(RELEASE13_MAKE) $(RELEASE13_FLOW)/7_route.odb
+
+release13-final: release13-eco
+	$(RELEASE13_MAKE) final
+
+release13-gds: release13-final
+	$(RELEASE13_MAKE) gds
+
+release13-handoff: release13-gds
+	$(RELEASE13_MAKE) handoff
+
+# Timing views of release 1.3, kept apart from those of the earlier releases
+release13-views: release13-handoff
+	mkdir -p views/1.3
+	cp $(RELEASE13_FLOW)/handoff/lib/$(DESIGN)_*.lib views/1.3/
+
+# The layout with a shade for each matcher and the spare cells that the ECO uses marked. Every listed
+# spare must be drawn, and the drawing must refuse a mark that names no instance.
+RELEASE13_PICTURE := doc/layout_release13.png
+RELEASE13_DRAW = $(PYTHON_EXE) flow/lib/picture.py --def $(RELEASE13_FLOW)/8_final.def --netlist $(RELEASE13_FLOW)/8_final.v \
+  --lef $(LEF_FILES) --matcher-slots --mark-label 'spare cells used by release 1.3'
+
+release13-picture: release13-final
+	$(MAKE) $(RELEASE13_PICTURE)
+
+$(RELEASE13_PICTURE): $(RELEASE13_FLOW)/8_final.def $(RELEASE13_FLOW)/8_final.v $(wildcard $(RELEASE13_SPARES)) flow/lib/picture.py
+	test -s $(RELEASE13_SPARES) || { echo "no used spare cells listed in $(RELEASE13_SPARES)"; exit 1; }
+	! grep -nvx 'spare_[A-Za-z0-9_]*' $(RELEASE13_SPARES)
+	! sort $(RELEASE13_SPARES) | uniq -d | grep .
+	rm -f $(RELEASE13)/layout.png $(RELEASE13)/absent_mark.png
+	spares=$$(wc -l < $(RELEASE13_SPARES)); \
+	  $(RELEASE13_DRAW) --mark "$$(paste -sd'|' $(RELEASE13_SPARES))" --out $(RELEASE13)/layout.png > $(RELEASE13)/picture.log 2>&1 \
+	  || { tail -20 $(RELEASE13)/picture.log; exit 1; }; \
+	  cat $(RELEASE13)/picture.log; \
+	  grep -q "marked .*: $$spares\$$" $(RELEASE13)/picture.log || { echo "not all $$spares used spare cells are drawn"; exit 1; }
+	! $(RELEASE13_DRAW) --mark 'spare_absent_.*' --out $(RELEASE13)/absent_mark.png > $(RELEASE13)/absent_mark.log 2>&1
+	grep -q 'no instance matches the mark' $(RELEASE13)/absent_mark.log
+	test ! -e $(RELEASE13)/absent_mark.png
+	test -s $(RELEASE13)/layout.png
+	cp $(RELEASE13)/layout.png $@
+
+# The checker pairs registers by name, so the proof reads a copy of the final netlist in which each spare flop
+# of the fix is named after the register of the sources that it holds, as the ECO lists them.
+RELEASE13_NAMES := $(RELEASE13_FLOW)/reports/eco_register_names.txt
+RELEASE13_NAMED := $(RELEASE13_FLOW)/8_final_named.v
+
+$(RELEASE13_NAMED): $(RELEASE13_FLOW)/8_final.v $(RELEASE13_NAMES)
+	test $$(wc -l < $(RELEASE13_NAMES)) -eq 28
+	awk 'NR == FNR { name[$$1] = $$2; next } $$1 ~ /^SDFH/ && ($$2 in name) { $$2 = "\\" name[$$2] "$$_DFF_P_ "; renamed++ } { print } \
+	  END { if (renamed != 28) { print "renamed " renamed " flops, not 28" > "/dev/stderr"; exit 1 } }' $(RELEASE13_NAMES) $< > $@.next
+	mv $@.next $@
+
+release13-equivalence: release13-synth release13-final
+	$(MAKE) $(RELEASE13_NAMED)
+	$(RELEASE13_MAKE) EQUIVALENCE_NETLIST=$(RELEASE13_NAMED) equivalence-final
+
+# The same run against the sources of release 1.1, with the hints of their synthesis for release 1.2,
+# must find a difference (exit 1). An undecided run (exit 2) fails the self-test, since it has not
+# shown that the check tells the two releases apart. It takes long, so it stays out of the sign-off target.
+RELEASE13_SELF_TEST_DIR := $(RELEASE13_FLOW)/equivalence_release_1.1
+
+release13-equivalence-self-test: release13-synth release13-final eco-sources release12-synth
+	$(MAKE) $(RELEASE13_NAMED)
+	$(RELEASE13_MAKE) RTL_DIR=$(ECO_SRC)/rtl EQUIVALENCE_HINTS=$(RELEASE12_FLOW)/1_synth.stages \
+	  EQUIVALENCE_DIR=$(RELEASE13_SELF_TEST_DIR) EQUIVALENCE_NETLIST=$(RELEASE13_NAMED) equivalence-final; \
+	  test $$? -ne 0
+	report=$(RELEASE13_SELF_TEST_DIR)/final/report.json; \
+	  test -s $$report || { echo "no report at $$report"; exit 1; }; \
+	  code=$$(grep -o '"exit_code":[0-9]*' $$report | head -n 1 | cut -d: -f2); \
+	  grep -o '"verdict":"[A-Z_]*"' $$report; \
+	  if [ "$$code" = 2 ]; then echo "undecided (exit 2): no difference to release 1.1 was found, so the self-test fails"; exit 1; fi; \
+	  test "$$code" = 1 || { echo "exit $$code, where a difference (exit 1) is expected"; exit 1; }
+
+# The own checks on the layout of release 1.3, with the rules of release 1.2's floorplan and the spare
+# cells that the ECO uses, and the reset run on its sources. The floorplan check reads the final
+# database, since the ECO has no placement stage of its own.
+RELEASE13_FLOORPLAN_CHECK = BLOCK_DIR=flow/$(DESIGN)_release13 DEF_FILE=$(RELEASE13_FLOW)/8_final.def \
+  START_DEF=$(RELEASE13_START)/2_floorplan.def $(FLOORPLAN_CHECK)
+
+release13-checks: release13-final
+	USED_SPARES=$(RELEASE13_SPARES) $(RELEASE13_FLOORPLAN_CHECK)
+	SELF_TEST=1 USED_SPARES=$(RELEASE13_SPARES) $(RELEASE13_FLOORPLAN_CHECK)
+	! USED_SPARES=$(RELEASE13)/absent_spares.txt $(RELEASE13_FLOORPLAN_CHECK)
+	$(RELEASE13_MAKE) check-clocks check-gray check-vt check-scan check-reset-x checks-self-test
+	$(MAKE) release13-patch-self-test release13-eco-self-test
+
+# The ECO's own check of its start cells must fail on a cell moved by one site.
+.PHONY: release13-eco-self-test
+release13-eco-self-test: release12-final
+	rm -rf $(RELEASE13)/self_test
+	mkdir -p $(RELEASE13)/self_test/reports
+	! env SELF_TEST=1 START_DB=$(RELEASE13_START)/8_final.odb BUILD_DIR=$(RELEASE13)/self_test REPORT_DIR=$(RELEASE13)/self_test/reports \
+	  BLOCK_DIR=flow/$(DESIGN)_release13 $(LAYOUT) -log $(RELEASE13)/self_test/eco.log flow/$(DESIGN)_release13/eco.tcl > /dev/null 2>&1
+	grep 'cells added, moved or resized' $(RELEASE13)/self_test/eco.log
+	grep -q '^changed: u_front.g_lane.*block_valid_q' $(RELEASE13)/self_test/eco.log
+	test ! -e $(RELEASE13)/self_test/7_route.odb
+
+# Slack of release 1.2 and release 1.3 at each corner, with the paths through each spare cell in use
+RELEASE13_TIMING := $(RELEASE13)/timing
+
+release13-timing: release13-final release12-final
+	$(RELEASE13_MAKE) release13-timing-reports
+
+release13-timing-reports:
+	test -s $(RELEASE13_FIX)
+	rm -rf $(RELEASE13_TIMING)
+	for corner in slow fast; do for sdc in $(FUNC_SDC) $(SHIFT_SDC_FILE); do \
+	  for release in 1.2 1.3; do \
+	    build=$$(test $$release = 1.2 && echo $(RELEASE13_START) || echo $(RELEASE13_FLOW)); \
+	    mkdir -p $(RELEASE13_TIMING)/release_$$release; \
+	    env BUILD_DIR=$$build REPORT_DIR=$(RELEASE13_TIMING)/release_$$release CORNER=$$corner SDC_FILE=$$sdc ECO_FIX=$(RELEASE13_FIX) \
+	      $(LAYOUT) -log $(RELEASE13_TIMING)/release_$$release/$$corner.log $(BLOCK_DIR)/timing.tcl > /dev/null 2>&1 \
+	      || { tail -20 $(RELEASE13_TIMING)/release_$$release/$$corner.log; exit 1; }; \
+	  done; \
+	done; done
+	cd $(RELEASE13_TIMING) && for corner in slow fast; do for mode in func shift; do \
+	  for check in setup hold leaves; do echo "$$corner $$mode $$check"; paste release_1.2/$${corner}_$${mode}_$$check.rpt release_1.3/$${corner}_$${mode}_$$check.rpt; done; \
+	  cat release_1.3/$${corner}_$${mode}_new_cells.rpt; \
+	done; done
+	# hold is false from the lanes into core_clk, so only the crossing's first stage may lack a hold figure
+	! awk '$$(NF-1) == "untimed" || ($$NF == "untimed" && $$0 !~ /sync_first/)' $(RELEASE13_TIMING)/release_1.3/*_func_new_cells.rpt | grep .
+
+release13-signoff-inputs: release13-synth release13-gds release13-handoff release13-picture
+
+# Release 1.3 alone
+signoff-1.3: release13-signoff-inputs
+	mkdir -p build/signoff
+	$(call SIGNOFF_RUN,$(DESIGN)_release13); \
+	  verdict=$$?; \
+	  tail -n 1 build/signoff/$(DESIGN)_release13.log; \
+	  $(MAKE) -k release13-checks release13-equivalence; \
 	  own=$$?; \
 	  test $$verdict -eq 0 && test $$own -eq 0

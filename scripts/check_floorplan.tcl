@@ -484,7 +484,7 @@ proc check_scan_chains {} {
     if {![is_scan_flop $inst]} {
       continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![dict exists $::used_spares [$inst getName]]} {
       incr spare_flops
       if {[dict exists $on_chain [$inst getId]]} {
         lappend spares_on_chain [$inst getName]
@@ -499,7 +499,8 @@ proc check_scan_chains {} {
   report [expr {$scan_flops > 0 && [llength $off_chain] == 0}] \
     "$scan_flops scan flops, [llength $off_chain] on no chain [lrange $off_chain 0 2]" $off_chain
 
-  # Spare flops have their inputs tied low and stay off the chains.
+  # Unused spare flops have their inputs tied low and stay off the chains. Those that an ECO uses are
+  # counted with the scan flops above.
   if {$spare_flops || "spares" in $::floorplan_rules} {
     report [expr {[llength $spares_on_chain] == 0}] \
       "$spare_flops spare flops, [llength $spares_on_chain] on a chain [lrange $spares_on_chain 0 2]" $spares_on_chain
@@ -725,9 +726,16 @@ proc check_spares {} {
       }
     }
   }
+  # After an ECO the spares in use count as logic and the clock and repair buffers are in, so the share is
+  # judged on the placement of the release that placed them, not here.
   set share [expr {$logic ? double([llength $gates]) / $logic : 0.0}]
-  report [expr {$share >= $spare_share}] \
-    [format "%d spare gates for %d logic cells, %.2f%% (at least %.0f%%)" [llength $gates] $logic [expr {100 * $share}] [expr {100 * $spare_share}]] spare_share
+  if {[info exists ::env(USED_SPARES)]} {
+    puts [format "NOTE spare share not judged after an ECO: %d spare gates for %d logic cells, %.2f%%" \
+      [llength $gates] $logic [expr {100 * $share}]]
+  } else {
+    report [expr {$share >= $spare_share}] \
+      [format "%d spare gates for %d logic cells, %.2f%% (at least %.0f%%)" [llength $gates] $logic [expr {100 * $share}] [expr {100 * $spare_share}]] spare_share
+  }
 
   set wanted [dict create]
   foreach {kind count} $spare_mix {
@@ -752,25 +760,35 @@ proc check_spares {} {
   report [expr {[dict size $islands] > 0 && [llength $short] == 0}] \
     "[dict size $islands] spare islands, [llength $short] without the full mix and a TIELO tie cell: [lrange $short 0 3]" $short
 
-  # Inputs on nets that a TIELO cell drives alone, outputs open
+  # Inputs on nets that a TIELO cell drives alone, outputs open. A spare cell that an ECO uses has
+  # none of its inputs left on a tie, and its output connected.
   set untied {}
   set connected {}
   set inputs 0
   set outputs 0
+  set used_tied {}
+  set used_open {}
   foreach inst $gates {
+    set used [dict exists $::used_spares [$inst getName]]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
       }
       set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[$iterm isOutputSignal]} {
+        if {$used} {
+          if {$net == "NULL"} {
+            lappend used_open $pin
+          }
+          continue
+        }
         incr outputs
         if {$net != "NULL"} {
-          lappend connected "[$inst getName]/[[$iterm getMTerm] getName]"
+          lappend connected $pin
         }
         continue
       }
-      incr inputs
       set drivers {}
       if {$net != "NULL"} {
         foreach other [$net getITerms] {
@@ -785,8 +803,15 @@ proc check_spares {} {
           set tied 0
         }
       }
+      if {$used} {
+        if {$tied || $net == "NULL"} {
+          lappend used_tied $pin
+        }
+        continue
+      }
+      incr inputs
       if {!$tied} {
-        lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+        lappend untied $pin
       }
     }
   }
@@ -794,6 +819,11 @@ proc check_spares {} {
     "$inputs spare inputs, [llength $untied] not on a net driven by a TIELO cell alone [lrange $untied 0 2]" $untied
   report [expr {$outputs > 0 && [llength $connected] == 0}] \
     "$outputs spare outputs, [llength $connected] connected [lrange $connected 0 2]" $connected
+  if {[dict size $::used_spares]} {
+    report [expr {[llength $used_tied] == 0 && [llength $used_open] == 0}] \
+      "[dict size $::used_spares] spare cells in use, [llength $used_tied] inputs still tied low or open [lrange $used_tied 0 2], [llength $used_open] outputs open [lrange $used_open 0 2]" \
+      [concat $used_tied $used_open]
+  }
 
   # Manhattan distance from every grid point of the core to the nearest island's centre
   set centres {}
@@ -947,6 +977,61 @@ proc spare_cell {name} {
   return $inst
 }
 
+# The named spare cell, or the first unused one of its kind where an ECO uses it
+proc unused_spare {name} {
+  if {![dict exists $::used_spares $name]} {
+    return [spare_cell $name]
+  }
+  regexp {^spare_\d+_(.*)_\d+$} $name -> kind
+  set names {}
+  foreach inst [[block] getInsts] {
+    set other [$inst getName]
+    if {[regexp "^spare_\\d+_${kind}_\\d+\$" $other] && ![dict exists $::used_spares $other]} {
+      lappend names $other
+    }
+  }
+  if {![llength $names]} {
+    error "no unused spare cell of kind $kind"
+  }
+  spare_cell [lindex [lsort -dictionary $names] 0]
+}
+
+# A used spare flop wired up beside a scan flop of the core, on its clock, data and scan enable, and
+# left off the chains
+proc wire_spare_flop_off_chain {} {
+  set spare [unused_spare spare_12_sdfhx1_1]
+  foreach inst [[block] getInsts] {
+    if {[is_scan_flop $inst] && ![string match spare_* [$inst getName]] && [clock_root [$inst findITerm CLK]] eq "core_clk"} {
+      set core_flop $inst
+      break
+    }
+  }
+  foreach pin {CLK D SE SI} from {CLK D SE D} {
+    set input [$spare findITerm $pin]
+    $input disconnect
+    $input connect [[$core_flop findITerm $from] getNet]
+  }
+  dict set ::used_spares [$spare getName] 1
+}
+
+# The first input of the first used spare gate back on its island's tie net
+proc retie_used_spare {} {
+  foreach name [lsort -dictionary [dict keys $::used_spares]] {
+    set inst [spare_cell $name]
+    if {![is_scan_flop $inst]} {
+      break
+    }
+  }
+  set tie [spare_cell "spare_[spare_island $inst]_tie"]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+      $iterm connect [[$tie findITerm L] getNet]
+      return
+    }
+  }
+}
+
 proc remove_west_islands {} {
   set core [[block] getCoreArea]
   set edge [expr {[$core xMin] + [$core dx] / 8}]
@@ -966,7 +1051,7 @@ proc remove_west_islands {} {
 
 # The spare flop goes between scan_in[0] and the chain's first flop.
 proc thread_spare_flop {name} {
-  set spare [spare_cell $name]
+  set spare [unused_spare $name]
   set scan_in [[block] findBTerm "scan_in\[0\]"]
   lassign [next_in_chain [$scan_in getNet] "scan_out\[0\]"] kind first
   set input [$first findITerm SI]
@@ -1049,17 +1134,25 @@ proc self_test {} {
   }
   if {"spares" in $::floorplan_rules} {
     lappend defects {spare gate missing from an island} check_spares {
-      odb::dbInst_destroy [spare_cell spare_5_xor2x1_0]
+      odb::dbInst_destroy [unused_spare spare_5_xor2x1_0]
     } {spare input on a logic net} check_spares {
-      set input [[spare_cell spare_6_nand2x1_0] findITerm A]
+      set input [[unused_spare spare_6_nand2x1_0] findITerm A]
       $input disconnect
       $input connect [[[block] findBTerm ring_in_valid] getNet]
     } {spare output connected} check_spares {
-      [[spare_cell spare_7_invx2_0] findITerm Y] connect [odb::dbNet_create [block] planted_spare_output]
-    } {west column of spare islands removed} check_spares {
-      remove_west_islands
+      [[unused_spare spare_7_invx2_0] findITerm Y] connect [odb::dbNet_create [block] planted_spare_output]
     } {spare flop on a chain} check_scan_chains {
       thread_spare_flop spare_9_sdfhx1_0
+    }
+    if {[dict size $::used_spares]} {
+      lappend defects {used spare flop off every chain} check_scan_chains {
+        wire_spare_flop_off_chain
+      } {used spare input back on its tie} check_spares {
+        retie_used_spare
+      }
+    }
+    lappend defects {west column of spare islands removed} check_spares {
+      remove_west_islands
     }
   }
   foreach {name check defect} $defects {
@@ -1109,6 +1202,27 @@ if {[catch {
   read_def $::env(DEF_FILE)
   if {[ord::get_db_block] == "NULL"} {
     error "$::env(DEF_FILE) gives no design"
+  }
+
+  # Spare cells that an ECO uses, one name a line
+  set used_spares [dict create]
+  if {[info exists ::env(USED_SPARES)]} {
+    if {![file exists $::env(USED_SPARES)]} {
+      error "no list of used spare cells at $::env(USED_SPARES)"
+    }
+    set file [open $::env(USED_SPARES)]
+    foreach name [split [string trimright [read $file] \n] \n] {
+      set inst [[block] findInst $name]
+      if {$inst == "NULL" || [spare_island $inst] eq "" || [string match *_tie $name]} {
+        error "$::env(USED_SPARES) names '$name', which is not a spare gate or flop"
+      }
+      dict set used_spares $name 1
+    }
+    close $file
+    if {![dict size $used_spares]} {
+      error "$::env(USED_SPARES) names no spare cell"
+    }
+    puts "NOTE [dict size $used_spares] spare cells in use, from $::env(USED_SPARES)"
   }
   if {![file exists $::env(START_DEF)]} {
     error "no floorplan DEF at $::env(START_DEF)"

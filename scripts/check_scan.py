@@ -117,6 +117,9 @@ class Netlist:
             return False
         return bool(TIE_LOW.match(self.cells[driver[0]]))
 
+    def spare_tied(self, net):
+        return self.tied_low(net) and self.drivers[net][0].startswith("spare_")
+
     def scan_targets(self, net):
         """Scan inputs and scan outputs reached from a net through buffers and inverters"""
         targets = []
@@ -199,7 +202,8 @@ def trace_chains(netlist):
             faults.append(f"chain {index} clocks {clocks}, not {CHAIN_CLOCKS[index]} alone")
         chains.append({"flops": flops, "parity": parity, "inverters": inverters, "clocks": clocks, "broken": bool(ending)})
 
-    # Spare flops stay off the chains, every input tied low.
+    # A spare flop with every input on a spare tie net is unused and stays off the chains. One that an
+    # ECO has wired up is a scan flop like any other, so it must be on a chain with no input left on a tie.
     flops = [name for name in netlist.cells if netlist.kind(name) == "flop" and not name.startswith("spare_")]
     spares = [name for name in netlist.cells if netlist.kind(name) == "flop" and name.startswith("spare_")]
     outside = [name for name in flops if name not in placed]
@@ -208,11 +212,16 @@ def trace_chains(netlist):
     if not flops:
         faults.append("no scan flops in the netlist")
     for name in spares:
-        if name in placed:
-            faults.append(f"spare flop {name} is on a chain")
-        loose = [pin for pin in SPARE_INPUTS if not netlist.tied_low(netlist.pins[name].get(pin, ""))]
-        if loose:
-            faults.append(f"spare flop {name} has {', '.join(loose)} not tied low")
+        tied = [pin for pin in SPARE_INPUTS if netlist.spare_tied(netlist.pins[name].get(pin, ""))]
+        if len(tied) == len(SPARE_INPUTS):
+            if name in placed:
+                faults.append(f"spare flop {name} is on a chain with every input tied low")
+            continue
+        if name not in placed:
+            loose = [pin for pin in SPARE_INPUTS if pin not in tied]
+            faults.append(f"spare flop {name} is in use ({', '.join(loose)} not tied low) and on no chain")
+        if tied:
+            faults.append(f"spare flop {name} is in use with {', '.join(tied)} still tied low")
     return chains, faults
 
 
@@ -464,8 +473,18 @@ def plant_faults(netlist_path, work):
              ".SE(scan_en), .SI(spare_planted_low));\n")
     cases.append(("untied", "an untied spare flop", "spare flop", text[:end] + added + text[end:]))
 
-    # the first spare flop put between scan_in[0] and the chain's first flop
-    spares = sorted(name for name in netlist.cells if netlist.kind(name) == "flop" and name.startswith("spare_"))
+    # a spare flop wired up beside a core register, on its clock and data, and left off the chains
+    core_flop = next(name for name in chains[5]["flops"] if netlist.pins[name].get("D", "") in netlist.drivers)
+    clock = escaped(netlist.pins[core_flop]["CLK"])
+    data = escaped(netlist.pins[core_flop]["D"])
+    added = (f"  SDFHx1_ASAP7_75t_R spare_planted_sdfhx1_1 (.CLK({clock}), .D({data}), .SE(scan_en), .SI({data}));\n")
+    cases.append(("unchained", "a used spare flop off every chain",
+                  "spare flop spare_planted_sdfhx1_1 is in use (CLK, D, SE, SI not tied low) and on no chain",
+                  text[:end] + added + text[end:]))
+
+    # the first unused spare flop put between scan_in[0] and the chain's first flop
+    spares = sorted(name for name in netlist.cells if netlist.kind(name) == "flop" and name.startswith("spare_")
+                    and all(netlist.spare_tied(netlist.pins[name].get(pin, "")) for pin in SPARE_INPUTS))
     if spares:
         first = chains[0]["flops"][0]
         threaded = repin(text, spares[0], "SI", escaped(netlist.pins[first]["SI"]))
