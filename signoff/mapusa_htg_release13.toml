@@ -22,7 +22,7 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 # each new wire's layer, so only the layers above stay held.
 layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 # The 28 spare flops of the fix join ungated leaf nets of their domains' trees as new sinks
-except = ["spare_33_sdfhx1_0", "spare_33_sdfhx1_1", "spare_25_sdfhx1_0", "spare_25_sdfhx1_1", "spare_32_sdfhx1_0", "spare_32_sdfhx1_1", "spare_34_sdfhx1_0", "spare_35_sdfhx1_0", "spare_35_sdfhx1_1", "spare_27_sdfhx1_0", "spare_27_sdfhx1_1", "spare_36_sdfhx1_0", "spare_36_sdfhx1_1", "spare_34_sdfhx1_1", "spare_28_sdfhx1_0", "spare_28_sdfhx1_1", "spare_20_sdfhx1_0", "spare_20_sdfhx1_1", "spare_37_sdfhx1_0", "spare_37_sdfhx1_1", "spare_26_sdfhx1_0", "spare_38_sdfhx1_0", "spare_38_sdfhx1_1", "spare_30_sdfhx1_0", "spare_30_sdfhx1_1", "spare_22_sdfhx1_0", "spare_22_sdfhx1_1", "spare_26_sdfhx1_1"]
+except = ["spare_33_sdfhx1_0", "spare_33_sdfhx1_1", "spare_25_sdfhx1_0", "spare_35_sdfhx1_0", "spare_35_sdfhx1_1", "spare_27_sdfhx1_0", "spare_34_sdfhx1_0", "spare_27_sdfhx1_1", "spare_36_sdfhx1_0", "spare_36_sdfhx1_1", "spare_37_sdfhx1_0", "spare_37_sdfhx1_1", "spare_28_sdfhx1_0", "spare_34_sdfhx1_1", "spare_28_sdfhx1_1", "spare_20_sdfhx1_0", "spare_20_sdfhx1_1", "spare_29_sdfhx1_0", "spare_29_sdfhx1_1", "spare_38_sdfhx1_0", "spare_26_sdfhx1_0", "spare_38_sdfhx1_1", "spare_30_sdfhx1_0", "spare_30_sdfhx1_1", "spare_22_sdfhx1_0", "spare_22_sdfhx1_1", "spare_39_sdfhx1_0", "spare_26_sdfhx1_1"]
 reason = "the spare flops that release 1.3 uses are clocked, as the specification's section Release 1.3 lists them"
 
 [[goal]]
@@ -43,8 +43,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-# The 219 nets whose pins change and room for 16 neighbours that the router moves aside
-max = 235
+# The 261 nets whose pins change and room for 16 neighbours that the router moves aside
+max = 277
 
 # Modes
 [[mode]]
@@ -136,8 +136,8 @@ reason = "each reset port is asserted asynchronously and released through an htg
 # Loss toggle of each lane into the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_25_sdfhx1_0", "spare_27_sdfhx1_0", "spare_20_sdfhx1_0", "spare_30_sdfhx1_0"]
-to = ["spare_25_sdfhx1_1", "spare_27_sdfhx1_1", "spare_20_sdfhx1_1", "spare_30_sdfhx1_1"]
+from = ["spare_25_sdfhx1_0", "spare_36_sdfhx1_1", "spare_20_sdfhx1_1", "spare_30_sdfhx1_1"]
+to = ["spare_35_sdfhx1_0", "spare_37_sdfhx1_0", "spare_29_sdfhx1_0", "spare_22_sdfhx1_0"]
 reason = "each lane's loss toggle, which flips once for each block lost in the two-error form, through a two-stage synchronizer of spare flops, after which a step register makes the pulse"
 
 # Gray pointers of the eight elastic buffers

@@ -82,12 +82,12 @@ proc strong_copies {net} {
   set queue [list [list $net 0]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net inverted
-    set driver [[driver_of $net] getInst]
+    lassign $entry copy inverted
+    set driver [[driver_of $copy] getInst]
     if {!$inverted && [regexp {^(BUF|INV)x([2-9]|1[0-9])} [[$driver getMaster] getName]]} {
-      lappend copies $net
+      lappend copies $copy
     }
-    foreach iterm [$net getITerms] {
+    foreach iterm [$copy getITerms] {
       if {[$iterm isInputSignal] && [regexp {^(BUF|INV)x} [cell_of $iterm]]} {
         set flip [string match INV* [cell_of $iterm]]
         lappend queue [list [pin_net [$iterm getInst] Y] [expr {$inverted ^ $flip}]]
@@ -136,6 +136,7 @@ set kinds {
   aoi21 {aoi21x1 {A1 A2 B} aoi22x1 {A1 A2 {B1 B2}}}
   aoi22 {aoi22x1 {A1 A2 B1 B2}}
   flop  {sdfhx1 {D}}
+  buf   {bufx2 {A} and2x2 {{A B}} or2x2 {{A B}}}
 }
 
 # Nets that the fix reads
@@ -222,7 +223,12 @@ foreach lane {0 1 2 3} {
     dict set anchors ${l}$name [list $valid rx_clk$lane]
   }
 
-  # core: synchronizer, step register and pulse beside the lane
+  # core: synchronizer, step register and pulse halfway between the lane and the release controller. The
+  # toggle's wire to the first stage must stay within the crossing's 600 ps and the pulse's within the cycle,
+  # and neither holds the whole width of the block.
+  lassign [centre [$valid findITerm CLK]] lane_x lane_y
+  lassign [centre [$lost findITerm CLK]] release_x release_y
+  set halfway [list point [expr {($lane_x + $release_x) / 2}] [expr {($lane_y + $release_y) / 2}]]
   add ${l}sync_first flop [list @${l}sync_first_next]
   add ${l}sync_second flop [list @${l}sync_second_next]
   add ${l}step flop [list @${l}step_next]
@@ -232,7 +238,7 @@ foreach lane {0 1 2 3} {
   add ${l}pulse xor2 [list @${l}sync_second @${l}step]
   add ${l}pulse_low inv [list @${l}pulse]
   foreach name {sync_first sync_second step sync_first_next sync_second_next step_next pulse pulse_low} {
-    dict set anchors ${l}$name [list $valid core_clk]
+    dict set anchors ${l}$name [list $halfway core_clk]
   }
 
   # release controller: the pulse joins the lane's lost write while counting
@@ -300,7 +306,11 @@ set placed [dict create]
 foreach cell $fix {
   lassign $cell name function
   lassign [dict get $anchors $name] anchor domain
-  lassign [centre [$anchor findITerm CLK]] x y
+  if {[lindex $anchor 0] eq "point"} {
+    lassign $anchor - x y
+  } else {
+    lassign [centre [$anchor findITerm CLK]] x y
+  }
   set best ""
   set best_distance 1e9
   dict for {island cells} $islands {
@@ -328,6 +338,155 @@ foreach cell $fix {
   dict set used [[lindex $best 0] getName] $name
   dict set placed $name [concat $best $domain]
 }
+
+# Long connections: a spare x1 gate or even an x2 one cannot drive a wire across several islands within the
+# slew limit, so a load farther than repeat_distance from its source gets a chain of spare buffers spaced
+# evenly towards it. A chain from a net of release 1.2 starts in the island nearest that net's pin, so that
+# the old net gains only a short stub. Loads of one source in one island share a chain.
+set repeat_distance 55.0
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc nearest_pin {net point} {
+  set best ""
+  set best_distance 1e9
+  foreach iterm [$net getITerms] {
+    set pin [centre $iterm]
+    set length [distance $pin $point]
+    if {$length < $best_distance} {
+      set best $pin
+      set best_distance $length
+    }
+  }
+  return $best
+}
+
+proc take_spare {function point} {
+  global islands island_centres kinds used
+  set best ""
+  set best_distance 1e9
+  dict for {island cells} $islands {
+    set length [distance [dict get $island_centres $island] $point]
+    if {$length >= $best_distance} {
+      continue
+    }
+    foreach {kind pins} [dict get $kinds $function] {
+      foreach spare $cells {
+        if {[string match spare_${island}_${kind}_* [$spare getName]] && ![dict exists $used [$spare getName]]} {
+          set best [list $spare $kind $pins $island]
+          set best_distance $length
+          break
+        }
+      }
+      if {$best ne "" && [lindex $best 3] == $island} {
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no spare left for a $function near $point"
+  }
+  return $best
+}
+
+# A net of release 1.2 that a weak cell drives, and that the fix reads in more than one island, is tapped once by
+# a spare buffer beside its nearest pin, and the fix reads the buffer, so that the old net gains one stub only.
+proc weak_driver {net} {
+  expr {![regexp {^(BUF|INV)x([2-9]|1[0-9])} [cell_of [driver_of $net]]]}
+}
+
+# A new cell whose loads lie far off in more than one island starts each chain in its own island, since it
+# cannot drive two long branches at once.
+set load_islands [dict create]
+set far_islands [dict create]
+foreach cell $fix {
+  lassign $cell name function inputs
+  set island [lindex [dict get $placed $name] 3]
+  set point [dict get $island_centres $island]
+  foreach input $inputs {
+    if {[string index $input 0] ne "@"} {
+      set copy [nearest_copy $input $point]
+      dict set load_islands [$copy getName] $island 1
+    } else {
+      set source [string range $input 1 end]
+      if {[distance [dict get $island_centres [lindex [dict get $placed $source] 3]] $point] > $repeat_distance} {
+        dict set far_islands $source $island 1
+      }
+    }
+  }
+}
+
+set chains [dict create]
+set taps [dict create]
+set repeated_fix {}
+set repeaters 0
+foreach cell $fix {
+  lassign $cell name function inputs drives
+  lassign [dict get $placed $name] spare kind pins island domain
+  set load_point [dict get $island_centres $island]
+  set new_inputs {}
+  foreach input $inputs {
+    if {[string index $input 0] eq "@"} {
+      set source_island [lindex [dict get $placed [string range $input 1 end]] 3]
+      set source_point [dict get $island_centres $source_island]
+      set label [string range $input 1 end]
+      set prefix $label
+      set first [expr {[dict exists $far_islands $label] && [dict size [dict get $far_islands $label]] > 1 ? 0 : 1}]
+    } else {
+      set input [nearest_copy $input $load_point]
+      set source_point [nearest_pin $input $load_point]
+      set label [$input getName]
+      set prefix net
+      set first 0
+      if {[weak_driver $input] && [dict size [dict get $load_islands $label]] > 1} {
+        if {![dict exists $taps $label]} {
+          set tap_name tap_repeat[incr repeaters]
+          set choice [take_spare buf $source_point]
+          dict set used [[lindex $choice 0] getName] $tap_name
+          dict set placed $tap_name [concat $choice $domain]
+          lappend repeated_fix [list $tap_name buf [list $input] ""]
+          dict set taps $label $tap_name
+          puts "tapped: $label, read in [dict size [dict get $load_islands $label]] islands"
+        }
+        set tap_name [dict get $taps $label]
+        set input @$tap_name
+        set source_point [dict get $island_centres [lindex [dict get $placed $tap_name] 3]]
+        set label $tap_name
+        set prefix tap
+        set first 1
+      }
+    }
+    set length [distance $source_point $load_point]
+    if {$length > $repeat_distance} {
+      set key "$label $island"
+      if {![dict exists $chains $key]} {
+        set segments [expr {int(ceil($length / $repeat_distance))}]
+        set stages [expr {$segments - $first}]
+        set previous $input
+        for {set stage 0} {$stage < $stages} {incr stage} {
+          set fraction [expr {double($stage + $first) / $segments}]
+          set target [list [expr {[lindex $source_point 0] + $fraction * ([lindex $load_point 0] - [lindex $source_point 0])}] \
+                           [expr {[lindex $source_point 1] + $fraction * ([lindex $load_point 1] - [lindex $source_point 1])}]]
+          set buffer_name ${prefix}_repeat[incr repeaters]
+          set choice [take_spare buf $target]
+          dict set used [[lindex $choice 0] getName] $buffer_name
+          dict set placed $buffer_name [concat $choice $domain]
+          lappend repeated_fix [list $buffer_name buf [list $previous] ""]
+          set previous @$buffer_name
+        }
+        dict set chains $key $previous
+        puts [format "repeated: %s to island %d, %.0f um, %d buffers" $label $island $length $stages]
+      }
+      set input [dict get $chains $key]
+    }
+    lappend new_inputs $input
+  }
+  lappend repeated_fix [list $name $function $new_inputs $drives]
+}
+set fix $repeated_fix
+puts "fix with repeaters: [llength $fix] cells, $repeaters buffers"
 
 # Output nets of the new cells
 set outputs [dict create]
@@ -412,33 +571,35 @@ set joined {}
 dict for {group flops} $groups {
   lassign $group island domain
   lassign [dict get $island_centres $island] x y
-  set leaf [nearest_net [dict get $leaves $domain] $x $y]
-  if {$leaf eq ""} {
-    error "no leaf net of $domain for island $island"
-  }
-  if {[behind_clock_gate $leaf]} {
-    error "leaf [$leaf getName] is behind a clock gate"
-  }
+  # the nearest leaf with a flop on a chain that can take the spares ahead of it
+  set candidates [dict get $leaves $domain]
   set next ""
-  set best_distance 1e9
-  foreach iterm [$leaf getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [string match spare_* [$inst getName]] || [string match *sync* [$inst getName]]
-        || [$inst findITerm SI] == "NULL"} {
-      continue
+  while {$next eq ""} {
+    set leaf [nearest_net $candidates $x $y]
+    if {$leaf eq ""} {
+      error "no leaf net of $domain with a chain flop for island $island"
     }
-    if {[[$inst findITerm SI] getNet] == "NULL" || [[$inst findITerm SE] getNet] == "NULL"} {
-      continue
+    if {[behind_clock_gate $leaf]} {
+      error "leaf [$leaf getName] is behind a clock gate"
     }
-    lassign [centre [$inst findITerm SI]] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$distance < $best_distance} {
-      set next $inst
-      set best_distance $distance
+    set best_distance 1e9
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [string match spare_* [$inst getName]] || [string match *sync* [$inst getName]]
+          || [$inst findITerm SI] == "NULL"} {
+        continue
+      }
+      if {[[$inst findITerm SI] getNet] == "NULL" || [[$inst findITerm SE] getNet] == "NULL"} {
+        continue
+      }
+      lassign [centre [$inst findITerm SI]] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance < $best_distance} {
+        set next $inst
+        set best_distance $distance
+      }
     }
-  }
-  if {$next eq ""} {
-    error "no flop on a chain at leaf [$leaf getName]"
+    set candidates [lsearch -all -inline -not -exact $candidates $leaf]
   }
   set scan_in [pin_net $next SI]
   set scan_enable [pin_net $next SE]

@@ -16,6 +16,7 @@ read_constraints
 set prefix $::env(REPORT_DIR)/${corner}_$mode
 report_clock_slack ${prefix}_setup.rpt
 report_clock_slack ${prefix}_hold.rpt min
+report_check_types -max_slew -max_capacitance -violators > ${prefix}_electrical.rpt
 
 # The record of the fix: the spare cells used and the flops joined to a leaf and a chain
 set used {}
