@@ -243,3 +243,241 @@ diff -ruN a/rtl/htg_release_control.sv b/rtl/htg_release_control.sv
        end
      end
    end
+diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
+--- a/tb/htg_tb.sv
++++ b/tb/htg_tb.sv
+@@ -165,6 +165,9 @@
+   bit               core_reset_acted;
+   bit               valid_in_reset_seen;
+ 
++  // late-rows flags that LANE_STATUS[19:16] must show
++  bit [3:0]         late_rows;
++
+   // rows that an elastic overflow loses without a count, by the row where they start
+   int               overwritten_rows [int];
+   longint           overwritten_lost;
+@@ -706,6 +709,7 @@
+   endtask
+ 
+   task automatic pulse_rx_reset(int lane, real length);
++    late_rows[lane] = 0;
+     case (lane)
+       0: rx_rst_n0 = 0;
+       1: rx_rst_n1 = 0;
+@@ -1420,14 +1424,19 @@
+     align_with_dropped_blocks(52);
+     align_with_dropped_blocks(48);
+ 
+-    // false markers on the lane that opens the window, and three errors on one lane
++    // a false marker on the lane that opens the window, and three errors on one lane
+     early_marker_on_lead_lane(0);
+-    early_marker_on_lead_lane(1);
+     three_errors_on_one_lane();
+ 
+-    // counterexample 5 of the alignment models, and its two-error form
++    // counterexample 5 of the alignment models, and its two-error form on the latest lane and
++    // on the lane that opens the window
+     damaged_fill_before_marker();
+     two_errors_before_marker();
++    early_marker_on_lead_lane(1);
++
++    // late-rows flags against lane and core resets
++    late_rows_after_lane_reset();
++    late_rows_after_core_reset();
+   endtask
+ 
+   // Lane 1 is the latest lane, at 48 blocks. A fill with a bad header right before its
+@@ -1508,15 +1517,15 @@
+   // a row. Its last data block then has a bad header where the marker is due and is taken
+   // as the marker, and the real marker right after it is not passed on. The check passes,
+   // lane 1's rows from the error block to the marker come one row late, and its last data
+-  // block is lost.
++  // block is lost. LOST_RECORDS counts that block as two records, and lane 1's late-rows flag
++  // is set.
+   task automatic two_errors_before_marker();
+     longint    am_position;
+     int        delay [4];
++    int        increase [5];
+     int        last_row;
+     bit [31:0] counts_before [5];
+     bit [31:0] bad_headers;
+-    string     names [5];
+-    names = '{"REALIGN_COUNT", "LOST_RECORDS", "DESKEW_OVERFLOWS", "SKEW_ERRORS", "AM_CHECK_FAILS"};
+     am_position = source.am_anchor[source.am_anchor.size() - 1] + AM_INTERVAL;
+     delay = '{0, 48, 2, 2};
+     set_lane_delays(delay);
+@@ -1535,10 +1544,10 @@
+     if (tx[1].fill_before.size() != 0 || tx[1].row_shift != 0)
+       fail($sformatf("bench: lane 1's fill was not sent or its bad header missed the due marker (shift %0d)",
+                      tx[1].row_shift));
++    late_rows[1] = 1;
+     expect_lane_status(32'h10F, 32'h1FF, "LANE_STATUS after two errors before the latest marker");
+-    for (int index = 0; index < 5; index++)
+-      reg_expect(REG_REALIGN_COUNT + 12'(index), counts_before[index], '1,
+-                 {names[index], " after two errors before the latest marker"});
++    increase = '{0, 2, 0, 0, 0};
++    expect_alignment_counters(counts_before, increase, "after two errors before the latest marker");
+     reg_expect(REG_BAD_HEADERS + 12'd1, bad_headers + 1, '1, "BAD_HEADERS_1 after two errors before the latest marker");
+     if (expected_row < last_row + 50)
+       fail($sformatf("rows stopped at row %0d after two errors before the latest marker, row %0d is lane 1's last",
+@@ -1546,6 +1555,85 @@
+     pause_stream();
+     wait_quiet(600.0);
+     check_analysis("two errors before the latest marker", 0);
++    expect_lane_status(32'h10F, 32'h1FF, "LANE_STATUS once the stream has drained after two errors");
++    expect_alignment_counters(counts_before, increase, "once the stream has drained after two errors");
++    resume_stream();
++  endtask
++
++  // A reset of lane 1 with the stream drained clears lane 1's late-rows flag and keeps lane
++  // 0's. Nothing is waiting in the deskew memories, so the reset adds nothing to LOST_RECORDS,
++  // and at the new markers it grows only by the rows lost at the port.
++  task automatic late_rows_after_lane_reset();
++    bit [31:0] counts_before [5];
++    bit [31:0] counts_after [5];
++    longint    lost_before;
++    longint    delivered_before;
++    longint    rows;
++    pause_stream();
++    wait_quiet(600.0);
++    read_alignment_counters(counts_before);
++    loss_allowed = 1;
++    @(posedge rx_clk1);
++    pulse_rx_reset(1, RESET_NS);
++    #(400.0);
++    expect_lane_status(32'h00F, 32'h1FF, "LANE_STATUS after rx_rst_n1 with the stream drained");
++    reg_expect(REG_LOST_RECORDS, counts_before[1], '1, "LOST_RECORDS after rx_rst_n1 with the stream drained");
++
++    lost_before = lost_rows;
++    restart_alignment_markers();
++    resume_stream();
++    #(800.0);
++    delivered_before = rows_delivered;
++    #(600.0);
++    loss_allowed = 0;
++    read_alignment_counters(counts_after);
++    rows = lost_rows - lost_before;
++    note($sformatf("rx_rst_n1 with late rows flagged: %0d rows lost at the port, LOST_RECORDS grew by %0d", rows,
++                   counts_after[1] - counts_before[1]));
++    if (longint'(counts_after[1] - counts_before[1]) != 8 * rows)
++      fail($sformatf("rx_rst_n1 with late rows flagged: %0d rows lost at the port but LOST_RECORDS grew by %0d", rows,
++                     counts_after[1] - counts_before[1]));
++    if (counts_after[0] != counts_before[0] + 1)
++      fail("REALIGN_COUNT did not count the alignment after rx_rst_n1");
++    if (rows_delivered <= delivered_before + 100)
++      fail("no stream after the markers that follow rx_rst_n1");
++    expect_lane_status(32'h10F, 32'h1FF, "LANE_STATUS at the markers after rx_rst_n1");
++  endtask
++
++  // A core reset in traffic, at its minimum length, clears the late-rows flags and
++  // LOST_RECORDS, and neither the reset nor the alignment after it counts a record
++  task automatic late_rows_after_core_reset();
++    longint delivered_before;
++    loss_allowed = 1;
++    @(posedge ring_clk);
++    #(4.0);
++    core_rst_n = 0;
++    model.reset();
++    scoreboard_enable = 0;
++    late_rows = '0;
++    #(RESET_NS);
++    core_rst_n = 1;
++    #(300.0);
++    expect_lane_status(32'h0, 32'h100, "LANE_STATUS after a core reset with late rows flagged");
++    reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after a core reset with late rows flagged");
++    configure_histogram(0, 1, 0, 6'd1, 5'd16, 32'd0, 8'd128);
++    expected_beat = 0;
++    resync_pending = 1;
++    scoreboard_enable = 1;
++    expected_row = 0;
++    restart_alignment_markers();
++    #(800.0);
++    delivered_before = rows_delivered;
++    #(600.0);
++    loss_allowed = 0;
++    if (rows_delivered <= delivered_before + 100)
++      fail("no stream after the markers that follow a core reset");
++    expect_lane_status(32'h10F, 32'h1FF, "LANE_STATUS at the markers after a core reset");
++    reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS at the markers after a core reset");
++    pause_stream();
++    wait_quiet(600.0);
++    check_analysis("core reset after late rows", 0);
++    reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS once the stream has drained after a core reset");
+   endtask
+ 
+   // Lanes only ever move later, since a slow lane cannot catch up
+@@ -1622,7 +1710,9 @@
+   // damaged fill six rows before. Its real marker is 48 blocks ahead of lane 1's, so lane 1's
+   // comes 49 blocks after the false one, which the window always accepts. The real marker
+   // carries the address of the false one, so the check passes and no row is lost. The block
+-  // taken as the marker stays out of the descrambler and spoils lane 0's next data block.
++  // taken as the marker stays out of the descrambler and spoils lane 0's next data block. In
++  // the two-error form lane 0's last data block is lost, which LOST_RECORDS counts as two
++  // records and lane 0's late-rows flag shows.
+   task automatic early_marker_on_lead_lane(bit two_errors);
+     longint    am_position;
+     int        delay [4];
+@@ -1656,8 +1746,10 @@
+     if (tx[0].fill_before.size() != 0 || tx[0].row_shift != 0 || tx[0].spoiled_blocks != spoiled_before + 1)
+       fail($sformatf("bench: %s was not sent as asked (fills left %0d, shift %0d, spoiled %0d)", what,
+                      tx[0].fill_before.size(), tx[0].row_shift, tx[0].spoiled_blocks - spoiled_before));
++    if (two_errors)
++      late_rows[0] = 1;
+     expect_lane_status(32'h10F, 32'h1FF, {"LANE_STATUS after ", what});
+-    increase = '{0, 0, 0, 0, 0};
++    increase = '{0, two_errors ? 2 : 0, 0, 0, 0};
+     expect_alignment_counters(counts_before, increase, {"after ", what});
+     reg_expect(REG_BAD_HEADERS, bad_headers + (two_errors ? 1 : 0), '1, {"BAD_HEADERS_0 after ", what});
+     if (expected_row < last_row + 50)
+@@ -1761,6 +1853,7 @@
+       fail("REALIGN_COUNT did not count the alignment after three errors on lane 1");
+     if (rows_delivered <= delivered_before + 100)
+       fail("no stream after the markers that follow three errors on lane 1");
++    expect_lane_status(32'h10F, 32'h1FF, "LANE_STATUS at the markers after three errors on lane 1");
+     pause_stream();
+     wait_quiet(600.0);
+     check_analysis("three errors on one lane", 0);
+@@ -1815,7 +1908,7 @@
+     reg_expect(REG_REALIGN_COUNT, realigns, '1, "REALIGN_COUNT after forgiven errors");
+     reg_expect(REG_AM_CHECK_FAILS, 0, '1, "AM_CHECK_FAILS after forgiven errors");
+     reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after forgiven errors");
+-    reg_expect(REG_LANE_STATUS, 32'h10F, 32'hF10F, "LANE_STATUS after errors");
++    expect_lane_status(32'h10F, 32'hF10F, "LANE_STATUS after errors");
+     check_analysis("errors", 1);
+ 
+     // counterexample 2 of the alignment model while aligned, and a marker lost on lane 1:
+@@ -1837,7 +1930,7 @@
+     reg_expect(REG_SKEW_ERRORS, 0, '1, "SKEW_ERRORS after a missing marker");
+     reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after a missing marker");
+     reg_expect(REG_DESKEW_OVERFLOWS, 0, '1, "DESKEW_OVERFLOWS after a missing marker");
+-    reg_expect(REG_LANE_STATUS, 32'h10F, 32'hF10F, "LANE_STATUS after a missing marker");
++    expect_lane_status(32'h10F, 32'hF10F, "LANE_STATUS after a missing marker");
+     check_analysis("missing marker", 1);
+     damaged_markers(3 * AM_INTERVAL);
+   endtask
+@@ -1904,7 +1997,7 @@
+     reg_expect(REG_SKEW_ERRORS, 0, '1, "SKEW_ERRORS after damaged markers");
+     reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after damaged markers");
+     reg_expect(REG_DESKEW_OVERFLOWS, 0, '1, "DESKEW_OVERFLOWS after damaged markers");
+-    reg_expect(REG_LANE_STATUS, 32'h10F, 32'hF10F, "LANE_STATUS after damaged markers");
++    expect_lane_status(32'h10F, 32'hF10F, "LANE_STATUS after damaged markers");
+     for (int lane = 0; lane < 4; lane++)
+       reg_expect(REG_BAD_HEADERS + 12'(lane), tx[lane].error_blocks_sent, '1,
+                  $sformatf("BAD_HEADERS_%0d after damaged markers", lane));
+@@ -2779,7 +2872,7 @@
+   endtask
+ 
+   task automatic expect_lane_status(bit [31:0] expected, bit [31:0] mask, string what);
+-    reg_expect(REG_LANE_STATUS, expected, mask, what);
++    reg_expect(REG_LANE_STATUS, expected | {12'd0, late_rows, 16'd0}, mask | 32'hF_0000, what);
+   endtask
+ 
+   // Test mode with scan_en low: every reset port reaches its domain without the synchronizer delay
+@@ -3009,6 +3102,7 @@
+     core_reset_cycles = 0;
+     core_reset_acted = 0;
+     valid_in_reset_seen = 0;
++    late_rows = '0;
+     first_beat_cycle = -1;
+     expected_row = 0;
+     expected_beat = 0;
