@@ -193,8 +193,9 @@ doc/layout.png: $(BUILD)/8_final.def $(BUILD)/8_final.v flow/lib/picture.py
 	cp $(BUILD)/layout.png $@
 
 # Sign-off of the four releases. At most SIGNOFF_PARALLEL runs go side by side, each on SIGNOFF_JOBS
-# jobs, and the next starts as one finishes. The project's own checks of each follow whatever the
-# verdicts, and every one must pass.
+# jobs, and the next starts as one finishes, release 1.3 first. The project's own checks of every
+# release run beside them, and every verdict and check must pass. Two runs and CI fit the machine's
+# 47 GB, and three did not (see runs/025-release-1.3-eco.rst).
 SIGNOFF_JOBS ?= 3
 SIGNOFF_PARALLEL ?= 2
 
@@ -203,19 +204,21 @@ SIGNOFF_ARGS ?=
 
 SIGNOFF_INPUTS := $(BUILD)/8_final.gds $(BUILD)/routed.png doc/layout.png handoff
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_release12 $(DESIGN)_release13
+SIGNOFF_CONFIGS := $(DESIGN)_release13 $(DESIGN) $(DESIGN)_release12 $(DESIGN)_eco1
 SIGNOFF_EXITS := $(SIGNOFF_CONFIGS:%=build/signoff/%.exit)
+OWN_CHECKS := own-checks eco-checks eco-equivalence release12-checks release12-equivalence release13-checks release13-equivalence
 
 .PHONY: signoff-1.0 signoff-1.1
 signoff: $(SIGNOFF_INPUTS) eco-signoff-inputs release12-signoff-inputs release13-signoff-inputs
 	mkdir -p build/signoff
-	rm -f $(SIGNOFF_EXITS)
-	$(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_EXITS); \
+	rm -f $(SIGNOFF_EXITS) build/signoff/own-checks.exit
+	{ $(MAKE) -k $(OWN_CHECKS) > build/signoff/own-checks.log 2>&1; echo $$? > build/signoff/own-checks.exit; } & \
+	  $(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_EXITS); \
+	  wait; \
 	  tail -n 1 $(SIGNOFF_CONFIGS:%=build/signoff/%.log); \
-	  $(MAKE) -k own-checks eco-checks eco-equivalence release12-checks release12-equivalence release13-checks release13-equivalence; \
-	  own=$$?; \
-	  grep -H . $(SIGNOFF_EXITS); \
-	  test $$(cat $(SIGNOFF_EXITS) | grep -cx 0) -eq $(words $(SIGNOFF_CONFIGS)) && test $$own -eq 0
+	  tail -n 5 build/signoff/own-checks.log; \
+	  grep -H . $(SIGNOFF_EXITS) build/signoff/own-checks.exit; \
+	  test $$(cat $(SIGNOFF_EXITS) build/signoff/own-checks.exit | grep -cx 0) -eq $$(( $(words $(SIGNOFF_CONFIGS)) + 1 ))
 
 # A run's exit code goes to a file, so that a failed run does not stop the others.
 build/signoff/%.exit: FORCE
@@ -299,20 +302,31 @@ check-tools:
 	done
 
 # Continuous integration: sources and bench of releases 1.0, 1.1 and 1.3, and for releases 1.0 and 1.2 the
-# flow to placement, its equivalence, early sign-off and floorplan
+# flow to placement, its equivalence, early sign-off and floorplan. The five parts share no files and
+# run side by side.
 CI_DIR := build/ci
+CI_PARALLEL ?= 5
 FLOORPLAN_CHECK = openroad -exit -no_splash scripts/check_floorplan.tcl
 
+.PHONY: ci-bench-1.0 ci-bench-1.1 ci-bench-1.3 ci-flow-1.0 ci-flow-1.2
 ci: check-tools
+	$(MAKE) -j $(CI_PARALLEL) --output-sync=line ci-bench-1.0 ci-bench-1.1 ci-bench-1.3 ci-flow-1.0 ci-flow-1.2
+
+ci-bench-1.0:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
-	$(MAKE) eco-sources
+
+ci-bench-1.1: eco-sources
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(CI_DIR)/eco1
-	$(MAKE) release13-sources
+
+ci-bench-1.3: release13-sources
 	signoff run signoff/$(DESIGN)_release13.toml --only lock,design,bench --out $(CI_DIR)/release13
+
+ci-flow-1.0:
 	$(MAKE) place equivalence-place
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/4_place.def --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
-	$(MAKE) release12-place
+
+ci-flow-1.2: release12-place
 	$(RELEASE12_MAKE) equivalence-place
 	signoff run signoff/$(DESIGN)_release12.toml -j 4 --early $(RELEASE12_FLOW)/4_place.def --out $(RELEASE12)/ci/early
 	$(RELEASE12_MAKE) check-floorplan
@@ -1021,14 +1035,21 @@ $(RELEASE13_PICTURE): $(RELEASE13_FLOW)/8_final.def $(RELEASE13_FLOW)/8_final.v 
 	cp $(RELEASE13)/layout.png $@
 
 # The checker pairs registers by name, so the proof reads a copy of the final netlist in which each spare flop
-# of the fix is named after the register of the sources that it holds, as the ECO lists them.
+# of the fix is named after the register of the sources that it holds, as the ECO lists them, with the cell
+# suffix that synthesis gave that register.
 RELEASE13_NAMES := $(RELEASE13_FLOW)/reports/eco_register_names.txt
 RELEASE13_NAMED := $(RELEASE13_FLOW)/8_final_named.v
 
-$(RELEASE13_NAMED): $(RELEASE13_FLOW)/8_final.v $(RELEASE13_NAMES)
+$(RELEASE13_NAMED): $(RELEASE13_FLOW)/8_final.v $(RELEASE13_NAMES) $(RELEASE13_FLOW)/1_synth.v
 	test $$(wc -l < $(RELEASE13_NAMES)) -eq 28
-	awk 'NR == FNR { name[$$1] = $$2; next } $$1 ~ /^SDFH/ && ($$2 in name) { $$2 = "\\" name[$$2] "$$_DFF_P_ "; renamed++ } { print } \
-	  END { if (renamed != 28) { print "renamed " renamed " flops, not 28" > "/dev/stderr"; exit 1 } }' $(RELEASE13_NAMES) $< > $@.next
+	awk 'FILENAME == ARGV[1] { name[$$1] = $$2; next } \
+	  FILENAME == ARGV[2] { if ($$2 ~ /^\\.*[$$]_[A-Z0-9_]*_$$/) { register = substr($$2, 2); at = index(register, "$$_"); \
+	    suffix[substr(register, 1, at - 1)] = substr(register, at) } next } \
+	  $$1 ~ /^SDFH/ && ($$2 in name) { register = name[$$2]; if (!(register in suffix)) { missing = missing " " register; next } \
+	    $$2 = "\\" register suffix[register] " "; renamed++ } { print } \
+	  END { if (missing != "") { print "not in the synthesized netlist:" missing > "/dev/stderr"; exit 1 } \
+	    if (renamed != 28) { print "renamed " renamed " flops, not 28" > "/dev/stderr"; exit 1 } }' \
+	  $(RELEASE13_NAMES) $(RELEASE13_FLOW)/1_synth.v $< > $@.next
 	mv $@.next $@
 
 release13-equivalence: release13-synth release13-final
@@ -1098,8 +1119,9 @@ release13-timing-reports:
 	  for check in setup hold leaves; do echo "$$corner $$mode $$check"; paste release_1.2/$${corner}_$${mode}_$$check.rpt release_1.3/$${corner}_$${mode}_$$check.rpt; done; \
 	  cat release_1.3/$${corner}_$${mode}_new_cells.rpt; \
 	done; done
-	# hold is false from the lanes into core_clk, so only the crossing's first stage may lack a hold figure
-	! awk '$$(NF-1) == "untimed" || ($$NF == "untimed" && $$0 !~ /sync_first/)' $(RELEASE13_TIMING)/release_1.3/*_func_new_cells.rpt | grep .
+	# hold is false from the lanes into core_clk, so only the crossing's first stage and the toggle's repeaters
+	# in front of it may lack a hold figure
+	! awk '$$(NF-1) == "untimed" || ($$NF == "untimed" && $$0 !~ /sync_first|toggle_repeat/)' $(RELEASE13_TIMING)/release_1.3/*_func_new_cells.rpt | grep .
 
 release13-signoff-inputs: release13-synth release13-gds release13-handoff release13-picture
 
