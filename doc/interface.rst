@@ -157,6 +157,38 @@ marker is due is then followed by the real marker, which opens a window of
 its own in the core when the first one ended the check, and the block loses
 alignment until the next markers.
 
+In the two-error form a lane keeps a fill with a bad header and a damaged
+payload as an error block a few rows before its marker, and so runs one row
+late. Where its marker has then become due, its last data block arrives with a
+bad header and is taken as the marker, which passes the check. The real marker
+follows with no kept block between, and from release 1.1 it is dropped as
+above. The lane keeps its phase, but its rows from the error block up to the
+marker leave one row late, and its last data block is lost. Releases 1.1 and
+1.2 count nothing for this beyond the error block in BAD_HEADERS_N.
+
+Release 1.3 counts the lost block. When a lane drops a repeated marker, and
+the marker before it closed a marker period in which the lane passed an error
+block, the lane has lost a data block. That block counts as two records in
+LOST_RECORDS, a few core cycles after the repeated marker, from the first
+alignment after a core reset on (see Loss counting). It also sets the lane's
+late-rows flag, LANE_STATUS[16+N], which stays set until a reset of the lane
+or the core. The flag tells that lane N lost a block in the two-error form
+since its last reset, so its rows from the error block up to that marker left
+one row late. The late rows themselves are not counted. A damaged fill taken
+as the marker with no error block in its period (a single error) counts
+nothing, and neither does a marker taken while the lane is unlocked.
+
+The count has a known limit. A period in which a data block with a bad header
+is kept as an error block, and which then ends with a damaged fill taken as
+the marker, is counted as a lost block and sets the flag, although no data
+block was lost and no row is late. That is two errors in one period that do
+not form the two-error form, which lies outside the errors that the block is
+specified to survive (one error per lane between two marker positions, or the
+two-error form). A lane reset that starts in the lane cycle in which the lane
+takes a marker is counted as a lost block as well, when the lane's previous
+marker closed a period with an error block. The late-rows flag then stays
+clear, since the lane is in reset.
+
 The source stripes one record stream over the four lanes at a common row
 rate. Row r holds 8 records, and lane L carries records 2L (payload[31:0]) and
 2L+1 (payload[63:32]). A lane whose clock runs faster than the row rate sends
@@ -228,6 +260,9 @@ Only one cause counts in a cycle, in the order lane reset or lock, overflow,
 expiry, check. REALIGN_COUNT also counts every alignment after the first one
 since core reset.
 
+Loss counting
+-------------
+
 From the first alignment after a core reset on, every block that is thrown
 away counts as two records in LOST_RECORDS, a few cycles later:
 
@@ -238,13 +273,27 @@ away counts as two records in LOST_RECORDS, a few cycles later:
   has written since its marker
 * while not aligned, every block that a lane writes with no marker of its own
   recorded in an open window, and the blocks between a replaced marker and
-  the marker that replaces it.
+  the marker that replaces it
+* from release 1.3, the data block that a lane loses in the two-error form
+  (see Lane format), a few core cycles after the lane drops the repeated
+  marker, whether the lanes are aligned or not.
+
+Releases 1.1 and 1.2 do not count the block lost in the two-error form. In
+release 1.3 a block lost in that form while the lanes are not aligned can
+reach the count in the same core cycle as a block of the same lane that is
+counted as written with no marker of its own. The two then count as one, and
+LOST_RECORDS reads two records low.
 
 Blocks written before the first alignment, and blocks that a lane in reset
 never wrote, are not counted. Nor are blocks that an elastic buffer overwrote
 while core_clk was stopped, which only set the lane's overflow flag in
 LANE_STATUS (Mapusa-HTG specification, When core_clk stops). LOST_RECORDS reads all ones once 2^31 blocks
 have been counted.
+
+In release 1.3 a lane's late-rows flag (LANE_STATUS[19:16]) is set for every
+block that the lane loses in the two-error form, also before the first
+alignment after a core reset, when LOST_RECORDS does not count it. CONTROL[0]
+does not clear the flag.
 
 Record stream
 =============
@@ -432,13 +481,16 @@ Address      Register                Access Fields and meaning
 0x002        CONTROL                 W1P    [0] clear the front and matcher counters
 0x003        LANE_STATUS             RO     [3:0] lane locked, [7:4] lane in reset, [8] aligned,
                                             [15:12] elastic overflow, sticky until a reset of
+                                            the lane or the core, [19:16] late rows (bit 16+N for
+                                            lane N), from release 1.3, sticky until a reset of
                                             the lane or the core
 0x004        LANE_SKEW               RO     lane N at [8N+5:8N], blocks that the reference lane
                                             wrote between its marker and lane N's at the last
                                             alignment
 0x005        REALIGN_COUNT           RO     alignments after the first, clearable
 0x006        LOST_RECORDS            RO     records dropped by realignment or deskew overflow,
-                                            clearable
+                                            and from release 1.3 the blocks lost in the two-error
+                                            form, clearable
 0x007        DESKEW_OVERFLOWS        RO     clearable
 0x008        SKEW_ERRORS             RO     clearable
 0x009        AM_CHECK_FAILS          RO     clearable

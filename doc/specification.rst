@@ -125,7 +125,9 @@ window of its own, which stalls the release and drops alignment (counterexample
 holds when a damaged fill a few rows earlier has added a row and a bad header
 on the last data block is then taken as the marker. The lane then keeps its
 phase, but its rows from the damaged fill up to the marker are one row late
-and its last data block is lost.
+and its last data block is lost. Releases 1.1 and 1.2 count only the kept
+fill, in BAD_HEADERS_N. Release 1.3 counts the lost block in
+LOST_RECORDS and flags the lane's late rows in LANE_STATUS (see Release 1.3).
 
 A lane can also miss a marker, for instance when more than 4 bits of it are
 wrong. The lane then keeps its phase and counts the block in the marker's
@@ -348,7 +350,8 @@ ring_clk register ring    8.0 ns     the ring node and the ring half of the brid
 
 The lane period is taken at 500 MHz + 200 ppm. All six clocks are asynchronous
 to each other. The eight Gray pointer buses of the elastic buffers, the ring
-bridge and the reset synchronizers are the only crossings. Each crossing is
+bridge and the reset synchronizers are the only crossings. Release 1.3 adds a
+toggle from each lane into core_clk (see Release 1.3). Each crossing is
 timed with a maximum delay of 0.6 ns and no hold check.
 
 Insertion and skew
@@ -1042,14 +1045,219 @@ patterns are generated again. The new shift paths need their hold checked,
 for which the island's buffer can serve. A spare flop that stays off the
 chains is not tested by scan.
 
-The fix that the open list holds, counting the rows that the two-error form
-displaces, needs about three flops and six gates beside each lane's receive
-logic (a flag set when a kept block precedes the marker, its two-stage
-synchronizer into core_clk) and a few gates at the loss counters of the
-release controller. The two islands of each lane's column in the north band
-hold four flops and 38 gates, and the islands around the centre serve the
-counters. A repeat of release 1.1's fix needs two AND5 gates a lane, so it
-takes two islands.
+The islands were sized for a fix of the two-error form, which releases 1.1
+and 1.2 survive without counting what it costs. Counting the rows that it
+displaces was estimated at about three flops and six gates beside each lane's
+receive logic (a flag set when a kept block precedes the marker, its
+two-stage synchronizer into core_clk) and a few gates at the loss counters of
+the release controller. The two islands of each lane's column in the north
+band hold four flops and 38 gates, and the islands around the centre serve
+the counters. A repeat of release 1.1's fix needs two AND5 gates a lane, so
+it takes two islands. Release 1.3 is the fix. It counts the lost block and
+flags the late rows rather than counting them (see Release 1.3).
+
+Release 1.3
+===========
+
+Release 1.3 counts the data block that a lane loses in the two-error form and
+flags the lane's rows that leave one row late (see Decisions and
+counterexamples). It is a metal-only ECO on the final database of release
+1.2 and is built from that release's spare cells, so the floorplan, the
+placement, the clock trees and every base layer stay as 1.2 was signed off.
+Its RTL is the sources of release 1.1 with the change below. Its pins, pin
+orders and outline are those of the earlier releases, and its registers are
+those of release 1.2 with the new count and the flags in LANE_STATUS[19:16].
+
+Function
+--------
+
+In the two-error form a lane keeps a damaged fill as an error block a few
+rows before its marker, and its last data block is later taken as the marker,
+so the real marker that follows is dropped as a repeat. Releases 1.1 and 1.2
+count only the error block, in BAD_HEADERS_N.
+
+Each lane finds the form in its own output register, from ``block_valid_q``
+and the block type in ``block_data_q[65:64]`` (01 marker, 10 error, 00 data).
+A marker in that register with ``block_valid_q`` low was taken and not
+passed on, which happens to a repeat and to a marker taken while the lane is
+unlocked. Three flops in rx_clkN do the rest:
+
+========================= ===================================================================
+Register                  Next state
+========================= ===================================================================
+period_error_q            set when the lane passes an error block, cleared when it passes a
+                          marker, 0 while unlocked
+closed_period_error_q     at each passed marker, the period_error_q of the period that the
+                          marker closes, 0 while unlocked
+two_error_toggle_q        flips when a marker is dropped while closed_period_error_q is set,
+                          cleared by the core reset
+========================= ===================================================================
+
+A repeat follows only a block that was taken as the marker, so the toggle
+flips once for each repeat dropped right after a marker that closed a period
+in which the lane passed an error block. A lone damaged fill taken as the
+marker (counterexample 5) closes a period with no error block and leaves the
+toggle alone. A marker taken while the lane is unlocked does the same, since
+the flags are clear then.
+
+The toggle crosses into core_clk through a two-stage synchronizer of its own
+(``htg_sync``, instance ``u_sync_two_error`` in each lane's align and deskew
+unit). It is a listed crossing with the 0.6 ns limit of the others (see
+Clocks). A step register behind it turns each change of the toggle into a
+pulse of one core cycle. The synchronizer and the step register have no
+reset. The toggle is cleared by the core reset as synchronized into the lane
+clock, and not by the lane's own reset, so the core never sees a step that no
+loss made. While the core is in reset, the two stages and the step register
+take in the cleared toggle within one lane period and three core periods,
+about 5 ns, well inside the 40 ns that a reset port is held low (see Resets).
+
+The pulse joins the release controller's loss term of its lane
+(``lost_write_q``), inside that term's reset and counting gate. Each lost
+block therefore adds one block, two records, to LOST_RECORDS, a few core
+cycles after the repeat marker, and only from the first alignment after a
+core reset. The path runs from the lane's output register through the toggle
+(one lane cycle), the two synchronizer stages and the step register, and
+then through ``lost_write_q``, ``lane_loss_q`` and ``lost_blocks_q`` into the
+counter.
+
+The same pulse sets the lane's sticky flag ``late_rows_q`` in core_clk, which
+is held clear while the core or the lane is in reset and is read as
+LANE_STATUS[16+N]. Like the elastic overflow flags, it stays set until a
+reset of the lane or the core. It tells that lane N lost a block in the
+two-error form since the last reset, so its rows from the error block up to
+that marker left one row late.
+
+The late rows are flagged and not counted. Counting them needs a row counter
+per lane, and the spare cells near the counters, two flops an island, cannot
+hold one. In RTL terms the change adds seven flops a lane, three in rx_clkN
+and four in core_clk (two synchronizer stages, the step register and the
+flag), 28 in all against the 80 spare flops of the block.
+
+The count has known limits, which the window model of release 1.3 shows
+(see Protocol models). A period in which a data block with a bad header is
+kept as an error block, and which then ends with a damaged fill taken as the
+marker, is counted as a lost block and sets the flag, although nothing was
+lost and no row is late. Those are two errors in one period that are not the
+two-error form, and they lie outside the errors that the block is specified
+to survive. When the block taken as the marker in the two-error form is the
+marker that forms the first alignment after a core reset, its loss is
+counted, although the blocks before that alignment are not. A loss of lock or
+a lane reset between the lost block and the real marker means that no repeat
+is dropped, so that loss is not counted and the flag stays clear. While the
+lanes are not aligned, a lost block can also reach the count in the same core
+cycle as a block of the same lane that is counted as written with no marker
+of its own, and the two then count as one block. A dropped marker counts
+only while the lane is locked, so a lane reset that starts in the cycle in
+which the lane takes a marker does not count, although the reset clears
+``block_valid_q`` one edge before the flags.
+
+The gates and flops of the change map onto the spare cell types of the
+islands as below, for each lane. The spare flops have only an inverted
+output (QN), so the gates read the complement of each flop, and a spare
+inverter or a NAND2 with both inputs joined puts a flop's true level on the
+next stage's input. Where an island had no spare of the first kind left, a
+wider one of the same function serves with inputs joined (AND4 or AND5 for
+AND2, NAND3 for NAND2, AOI22 for AOI21, OAI22 for OAI21).
+
+====================================== =================================================== ==============
+Net or register                        Function                                            Spare cell
+====================================== =================================================== ==============
+passed marker                          NOR of block_valid_q's and type bit 64's QN         NOR2x1
+not a passed marker                    inverter                                            INVx2
+no passed error block                  OR of block_valid_q's and type bit 65's QN          OR2x2
+period_error_q kept or set             OAI21 of its QN, the passed marker and the above    OAI21x1
+period_error_q next                    AND with locked                                     AND2x2
+closed_period_error_q kept or loaded   AOI22 select by the passed marker                   AOI22x1
+closed_period_error_q next             AND with locked                                     AND4x1
+dropped marker after an error period   NOR of type bit 64's QN and the closed flag's QN    NOR2x1
+no loss                                NAND3 of block_valid_q's QN, the above and locked   NAND3x1
+two_error_toggle_q flipped             XOR of its QN and the above                         XOR2x1
+two_error_toggle_q next                AND with the core reset in the lane clock           AND5x1
+sync_q[0], sync_q[1], two_error_last_q each fed by an inverter on the stage before         INVx2, NAND2x1
+pulse                                  XOR of sync_q[1] and two_error_last_q (QN both)     XOR2x1
+pulse, inverted                        inverter                                            INVx2
+counted pulse                          NOR of the above and counting_q's QN, then AND with NOR2x1, AND2x2
+                                       the core reset
+lost_write_q next                      OR of its old next state and the counted pulse      OR2x2
+lane or core in reset                  NAND of the core reset and the lane reset in core   NAND2x1
+late_rows_q next                       AOI21 of its QN, the inverted pulse and the above   AOI21x1
+LANE_STATUS[16+N] reply                OAI21 of the shared not-read term, late_rows_q's QN OAI21x1
+                                       and the old reply term (lane 2: NOR2 and OR2, since
+                                       its reply flop has no inverter in front)
+not a read of LANE_STATUS, shared      OR of the address select and the write or high bits OR2x2
+the seven registers                    scan flop of any domain                             SDFHx1
+a repeater on a long net               buffer, or a wider gate with its inputs joined      BUFx2, AND2x2,
+                                                                                           OR2x2
+====================================== =================================================== ==============
+
+Each lane uses 7 flops and 22 gates (lane 2 one more), and the four lanes
+share one gate, 118 cells of logic. The lane's rx_clk logic goes in the
+islands nearest its output register, the late-rows flag and its LANE_STATUS
+gates in those nearest the register ring, and the loss gates in those nearest
+the release controller. The synchronizer, the step register and the pulse
+stand halfway between the lane and the release controller, so that neither
+the toggle's wire into the first stage, which the crossing's 0.6 ns bounds,
+nor the pulse's path to the loss count, which must fit in a core_clk cycle,
+spans the whole block.
+
+An x1 spare gate, and even an x2 one, cannot drive a wire across several
+islands within the 320 ps slew limit at SS. Every connection longer than
+55 um (Manhattan, island to island) therefore gets a chain of spare buffers
+spaced evenly along it, which starts in the source's island where a cell
+drives long wires in more than one direction. A net of release 1.2 that a
+weak cell drives and the fix reads in several islands is tapped once by a
+buffer beside its nearest pin, so the old net gains one short stub. The fix
+takes 34 repeaters (17 BUFx2, 11 AND2x2 and 6 OR2x2), 152 spare cells in
+all.
+
+Metal-only change
+-----------------
+
+The ECO changes metal and vias only. No cell is added, removed, moved or
+resized, and no base layer changes. Every spare cell that the fix uses has
+its inputs taken off its island's tie net and wired, with its output, to the
+nets of the fix, as described under Spare cells. The tie cells stay, and so
+do the spares that the fix leaves unused.
+
+A spare flop takes its clock from the nearest leaf net of its own domain's
+tree that no clock gate drives (rx_clkN for the three lane flops, core_clk
+for the other four). It is spliced into a scan chain of the same domain
+between two neighbouring flops, with its scan enable moved from the tie net
+onto scan_en, so chains 0 to 3 take the lane flops and chains 5 to 7 the
+core_clk flops. As for every synchronizer, the first stage never ends a
+chain. The new nets, and the nets that lose a pin, lose their wires and are
+routed again by ECO routing, and the nets that only gain a pin keep theirs.
+The estimate of rerouted nets, which sign-off holds as a goal, is the 261
+nets whose pins change and room for 16 that the router moves aside, 277.
+
+=============================== ===========================================
+Figure                          Release 1.3
+=============================== ===========================================
+Spare cells used, by island     152 in 20 islands: 17 in each of 35, 36 and 38, 13 in 33, 12 in 34 and 37, 11 in 30, 10 in 27, 7 in 26 and 28, 5 in 20, 22 and 29, 3 in 12, 19 and 21, 2 in 31, 1 in 13, 25 and 39
+Spare cells left                688 of 840, 52 of them flops; 20 islands untouched, and every island keeps 4 cells or more
+Nets rerouted                   271 by sign-off's count: 261 whose pins change and 10 that the router moves aside, against the estimate of 277
+Mask layers changed             M1 to M7 and V1 to V6; V7, M8, V8, M9, V9 and Pad are held
+Leaf arrival shifts             +0.6 to +5.4 ps at SS, +0.3 to +3.0 ps at FF, on the 16 leaf nets that gain a spare flop
+Setup and hold slack            paths through the fix: setup +21.0 ps at SS (lane 1's pulse into the loss count), hold +21.7 ps at FF (the shift path into lane 0's step register), by the flow's timing
+Scan chain lengths              870 on each lane chain, 329 on the ring chain, 4,181, 4,181 and 4,184 on the core_clk chains (release 1.2: 867, 329, 4,177, 4,177, 4,176)
+Power on the workload, TT       [[TBD: power]]
+=============================== ===========================================
+
+Proof and simulation
+--------------------
+
+The equivalence proof holds the routed netlist of release 1.3 against its
+RTL, the new registers and the changed LANE_STATUS and LOST_RECORDS paths
+included (``make release13-equivalence``, equivalent in 28 s on the layout
+of run S2). Sign-off's register-by-register checks of the routed netlist
+against the resynthesized RTL (equiv) and against the RTL (rtl) passed on the
+same layout, and they had failed the first layout, S1, at the LANE_STATUS
+bits of lanes 0 and 1 (see the run record of release 1.3). The gate-level
+simulation runs the bench on that netlist, with the align run's two-error
+forms and their count and flags ([[TBD: gate-level simulation result]]). The
+bench passes on the 1.3 sources in all 12 runs, and its align run fails on
+release 1.1's RTL at each new check. None of these shows the synchronizer's
+metastability, which the crossing check and its limit cover.
 
 Protocol models
 ===============
@@ -1111,6 +1319,80 @@ aligned_window_nospare   aligned_window_repeat at 3 data rows, a window  449,795
 aligned_window_faults    aligned_window_repeat with any two errors per   2,706,946  a lane's second marker within one window
                          lane between two marker positions                          opens a window of its own
 ======================== =============================================== ========== ==========================================
+
+``make model-1.3`` runs the window model under the rule of release 1.1 with
+the loss count of release 1.3, at the size and with the errors of
+aligned_window_repeat, and with the same limits. Each lane holds the two flags
+of the RTL and sets them from what it passes and drops. A passed error block (a
+kept damaged fill, or a data block or marker with a bad header) sets the period
+flag, and a passed marker copies that flag into the closed-period flag and
+clears it. A repeated marker that the lane drops while the closed-period flag
+is set steps its toggle, which adds one block to the loss count from the first
+alignment on and sets the lane's late-rows flag. The model knows which blocks a
+lane loses in this way, because each is a data block with a bad header taken as
+the marker, and it keeps for each lane whether such a block is still
+uncounted. A step with no lost block fails the run, and so does a lost block
+that is still uncounted after the lane's next block, which is the real marker.
+The late-rows flag is set by every step and cleared only by a reset, so these
+checks also show that it is set exactly when the lane has lost a block. The
+model therefore does not keep the flag, which would more than double its
+states. It also forgets the closed-period flag once the lane keeps a block,
+since only a repeat reads it and none can come before the next passed marker.
+
+As in the RTL, a marker with a bad header where none is due is kept as an error
+block, because such a block sets the period flag. The runs of release 1.1 drop
+it. Within their errors it comes only on a lane that has locked and has not yet
+taken a marker, whose blocks are not written, and with the block kept
+aligned_window_repeat explores the same 2,684,868 states. In this run the
+two-error form comes only after the first alignment, and the lane keeps its
+lock and stays out of reset from the bad header taken as the marker to the real
+marker. Release 1.3 counts neither case correctly, as the runs below show. The
+run found no error, and its covers show the lost block counted while aligned,
+as well as the marker ignored after a damaged fill taken as the marker and in
+the two-error form.
+
+======================== ================================================ ========== ============ =======================
+Model                    Size                                             States     Time         Result
+======================== ================================================ ========== ============ =======================
+aligned_window_count     aligned_window_repeat with the loss count of     5,815,224  155 s        no error, the lost
+                         release 1.3, error blocks on markers where none                          block counted while
+                         is due, and the two-error form after the first                           aligned
+                         alignment with no loss of lock or reset before
+                         the real marker
+======================== ================================================ ========== ============ =======================
+
+These runs of release 1.3 must fail, each with the assertion given here. A
+toggle that steps on every dropped marker counts the damaged fill of
+counterexample 5, although no block was lost. The shortest trace has that fill
+before the first alignment, and a run that allows it only while aligned
+(252,615 states) fails in the same way. The rule of release 1.1 alone leaves
+the two-error form uncounted. The last three are cases that release 1.3 counts
+wrongly. A lane that loses lock or is reset between its lost block and the real
+marker drops no repeat, so the block is not counted and the late-rows flag
+stays clear. A block lost as the marker that forms the first alignment after a
+core reset lies before the counters start, yet the toggle steps after the
+alignment and the block is counted. The RTL does the same when the pulse
+reaches the release controller after it has started counting, which the model
+cannot tell, since it has no core cycles. With two errors per lane between
+marker positions, a bad header kept as an error block and then a damaged fill
+taken as the marker in the same period are counted as a lost block, which is
+the known limit of release 1.3. Each run failed with its assertion six times
+out of six, and none ran longer than 3 s.
+
+========================== =============================================== ========== ==========================================
+Run                        Change from the run it is based on              States     Must fail with
+========================== =============================================== ========== ==========================================
+aligned_window_toggle      aligned_window_count with a toggle that steps   361,613    the loss count takes a block that no lane
+                           on every dropped marker                                    lost
+aligned_window_nocount     aligned_window_count under the rule of release  220,054    a block lost in the two-error form is not
+                           1.1 alone                                                  counted
+aligned_window_lockloss    aligned_window_count with loss of lock and      323,420    a block lost in the two-error form is not
+                           lane reset before the real marker                          counted
+aligned_window_firstalign  aligned_window_count with the two-error form    271,904    the loss count takes a block lost before
+                           before the first alignment                                 the first alignment
+aligned_window_errorfill   aligned_window_count with any two errors per    660,518    the loss count takes a block that no lane
+                           lane between two marker positions                          lost
+========================== =============================================== ========== ==========================================
 
 Lane alignment
 --------------
@@ -1349,8 +1631,11 @@ check passes on it. On release 1.0 the real marker one block later opens a
 window of its own, and the case fails as counterexample 5 does. On release
 1.1 that marker is dropped in the lane, and the lane keeps its phase. Its
 rows from the damaged fill to the marker carry its blocks one row late, and
-its last data block is lost as the marker, which no counter shows. The align
-run of release 1.1 has the two-error form and checks those rows one by one.
+its last data block is lost as the marker. No counter of releases 1.1 and 1.2
+shows that loss, and only BAD_HEADERS_N grows by one, for the kept fill.
+Release 1.3 counts the lost block as two records in LOST_RECORDS and sets the
+lane's late-rows flag in LANE_STATUS. The align run of release 1.1 has the
+two-error form and checks those rows one by one.
 
 In counterexample 5 on release 1.0 the lane is safe if its real marker still
 arrives before the last lane's marker, because the real marker then replaces
@@ -1382,13 +1667,14 @@ moves, lane 0's first block after its marker is spoiled, and in the
 two-error form BAD_HEADERS_0 grows by one and lane 0's rows are one row late
 up to its marker, whose last data block is lost. Release 1.0 gives the same,
 because a later marker in an open window replaces the first at the same
-address. With three errors on lane 1, the last lane at 48 blocks (a damaged
-fill kept 600 positions before its marker, that marker with five wrong bits,
-and a damaged fill where the next marker is due), the first marker's check
-fails and alignment is kept, lane 1 then runs a row late, and at the second
-marker alignment is lost once. LOST_RECORDS then grows by eight records for
-each row lost at the port and by two more for lane 1's extra block, and the
-lanes realign at the next markers.
+address. Release 1.3 also counts the lost block, so LOST_RECORDS grows by two
+records and LANE_STATUS[16] is set. With three errors on lane 1, the last lane
+at 48 blocks (a damaged fill kept 600 positions before its marker, that marker
+with five wrong bits, and a damaged fill where the next marker is due), the
+first marker's check fails and alignment is kept, lane 1 then runs a row late,
+and at the second marker alignment is lost once. LOST_RECORDS then grows by
+eight records for each row lost at the port and by two more for lane 1's extra
+block, and the lanes realign at the next markers.
 
 The RTL's release stops on its row credits alone, which the release model now
 checks with 2 credits against the RTL's 4. The alignment model measures the
@@ -1447,9 +1733,11 @@ align           48 blocks of skew at opposite ppm at several clock phases, 52
                 1.0). In release 1.1 the damaged fill costs nothing, and the
                 two-error form is added: a damaged fill six rows before the
                 last lane's marker, then a bad header on its last data block.
-                On every release, the same false markers one block early on
-                the lane that opens the window at 48 blocks, and three errors
-                on the last lane within two marker periods
+                On release 1.3 each two-error form must also add two records
+                to LOST_RECORDS and set that lane's late-rows flag in
+                LANE_STATUS. On every release, the same false markers one
+                block early on the lane that opens the window at 48 blocks,
+                and three errors on the last lane within two marker periods
 errors          bad headers on data, fill and marker blocks, markers within 4
                 bits, a fill with a bad header before a due marker, a marker
                 lost while aligned, and due markers with 1 to 5 wrong bits in

@@ -67,3 +67,15 @@ Not judged by the run: global-route overflow (80 edges over the adjusted
 capacity after repair, see the record on the global-route trials). The deck
 ran on 80 of the die's 396 windows, as sign-off samples them. The bench time
 is that of the bench record's sign-off run, not of this one.
+
+Summary
+-------
+
+The README gave this account of release 1.0 until release 1.3.
+
+**Release 1.0** stays the block of commit d696406, signed off by run F13
+(``runs/020-release-signoff.rst``). Its RTL, layout stage scripts,
+configuration and views are unchanged, make rebuilds the same layout, and runs
+E1 (825e868) and N14 (9e0b1ff) signed its configuration off again with the
+same figures, after the bench gained its later cases. Its sources are the
+locked ``rtl/`` and ``macros/``.

@@ -159,3 +159,36 @@ patched sources in 20 s. The whole target took 122 minutes.
 
 Not run: ``signoff run --release`` on either configuration, which needs a
 whole run of its own after the record run.
+
+Summary
+-------
+
+The README gave this account of release 1.1 until release 1.3.
+
+**Release 1.1** is the block of commit 825e868, signed off by run E1. It is
+release 1.0 with one fix, made as a functional ECO on release 1.0's routed
+database: a lane no longer passes on a marker when it has kept no block since
+the last block that it took as a marker. Release 1.0 loses alignment for a
+marker period when a fill with a bad header and a damaged payload comes just
+before the last lane's marker (review finding M5); release 1.1 keeps it. The
+RTL change is ``eco/release-1.1.patch``, which make applies to copies of the
+sources, and the ECO adds 20 gates in free sites, moves no placed cell and
+routes 90 nets again (``runs/022-release-1.1-eco.rst``, with a picture of the
+new gates). 1.1 changes no port, pin, outline, placement or clock tree, and its
+abstract, pin list and pin orders equal 1.0's. Its timing views, in
+``views/1.1``, differ only at ``scan_out[2]`` (5 to 14 ps).
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=3`` on a fresh clone of
+825e868 rebuilt release 1.0 from the RTL to GDS, applied the patch, ran the
+ECO, wrote the views and pictures of both releases and ran both sign-offs
+side by side, which ended after 82 and 86 minutes::
+
+    SIGNOFF PASS mapusa_htg: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mapusa_htg_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+The project's own checks of both releases that the target runs after them
+(``make own-checks``, ``make eco-checks``, ``make eco-equivalence``) passed as
+well, and the whole target took 122 minutes. Since then the bench has gained
+three cases, which move the transmitter's fault injection from the patch into
+the base bench; the patch's RTL part is unchanged, and so are release 1.1's
+layout and views.

@@ -143,4 +143,80 @@ Not run or not met
 
 * Global routing ends with 107 / 75 gcell edges over the adjusted capacity,
   against the goal of none (``runs/023-release-1.2-floorplans.rst``).
-* ``signoff run --release`` ran on release 1.2 (see Status) and was not run on release 1.1.
+* ``signoff run --release`` ran on release 1.2 (see Release mode) and was not run on release 1.1.
+
+Summary
+-------
+
+The README gave this account of release 1.2 and the exit criteria of the
+three releases until release 1.3.
+
+**Release 1.2** is the block of commit 9e0b1ff, signed off by run N14. It is
+the design of release 1.1, whose sources it takes (the locked RTL with
+``eco/release-1.1.patch``), laid out again from synthesis on a floorplan drawn
+from the wires between the units, with 840 spare cells for metal-only fixes.
+Its function, pins, pin orders and outline are those of releases 1.0 and 1.1,
+so it drops into the chip in place of either, and its abstract, pin list and
+pin orders equal release 1.0's. Its timing views are in ``views/1.2``. The
+floorplan is derived in the specification's section Release 1.2 and was
+judged at global route in thirteen runs (``runs/023-release-1.2-floorplans.rst``).
+Each matcher now sits at its tag RAM's pins (its registers a median 32 to 33
+um from them, against 134 to 168 um in release 1.0) and each lane's front
+under its pins, and the third histogram cluster moved to the east end.
+What it gained and cost against release 1.1 is in
+``runs/024-release-1.2.rst``: the tag RAM paths gained up to 39 ps, core_clk
+skew rose from 55.8 to 69.2 ps (sign-off's figure), and the wires grew by
+13%. Its global route still ends with overflow (107 / 75 edges against 101 /
+80), so the goal of none is not met (see Open).
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=3`` on a fresh clone of
+9e0b1ff (run N14) rebuilt release 1.0 from the RTL to GDS, applied the patch,
+ran the ECO of release 1.1, laid out release 1.2, wrote the views and
+pictures of each and ran the three sign-offs side by side::
+
+    SIGNOFF PASS mapusa_htg_release12: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mapusa_htg: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Both runs took 108 minutes. The project's own checks of the three releases
+that the target runs after them (``make own-checks``, ``make eco-checks``,
+``make eco-equivalence``, ``make release12-checks``, ``make release12-equivalence``)
+all passed, and the whole target took 176 minutes. Its exit status was 2,
+because the run of release 1.1 had stopped, as the next paragraph says. The
+figures of both runs are recorded in ``runs/signoff.csv``, and
+``signoff/pending`` is empty.
+
+Release 1.1's run in that target stopped with no verdict: the machine ran
+out of memory while a CI run went on beside the three sign-offs, and the
+kernel stopped it (``runs/024-release-1.2.rst``). It was run again alone in
+the same clone, with ``--record``::
+
+    SIGNOFF PASS mapusa_htg_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+Its own checks had passed in the target.
+
+Sign-off's release mode ran on release 1.2 on a fresh clone of its own. Its
+first run started before the record rows were committed and failed only its
+record check. Run again on 6fc6354, which commits them::
+
+    SIGNOFF PASS mapusa_htg_release12: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The exit criteria of the three releases, as measured by runs N14 (releases
+1.0 and 1.2) and E1 (release 1.1); the bench figures are the same in all
+three:
+
+* The bench runs lossless at full rate with 48 blocks of skew and a
+  different ppm offset on each lane, within +/-200 ppm (``+test=workload``):
+  4.000 records per core cycle, 0 records lost, 0 losses counted.
+* The measured scan revisit interval is 2,042.2 ns at full load (at most
+  2,057.2 ns over all runs), within 2,500 ns.
+* The Gray bus report from routed parasitics is ``runs/gray-buses-N14.txt``
+  for release 1.2, ``runs/gray-buses-E1.txt`` for release 1.1 and
+  ``runs/gray-buses-F13.txt`` for release 1.0.
+* The hand-off views are built by ``make handoff``, ``make eco-handoff`` and
+  ``make release12-handoff`` in the same target (GDS, LEF, Liberty at SS, TT
+  and FF, netlist, SPEF per corner, both SDCs, pin list and pin orders). The
+  abstract, the timing views and the pin list are kept in ``views/``, with the
+  timing views of 1.1 and 1.2 in ``views/1.1`` and ``views/1.2``, and each
+  sign-off's rebuilt check found them equal to the new ones; the abstract,
+  pin list and pin orders of 1.1 and 1.2 equal 1.0's.
+  ``doc/integration.rst`` lists the views for chip integration.

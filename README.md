@@ -31,112 +31,21 @@ west edge and its output on the east edge. The pin order of every edge is in
 `doc/pin_orders.rst`. Releases 1.0 and 1.1 have the floorplan of
 `doc/layout.png` (run F13).
 
-## Status
+## Releases
 
-**Release 1.2** is the block of commit 9e0b1ff, signed off by run N14. It is
-the design of release 1.1, whose sources it takes (the locked RTL with
-`eco/release-1.1.patch`), laid out again from synthesis on a floorplan drawn
-from the wires between the units, with 840 spare cells for metal-only fixes.
-Its function, pins, pin orders and outline are those of releases 1.0 and 1.1,
-so it drops into the chip in place of either, and its abstract, pin list and
-pin orders equal release 1.0's. Its timing views are in `views/1.2`. The
-floorplan is derived in the specification's section Release 1.2 and was
-judged at global route in thirteen runs (`runs/023-release-1.2-floorplans.rst`).
-Each matcher now sits at its tag RAM's pins (its registers a median 32 to 33
-um from them, against 134 to 168 um in release 1.0) and each lane's front
-under its pins, and the third histogram cluster moved to the east end.
-What it gained and cost against release 1.1 is in
-`runs/024-release-1.2.rst`: the tag RAM paths gained up to 39 ps, core_clk
-skew rose from 55.8 to 69.2 ps (sign-off's figure), and the wires grew by
-13%. Its global route still ends with overflow (107 / 75 edges against 101 /
-80), so the goal of none is not met (see Open).
+| Release | Commit | Sign-off run | Verdict | What it changes | Record |
+|---|---|---|---|---|---|
+| 1.0 | d696406 | F13, repeated by E1 and N14 | SIGNOFF PASS, 29 passed | the block, from the locked `rtl/` and `macros/` | `runs/020-release-signoff.rst` |
+| 1.1 | 825e868 | E1 | SIGNOFF PASS, 30 passed | the ECO of the lane receive path on 1.0's routed database, so that a lane no longer passes on a repeated marker (review finding M5) | `runs/022-release-1.1-eco.rst` |
+| 1.2 | 9e0b1ff | N14 | SIGNOFF PASS, 29 passed, and 30 passed in release mode on 6fc6354 | the sources of 1.1 laid out again on a floorplan drawn from the wires between the units, with 840 spare cells | `runs/024-release-1.2.rst` |
+| 1.3 | [[TBD: commit]] | [[TBD: sign-off run]] | [[TBD: verdict]] | a metal-only ECO on 1.2's final database with its spare cells, which counts the block lost in the two-error form in LOST_RECORDS and flags the lane's late rows in LANE_STATUS[19:16] | [[TBD: run record]] |
 
-`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=3` on a fresh clone of
-9e0b1ff (run N14) rebuilt release 1.0 from the RTL to GDS, applied the patch,
-ran the ECO of release 1.1, laid out release 1.2, wrote the views and
-pictures of each and ran the three sign-offs side by side:
-
-    SIGNOFF PASS mapusa_htg_release12: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS mapusa_htg: 29 passed; not applicable: frozen, antenna, levels, faults, record
-
-Both runs took 108 minutes. The project's own checks of the three releases
-that the target runs after them (`make own-checks`, `make eco-checks`,
-`make eco-equivalence`, `make release12-checks`, `make release12-equivalence`)
-all passed, and the whole target took 176 minutes. Its exit status was 2,
-because the run of release 1.1 had stopped, as the next paragraph says. The
-figures of both runs are recorded in `runs/signoff.csv`, and
-`signoff/pending` is empty.
-
-Release 1.1's run in that target stopped with no verdict: the machine ran
-out of memory while a CI run went on beside the three sign-offs, and the
-kernel stopped it (`runs/024-release-1.2.rst`). It was run again alone in
-the same clone, with `--record`:
-
-    SIGNOFF PASS mapusa_htg_eco1: 30 passed; not applicable: antenna, levels, faults, record
-
-Its own checks had passed in the target.
-
-Sign-off's release mode ran on release 1.2 on a fresh clone of its own. Its
-first run started before the record rows were committed and failed only its
-record check. Run again on 6fc6354, which commits them:
-
-    SIGNOFF PASS mapusa_htg_release12: 30 passed; not applicable: frozen, antenna, levels, faults
-
-**Release 1.1** is the block of commit 825e868, signed off by run E1. It is
-release 1.0 with one fix, made as a functional ECO on release 1.0's routed
-database: a lane no longer passes on a marker when it has kept no block since
-the last block that it took as a marker. Release 1.0 loses alignment for a
-marker period when a fill with a bad header and a damaged payload comes just
-before the last lane's marker (review finding M5); release 1.1 keeps it. The
-RTL change is `eco/release-1.1.patch`, which make applies to copies of the
-sources, and the ECO adds 20 gates in free sites, moves no placed cell and
-routes 90 nets again (`runs/022-release-1.1-eco.rst`, with a picture of the
-new gates). 1.1 changes no port, pin, outline, placement or clock tree, and its
-abstract, pin list and pin orders equal 1.0's. Its timing views, in
-`views/1.1`, differ only at `scan_out[2]` (5 to 14 ps).
-
-`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=3` on a fresh clone of
-825e868 rebuilt release 1.0 from the RTL to GDS, applied the patch, ran the
-ECO, wrote the views and pictures of both releases and ran both sign-offs
-side by side, which ended after 82 and 86 minutes:
-
-    SIGNOFF PASS mapusa_htg: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS mapusa_htg_eco1: 30 passed; not applicable: antenna, levels, faults, record
-
-The project's own checks of both releases that the target runs after them
-(`make own-checks`, `make eco-checks`, `make eco-equivalence`) passed as
-well, and the whole target took 122 minutes. Since then the bench has gained
-three cases, which move the transmitter's fault injection from the patch into
-the base bench; the patch's RTL part is unchanged, and so are release 1.1's
-layout and views.
-
-**Release 1.0** stays the block of commit d696406, signed off by run F13
-(`runs/020-release-signoff.rst`). Its RTL, layout stage scripts,
-configuration and views are unchanged, make rebuilds the same layout, and runs
-E1 (825e868) and N14 (9e0b1ff) signed its configuration off again with the
-same figures, after the bench gained its later cases. Its sources are the
-locked `rtl/` and `macros/`.
-
-The exit criteria of the three releases, as measured by runs N14 (releases
-1.0 and 1.2) and E1 (release 1.1); the bench figures are the same in all
-three:
-
-* The bench runs lossless at full rate with 48 blocks of skew and a
-  different ppm offset on each lane, within +/-200 ppm (`+test=workload`):
-  4.000 records per core cycle, 0 records lost, 0 losses counted.
-* The measured scan revisit interval is 2,042.2 ns at full load (at most
-  2,057.2 ns over all runs), within 2,500 ns.
-* The Gray bus report from routed parasitics is `runs/gray-buses-N14.txt`
-  for release 1.2, `runs/gray-buses-E1.txt` for release 1.1 and
-  `runs/gray-buses-F13.txt` for release 1.0.
-* The hand-off views are built by `make handoff`, `make eco-handoff` and
-  `make release12-handoff` in the same target (GDS, LEF, Liberty at SS, TT
-  and FF, netlist, SPEF per corner, both SDCs, pin list and pin orders). The
-  abstract, the timing views and the pin list are kept in `views/`, with the
-  timing views of 1.1 and 1.2 in `views/1.1` and `views/1.2`, and each
-  sign-off's rebuilt check found them equal to the new ones; the abstract,
-  pin list and pin orders of 1.1 and 1.2 equal 1.0's.
-  `doc/integration.rst` lists the views for chip integration.
+Releases 1.0 to 1.2 have the same pins, pin orders and outline, so each
+drops into the chip in place of another, and release 1.3 changes none of
+them. The record of each release's sign-off run tells how it was built and
+signed off, with the lines of the run. The function of release 1.3 is given
+in the specification's section Release 1.3, and its count and flags in the
+interface's sections Lane format and Registers.
 
 The outline is fixed at 351.54 x 100.44 um (35,309 um2), derived in the
 specification's Floorplan section from 52% starting utilization on the frozen
@@ -145,45 +54,46 @@ RTL (commit 44e1334). The RTL of release 1.0 is unchanged since, and releases
 
 ## Targets and results
 
-The figures of release 1.2 come from run N14 (commit 9e0b1ff): sign-off items
+The figures of release 1.3 come from [[TBD: run and commit]]. Those of
+release 1.2 come from run N14 (commit 9e0b1ff): sign-off items
 from the whole run of `signoff/mapusa_htg_release12.toml`, the rest from the
 project's own checks on the 1.2 layout in the same `make signoff`. Those of
 release 1.1 come from run E1 (commit 825e868). Release 1.0's figures (run F13,
 whose sign-off figures run N14 repeated) equal 1.1's but for its size, 72,610
 logic cells, and its worst rx_clk skew, 56.4 ps.
 
-| Target (specification) | Limit | Release 1.2 (N14) | Release 1.1 (E1) | Source |
-|---|---|---|---|---|
-| Setup, SS, 5% OCV, both modes | met | least slack +31.2 ps | +33.9 ps | sign-off slack |
-| Hold, SS, TT and FF, both modes | met | least slack +14.8 ps | +12.1 ps | sign-off slack |
-| Lane inputs against rx_clk at the pin | 0.1 to 0.9 ns | met | met | sign-off slack |
-| Record stream, triggers, ring port budgets | 0.38, 0.47, 4.0 ns | met | met | sign-off slack |
-| Every crossing bounded | 0.6 ns | met, 12 of 12 crossings listed | same | sign-off crossings |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 304.2 / 68.1 ps; 196.3 / 44.8 ps | 297.4 / 46.6 ps; 189.8 / 27.7 ps | `make check-clocks` |
-| rx_clk insertion and skew, SS, worst lane | 350 ps, 80 ps | 147.3 ps, 57.4 ps | 167.7 ps, 56.5 ps | `make check-clocks` |
-| Clock-pin slew at TT | 60 ps | 27.5 ps | 28.4 ps | sign-off clocks |
-| Gray buses, delay and bit-to-bit skew | 600 ps, 150 ps | 114.6 ps (write1, bit 1), 17.3 ps (read3, bit 2 to bit 0) | 117.9 ps, 13.0 ps | `make check-gray` (`runs/gray-buses-N14.txt`, `runs/gray-buses-E1.txt`) |
-| SLVT share of cells | 32% | 6.55% | 7.19% | `make check-vt` |
-| Starting utilization | 52% | 51.8% | 51.9% | `make check-floorplan` |
-| Outline | 3.5:1, 35,310 um2 at most | 351.54 x 100.44 um, 35,309 um2 | same | `make check-floorplan`, sign-off goals |
-| Static IR drop per rail | 2.5% | 1.36% VDD, 1.30% VSS | 1.36% VDD, 1.45% VSS | sign-off ir |
-| Signal layers M1 to M7, power on M8 and M9 |  | met | met | sign-off routing |
-| Scan shift at 100 MHz through 8 chains |  | met, chains of 867 (x4), 329, 4,177, 4,177, 4,176 flops | same | sign-off slack (shift) and `make check-scan` |
-| No control output unknown after reset |  | met | met | `make check-reset-x` |
-| Records per core cycle while a backlog drains | at least 4.0 | 4.000 | 4.000 | bench `+test=workload` |
-| Records lost at full rate, 48 blocks of skew, per-lane ppm | 0 | 0 | 0 | bench `+test=workload` |
-| Scan revisit interval at full load | at most 2,500 ns | 2,042.2 ns | 2,042.2 ns | bench `+test=workload` |
-| Size, as the specification corrected it | 73,000 logic cells planned (1.5 x as the bar) | 72,600 logic cells (synthesis of the patched sources) | 72,600 | sign-off size |
-| SRAM macros | 20 | 20 | 20 | sign-off macros |
-| Bench, gate-level bench, mutants, coverage | pass | 12 runs; both netlists from 3 random starts and all ones; mutants 29 of 30 and 20 of 20; lines 99.0%, branches 97.1% | same | sign-off bench, gatesim, mutants, coverage |
-| Equivalence, routing, LVS, DRC | pass | pass, 0 DRC faults beyond a stock block's | same | sign-off equiv, rtl, routing, lvs, drc |
-| Power on the workload, TT |  | 161.7 mW | 161.5 mW | sign-off power |
-| Global-route overflow, first / after repair | 0 | **107 / 75 edges** | **101 / 80 edges**, from 1.0 | flow's global route |
-| Routed wire length |  | 740,950 um | 655,470 um | sign-off |
-| Spare cells | about 1% of logic cells | 840 in 40 islands (1.06% of the 78,900 placed logic cells) | none | `make check-floorplan` |
-| Abstract, pin list and pin orders equal release 1.0's | equal | equal | equal | sign-off rebuilt |
-| ECO size, from the specification's estimate | 20 cells added, 0 removed, 0 moved, 100 nets rerouted | -- | 20, 0, 0, 90 | sign-off goals |
-| Kept from 1.0: ports, pins, pin order, outline, placement, clock trees | unchanged | -- (laid out again) | 0 changes each | sign-off frozen |
+| Target (specification) | Limit | Release 1.3 ([[TBD: run]]) | Release 1.2 (N14) | Release 1.1 (E1) | Source |
+|---|---|---|---|---|---|
+| Setup, SS, 5% OCV, both modes | met | [[TBD: setup slack]] | least slack +31.2 ps | +33.9 ps | sign-off slack |
+| Hold, SS, TT and FF, both modes | met | [[TBD: hold slack]] | least slack +14.8 ps | +12.1 ps | sign-off slack |
+| Lane inputs against rx_clk at the pin | 0.1 to 0.9 ns | [[TBD: lane input slack]] | met | met | sign-off slack |
+| Record stream, triggers, ring port budgets | 0.38, 0.47, 4.0 ns | [[TBD: port budgets]] | met | met | sign-off slack |
+| Every crossing bounded | 0.6 ns | [[TBD: crossings]] | met, 12 of 12 crossings listed | same | sign-off crossings |
+| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | [[TBD: core_clk insertion and skew]] | 304.2 / 68.1 ps; 196.3 / 44.8 ps | 297.4 / 46.6 ps; 189.8 / 27.7 ps | `make check-clocks` |
+| rx_clk insertion and skew, SS, worst lane | 350 ps, 80 ps | [[TBD: rx_clk insertion and skew]] | 147.3 ps, 57.4 ps | 167.7 ps, 56.5 ps | `make check-clocks` |
+| Clock-pin slew at TT | 60 ps | [[TBD: clock-pin slew]] | 27.5 ps | 28.4 ps | sign-off clocks |
+| Gray buses, delay and bit-to-bit skew | 600 ps, 150 ps | [[TBD: Gray buses]] | 114.6 ps (write1, bit 1), 17.3 ps (read3, bit 2 to bit 0) | 117.9 ps, 13.0 ps | `make check-gray` (`runs/gray-buses-N14.txt`, `runs/gray-buses-E1.txt`) |
+| SLVT share of cells | 32% | [[TBD: SLVT share]] | 6.55% | 7.19% | `make check-vt` |
+| Starting utilization | 52% | [[TBD: utilization]] | 51.8% | 51.9% | `make check-floorplan` |
+| Outline | 3.5:1, 35,310 um2 at most | [[TBD: outline]] | 351.54 x 100.44 um, 35,309 um2 | same | `make check-floorplan`, sign-off goals |
+| Static IR drop per rail | 2.5% | [[TBD: IR drop]] | 1.36% VDD, 1.30% VSS | 1.36% VDD, 1.45% VSS | sign-off ir |
+| Signal layers M1 to M7, power on M8 and M9 |  | [[TBD: signal layers]] | met | met | sign-off routing |
+| Scan shift at 100 MHz through 8 chains |  | [[TBD: scan chains]] | met, chains of 867 (x4), 329, 4,177, 4,177, 4,176 flops | same | sign-off slack (shift) and `make check-scan` |
+| No control output unknown after reset |  | [[TBD: reset check]] | met | met | `make check-reset-x` |
+| Records per core cycle while a backlog drains | at least 4.0 | [[TBD: records per cycle]] | 4.000 | 4.000 | bench `+test=workload` |
+| Records lost at full rate, 48 blocks of skew, per-lane ppm | 0 | [[TBD: records lost]] | 0 | 0 | bench `+test=workload` |
+| Scan revisit interval at full load | at most 2,500 ns | [[TBD: scan revisit]] | 2,042.2 ns | 2,042.2 ns | bench `+test=workload` |
+| Size, as the specification corrected it | 73,000 logic cells planned (1.5 x as the bar) | [[TBD: size]] | 72,600 logic cells (synthesis of the patched sources) | 72,600 | sign-off size |
+| SRAM macros | 20 | [[TBD: SRAM macros]] | 20 | 20 | sign-off macros |
+| Bench, gate-level bench, mutants, coverage | pass | [[TBD: bench, gate-level bench, mutants, coverage]] | 12 runs; both netlists from 3 random starts and all ones; mutants 29 of 30 and 20 of 20; lines 99.0%, branches 97.1% | same | sign-off bench, gatesim, mutants, coverage |
+| Equivalence, routing, LVS, DRC | pass | [[TBD: equivalence, routing, LVS, DRC]] | pass, 0 DRC faults beyond a stock block's | same | sign-off equiv, rtl, routing, lvs, drc |
+| Power on the workload, TT |  | [[TBD: power]] | 161.7 mW | 161.5 mW | sign-off power |
+| Global-route overflow, first / after repair | 0 | [[TBD: global-route overflow]] | **107 / 75 edges** | **101 / 80 edges**, from 1.0 | flow's global route |
+| Routed wire length |  | [[TBD: wire length]] | 740,950 um | 655,470 um | sign-off |
+| Spare cells | about 1% of logic cells | [[TBD: spare cells used and left]] | 840 in 40 islands (1.06% of the 78,900 placed logic cells) | none | `make check-floorplan` |
+| Abstract, pin list and pin orders equal release 1.0's | equal | [[TBD: abstract, pin list and pin orders]] | equal | equal | sign-off rebuilt |
+| ECO size, from the specification's estimate | 20 cells added, 0 removed, 0 moved, 100 nets rerouted | [[TBD: ECO size]] | -- | 20, 0, 0, 90 | sign-off goals |
+| Kept from 1.0: ports, pins, pin order, outline, placement, clock trees | unchanged | [[TBD: kept from 1.2]] | -- (laid out again) | 0 changes each | sign-off frozen |
 
 The size row needs a word. The plan started from about 50,000 placed
 instances, an estimate of about 14,000 flops and one gate each. The first
@@ -197,7 +107,8 @@ trees, repair and hold buffers, and release 1.1 adds its 20 gates (86,123).
 Sign-off sizes 1.1 by the synthesis of its patched sources, which gives 10
 fewer logic cells than that of 1.0; the ECO itself only adds. Release 1.2,
 from the same synthesis, places 88,613 cells, its 840 spare cells and 40 tie
-cells among them.
+cells among them. Release 1.3 adds no cell, since it only wires up spare
+cells of 1.2.
 
 Figures that rest on the RAMs' typical-only views (their timing, power and so
 IR drop) are estimates. The run records in `runs/` give each run that decided
@@ -225,18 +136,30 @@ something.
   project's check at SS), against 55.8 ps for release 1.0, within the limit
   of 80 ps. Its worst setup path is an increment loop of histogram 0 whose
   RAM is clocked 56 ps after the forward register.
-* No metal-only fix has been made with the spare cells yet. The
+* Release 1.3 is the first metal-only fix made with the spare cells. The
   specification describes how a spare gate and a spare flop are connected;
-  the clock-leaf shift of a spare flop is an estimate until one is used.
+  the clock-leaf shift of a spare flop is an estimate until release 1.3's
+  layout measures it ([[TBD: leaf arrival shifts]]).
 * Release 1.0 keeps review finding M5: a fill with a bad sync header and a
   damaged payload on the block just before the last lane's alignment marker
   is taken as that lane's marker, and alignment is lost for one marker period
-  (about 33 us), with every lost record counted. Releases 1.1 and 1.2 fix
+  (about 33 us), with every lost record counted. Releases 1.1 to 1.3 fix
   it, and release 1.0's align run checks the loss.
 * In the two-error form that releases 1.1 and 1.2 survive, one lane's rows
   between the damaged fill and the marker leave one row late and its last
-  data block is lost, and no counter shows it. The spare cells of release
-  1.2 are sized for the fix that would count it.
+  data block is lost, and no counter of 1.1 or 1.2 shows it. Fixed in 1.3,
+  [[TBD: signed off or not]]. Release 1.3 counts the lost block as two
+  records in LOST_RECORDS and flags the late rows in LANE_STATUS[19:16]
+  without counting them, with the spare cells that release 1.2 carries for
+  this fix.
+* Release 1.3 counts a lost block, and sets the flag, for a marker period
+  that holds a bad-header data block and ends with a damaged fill taken as
+  the marker, although nothing was lost. Those two errors lie outside what
+  the releases are specified to survive. A lane reset that starts in the
+  cycle in which the lane takes a marker, after a period with an error
+  block, also counts two records. While the lanes are not aligned, a lost
+  block that reaches the count in the same core cycle as a counted write of
+  its lane counts once with it, two records low.
 * The bench runs the false marker one block early on the opening lane at 48
   blocks of skew, where the window has a block to spare; at 49 blocks the
   outcome can go either way and is not run. Three errors on one lane within
@@ -258,7 +181,8 @@ something.
   earlier), and the check failed against a correct view. Release 1.2's copy
   of the hand-off script reads every path to each output; release 1.0's was
   left as it is, and its views match its flat timing within 0.4 ps.
-* `signoff run --release` ran on release 1.2 (see Status) and was not run on release 1.1.
+* `signoff run --release` ran on release 1.2 (see `runs/024-release-1.2.rst`) and was not run on release 1.1.
+  On release 1.3 it is [[TBD: release mode on 1.3]].
 * The release pipeline model used 249 s of its 300 s on a loaded machine.
   The window model's runs that must fail are judged by their assertion's
   message, and with four threads their traces and state counts vary from run
