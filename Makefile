@@ -194,10 +194,11 @@ doc/layout.png: $(BUILD)/8_final.def $(BUILD)/8_final.v flow/lib/picture.py
 
 # Sign-off of the four releases. At most SIGNOFF_PARALLEL runs go side by side, each on SIGNOFF_JOBS
 # jobs, and the next starts as one finishes, release 1.3 first. The project's own checks of every
-# release run beside them, and every verdict and check must pass. Two runs and CI fit the machine's
-# 47 GB, and three did not (see runs/025-release-1.3-eco.rst).
+# release run beside them, and every verdict and check must pass. One run peaks at 22 GB and CI at
+# 15 GB, so on this machine's 47 GB one run fits beside CI, and two fit only with nothing else running
+# (SIGNOFF_PARALLEL=2; see runs/025-release-1.3-eco.rst).
 SIGNOFF_JOBS ?= 3
-SIGNOFF_PARALLEL ?= 2
+SIGNOFF_PARALLEL ?= 1
 
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
