@@ -1220,8 +1220,8 @@ nets of the fix, as described under Spare cells. The tie cells stay, and so
 do the spares that the fix leaves unused.
 
 A spare flop takes its clock from the nearest leaf net of its own domain's
-tree that no clock gate drives (rx_clkN for the three lane flops, core_clk
-for the other four). It is spliced into a scan chain of the same domain
+tree that no clock gate drives and that carries a flop on a scan chain
+(rx_clkN for the three lane flops, core_clk for the other four). It is spliced into a scan chain of the same domain
 between two neighbouring flops, with its scan enable moved from the tie net
 onto scan_en, so chains 0 to 3 take the lane flops and chains 5 to 7 the
 core_clk flops. As for every synchronizer, the first stage never ends a
@@ -1240,7 +1240,7 @@ Mask layers changed             M1 to M7 and V1 to V6; V7, M8, V8, M9, V9 and Pa
 Leaf arrival shifts             +0.6 to +5.4 ps at SS, +0.3 to +3.0 ps at FF, on the 16 leaf nets that gain a spare flop
 Setup and hold slack            paths through the fix: setup +21.0 ps at SS (lane 1's pulse into the loss count), hold +21.7 ps at FF (the shift path into lane 0's step register), by the flow's timing
 Scan chain lengths              870 on each lane chain, 329 on the ring chain, 4,181, 4,181 and 4,184 on the core_clk chains (release 1.2: 867, 329, 4,177, 4,177, 4,176)
-Power on the workload, TT       [[TBD: power]]
+Power on the workload, TT       161.7 mW by sign-off (run S3), as release 1.2's 161.7 mW
 =============================== ===========================================
 
 Proof and simulation
@@ -1254,7 +1254,8 @@ against the resynthesized RTL (equiv) and against the RTL (rtl) passed on the
 same layout, and they had failed the first layout, S1, at the LANE_STATUS
 bits of lanes 0 and 1 (see the run record of release 1.3). The gate-level
 simulation runs the bench on that netlist, with the align run's two-error
-forms and their count and flags ([[TBD: gate-level simulation result]]). The
+forms and their count and flags. It passed in run S3 on the synthesized and
+the routed netlist, every run from three random starts and from all ones. The
 bench passes on the 1.3 sources in all 12 runs, and its align run fails on
 release 1.1's RTL at each new check. None of these shows the synchronizer's
 metastability, which the crossing check and its limit cover.

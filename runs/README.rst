@@ -42,6 +42,9 @@ N10    88bb7a1+     groute    +20.1      0              --          46          
 N13    88bb7a1+     groute    +19.1      0              +15.0       75          --           34,096
 N13    88bb7a1+     final     +24.3      0              +14.9       75          0            34,096
 N14    9e0b1ff      signoff   +31.2      0              +14.8       75          0            34,096
+S1     1512778+     eco       +20.6      0              +13.2       --          0            34,096
+S2     910702b      eco       +21.0      0              +13.2       --          0            34,096
+S3     a9eb9fd      signoff   +31.6      0              +12.6       --          0            34,096
 =====  ===========  ========  =========  =============  ==========  ==========  ===========  ======================
 
 A commit with + ran with later uncommitted changes of the flow; with - it ran
@@ -52,7 +55,11 @@ of F13. E1 is release 1.1, the ECO on F13's final database, whose incremental
 global route reports no overflow count. N1 to N13 are the floorplans of
 release 1.2 (overflow after the repair on global routes, hold where the stage
 reports it), and N13 is the one kept. N14 is the sign-off of release 1.2 from
-a clean checkout, whose layout equals N13's, with sign-off's figures.
+a clean checkout, whose layout equals N13's, with sign-off's figures. S1 and S2 are
+release 1.3, the ECO on N14's final database: S1 the first layout, which
+missed the slew limit and had two faulty lanes, and S2 the one kept. S3 is
+``make signoff`` from a clean checkout, whose release 1.3 layout equals S2's,
+with sign-off's figures of 1.3; its runs of 1.2 and 1.1 were stopped.
 
 =====================================  =====================================
 Record                                 Decided
@@ -81,4 +88,5 @@ Record                                 Decided
 022-release-1.1-eco.rst                the ECO of release 1.1 and both sign-offs
 023-release-1.2-floorplans.rst         floorplan of release 1.2, N13 kept
 024-release-1.2.rst                    release 1.2 against 1.1, its sign-off
+025-release-1.3-eco.rst                release 1.3 in spare cells, repeaters
 =====================================  =====================================

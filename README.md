@@ -1,5 +1,12 @@
 # Mapusa-HTG
 
+| Release | Commit | Sign-off run | Verdict | What it changes | Record |
+|---|---|---|---|---|---|
+| 1.0 | d696406 | F13, repeated by E1, N14 and S3 | SIGNOFF PASS, 29 passed | the block, from the locked `rtl/` and `macros/` | `runs/020-release-signoff.rst` |
+| 1.1 | 825e868 | E1 | SIGNOFF PASS, 30 passed | the ECO of the lane receive path on 1.0's routed database, so that a lane no longer passes on a repeated marker (review finding M5) | `runs/022-release-1.1-eco.rst` |
+| 1.2 | 9e0b1ff | N14 | SIGNOFF PASS, 29 passed, and 30 passed in release mode on 6fc6354 | the sources of 1.1 laid out again on a floorplan drawn from the wires between the units, with 840 spare cells | `runs/024-release-1.2.rst` |
+| 1.3 | a9eb9fd | S3 | SIGNOFF PASS, 30 passed; release mode not run | a metal-only ECO on 1.2's final database in 152 of its spare cells, which counts the block lost in the two-error form as two records in LOST_RECORDS and flags the lane's late rows in LANE_STATUS[19:16] | `runs/025-release-1.3-eco.rst` |
+
 Mapusa-HTG is the statistical histogram trigger of one capture port of a
 protocol and performance analyzer. It takes four 33 Gb/s 64b/66b SerDes
 lanes, each on its own recovered 500 MHz clock, aligns them into one stream of
@@ -8,194 +15,173 @@ to the capture buffer, and builds histograms of the records on the fly. A scan
 engine watches the histograms and drives an 8-bit trigger vector, and a
 125 MHz register ring configures the block and reads the histograms out. The
 block is built flat in ASAP7 as `mapusa_htg`, with three histograms and 20
-SRAM macros.
+SRAM macros, in an outline of 351.54 x 100.44 um (35,309 um2) that the
+specification's Floorplan section derives from 52% starting utilization.
 
-![Layout of release 1.2, run N14: RAMs, cells by unit, spare cells and pin rows](doc/layout_release12.png)
-
-The picture shows release 1.2 as run N14 built it from commit 9e0b1ff
-(351.54 x 100.44 um), drawn from its final DEF by `flow/lib/picture.py` with
-`make release12-picture`. The 20 RAMs are outlined and named (H0 C1 is copy 1
-of histogram 0). The twelve histogram RAMs stand along the south edge in
-three clusters, histograms 2 and 0 at the west end and histogram 1 at the
-east end. Between them the four tag RAMs stand in a row, each matcher's
-logic (one shade of orange each) in the channel at its RAM's pins, with the
-output stage along the record pins below them. Each lane's front sits under
-its pins on the north edge, and each deskew RAM stands outboard of its lane.
-The standard cells are coloured by the unit they belong to, taken from the
-instance names of the netlist; a gate that synthesis named afresh takes the
-unit of the named cells it connects to. The red squares mark the 840 spare
-cells and their 40 tie cells, in 40 islands. The bars outside the outline are the pin rows: 68
-pins for each lane on the north edge, the record stream with core_clk in its
-middle, the triggers and the scan pins at mid-south, the ring's input on the
-west edge and its output on the east edge. The pin order of every edge is in
-`doc/pin_orders.rst`. Releases 1.0 and 1.1 have the floorplan of
-`doc/layout.png` (run F13).
-
-## Releases
-
-| Release | Commit | Sign-off run | Verdict | What it changes | Record |
-|---|---|---|---|---|---|
-| 1.0 | d696406 | F13, repeated by E1 and N14 | SIGNOFF PASS, 29 passed | the block, from the locked `rtl/` and `macros/` | `runs/020-release-signoff.rst` |
-| 1.1 | 825e868 | E1 | SIGNOFF PASS, 30 passed | the ECO of the lane receive path on 1.0's routed database, so that a lane no longer passes on a repeated marker (review finding M5) | `runs/022-release-1.1-eco.rst` |
-| 1.2 | 9e0b1ff | N14 | SIGNOFF PASS, 29 passed, and 30 passed in release mode on 6fc6354 | the sources of 1.1 laid out again on a floorplan drawn from the wires between the units, with 840 spare cells | `runs/024-release-1.2.rst` |
-| 1.3 | [[TBD: commit]] | [[TBD: sign-off run]] | [[TBD: verdict]] | a metal-only ECO on 1.2's final database with its spare cells, which counts the block lost in the two-error form in LOST_RECORDS and flags the lane's late rows in LANE_STATUS[19:16] | [[TBD: run record]] |
-
-Releases 1.0 to 1.2 have the same pins, pin orders and outline, so each
-drops into the chip in place of another, and release 1.3 changes none of
-them. The record of each release's sign-off run tells how it was built and
-signed off, with the lines of the run. The function of release 1.3 is given
-in the specification's section Release 1.3, and its count and flags in the
+All four releases have the same pins, pin orders and outline, so each drops
+into the chip in place of another. Release 1.0's RTL is locked; releases 1.1
+to 1.3 change it only through the patches in `eco/`, and 1.3 changes no
+cell and no base layer of 1.2. The function of release 1.3 is in the
+specification's section Release 1.3, and its count and flag in the
 interface's sections Lane format and Registers.
 
-The outline is fixed at 351.54 x 100.44 um (35,309 um2), derived in the
-specification's Floorplan section from 52% starting utilization on the frozen
-RTL (commit 44e1334). The RTL of release 1.0 is unchanged since, and releases
-1.1 and 1.2 change it only through the patch.
+![Layout of release 1.3, run S3: RAMs, cells by unit, the spare cells that the fix uses and pin rows](doc/layout_release13.png)
+
+The picture shows release 1.3 from its final DEF (`make release13-picture`,
+`flow/lib/picture.py`). The 20 RAMs are outlined and named (H0 C1 is copy 1
+of histogram 0), the standard cells are coloured by unit, and the red squares
+mark the 152 spare cells that the fix uses, of the 840 in 40 islands. The
+bars outside the outline are the pin rows, whose order is in
+`doc/pin_orders.rst`. Release 1.2 is drawn in `doc/layout_release12.png`, and
+releases 1.0 and 1.1, which have another floorplan, in `doc/layout.png`.
 
 ## Targets and results
 
-The figures of release 1.3 come from [[TBD: run and commit]]. Those of
-release 1.2 come from run N14 (commit 9e0b1ff): sign-off items
-from the whole run of `signoff/mapusa_htg_release12.toml`, the rest from the
-project's own checks on the 1.2 layout in the same `make signoff`. Those of
-release 1.1 come from run E1 (commit 825e868). Release 1.0's figures (run F13,
-whose sign-off figures run N14 repeated) equal 1.1's but for its size, 72,610
-logic cells, and its worst rx_clk skew, 56.4 ps.
+The figures of release 1.3 come from run S3, `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit a9eb9fd: sign-off items
+from its whole sign-off run, the rest from the project's own checks in the
+same target. Those of release 1.2 come from run N14 (commit 9e0b1ff), whose
+own-check figures S3 repeated. Release 1.1's are in
+`runs/022-release-1.1-eco.rst` and release 1.0's in
+`runs/020-release-signoff.rst`.
 
-| Target (specification) | Limit | Release 1.3 ([[TBD: run]]) | Release 1.2 (N14) | Release 1.1 (E1) | Source |
-|---|---|---|---|---|---|
-| Setup, SS, 5% OCV, both modes | met | [[TBD: setup slack]] | least slack +31.2 ps | +33.9 ps | sign-off slack |
-| Hold, SS, TT and FF, both modes | met | [[TBD: hold slack]] | least slack +14.8 ps | +12.1 ps | sign-off slack |
-| Lane inputs against rx_clk at the pin | 0.1 to 0.9 ns | [[TBD: lane input slack]] | met | met | sign-off slack |
-| Record stream, triggers, ring port budgets | 0.38, 0.47, 4.0 ns | [[TBD: port budgets]] | met | met | sign-off slack |
-| Every crossing bounded | 0.6 ns | [[TBD: crossings]] | met, 12 of 12 crossings listed | same | sign-off crossings |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | [[TBD: core_clk insertion and skew]] | 304.2 / 68.1 ps; 196.3 / 44.8 ps | 297.4 / 46.6 ps; 189.8 / 27.7 ps | `make check-clocks` |
-| rx_clk insertion and skew, SS, worst lane | 350 ps, 80 ps | [[TBD: rx_clk insertion and skew]] | 147.3 ps, 57.4 ps | 167.7 ps, 56.5 ps | `make check-clocks` |
-| Clock-pin slew at TT | 60 ps | [[TBD: clock-pin slew]] | 27.5 ps | 28.4 ps | sign-off clocks |
-| Gray buses, delay and bit-to-bit skew | 600 ps, 150 ps | [[TBD: Gray buses]] | 114.6 ps (write1, bit 1), 17.3 ps (read3, bit 2 to bit 0) | 117.9 ps, 13.0 ps | `make check-gray` (`runs/gray-buses-N14.txt`, `runs/gray-buses-E1.txt`) |
-| SLVT share of cells | 32% | [[TBD: SLVT share]] | 6.55% | 7.19% | `make check-vt` |
-| Starting utilization | 52% | [[TBD: utilization]] | 51.8% | 51.9% | `make check-floorplan` |
-| Outline | 3.5:1, 35,310 um2 at most | [[TBD: outline]] | 351.54 x 100.44 um, 35,309 um2 | same | `make check-floorplan`, sign-off goals |
-| Static IR drop per rail | 2.5% | [[TBD: IR drop]] | 1.36% VDD, 1.30% VSS | 1.36% VDD, 1.45% VSS | sign-off ir |
-| Signal layers M1 to M7, power on M8 and M9 |  | [[TBD: signal layers]] | met | met | sign-off routing |
-| Scan shift at 100 MHz through 8 chains |  | [[TBD: scan chains]] | met, chains of 867 (x4), 329, 4,177, 4,177, 4,176 flops | same | sign-off slack (shift) and `make check-scan` |
-| No control output unknown after reset |  | [[TBD: reset check]] | met | met | `make check-reset-x` |
-| Records per core cycle while a backlog drains | at least 4.0 | [[TBD: records per cycle]] | 4.000 | 4.000 | bench `+test=workload` |
-| Records lost at full rate, 48 blocks of skew, per-lane ppm | 0 | [[TBD: records lost]] | 0 | 0 | bench `+test=workload` |
-| Scan revisit interval at full load | at most 2,500 ns | [[TBD: scan revisit]] | 2,042.2 ns | 2,042.2 ns | bench `+test=workload` |
-| Size, as the specification corrected it | 73,000 logic cells planned (1.5 x as the bar) | [[TBD: size]] | 72,600 logic cells (synthesis of the patched sources) | 72,600 | sign-off size |
-| SRAM macros | 20 | [[TBD: SRAM macros]] | 20 | 20 | sign-off macros |
-| Bench, gate-level bench, mutants, coverage | pass | [[TBD: bench, gate-level bench, mutants, coverage]] | 12 runs; both netlists from 3 random starts and all ones; mutants 29 of 30 and 20 of 20; lines 99.0%, branches 97.1% | same | sign-off bench, gatesim, mutants, coverage |
-| Equivalence, routing, LVS, DRC | pass | [[TBD: equivalence, routing, LVS, DRC]] | pass, 0 DRC faults beyond a stock block's | same | sign-off equiv, rtl, routing, lvs, drc |
-| Power on the workload, TT |  | [[TBD: power]] | 161.7 mW | 161.5 mW | sign-off power |
-| Global-route overflow, first / after repair | 0 | [[TBD: global-route overflow]] | **107 / 75 edges** | **101 / 80 edges**, from 1.0 | flow's global route |
-| Routed wire length |  | [[TBD: wire length]] | 740,950 um | 655,470 um | sign-off |
-| Spare cells | about 1% of logic cells | [[TBD: spare cells used and left]] | 840 in 40 islands (1.06% of the 78,900 placed logic cells) | none | `make check-floorplan` |
-| Abstract, pin list and pin orders equal release 1.0's | equal | [[TBD: abstract, pin list and pin orders]] | equal | equal | sign-off rebuilt |
-| ECO size, from the specification's estimate | 20 cells added, 0 removed, 0 moved, 100 nets rerouted | [[TBD: ECO size]] | -- | 20, 0, 0, 90 | sign-off goals |
-| Kept from 1.0: ports, pins, pin order, outline, placement, clock trees | unchanged | [[TBD: kept from 1.2]] | -- (laid out again) | 0 changes each | sign-off frozen |
-
-The size row needs a word. The plan started from about 50,000 placed
-instances, an estimate of about 14,000 flops and one gate each. The first
-synthesis at the planned three histograms gave 76,832 cells: the block has
-16,359 flops and about 3.4 other cells a flop, mostly in the matchers' tag
-compare, the histograms' increment and forward path and the scan engine's
-adders, and even two histograms exceed 50,000. The specification therefore
-corrected the planned size to 73,000 logic cells in synthesis (section
-Cells). F13 places 86,103 cells, fill, decap and taps aside, after the clock
-trees, repair and hold buffers, and release 1.1 adds its 20 gates (86,123).
-Sign-off sizes 1.1 by the synthesis of its patched sources, which gives 10
-fewer logic cells than that of 1.0; the ECO itself only adds. Release 1.2,
-from the same synthesis, places 88,613 cells, its 840 spare cells and 40 tie
-cells among them. Release 1.3 adds no cell, since it only wires up spare
-cells of 1.2.
+| Target (specification) | Limit | Release 1.3 | Release 1.2 | Source |
+|---|---|---|---|---|
+| Setup, SS, 5% OCV, both modes | met | least slack +31.6 ps | +31.2 ps | sign-off slack |
+| Hold, SS, TT and FF, both modes | met | least slack +12.6 ps (FF) | +14.8 ps | sign-off slack |
+| Lane inputs against rx_clk at the pin | 0.1 to 0.9 ns | met | met | sign-off slack |
+| Record stream, triggers, ring port budgets | 0.38, 0.47, 4.0 ns | met | met | sign-off slack |
+| Every crossing bounded | 0.6 ns | met, 13 crossings listed (the toggles new) | met, 12 listed | sign-off crossings, slack |
+| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 304.3 / 67.7 ps; 196.4 / 44.5 ps | 304.2 / 68.1 ps; 196.3 / 44.8 ps | `make check-clocks` |
+| rx_clk insertion and skew, SS, worst lane | 350 ps, 80 ps | 147.3 ps, 57.4 ps | 147.3 ps, 57.4 ps | `make check-clocks` |
+| Clock-pin slew at TT | 60 ps | 28.0 ps | 27.5 ps | sign-off clocks |
+| Gray buses, delay and bit-to-bit skew | 600 ps, 150 ps | 189.3 ps, 71.8 ps (write1, bit 2; see Open) | 114.6 ps (write1, bit 1), 17.3 ps (read3) | `make check-gray` |
+| SLVT share of cells | 32% | 6.55% | 6.55% | `make check-vt` |
+| Starting utilization | 52% | 51.8% | 51.8% | `make check-floorplan` |
+| Outline | 3.5:1, 35,310 um2 at most | 351.54 x 100.44 um, 35,309 um2 | same | `make check-floorplan`, sign-off goals |
+| Static IR drop per rail | 2.5% | 1.36% VDD, 1.30% VSS | same | sign-off ir |
+| Signal layers M1 to M7, power on M8 and M9 |  | met | met | sign-off routing |
+| Scan shift at 100 MHz through 8 chains |  | met, chains of 870 (x4), 329, 4,181, 4,181, 4,184 flops | met, 867 (x4), 329, 4,177, 4,177, 4,176 | sign-off slack (shift), `make check-scan` |
+| No control output unknown after reset |  | met | met | `make check-reset-x` |
+| Records per core cycle while a backlog drains | at least 4.0 | 4.000 | 4.000 | bench `+test=workload` |
+| Records lost at full rate, 48 blocks of skew, per-lane ppm | 0 | 0 | 0 | bench `+test=workload` |
+| Scan revisit interval at full load | at most 2,500 ns | 2,042.2 ns | 2,042.2 ns | bench `+test=workload` |
+| Size, as the specification corrected it | 73,000 logic cells planned (1.5 x as the bar) | 72,751 logic cells (synthesis of the patched sources) | 72,600 | sign-off size |
+| SRAM macros | 20 | 20 | 20 | sign-off macros |
+| Bench, gate-level bench, mutants, coverage | pass | 12 runs; both netlists from 3 random starts and all ones; mutants 29 of 30 and 20 of 20; lines 99.0%, branches 97.1% | same | sign-off bench, gatesim, mutants, coverage |
+| Equivalence, routing, LVS, DRC | pass | pass, 0 DRC faults beyond a stock block's | same | sign-off equiv, rtl, routing, lvs, drc |
+| Power on the workload, TT |  | 161.7 mW | 161.7 mW | sign-off power |
+| Global-route overflow, first / after repair | 0 | 1.2's global routes kept; the ECO's incremental route gives no overflow count | **107 / 75 edges** | flow's global route |
+| Routed wire length |  | 747,161 um | 740,950 um | sign-off |
+| Spare cells | about 1% of logic cells | 152 used, 688 left (52 flops) | 840 in 40 islands (1.06% of 78,900 placed logic cells) | `make check-floorplan`, `eco_fix.rpt` |
+| Abstract, pin list and pin orders equal release 1.0's | equal | equal | equal | sign-off rebuilt |
+| ECO size, from the specification's estimate | 0 cells added, removed, moved or resized; at most 277 nets rerouted | 0, 0, 0, 0; 271 nets | -- (laid out again) | sign-off goals |
+| Kept from 1.2: base layers, ports, pins, pin order, outline, clock tree, V7 to Pad | unchanged | 0 changes each (28 spare flops joined the clock tree, as listed) | -- | sign-off frozen |
 
 Figures that rest on the RAMs' typical-only views (their timing, power and so
-IR drop) are estimates. The run records in `runs/` give each run that decided
-something.
+IR drop) are estimates.
 
 ## Open
 
 * Global routing of release 1.2 ends with 107 gcell edges over the adjusted
   capacity, 75 after the repair on global routes (all with free tracks),
   against the goal of none before detailed routing; releases 1.0 and 1.1 end
-  with 101 / 80. Detailed routing is clean in all three. Three floorplans
-  and ten changes on the third were judged at global route
-  (`runs/023-release-1.2-floorplans.rst`). The lowest count, 50 / 42 (N3),
-  left lane 1's front 100 um from its pins and was not kept. What remains is
-  the crowding where the units' regions meet: the trigger, the register ring
-  and the release controller take the gaps between the lanes' bands, the
-  matchers' regions and the output stage, and their wires to every unit
-  cross those gaps. Regions for those three units were not tried.
+  with 101 / 80, and release 1.3 keeps 1.2's routing but for its own nets.
+  Detailed routing is clean in all four. Three floorplans and ten changes on
+  the third were judged at global route (`runs/023-release-1.2-floorplans.rst`).
+  What remains is the crowding where the trigger, the register ring and the
+  release controller fill the gaps between the other units' regions.
 * Release 1.2's wires are 13% longer than release 1.1's (740,950 against
-  655,470 um). Holding the matchers and lanes at their RAMs and pins
-  shortens the wires inside them, but the east cluster's scan and
-  configuration wires cross the block, and lane 2's deskew RAM stands 73 um
-  from its lane, because every nearer column lies in the tag row.
-* Release 1.2's core_clk skew is 69.2 ps by sign-off's figure (68.1 ps by the
-  project's check at SS), against 55.8 ps for release 1.0, within the limit
-  of 80 ps. Its worst setup path is an increment loop of histogram 0 whose
-  RAM is clocked 56 ps after the forward register.
-* Release 1.3 is the first metal-only fix made with the spare cells. The
-  specification describes how a spare gate and a spare flop are connected;
-  the clock-leaf shift of a spare flop is an estimate until release 1.3's
-  layout measures it ([[TBD: leaf arrival shifts]]).
-* Release 1.0 keeps review finding M5: a fill with a bad sync header and a
-  damaged payload on the block just before the last lane's alignment marker
-  is taken as that lane's marker, and alignment is lost for one marker period
-  (about 33 us), with every lost record counted. Releases 1.1 to 1.3 fix
-  it, and release 1.0's align run checks the loss.
-* In the two-error form that releases 1.1 and 1.2 survive, one lane's rows
-  between the damaged fill and the marker leave one row late and its last
-  data block is lost, and no counter of 1.1 or 1.2 shows it. Fixed in 1.3,
-  [[TBD: signed off or not]]. Release 1.3 counts the lost block as two
-  records in LOST_RECORDS and flags the late rows in LANE_STATUS[19:16]
-  without counting them, with the spare cells that release 1.2 carries for
-  this fix.
-* Release 1.3 counts a lost block, and sets the flag, for a marker period
-  that holds a bad-header data block and ends with a damaged fill taken as
-  the marker, although nothing was lost. Those two errors lie outside what
-  the releases are specified to survive. A lane reset that starts in the
-  cycle in which the lane takes a marker, after a period with an error
-  block, also counts two records. While the lanes are not aligned, a lost
-  block that reaches the count in the same core cycle as a counted write of
-  its lane counts once with it, two records low.
-* The bench runs the false marker one block early on the opening lane at 48
-  blocks of skew, where the window has a block to spare; at 49 blocks the
+  655,470 um), because the east cluster's scan and configuration wires cross
+  the block and lane 2's deskew RAM stands 73 um from its lane.
+* core_clk skew is 67.7 ps at SS in release 1.3 (68.8 ps by sign-off's figure), within the 80 ps limit, against
+  55.8 ps in release 1.0. The worst setup path of 1.2 is an increment loop of
+  histogram 0 whose RAM is clocked 56 ps after the forward register. Skew is
+  judged at one corner without derates, as the specification defines it
+  (section Insertion and skew).
+* The block places 88,613 cells in releases 1.2 and 1.3 (86,123 in 1.1), fill,
+  decap and taps aside, against the brief's estimate of about 50,000. The
+  first synthesis at three histograms gave 76,832 cells, 16,359 flops and
+  about 3.4 other cells a flop, and the specification corrected the planned
+  size to 73,000 logic cells in synthesis (section Cells).
+* Release 1.0 keeps review finding M5: a damaged fill on the block before the
+  last lane's marker is taken as that marker, and alignment is lost for one
+  marker period (about 33 us), with every lost record counted. Releases 1.1
+  to 1.3 fix it.
+* Releases 1.1 and 1.2 do not count the block lost in the two-error form, nor
+  show the late rows. Release 1.3 counts and flags it, and has known limits
+  (specification, section Release 1.3): a marker period that holds a
+  bad-header data block and ends with a damaged fill taken as the marker
+  counts two records and sets the flag although nothing was lost; a lane
+  reset in the cycle in which the lane takes a marker, after a period with an
+  error block, also counts two records; a loss of lock or a lane reset
+  between the lost block and the real marker leaves the loss uncounted; and
+  while the lanes are not aligned, a lost block in the same core cycle as a
+  counted write of its lane counts once with it. The first of these is a
+  refuted variant of the window model and no bench run.
+* Release 1.3's synchronizer and step register have no reset and follow the
+  toggle, which the core reset clears in the lane clock. A core reset with a
+  lane clock stopped can therefore leave a step, and so a count and a flag,
+  for after the reset. The bench always runs the lane clocks through a reset.
+* The bench does not run the two-error form before the first alignment, a
+  loss of lock between the bad header and the marker, a lane reset in traffic
+  while a flag is set, the exact core cycle of the count (it reads it about
+  300 ns later), or a core reset at more than one phase. It runs the false
+  marker one block early on the opening lane at 48 blocks of skew; at 49 the
   outcome can go either way and is not run. Three errors on one lane within
-  two marker periods lie outside what the releases are specified to
-  survive, and the bench checks that alignment is lost once and counted.
-* The core_clk stop in traffic is run with equal losses (16 and 64 blocks)
-  and with unequal ones (lanes 0 and 2 lose 16, lanes 1 and 3 none). The
-  natural markers 16,384 blocks after a stop are not run.
-* Sign-off's mutant draw still counts one survivor, bit 1 of the lane lock's
-  window count. `make prove-mutants` proves by sequential equivalence that it
-  changes no output from reset.
-* The equivalence run of 1.1's netlist against the sources of 1.0, which must
-  fail, ends with no answer (exit 2) and only the four changed registers
-  undecided, not with a trace. It was run once (815 s) and is not part of
-  `make signoff`.
+  two marker periods lie outside what the releases survive, and the bench
+  checks that alignment is lost once and counted. The core_clk stop in
+  traffic is run with equal and unequal losses, and the natural markers
+  16,384 blocks after a stop are not.
+* Sign-off's mutant draw counts one survivor, bit 1 of the lane lock's window
+  count. `make prove-mutants` proves by sequential equivalence that it
+  changes no output from reset. The draw on the sources of release 1.3 finds
+  the same survivor and no other (29 of 30).
+* The equivalence runs that must fail end with no answer (exit 2) rather
+  than a difference: release 1.1's netlist against the sources of 1.0 (815 s,
+  only the four changed registers undecided), and release 1.3's netlist
+  against the sources of 1.1 (`make release13-equivalence-self-test`, 853 s
+  with the hints of release 1.2's synthesis, and 1,537 s with the resets
+  named, when its search budget ran out). So the checker has not been seen to
+  tell release 1.3 from 1.1 (`tools/equivalence-1.3-excerpt.txt`). Both runs
+  stay out of `make signoff`. The proof of 1.3 against its own sources passes, and sign-off's equiv and rtl checks,
+  which compare register by register, failed a faulty first layout of 1.3
+  and pass the released one.
+* Release 1.3's scan splices hang a new branch on the output of the flop
+  before each joined spare, and that flop is chosen by its neighbour's place
+  on the leaf. On lanes 1 and 2 it is bit 2 of the write Gray pointer, whose
+  net gains 43.7 and 29.7 um to the spare's scan input, so write1 and write2
+  take 189.3 and 166.3 ps with 71.8 and 51.5 ps of bit-to-bit skew, against
+  114.6 ps and 17.3 ps of the worst bus in 1.2 and limits of 600 and 150 ps
+  (`make check-gray`). The next fix should splice after a flop near the
+  island that drives no crossing.
+* `make signoff` of all four releases has not run to its end. Run S3 on a
+  clean clone of a9eb9fd signed off releases 1.3 and 1.0 (SIGNOFF PASS,
+  30 and 29 passed, with `--record`) and passed the project's own checks and
+  proofs of all four releases, and its runs of releases 1.2 and 1.1 were
+  stopped within five minutes of their start, since two more whole runs
+  (about 2 h 20 min side by side, as the first two took) did not fit in the time left. Their
+  sources, layout scripts, constraints and configurations are unchanged
+  since N14 (9e0b1ff), but they have not been signed off again from this
+  commit. `signoff run
+  --release` has not been run on release 1.3 or 1.1; it ran on 1.2
+  (`runs/024-release-1.2.rst`).
+* One whole sign-off run peaked at 21.9 GB (run S1's sign-off, with no other
+  sign-off beside it, the proportional set size of its processes), two side by side with the own
+  checks beside them at 39.5 GB on the machine (S3), and CI alone at
+  15.4 GB. With 47 GB, `SIGNOFF_PARALLEL` is therefore 1 by default, so that a run fits
+  beside CI; S3 ran two with nothing else running. At 1 the four runs go
+  one after another, and S1's run had not ended after 108 minutes.
 * Release 1.0's hand-off check compares each view with the worst-slack path
-  to each output only. On release 1.2 that path was not the earliest one at
-  `record_valid` (a path with more clock reconvergence credit arrived 4.2 ps
-  earlier), and the check failed against a correct view. Release 1.2's copy
-  of the hand-off script reads every path to each output; release 1.0's was
-  left as it is, and its views match its flat timing within 0.4 ps.
-* `signoff run --release` ran on release 1.2 (see `runs/024-release-1.2.rst`) and was not run on release 1.1.
-  On release 1.3 it is [[TBD: release mode on 1.3]].
-* The release pipeline model used 249 s of its 300 s on a loaded machine.
-  The window model's runs that must fail are judged by their assertion's
-  message, and with four threads their traces and state counts vary from run
-  to run; the two traces of the stall run that were read were
-  counterexample 5.
-* Power and IR drop rest on the RAMs' typical views. Sign-off adds the
-  specification's RAM power to that of the kit's RAM views, so the RAMs count
-  131.8 of the 161.7 mW, more than the specification's figures alone.
-* The DRC deck ran on a sample of the die's windows, as sign-off samples them.
-* core_clk skew is judged at one corner without derates, as the specification
-  defines it (section Insertion and skew). The derated early-against-late
-  spread of release 1.0, for information, is 83.0 ps at SS; it was not
-  measured on release 1.2.
+  to each output only, which failed against a correct view on release 1.2.
+  Releases 1.2 and 1.3 read every path to each output; release 1.0's views
+  match its flat timing within 0.4 ps.
+* The release pipeline model used 249 s of its 300 s on a loaded machine,
+  and the window model's must-fail runs vary in trace and state count with
+  four threads.
+* Power and IR drop rest on the RAMs' typical views, with the specification's
+  RAM power added to that of the kit's views. The DRC deck runs on a sample
+  of the die's windows, as sign-off samples them.
 
 ## Using the repository
 
@@ -205,29 +191,28 @@ something.
 | `make equivalence` | proves the synthesized and placed netlists equal to the RTL |
 | `make check-floorplan` | holds the placed block to the floorplan and scan targets |
 | `make gds` | the rest of the flow: clock trees, routing, fill, the final database and GDS |
-| `make picture` | draws `doc/layout.png` from the final DEF and netlist |
-| `make handoff` | hand-off views from the final database, and `doc/pin_orders.rst` from their pin list (see `doc/integration.rst`) |
-| `make signoff` | the three releases from a clean checkout: the flow of 1.0 to GDS, the ECO of 1.1, the flow of 1.2, the pictures and views of each, the three whole sign-off runs side by side, then `make own-checks`, `make eco-checks`, `make eco-equivalence`, `make release12-checks` and `make release12-equivalence` (add `SIGNOFF_ARGS=--record` to record the figures) |
+| `make picture`, `make handoff` | `doc/layout.png`, and the hand-off views with `doc/pin_orders.rst` (see `doc/integration.rst`) |
+| `make signoff` | the four releases from a clean checkout: every layout, view and picture, then the four whole sign-off runs, release 1.3 first, at most `SIGNOFF_PARALLEL` side by side (default 1), with the project's own checks and proofs of every release beside them (add `SIGNOFF_ARGS=--record` to record the figures) |
 | `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | one release alone |
 | `make own-checks` | the project's own checks on the routed block, each with its self-test, and the mutant proof |
-| `make eco-sources`, `make eco` | release 1.1: the patch applied to copies of the sources in `build/eco1/src`, and the ECO on the final database of 1.0 in `build/eco1/flow` |
-| `make eco-handoff`, `make eco-picture`, `make eco-timing` | the views of 1.1, the picture with the new gates marked, the slack of both releases at SS and FF |
-| `make eco-checks`, `make eco-equivalence` | the own checks on the 1.1 layout, and its proof against the patched sources (`eco-equivalence-self-test` runs the one against 1.0's sources that must fail) |
-| `make release12-place`, `make release12-groute`, `make release12-gds` | release 1.2: the patched sources laid out again with the stage scripts of `flow/mapusa_htg_release12`, in `build/release12/flow` |
-| `make release12-handoff`, `make release12-views`, `make release12-picture`, `make release12-timing` | the views of 1.2 (timing views to `views/1.2`), `doc/layout_release12.png`, the slack of 1.1 and 1.2 at SS and FF with the tag RAM paths |
-| `make release12-checks`, `make release12-equivalence`, `make signoff-1.2` | the own checks on the 1.2 layout with the rules of its floorplan, its proof against the patched sources, and its sign-off alone |
-| `make unit-wires` | `doc/unit_wires.rst`: cell area of each unit and the wires between units, from the synthesized netlist of 1.2 |
-| `make integration-tables TABLE_RUN='NAME, commit HASH'` | regenerates the clock, port, scan tables of the integration notes from a signed-off build |
+| `make eco-sources`, `make eco`, `make eco-checks`, `make eco-equivalence` | release 1.1: the patched copy of the sources, the ECO on 1.0's final database in `build/eco1/flow`, its own checks and its proof |
+| `make release12-gds`, `make release12-checks`, `make release12-equivalence` | release 1.2: the patched sources laid out again with `flow/mapusa_htg_release12`, in `build/release12/flow`, its own checks and its proof |
+| `make release13-sources`, `make release13-eco`, `make release13-gds` | release 1.3: both patches on a copy of the sources, and the ECO of `flow/mapusa_htg_release13` on 1.2's final database, in `build/release13/flow` |
+| `make release13-views`, `make release13-picture`, `make release13-timing` | the views of 1.3 (timing views to `views/1.3`), `doc/layout_release13.png`, and the slack, slew, leaf arrivals and new paths of 1.2 and 1.3 at SS and FF |
+| `make release13-checks`, `make release13-equivalence` | the own checks on the 1.3 layout with the used spares, and its proof against the patched sources (`release13-equivalence-self-test` runs the one against 1.1's sources that must fail) |
+| `make unit-wires`, `make integration-tables TABLE_RUN='NAME, commit HASH'` | the unit wire table of `doc/unit_wires.rst`, and the clock, port and scan tables of the integration notes |
+| `make model`, `make model-1.1`, `make model-1.3` | the protocol models, and the window model under the rules of 1.1 and 1.3 with their must-fail variants (need the Debian package rumur; not in CI) |
 | `make ci` | what CI runs (see below) |
-| `make model`, `make model-1.1` | the protocol models, and the window model under the rule of 1.1 with its must-fail variants (need the Debian package rumur; not in CI) |
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command on the sources, the bench and the mutants, applies the patch of
-release 1.1 and runs its lock, design and bench checks, then for releases 1.0
-and 1.2 the flow through placement with its equivalence proof, the early
-sign-off on the placed DEF and the floorplan check. CI leaves out the ECO
-itself, gate-level simulation, coverage and mutants of the patched sources,
-and everything after placement; `make signoff` runs those.
+The test command is `make ci`, which `.ci/run` calls. It runs five parts
+side by side: the sign-off command's lock, design, bench, mutant and coverage
+checks on the sources of release 1.0; the lock, design and bench checks on
+the patched sources of releases 1.1 and 1.3; and for releases 1.0 and 1.2 the
+flow through placement with its equivalence proof, the early sign-off on the
+placed DEF and the floorplan check. On an otherwise idle machine it took
+756 s (12.6 minutes) and peaked at 15.4 GB, at commit e1c6751. CI leaves
+out the ECOs, gate-level simulation, coverage and mutants of the patched
+sources, and everything after placement; `make signoff` runs those.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only its SIGNOFF PASS signs the block off. Synthesis, layout,
@@ -244,11 +229,11 @@ folder outside the checkout, made by hand.
 | `murphi/` | protocol models of lane alignment, the release pipeline and the aligned window |
 | `formal/` | the mutant edits that `make prove-mutants` proves against the RTL |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | the layout scripts, a library, the block's stages, and those of release 1.2 in `flow/mapusa_htg_release12` |
+| `flow/` | the layout scripts, a library, the block's stages, those of release 1.2 in `flow/mapusa_htg_release12` and the ECO of release 1.3 in `flow/mapusa_htg_release13` |
 | `tools/` | tool command lines, the synthesis script and tool versions |
-| `scripts/` | the project's own checks and the generators of the pin, integration and unit tables |
-| `signoff/` | the locked limits, the sign-off configurations of release 1.0, release 1.1 (`mapusa_htg_eco1.toml`) and release 1.2 (`mapusa_htg_release12.toml`), and the open items |
-| `eco/` | the patch of release 1.1 against the sources of 1.0, and the design file of the patched copy |
+| `scripts/` | the project's own checks, the generators of the pin, integration and unit tables, and a memory sampler |
+| `signoff/` | the locked limits, the sign-off configurations of releases 1.0, 1.1 (`mapusa_htg_eco1.toml`), 1.2 and 1.3, and the open items |
+| `eco/` | the patches of releases 1.1 and 1.3 and the design files of the patched copies |
 | `doc/` | specification, interface, design review, integration notes and their generated tables |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
-| `views/` | the hand-off abstract, timing views and pin list, as `make handoff` writes them, and the timing views of 1.1 and 1.2 in `views/1.1` and `views/1.2` |
+| `views/` | the hand-off abstract, timing views and pin list, as `make handoff` writes them, and the timing views of 1.1 to 1.3 in `views/1.1` to `views/1.3` |
