@@ -1,4 +1,4 @@
-Release 1.3: the two-error form counted, in spare cells and metal (runs S1 to S3)
+Release 1.3: the two-error form counted, in spare cells and metal (runs S1 to S4)
 =================================================================================
 
 Release 1.3 counts the data block that a lane loses in the two-error form as
@@ -94,7 +94,9 @@ On S2 the proof of the routed netlist against the 1.3 sources passed in 28 s
 sources that must fail (``make release13-equivalence-self-test``) ended
 undecided (exit 2) after 853 s with the hints of release 1.2's synthesis, so
 the self-test fails. A second try with the resets named and held for four
-cycles used up its search budget after 1,537 s, also undecided. The checker
+cycles used up its search budget after 1,537 s, also undecided, and in run S4
+a third, with the registers paired one to one, ended undecided after 313 s,
+since 20,980 registers found no partner by name. The checker
 has not been seen to tell release 1.3 from 1.1, and the item stays open.
 ``tools/equivalence-1.3-excerpt.txt`` keeps the verdicts of these runs.
 
@@ -231,8 +233,8 @@ minutes), among them the floorplan, scan, clock, Gray bus, threshold and
 reset checks of 1.3 with their self-tests and the proof of 1.3 against its
 sources. The runs of releases 1.2 and 1.1 then started and were stopped
 within five minutes, because two more runs of this length did not fit in
-the session. So ``make signoff`` did not reach its verdict, and releases 1.2
-and 1.1 were not signed off again from this commit.
+the session. So ``make signoff`` did not reach its verdict in S3; run S4
+(below) ran those two runs in the same clone.
 
 The incremental session of the ECO took the detailed wires off one clock
 leaf net, ``clknet_leaf_27_core_clk_trunk_0_284_net``, whose global route it
@@ -246,6 +248,59 @@ branches of 43.7 and 29.7 um raise those bits' delay to 189.3 and 166.3 ps
 and the buses' bit-to-bit skew to 71.8 and 51.5 ps (``make check-gray``; in
 1.2 at most 114.6 and 17.3 ps), inside the limits of 600 and 150 ps. The
 next fix should splice after a flop near the island that drives no crossing.
+
+Run S4: the rest of ``make signoff``, and release mode
+------------------------------------------------------
+
+S4 ran the two whole sign-offs that S3 had stopped, in S3's clone of a9eb9fd
+with its builds kept, through the targets that ``make signoff`` runs for
+them: ``make build/signoff/mapusa_htg_release12.exit SIGNOFF_ARGS=--record``
+and then the same for ``mapusa_htg_eco1``, each with one release-mode run
+beside it, so that no more than two sign-offs ran at once. Their rebuilt
+checks found each release's views equal to those that S3 had built. They
+ended::
+
+   SIGNOFF PASS mapusa_htg_release12: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS mapusa_htg_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+in 7,304 s and 6,564 s. With them the exit codes of the four runs and of the
+own checks (S3) that ``make signoff`` tests are all 0 on that clone, and
+``runs/signoff.csv`` as the four runs wrote it equals the committed file:
+releases 1.2 and 1.1 repeat the figures of N14 and E1. So every release is
+signed off from commit a9eb9fd, in two sittings, S3 and S4, rather than in
+one call of ``make signoff``.
+
+Release mode ran on two fresh clones of 3cfc3b8, which differs from a9eb9fd
+only in documents, S3's rows in ``runs/signoff.csv``, the tool notes and the
+default of ``SIGNOFF_PARALLEL``. In the first, ``make
+release13-signoff-inputs`` laid out release 1.2 again from the patched sources
+and made the ECO of 1.3 on it in 9 minutes, with a
+final DEF equal to S2's (SHA-256 f44fc3ca4a12...), and
+``signoff run signoff/mapusa_htg_release13.toml -j 3 --release`` took 7,438 s
+and ended::
+
+   PASS  frozen       13 of 13 items passed, 500 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mapusa_htg_release13: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal S3's: setup +31.6 ps, hold +12.6 ps, 161.74 mW, 747,161 um
+of wire, 72,751 logic cells. In the second, ``make eco-signoff-inputs``
+rebuilt release 1.0 and the ECO of 1.1 in 535 s, and
+``signoff run signoff/mapusa_htg_eco1.toml -j 3 --release`` took 6,203 s
+and ended::
+
+   PASS  frozen       6 of 6 items passed, 404 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mapusa_htg_eco1: 31 passed; not applicable: antenna, levels, faults
+
+with the figures of E1 (setup +33.9 ps, hold +12.1 ps, 161.55 mW).
+
+One sign-off, with one other beside it, peaked at 19.1 to 19.8 GiB
+(``scripts/memory_peak.py``: 1.2's run 19.43, 1.1's 19.14 and 1.3's
+release-mode run 19.79 GiB; 1.1's release-mode run 20.46 GiB), and the machine at 35.3 GiB, at the times when
+the second clone's build (3.0 GiB at its peak) or a second sign-off's peak
+fell beside it.
 
 Memory
 ------
@@ -282,10 +337,10 @@ core_clk skew, SS (own check)          68.1 ps          67.7 ps
 Worst Gray bus, delay / skew           114.6 / 17.3 ps  189.3 / 71.8 ps
 Wire length                            740,950 um       747,161 um
 Sign-off                               SIGNOFF PASS, 29 SIGNOFF PASS, 30
-                                       (N14)            (S3)
+                                       (N14, S4)        (S3); 31 in
+                                                        release mode (S4)
 ====================================== ================ =================
 
-Not run: ``signoff run --release`` on 1.3 and 1.1, and sign-off of 1.2 and
-1.1 from this commit. The equivalence self-test against 1.1's sources is
+Not run: one call of ``make signoff`` from start to end (it ran in two
+sittings, S3 and S4). The equivalence self-test against 1.1's sources is
 undecided, as above.
-

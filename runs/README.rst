@@ -45,6 +45,10 @@ N14    9e0b1ff      signoff   +31.2      0              +14.8       75          
 S1     1512778+     eco       +20.6      0              +13.2       --          0            34,096
 S2     910702b      eco       +21.0      0              +13.2       --          0            34,096
 S3     a9eb9fd      signoff   +31.6      0              +12.6       --          0            34,096
+S4     a9eb9fd      signoff   +31.2      0              +14.8       75          0            34,096
+S4     a9eb9fd      signoff   +33.9      0              +12.1       --          0            34,096
+S4     3cfc3b8      release   +31.6      0              +12.6       --          0            34,096
+S4     3cfc3b8      release   +33.9      0              +12.1       --          0            34,096
 =====  ===========  ========  =========  =============  ==========  ==========  ===========  ======================
 
 A commit with + ran with later uncommitted changes of the flow; with - it ran
@@ -59,7 +63,9 @@ a clean checkout, whose layout equals N13's, with sign-off's figures. S1 and S2 
 release 1.3, the ECO on N14's final database: S1 the first layout, which
 missed the slew limit and had two faulty lanes, and S2 the one kept. S3 is
 ``make signoff`` from a clean checkout, whose release 1.3 layout equals S2's,
-with sign-off's figures of 1.3; its runs of 1.2 and 1.1 were stopped.
+with sign-off's figures of 1.3; its runs of 1.2 and 1.1 were stopped. S4
+ran those two on S3's clone (releases 1.2 and 1.1, in that order), and
+sign-off's release mode on fresh clones of 3cfc3b8 for releases 1.3 and 1.1.
 
 =====================================  =====================================
 Record                                 Decided

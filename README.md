@@ -3,9 +3,9 @@
 | Release | Commit | Sign-off run | Verdict | What it changes | Record |
 |---|---|---|---|---|---|
 | 1.0 | d696406 | F13, repeated by E1, N14 and S3 | SIGNOFF PASS, 29 passed | the block, from the locked `rtl/` and `macros/` | `runs/020-release-signoff.rst` |
-| 1.1 | 825e868 | E1 | SIGNOFF PASS, 30 passed | the ECO of the lane receive path on 1.0's routed database, so that a lane no longer passes on a repeated marker (review finding M5) | `runs/022-release-1.1-eco.rst` |
-| 1.2 | 9e0b1ff | N14 | SIGNOFF PASS, 29 passed, and 30 passed in release mode on 6fc6354 | the sources of 1.1 laid out again on a floorplan drawn from the wires between the units, with 840 spare cells | `runs/024-release-1.2.rst` |
-| 1.3 | a9eb9fd | S3 | SIGNOFF PASS, 30 passed; release mode not run | a metal-only ECO on 1.2's final database in 152 of its spare cells, which counts the block lost in the two-error form as two records in LOST_RECORDS and flags the lane's late rows in LANE_STATUS[19:16] | `runs/025-release-1.3-eco.rst` |
+| 1.1 | 825e868 | E1, repeated by S4 on a9eb9fd | SIGNOFF PASS, 30 passed, and 31 passed in release mode on 3cfc3b8 | the ECO of the lane receive path on 1.0's routed database, so that a lane no longer passes on a repeated marker (review finding M5) | `runs/022-release-1.1-eco.rst` |
+| 1.2 | 9e0b1ff | N14, repeated by S4 on a9eb9fd | SIGNOFF PASS, 29 passed, and 30 passed in release mode on 6fc6354 | the sources of 1.1 laid out again on a floorplan drawn from the wires between the units, with 840 spare cells | `runs/024-release-1.2.rst` |
+| 1.3 | a9eb9fd | S3, and S4 in release mode | SIGNOFF PASS, 30 passed, and 31 passed in release mode on 3cfc3b8 | a metal-only ECO on 1.2's final database in 152 of its spare cells, which counts the block lost in the two-error form as two records in LOST_RECORDS and flags the lane's late rows in LANE_STATUS[19:16] | `runs/025-release-1.3-eco.rst` |
 
 Mapusa-HTG is the statistical histogram trigger of one capture port of a
 protocol and performance analyzer. It takes four 33 Gb/s 64b/66b SerDes
@@ -41,7 +41,7 @@ The figures of release 1.3 come from run S3, `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit a9eb9fd: sign-off items
 from its whole sign-off run, the rest from the project's own checks in the
 same target. Those of release 1.2 come from run N14 (commit 9e0b1ff), whose
-own-check figures S3 repeated. Release 1.1's are in
+own-check figures S3 and sign-off figures S4 repeated on a9eb9fd. Release 1.1's are in
 `runs/022-release-1.1-eco.rst` and release 1.0's in
 `runs/020-release-signoff.rst`.
 
@@ -142,7 +142,8 @@ IR drop) are estimates.
   only the four changed registers undecided), and release 1.3's netlist
   against the sources of 1.1 (`make release13-equivalence-self-test`, 853 s
   with the hints of release 1.2's synthesis, and 1,537 s with the resets
-  named, when its search budget ran out). So the checker has not been seen to
+  named, when its search budget ran out, and 313 s with the registers paired
+  one to one, when 20,980 registers found no partner by name). So the checker has not been seen to
   tell release 1.3 from 1.1 (`tools/equivalence-1.3-excerpt.txt`). Both runs
   stay out of `make signoff`. The proof of 1.3 against its own sources passes, and sign-off's equiv and rtl checks,
   which compare register by register, failed a faulty first layout of 1.3
@@ -155,23 +156,26 @@ IR drop) are estimates.
   114.6 ps and 17.3 ps of the worst bus in 1.2 and limits of 600 and 150 ps
   (`make check-gray`). The next fix should splice after a flop near the
   island that drives no crossing.
-* `make signoff` of all four releases has not run to its end. Run S3 on a
-  clean clone of a9eb9fd signed off releases 1.3 and 1.0 (SIGNOFF PASS,
-  30 and 29 passed, with `--record`) and passed the project's own checks and
-  proofs of all four releases, and its runs of releases 1.2 and 1.1 were
-  stopped within five minutes of their start, since two more whole runs
-  (about 2 h 20 min side by side, as the first two took) did not fit in the time left. Their
-  sources, layout scripts, constraints and configurations are unchanged
-  since N14 (9e0b1ff), but they have not been signed off again from this
-  commit. `signoff run
-  --release` has not been run on release 1.3 or 1.1; it ran on 1.2
-  (`runs/024-release-1.2.rst`).
-* One whole sign-off run peaked at 21.9 GB (run S1's sign-off, with no other
-  sign-off beside it, the proportional set size of its processes), two side by side with the own
-  checks beside them at 39.5 GB on the machine (S3), and CI alone at
-  15.4 GB. With 47 GB, `SIGNOFF_PARALLEL` is therefore 1 by default, so that a run fits
-  beside CI; S3 ran two with nothing else running. At 1 the four runs go
-  one after another, and S1's run had not ended after 108 minutes.
+* `make signoff` has signed off all four releases from commit a9eb9fd, but
+  in two sittings, not in one call. Run S3, `make signoff
+  SIGNOFF_ARGS=--record SIGNOFF_PARALLEL=2` on a clean clone, signed off
+  releases 1.3 and 1.0 and passed the own checks and proofs of all four;
+  its runs of 1.2 and 1.1 were stopped for time. Run S4 ran those two in
+  the same clone by the target's own rules (`make
+  build/signoff/mapusa_htg_release12.exit SIGNOFF_ARGS=--record`, then
+  `..._eco1.exit`): SIGNOFF PASS, 29 and 30 passed, with the rows that they
+  recorded equal to the committed ones. Each run took 1 h 43 min to
+  2 h 16 min with another beside it, so by these figures one call takes
+  about 25 minutes of builds and 4 h 30 min of sign-off at
+  `SIGNOFF_PARALLEL=2`, more than was left of the session when S3 started. Sign-off's release mode passed on
+  releases 1.3 and 1.1 (31 passed each, run S4 on fresh clones of
+  3cfc3b8), and on 1.2 (`runs/024-release-1.2.rst`).
+* One whole sign-off peaked at 19.1 to 20.5 GiB with one other beside it
+  (S4, the proportional set size of its processes) and 21.9 GiB alone (S1),
+  two side by side at 35.3 GiB on the machine (S4; 39.5 GiB in S3 with the own
+  checks beside them), and CI alone at 15.4 GiB. With 47 GiB,
+  `SIGNOFF_PARALLEL` is therefore 1 by default, so that a run fits beside CI;
+  S3 ran two with nothing else running.
 * Release 1.0's hand-off check compares each view with the worst-slack path
   to each output only, which failed against a correct view on release 1.2.
   Releases 1.2 and 1.3 read every path to each output; release 1.0's views
