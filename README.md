@@ -214,7 +214,8 @@ checks on the sources of release 1.0; the lock, design and bench checks on
 the patched sources of releases 1.1 and 1.3; and for releases 1.0 and 1.2 the
 flow through placement with its equivalence proof, the early sign-off on the
 placed DEF and the floorplan check. On an otherwise idle machine it took
-756 s (12.6 minutes) and peaked at 15.4 GB, at commit e1c6751. CI leaves
+644 s (10.7 minutes) on a clean clone of commit 54bee22, and 756 s at commit
+e1c6751, where it peaked at 15.4 GiB. CI leaves
 out the ECOs, gate-level simulation, coverage and mutants of the patched
 sources, and everything after placement; `make signoff` runs those.
 
