@@ -25,10 +25,10 @@ index 6bf12b6..fab7cc8 100644
  
    always_ff @(posedge rx_clk) begin
 diff --git a/tb/htg_tb.sv b/tb/htg_tb.sv
-index 6678565..95c9224 100644
+index 39127ad..fd71616 100644
 --- a/tb/htg_tb.sv
 +++ b/tb/htg_tb.sv
-@@ -1425,27 +1425,26 @@ module htg_tb;
+@@ -1432,27 +1432,26 @@ module htg_tb;
      early_marker_on_lead_lane(1);
      three_errors_on_one_lane();
  
@@ -64,7 +64,7 @@ index 6678565..95c9224 100644
      bit [31:0] value;
      bit [31:0] status;
  
-@@ -1479,33 +1478,74 @@ module htg_tb;
+@@ -1488,33 +1487,74 @@ module htg_tb;
      tx[1].fill_flip_before[am_position] = 64'h0000_0000_0000_0100;
      while (tx[0].next_position < am_position - 500)
        #(200.0);
@@ -159,7 +159,7 @@ index 6678565..95c9224 100644
    endtask
  
    // Lanes only ever move later, since a slow lane cannot catch up
-@@ -2903,7 +2943,7 @@ module htg_tb;
+@@ -2925,7 +2965,7 @@ module htg_tb;
    function automatic real watchdog_ns();
      case (test_name)
        "align":

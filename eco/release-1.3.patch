@@ -246,7 +246,7 @@ diff -ruN a/rtl/htg_release_control.sv b/rtl/htg_release_control.sv
 diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
 --- a/tb/htg_tb.sv
 +++ b/tb/htg_tb.sv
-@@ -165,6 +165,9 @@
+@@ -170,6 +170,9 @@
    bit               core_reset_acted;
    bit               valid_in_reset_seen;
  
@@ -256,7 +256,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
    // rows that an elastic overflow loses without a count, by the row where they start
    int               overwritten_rows [int];
    longint           overwritten_lost;
-@@ -706,6 +709,7 @@
+@@ -712,6 +715,7 @@
    endtask
  
    task automatic pulse_rx_reset(int lane, real length);
@@ -264,7 +264,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
      case (lane)
        0: rx_rst_n0 = 0;
        1: rx_rst_n1 = 0;
-@@ -1420,14 +1424,19 @@
+@@ -1427,14 +1431,19 @@
      align_with_dropped_blocks(52);
      align_with_dropped_blocks(48);
  
@@ -287,7 +287,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
    endtask
  
    // Lane 1 is the latest lane, at 48 blocks. A fill with a bad header right before its
-@@ -1508,15 +1517,15 @@
+@@ -1517,15 +1526,15 @@
    // a row. Its last data block then has a bad header where the marker is due and is taken
    // as the marker, and the real marker right after it is not passed on. The check passes,
    // lane 1's rows from the error block to the marker come one row late, and its last data
@@ -306,7 +306,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
      am_position = source.am_anchor[source.am_anchor.size() - 1] + AM_INTERVAL;
      delay = '{0, 48, 2, 2};
      set_lane_delays(delay);
-@@ -1535,10 +1544,10 @@
+@@ -1544,10 +1553,10 @@
      if (tx[1].fill_before.size() != 0 || tx[1].row_shift != 0)
        fail($sformatf("bench: lane 1's fill was not sent or its bad header missed the due marker (shift %0d)",
                       tx[1].row_shift));
@@ -320,7 +320,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
      reg_expect(REG_BAD_HEADERS + 12'd1, bad_headers + 1, '1, "BAD_HEADERS_1 after two errors before the latest marker");
      if (expected_row < last_row + 50)
        fail($sformatf("rows stopped at row %0d after two errors before the latest marker, row %0d is lane 1's last",
-@@ -1546,6 +1555,85 @@
+@@ -1555,6 +1564,85 @@
      pause_stream();
      wait_quiet(600.0);
      check_analysis("two errors before the latest marker", 0);
@@ -406,7 +406,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
    endtask
  
    // Lanes only ever move later, since a slow lane cannot catch up
-@@ -1622,7 +1710,9 @@
+@@ -1631,7 +1719,9 @@
    // damaged fill six rows before. Its real marker is 48 blocks ahead of lane 1's, so lane 1's
    // comes 49 blocks after the false one, which the window always accepts. The real marker
    // carries the address of the false one, so the check passes and no row is lost. The block
@@ -417,7 +417,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
    task automatic early_marker_on_lead_lane(bit two_errors);
      longint    am_position;
      int        delay [4];
-@@ -1656,8 +1746,10 @@
+@@ -1665,8 +1755,10 @@
      if (tx[0].fill_before.size() != 0 || tx[0].row_shift != 0 || tx[0].spoiled_blocks != spoiled_before + 1)
        fail($sformatf("bench: %s was not sent as asked (fills left %0d, shift %0d, spoiled %0d)", what,
                       tx[0].fill_before.size(), tx[0].row_shift, tx[0].spoiled_blocks - spoiled_before));
@@ -429,7 +429,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
      expect_alignment_counters(counts_before, increase, {"after ", what});
      reg_expect(REG_BAD_HEADERS, bad_headers + (two_errors ? 1 : 0), '1, {"BAD_HEADERS_0 after ", what});
      if (expected_row < last_row + 50)
-@@ -1761,6 +1853,7 @@
+@@ -1770,6 +1862,7 @@
        fail("REALIGN_COUNT did not count the alignment after three errors on lane 1");
      if (rows_delivered <= delivered_before + 100)
        fail("no stream after the markers that follow three errors on lane 1");
@@ -437,7 +437,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
      pause_stream();
      wait_quiet(600.0);
      check_analysis("three errors on one lane", 0);
-@@ -1815,7 +1908,7 @@
+@@ -1824,7 +1917,7 @@
      reg_expect(REG_REALIGN_COUNT, realigns, '1, "REALIGN_COUNT after forgiven errors");
      reg_expect(REG_AM_CHECK_FAILS, 0, '1, "AM_CHECK_FAILS after forgiven errors");
      reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after forgiven errors");
@@ -446,7 +446,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
      check_analysis("errors", 1);
  
      // counterexample 2 of the alignment model while aligned, and a marker lost on lane 1:
-@@ -1837,7 +1930,7 @@
+@@ -1846,7 +1939,7 @@
      reg_expect(REG_SKEW_ERRORS, 0, '1, "SKEW_ERRORS after a missing marker");
      reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after a missing marker");
      reg_expect(REG_DESKEW_OVERFLOWS, 0, '1, "DESKEW_OVERFLOWS after a missing marker");
@@ -455,7 +455,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
      check_analysis("missing marker", 1);
      damaged_markers(3 * AM_INTERVAL);
    endtask
-@@ -1904,7 +1997,7 @@
+@@ -1913,7 +2006,7 @@
      reg_expect(REG_SKEW_ERRORS, 0, '1, "SKEW_ERRORS after damaged markers");
      reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after damaged markers");
      reg_expect(REG_DESKEW_OVERFLOWS, 0, '1, "DESKEW_OVERFLOWS after damaged markers");
@@ -464,7 +464,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
      for (int lane = 0; lane < 4; lane++)
        reg_expect(REG_BAD_HEADERS + 12'(lane), tx[lane].error_blocks_sent, '1,
                   $sformatf("BAD_HEADERS_%0d after damaged markers", lane));
-@@ -2779,7 +2872,7 @@
+@@ -2788,7 +2881,7 @@
    endtask
  
    task automatic expect_lane_status(bit [31:0] expected, bit [31:0] mask, string what);
@@ -473,7 +473,7 @@ diff -ruN a/tb/htg_tb.sv b/tb/htg_tb.sv
    endtask
  
    // Test mode with scan_en low: every reset port reaches its domain without the synchronizer delay
-@@ -3009,6 +3102,7 @@
+@@ -3031,6 +3124,7 @@
      core_reset_cycles = 0;
      core_reset_acted = 0;
      valid_in_reset_seen = 0;

@@ -57,6 +57,11 @@ module htg_tb;
   localparam bit [31:0] IDLE_VISIT = 32'd140;
   localparam real RING_PERIOD = 8.0;
 
+  // Stall limit of the record interface, and the core periods that the bench's cycle counts hold for
+  localparam int STALL_LIMIT = 8;
+  localparam real PERIOD_MIN = 0.85;
+  localparam real PERIOD_MAX = 0.9411;
+
   // ports
   logic         rx_clk0;
   logic         rx_clk1;
@@ -179,6 +184,7 @@ module htg_tb;
   int               stop_jump;
 
   // drain windows after stalls
+  int               drain_window;
   int               drain_left;
   longint           drain_beats;
   longint           drain_cycles;
@@ -348,7 +354,7 @@ module htg_tb;
         end
       end
       if (stall_record != 0 && data[31:0] == stall_record) begin
-        ready_pattern.add_stall(core_cycle + 2, 14);
+        ready_pattern.add_stall(core_cycle + 2, cycles_in(13.2));
         stall_record = 0;
       end
 
@@ -429,7 +435,7 @@ module htg_tb;
       fail("record_valid is not 0 during core reset");
       valid_in_reset_seen <= 1;
     end
-    if (clocks_started && core_rst_n && core_reset_cycles == 0 && core_cycle > 200) begin
+    if (clocks_started && core_rst_n && core_reset_cycles == 0 && core_cycle > cycles_in(188.2)) begin
       if ($isunknown(record_valid) || (record_valid && $isunknown(record_data)))
         fail("record stream is unknown after reset");
       if ($isunknown(trigger))
@@ -457,8 +463,8 @@ module htg_tb;
         window_beats++;
       end
       if (!(record_valid === 1'b1 && record_ready === 1'b1) && debug)
-        note($sformatf("drain window: no beat %0d cycles in, valid %b ready %b", 64 - drain_left, record_valid,
-                       record_ready));
+        note($sformatf("drain window: no beat %0d cycles in, valid %b ready %b", drain_window - drain_left,
+                       record_valid, record_ready));
       if (drain_left == 1 && window_cycles > 0) begin
         if (4.0 * window_beats / window_cycles < drain_worst)
           drain_worst = 4.0 * window_beats / window_cycles;
@@ -466,7 +472,7 @@ module htg_tb;
       drain_left <= drain_left - 1;
     end else if (ready_pattern != null && ready_pattern.stalled(core_cycle - 1) && !ready_pattern.stalled(core_cycle)
                  && scoreboard_enable && first_beat_cycle >= 0) begin
-      drain_left <= 64;
+      drain_left <= drain_window;
       window_beats = 0;
       window_cycles = 0;
     end
@@ -840,8 +846,9 @@ module htg_tb;
     start_stream(skew);
     wait_first_beat(3000.0);
     clear_revisits();
-    ready_pattern.add_allowed_stalls(core_cycle + 100, core_cycle + longint'(traffic_ns / core_period) - 500,
-                                     core_period);
+    ready_pattern.add_allowed_stalls(core_cycle + cycles_in(94.1),
+                                     core_cycle + cycles_in(traffic_ns) - cycles_in(470.6), core_period, STALL_LIMIT,
+                                     cycles_in(376.4), cycles_in(658.8));
     #(traffic_ns);
     pause_stream();
     wait_quiet(800.0);
@@ -1471,8 +1478,10 @@ module htg_tb;
     reg_expect(REG_REALIGN_COUNT, realigns_before, '1, "REALIGN_COUNT after a fill before the latest marker");
     reg_expect(REG_LOST_RECORDS, counted_before, '1, "LOST_RECORDS after a fill before the latest marker");
 
-    // lane 1 back to 48 blocks, then the damaged fill
-    delay = '{0, 48, 2, 2};
+    // Lane 1 at 47 blocks, then the damaged fill. The fill adds a block, which puts lane 1's next
+    // marker 49 blocks after lane 0's, where the window always takes it; at 48 it would come 50
+    // blocks late, where the interface lets the outcome go either way.
+    delay = '{0, 47, 2, 2};
     set_lane_delays(delay);
     am_position = am_position + AM_INTERVAL;
     tx[1].fill_before[am_position] = 2'b00;
@@ -1896,7 +1905,7 @@ module htg_tb;
     #(1000.0);
     ready_pattern.mode = READY_ALWAYS;
     #(500.0);
-    ready_pattern.add_stall(core_cycle + 10, 14);
+    ready_pattern.add_stall(core_cycle + cycles_in(9.4), cycles_in(13.2));
     #(600.0);
     reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after allowed backpressure");
     reg_expect(REG_DESKEW_OVERFLOWS, 0, '1, "DESKEW_OVERFLOWS after allowed backpressure");
@@ -1905,8 +1914,8 @@ module htg_tb;
     // three, while bursts of 16 rows wait in the deskew memories
     throttle_stream(16, 100.0, 20);
     #(150.0);
-    ready_cycles(2, 1000);
-    ready_cycles(3, 1000);
+    ready_cycles(2, cycles_in(941.1));
+    ready_cycles(3, cycles_in(941.1));
     ready_pattern.mode = READY_ALWAYS;
     #(800.0);
     reg_expect(REG_LOST_RECORDS, 0, '1, "LOST_RECORDS after ready in cycles");
@@ -1915,16 +1924,16 @@ module htg_tb;
     // overflow
     loss_allowed = 1;
     lost_before = lost_rows;
-    ready_pattern.add_stall(core_cycle + 10, 400);
+    ready_pattern.add_stall(core_cycle + cycles_in(9.4), cycles_in(376.4));
     #(600.0);
     reg_read(REG_DESKEW_OVERFLOWS, overflows);
     reg_read(REG_LOST_RECORDS, counted);
     reg_read(REG_LANE_STATUS, status);
     note($sformatf("overflow: LOST_RECORDS %0d, DESKEW_OVERFLOWS %0d", counted, overflows));
     if (overflows == 0)
-      fail("a 400-cycle stall gave no deskew overflow");
+      fail($sformatf("a %0d-cycle stall gave no deskew overflow", cycles_in(376.4)));
     if (counted == 0)
-      fail("a 400-cycle stall gave no counted loss");
+      fail($sformatf("a %0d-cycle stall gave no counted loss", cycles_in(376.4)));
     restart_alignment_markers();
     delivered_before = rows_delivered;
     #(1500.0);
@@ -2900,6 +2909,19 @@ module htg_tb;
     check_analysis("lock", 1);
   endtask
 
+  // A span of time in whole core cycles at the run's period
+  function automatic int cycles_in(real ns);
+    return int'($floor(ns / core_period + 0.5));
+  endfunction
+
+  // Half of the cycles in which the backlog of a stall at the limit drains, a row of two beats
+  // arriving every 2 ns, so that the window ends while the backlog lasts (64 cycles at 0.9411 ns)
+  function automatic int drain_window_cycles();
+    real arrival;
+    arrival = core_period / 1.0;
+    return int'($floor(STALL_LIMIT * arrival / (1.0 - arrival) / 2.0 + 0.5));
+  endfunction
+
   function automatic real watchdog_ns();
     case (test_name)
       "align":
@@ -3014,6 +3036,10 @@ module htg_tb;
     core_period = 0.9411;
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
+    if (core_period < PERIOD_MIN || core_period > PERIOD_MAX)
+      fail($sformatf("bench: core period %0.4f ns is outside %0.4f to %0.4f ns, where its cycle counts hold", core_period,
+                     PERIOD_MIN, PERIOD_MAX));
+    drain_window = drain_window_cycles();
     void'($urandom(seed));
     debug = $test$plusargs("debug");
 

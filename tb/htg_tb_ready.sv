@@ -52,15 +52,16 @@ package htg_tb_ready_pkg;
       stall_length.push_back(length);
     endfunction
 
-    // Stalls of at most 8 cycles, one in every 2.5 us and more, at varied phases
-    function void add_allowed_stalls(longint first_cycle, longint last_cycle, real core_period);
+    // Stalls at the interface's limit, one in every 2.5 us and more, at varied phases
+    function void add_allowed_stalls(longint first_cycle, longint last_cycle, real core_period, int length,
+                                     int first_spread, int spread);
       longint cycle;
       longint spacing;
-      spacing = longint'($ceil(2500.0 / core_period)) + 9;
-      cycle = first_cycle + $urandom_range(400, 0);
+      spacing = longint'($ceil(2500.0 / core_period)) + length + 1;
+      cycle = first_cycle + $urandom_range(first_spread, 0);
       while (cycle < last_cycle) begin
-        add_stall(cycle, 8);
-        cycle = cycle + spacing + $urandom_range(700, 0);
+        add_stall(cycle, length);
+        cycle = cycle + spacing + $urandom_range(spread, 0);
       end
     endfunction
 
