@@ -192,13 +192,30 @@ doc/layout.png: $(BUILD)/8_final.def $(BUILD)/8_final.v flow/lib/picture.py
 	test -s $(BUILD)/layout.png
 	cp $(BUILD)/layout.png $@
 
-# Sign-off of the four releases. At most SIGNOFF_PARALLEL runs go side by side, each on SIGNOFF_JOBS
-# jobs, and the next starts as one finishes, release 1.3 first. The project's own checks of every
-# release run beside them, and every verdict and check must pass. One run peaks at 22 GB and CI at
-# 15 GB, so on this machine's 47 GB one run fits beside CI, and two fit only with nothing else running
-# (SIGNOFF_PARALLEL=2; see runs/025-release-1.3-eco.rst).
+# Sign-off. `make signoff` signs off the current release, 1.3, with its own checks, and builds every
+# database that it starts from; `make signoff-all` signs off the four releases, release 1.3 first, with
+# the own checks of every release beside them. Every verdict and check must pass.
+#
+# How many go side by side follows from the memory available when make starts and the peaks measured
+# in runs S1, S3 and S4 (runs/025-release-1.3-eco.rst): one sign-off alone 22 GiB, each further one
+# beside it 14 GiB more (two peaked the machine at 35.3 GiB), and the own checks 5 GiB more (39.5 GiB
+# with two). Each run has SIGNOFF_JOBS jobs, the count at which those peaks were taken.
 SIGNOFF_JOBS ?= 3
-SIGNOFF_PARALLEL ?= 1
+SIGNOFF_FIRST_GIB := 22
+SIGNOFF_NEXT_GIB := 14
+OWN_CHECKS_GIB := 5
+MEMORY_AVAILABLE_GIB = $(shell awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo)
+
+# The most sign-off runs, up to $(1), that fit in memory beside the own checks, and never fewer than one
+signoff_fit = $(shell awk -v free=$(MEMORY_AVAILABLE_GIB) -v most=$(1) -v first=$(SIGNOFF_FIRST_GIB) \
+  -v further=$(SIGNOFF_NEXT_GIB) -v own=$(OWN_CHECKS_GIB) \
+  'BEGIN { count = 1; while (count < most && first + further * count + own <= free) count++; print count }')
+
+# make signoff: the own checks go beside the sign-off run when both fit, and after it otherwise
+SIGNOFF_BESIDE ?= $(shell test $$(( $(SIGNOFF_FIRST_GIB) + $(OWN_CHECKS_GIB) )) -le $(MEMORY_AVAILABLE_GIB) && echo 2 || echo 1)
+
+# make signoff-all
+SIGNOFF_PARALLEL ?= $(call signoff_fit,4)
 
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -208,11 +225,27 @@ SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -
 SIGNOFF_CONFIGS := $(DESIGN)_release13 $(DESIGN) $(DESIGN)_release12 $(DESIGN)_eco1
 SIGNOFF_EXITS := $(SIGNOFF_CONFIGS:%=build/signoff/%.exit)
 OWN_CHECKS := own-checks eco-checks eco-equivalence release12-checks release12-equivalence release13-checks release13-equivalence
+RELEASE13_OWN_CHECKS := release13-checks release13-equivalence
+CURRENT_EXITS := build/signoff/$(DESIGN)_release13.exit build/signoff/own-checks-1.3.exit
 
-.PHONY: signoff-1.0 signoff-1.1
-signoff: $(SIGNOFF_INPUTS) eco-signoff-inputs release12-signoff-inputs release13-signoff-inputs
+.PHONY: signoff-all signoff-1.0 signoff-1.1
+signoff: release13-signoff-inputs
+	mkdir -p build/signoff
+	rm -f $(CURRENT_EXITS)
+	@echo "sign-off of release 1.3: $(SIGNOFF_BESIDE) side by side, $(MEMORY_AVAILABLE_GIB) GiB available"
+	$(MAKE) -j $(SIGNOFF_BESIDE) $(CURRENT_EXITS)
+	tail -n 1 build/signoff/$(DESIGN)_release13.log
+	tail -n 5 build/signoff/own-checks-1.3.log
+	grep -H . $(CURRENT_EXITS)
+	test $$(cat $(CURRENT_EXITS) | grep -cx 0) -eq 2
+
+build/signoff/own-checks-1.3.exit: FORCE
+	$(MAKE) -k $(RELEASE13_OWN_CHECKS) > build/signoff/own-checks-1.3.log 2>&1; echo $$? > $@
+
+signoff-all: $(SIGNOFF_INPUTS) eco-signoff-inputs release12-signoff-inputs release13-signoff-inputs
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_EXITS) build/signoff/own-checks.exit
+	@echo "sign-off of the four releases: $(SIGNOFF_PARALLEL) side by side, $(MEMORY_AVAILABLE_GIB) GiB available"
 	{ $(MAKE) -k $(OWN_CHECKS) > build/signoff/own-checks.log 2>&1; echo $$? > build/signoff/own-checks.exit; } & \
 	  $(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_EXITS); \
 	  wait; \
@@ -1126,12 +1159,5 @@ release13-timing-reports:
 
 release13-signoff-inputs: release13-synth release13-gds release13-handoff release13-picture
 
-# Release 1.3 alone
-signoff-1.3: release13-signoff-inputs
-	mkdir -p build/signoff
-	$(call SIGNOFF_RUN,$(DESIGN)_release13); \
-	  verdict=$$?; \
-	  tail -n 1 build/signoff/$(DESIGN)_release13.log; \
-	  $(MAKE) -k release13-checks release13-equivalence; \
-	  own=$$?; \
-	  test $$verdict -eq 0 && test $$own -eq 0
+# Release 1.3 alone is the current release
+signoff-1.3: signoff
