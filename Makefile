@@ -1161,3 +1161,29 @@ release13-signoff-inputs: release13-synth release13-gds release13-handoff releas
 
 # Release 1.3 alone is the current release
 signoff-1.3: signoff
+
+# The bench at other core_clk periods, on copies of release 1.3's sources (specification, section Core
+# clock rate). A run named PERIOD-wCYCLES sets the marker window of its copy, a study for a faster grade that
+# no release uses. The runs stay out of CI and sign-off. The target records each run's bench verdict
+# and fails only where a run ends without one.
+CORE_RATE := build/core_rate
+CORE_RATE_RUNS := 0.8889 0.925 0.935 0.85-w117 0.8889-w112 0.92-w108
+CORE_RATE_PARALLEL ?= 3
+
+.PHONY: core-rate-runs
+core-rate-runs: release13-sources
+	rm -rf $(CORE_RATE)
+	mkdir -p $(CORE_RATE)
+	for run in $(CORE_RATE_RUNS); do \
+	  period=$${run%%-w*}; window=$$(echo $$run | sed -n 's/.*-w//p'); \
+	  python3 scripts/core_rate_config.py --name $$run --period $$period $${window:+--window $$window} \
+	    --sources $(RELEASE13_SRC) --out $(CORE_RATE) || exit 1; \
+	done
+	printf '%s\n' $(CORE_RATE_RUNS) | xargs -P $(CORE_RATE_PARALLEL) -I RUN sh -c \
+	  'signoff run $(CORE_RATE)/RUN/signoff.toml -j 2 --only design,bench --out $(CORE_RATE)/RUN/out > $(CORE_RATE)/RUN.log 2>&1; \
+	   echo $$? > $(CORE_RATE)/RUN.exit'
+	for run in $(CORE_RATE_RUNS); do \
+	  echo "== $$run: period $${run%%-w*} ns, window $$(echo $$run | sed -n 's/.*-w//p')"; \
+	  grep -E '^(PASS|FAIL) +bench|^ +fail run/' $(CORE_RATE)/$$run.log | cut -c1-220; \
+	done | tee $(CORE_RATE)/summary.txt
+	for run in $(CORE_RATE_RUNS); do grep -qE '^(PASS|FAIL) +bench' $(CORE_RATE)/$$run.log || { echo "FAIL $$run: no bench verdict"; exit 1; }; done
