@@ -798,6 +798,163 @@ corrected to 73,000 logic cells in synthesis, from the 72,610 that the frozen
 RTL gives at high effort. The early estimate of about 50,000 placed instances
 stays in this section as the figure that the plan started from.
 
+Core clock rate
+===============
+
+Release 1.3 runs core_clk at 1.0625 GHz (0.9411 ns), and a grade at 1.125 GHz
+(0.8889 ns) is planned. A few of the block's times are counted in core cycles,
+and each count was chosen for 0.9411 ns. The table lists every count of core
+cycles in the RTL of release 1.3, what it is derived from, and what the faster
+clock needs. Counts in lane blocks (block lock, the marker spacing of 16,384
+blocks) and in rows (the timestamp) follow the lanes, and they appear here
+only where a core-cycle count depends on them. T is the core period.
+
+=============================== ================ ====================================== ==================================
+Count                           At 0.9411 ns     Derived from                           At 0.8889 ns
+=============================== ================ ====================================== ==================================
+Marker window, WINDOW_CYCLES    106 cycles,      50 block periods of 1.9996 ns          112 cycles (99.56 ns), the only
+                                99.76 ns         (99.98 ns) in whole cycles, bounded    value within the bounds (see
+                                                 as below                               below). 106 cycles are 47.1 blocks
+End of a marker check           expiry in cycle  the window, or a lane that has         cycle 113. MISSING_MARGIN no change,
+                                107, or          written MISSING_MARGIN = 8 blocks      since it counts blocks and the
+                                MISSING_MARGIN   past its expected marker address       window stays 50 block periods
+Deskew overflow, OVERFLOW_FILL  59 blocks        64 rows less the 5 writes that a       no change. The lanes write 0.44
+                                                 release can miss in 5 cycles, at       blocks a cycle, so at most 3
+                                                 most one write a cycle (Deskew room)   writes are missed
+Deskew room under a stall       about 25 cycles  8 to 9 blocks of room and 4 rows       no change. About 28 cycles (25 ns)
+                                                 moved to the row buffer, at 0.47       at 0.44 blocks written a cycle
+                                                 blocks written a cycle (Deskew room)
+Stall limit of the record       8 cycles low in  the drain of about 0.94 S + 8 beats    no change. The worst visit takes
+interface                       any 2.5 us       at 0.0587 beats a cycle (Scan          1,302 cycles (1.16 us), and the
+                                                 cadence)                               deskew room bounds a stall first
+Scan visit                      128 reads in     5.87% free cycles at full load, so     no change. 11.1% of cycles are
+                                free cycles and  2,193 cycles (2.06 us) against 2,656   free, so 1,165 cycles (1.04 us)
+                                about 12 more,   in 2.5 us (Scan cadence)               against 2,812 in 2.5 us
+                                140 when idle
+HIST_MAX_REVISIT                core cycles      the interval between visit starts      no change. It is read in cycles
+                                                                                        of 0.8889 ns
+Row buffer, ROW_CREDITS         4 rows           the 5 edges from a release decision    no change
+                                                 to the port, 8 beats
+Elastic buffer                  8 entries, a     two core edges to see a write, one to  no change. About 8.8 ns, 5 entries
+                                round trip of    pop it, two lane edges for the read
+                                about 9 ns       pointer (Elastic buffer depth)
+Ring bridge                     two core edges   a toggle handshake with held data      no change. The handshake waits
+                                for the request  from the 125 MHz ring                  for its toggles, whatever the
+                                toggle                                                  ratio of the clocks
+Histogram clear                 128 cycles       one word a cycle                       no change (114 ns)
+Reset length                    40 ns, 42 core   the longest clearing, 17 ns (Resets)   no change, 45 core periods
+                                periods
+Fixed pipelines                 2 report stages, logic depth, with no bound in time     no change
+                                5 edges to the
+                                port, 7 to a
+                                histogram, 3 for
+                                the loss toggle,
+                                8 prepare cycles
+Matcher ages                    no core count    2^30 rows an epoch (Matcher ages)      no change
+=============================== ================ ====================================== ==================================
+
+Only the marker window must change for 1.125 GHz. The timing budgets under
+Sizes and budgets scale with the period rather than with a count. The
+increment loop, for example, keeps 889 - 27 - 240 - 55 = 567 ps for its logic
+at 0.8889 ns, against 618 ps now.
+
+Marker window
+-------------
+
+A marker reaches the core through the two-stage synchronizer of its lane's
+write pointer, and with metastability the pointer can take one cycle more. So
+each marker is seen up to two core cycles late, and two markers can be seen up
+to two cycles closer or further apart than they were written. A window of W
+cycles, which accepts markers seen in cycles 0 to W and expires in cycle
+W + 1, then always accepts a skew of up to (W - 1) T and always refuses one of
+(W + 2) T or more.
+The interface promises that 49 blocks are accepted and 51 refused, so with the
+lanes at -200 and +200 ppm
+
+   (W - 1) T >= 49 x 2.0004 ns = 98.02 ns, and (W + 2) T <= 51 x 1.9996 ns = 101.98 ns.
+
+At 0.9411 ns these bounds allow 105.2 to 106.4 cycles, which leaves 106
+(WINDOW_CYCLES, cycles 0 to 106 and expiry in 107 as the interface states
+them). At 0.8889 ns they allow 111.3 to 112.7, which leaves 112, and the
+interface's cycles become 0 to 112 and expiry in 113. A window of 113 cycles
+would accept 51 blocks in some phases. Both values are 50 block periods in
+whole cycles. The 7-bit window counter holds up to 127 cycles, and the 6-bit
+skew count holds the 50 blocks of the window at either rate, so only the
+constant changes.
+
+The simulator has no metastability. In the bench a marker is moved by less
+than one cycle, so the window accepts up to W T and refuses from (W + 1) T.
+The bench also sends each lane's blocks on that lane's own clock edges, which
+adds up to about one block of phase to a skew set in whole blocks.
+
+Runs at 0.8889 ns
+-----------------
+
+Release 1.3's bench at 0.8889 ns fails six of its twelve runs on release 1.3's
+sources, with the bench's cycle counts derived from the period or not (runs K3
+and K4). Every fail comes from the marker window. At 0.8889 ns 106 cycles are
+94.2 ns or 47.1 blocks, so the workload, workload_fast, align, backpressure
+and matcher runs, whose lanes span 48 blocks of skew, never align, and report
+that no record left the block. The backpressure run's lines on the backlog
+under cyclic ready and on the 400-cycle stall follow from that. The resets run
+sees the markers of the two lanes that lag by 48 blocks after an unequal
+core_clk stop only after the window has expired. Alignment is then dropped
+instead of realigned, so REALIGN_COUNT reads 4 against 5 and SKEW_ERRORS 1
+against 0.
+
+With the window at 112 cycles in a study copy, two causes in the bench
+remained, and both are fixed (see Verification):
+
+* The workload runs measured records_per_cycle over the 64 cycles after each
+  stall. At 0.8889 ns an 8-cycle stall leaves about 7.1 beats, which drain at
+  0.111 beats a cycle in about 64 cycles, so the window could end on a cycle
+  with no beat and read 3.938 (63 beats in 64 cycles). The window is now half
+  the drain of a stall at the limit, 64 cycles at 0.9411 ns and 32 at
+  0.8889 ns.
+* The align run's damaged fill before lane 1's marker adds a block to lane
+  1's delay, which the bench had set to 48 blocks. At the next markers lane
+  1's marker came 99.91 ns after lane 0's, a skew of 50 blocks, which the
+  interface lets go either way. At 0.9411 ns that is 106.16 cycles and it was
+  accepted. At 0.8889 ns it is 112.39 cycles, and the counters show that it
+  was seen in the expiry cycle, which keeps the phase and counts one check
+  failure, so AM_CHECK_FAILS read 5 against 4. The bench now sets lane 1 to 47
+  blocks before the fill, so that the next marker comes at 49 blocks.
+
+With both fixes the bench passes all twelve runs on study copies with the
+window at 117 cycles at 0.85 ns, 112 at 0.8889 ns and 108 at 0.92 ns (run K5),
+each the value that the bounds above give. The grade therefore needs WINDOW_CYCLES = 112, and the
+interface's cycles 0 to 112 with expiry in 113.
+
+Range of release 1.3
+--------------------
+
+The marker window sets the range of core periods in which release 1.3 as it
+is meets its interface:
+
+* (106 - 1) T >= 98.02 ns keeps 49 blocks accepted, so T >= 0.9335 ns. The
+  requirements ask for 48 blocks (96.02 ns), which holds for T >= 0.9145 ns.
+* (106 + 2) T <= 101.98 ns keeps 51 blocks refused, so T <= 0.9443 ns.
+
+So release 1.3 meets its interface from 0.9335 to 0.9443 ns (1.059 to
+1.071 GHz). The scan cadence comes next at the slow end. Its worst visit, with
+the allowed stalls and every lane at +200 ppm, reaches 2.5 us at about
+0.9453 ns, and with no stall at about 0.951 ns. Above 0.9999 ns rows arrive
+faster than the port takes beats, and the deskew memories overflow.
+
+The bench runs from 0.85 to 0.9411 ns only. On release 1.3's sources it passes
+at 0.935 ns and at 0.9411 ns (runs K5 and K2). At 0.925 ns, below 0.9335 ns,
+the align run fails where a damaged fill makes lane 0 open the window one
+block early. Lane 1's marker then follows 49 blocks and the lanes' phase
+later, which the 106 cycles of 0.925 ns (98.05 ns) no longer accept, so
+AM_CHECK_FAILS reads 4 against 3 (run K5). The slow end beyond 0.9411 ns is
+derived here and not run by the bench.
+
+While the block is aligned, a window that expires with the phase kept closes
+in its expiry cycle, and a marker that the core sees in that cycle is not
+recorded (``close_window`` in the release controller). The interface says
+that such a marker opens a new window. This was found by reading the RTL and
+the counters of the 0.8889 ns runs, and no bench run shows it directly.
+
 Release 1.1
 ===========
 
@@ -1754,6 +1911,33 @@ ring            busy and error replies, drops, passing packets during a reply,
 test_mode       resets reaching the logic directly with test_mode high
 lock            block lock header by header against a model of the rule
 =============== ==================================================================
+
+The bench takes the core period from ``+period_ns``, 0.9411 ns unless given,
+and holds for periods from 0.85 to 0.9411 ns. A run outside that range fails.
+Every stimulus and measurement that it times in core cycles is derived from
+the period and the interface's rules, as the table shows. At 0.9411 ns each
+gives the count that the bench used before it was derived (runs K1 and K2).
+
+==================================== ===================================== ==============
+Count                                Derived from                          At 0.9411 ns
+==================================== ===================================== ==============
+allowed stalls of the workload runs  the interface's 8 cycles, one in       8 cycles,
+                                     every 2.5 us and more, with phases     spacing 2,666
+                                     spread over 376.4 and 658.8 ns         and more
+drain window after a stall           half the cycles in which the backlog   64 cycles
+                                     of an 8-cycle stall drains, at
+                                     T beats a cycle
+stall inside a latency, short stall  13.2 ns, past the interface's limit    14 cycles
+of the backpressure run              and within the deskew room
+overflowing stall                    376.4 ns, far past the deskew room     400 cycles
+cyclic ready, one cycle in 2 and 3   941.1 ns each                          1,000 cycles
+start of the unknown-output check    188.2 ns after the clocks start        200 cycles
+==================================== ===================================== ==============
+
+The align run sets lane 1 to 47 blocks before the damaged fill, which adds a
+block, so that the next markers come at 49 blocks of skew, which the window
+always accepts. At 48 they came at 50, where the interface lets the outcome go
+either way (section Core clock rate).
 
 Of the mutants that sign-off inserts into the RTL, the bench catches 29 of 30
 over all modules and 20 of 20 in the control logic (run F13). The one left,
