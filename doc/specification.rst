@@ -902,8 +902,9 @@ core_clk stop only after the window has expired. Alignment is then dropped
 instead of realigned, so REALIGN_COUNT reads 4 against 5 and SKEW_ERRORS 1
 against 0.
 
-With the window at 112 cycles in a study copy, two causes in the bench
-remained, and both are fixed (see Verification):
+With the window at 112 cycles in a study copy (diagnostic runs B3 to B5, with
+the marker times printed in B4 and B5), two causes in the bench remained, and
+both are fixed (see Verification):
 
 * The workload runs measured records_per_cycle over the 64 cycles after each
   stall. At 0.8889 ns an 8-cycle stall leaves about 7.1 beats, which drain at

@@ -49,6 +49,7 @@ S4     a9eb9fd      signoff   +31.2      0              +14.8       75          
 S4     a9eb9fd      signoff   +33.9      0              +12.1       --          0            34,096
 S4     3cfc3b8      release   +31.6      0              +12.6       --          0            34,096
 S4     3cfc3b8      release   +33.9      0              +12.1       --          0            34,096
+K7     4198057      signoff   +31.6      0              +12.6       --          0            34,096
 =====  ===========  ========  =========  =============  ==========  ==========  ===========  ======================
 
 A commit with + ran with later uncommitted changes of the flow; with - it ran
@@ -66,6 +67,10 @@ missed the slew limit and had two faulty lanes, and S2 the one kept. S3 is
 with sign-off's figures of 1.3; its runs of 1.2 and 1.1 were stopped. S4
 ran those two on S3's clone (releases 1.2 and 1.1, in that order), and
 sign-off's release mode on fresh clones of 3cfc3b8 for releases 1.3 and 1.1.
+K7 is ``make signoff`` of release 1.3 alone, as one call from a clean
+checkout. K1 to K6, the bench at other core periods, its logs before and
+after its counts were derived from the period, and the mutant draws, measure
+no layout and are in ``026-core-clock-rate.rst``.
 
 =====================================  =====================================
 Record                                 Decided
@@ -95,4 +100,5 @@ Record                                 Decided
 023-release-1.2-floorplans.rst         floorplan of release 1.2, N13 kept
 024-release-1.2.rst                    release 1.2 against 1.1, its sign-off
 025-release-1.3-eco.rst                release 1.3 in spare cells, repeaters
+026-core-clock-rate.rst                bench counts from the period, window
 =====================================  =====================================

@@ -40,7 +40,11 @@ releases 1.0 and 1.1, which have another floorplan, in `doc/layout.png`.
 The figures of release 1.3 come from run S3, `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit a9eb9fd: sign-off items
 from its whole sign-off run, the rest from the project's own checks in the
-same target. Those of release 1.2 come from run N14 (commit 9e0b1ff), whose
+same target. Run K7, `make signoff SIGNOFF_ARGS=--record` of release 1.3
+alone on a clean clone of commit 4198057, repeated them with the changed
+bench: SIGNOFF PASS, 30 passed, the same recorded rows, and the same core_clk
+insertion and skew (304.3 and 67.7 ps) in its own checks. Those of release
+1.2 come from run N14 (commit 9e0b1ff), whose
 own-check figures S3 and sign-off figures S4 repeated on a9eb9fd. Release 1.1's are in
 `runs/022-release-1.1-eco.rst` and release 1.0's in
 `runs/020-release-signoff.rst`.
@@ -80,6 +84,29 @@ own-check figures S3 and sign-off figures S4 repeated on a9eb9fd. Release 1.1's 
 
 Figures that rest on the RAMs' typical-only views (their timing, power and so
 IR drop) are estimates.
+
+## Core clock rate
+
+The bench judges the design alone at any core_clk period from 0.85 to
+0.9411 ns, and fails a run outside that range. Every count of core cycles in
+it is derived from the period (specification, section Verification). Run K5
+(`make core-rate-runs`, commit 02dfa1f) passed all twelve runs at 0.85, 0.8889
+and 0.92 ns on study copies of release 1.3 with the marker window that each
+period needs, and run K2 passed them at 0.9411 ns on releases 1.0, 1.1 and
+1.3. At 0.9411 ns the bench does what it did before with one exception: 35 of
+the 36 run logs of the three releases are the same, and release 1.0's align
+log counts one lost row fewer in its damaged-fill case, whose lane 1 the bench
+now sets one block earlier so that the next markers come at a skew that the
+interface decides (`runs/026-core-clock-rate.rst`). Mutant verdicts on 1.0 and
+1.3 are the same (K6).
+
+Release 1.3 itself works from 0.9335 to 0.9443 ns (1.059 to 1.071 GHz), where
+its marker window of 106 cycles keeps 49 blocks of skew accepted and 51
+refused (specification, section Core clock rate). The bench passes it at
+0.935 and 0.9411 ns and fails its align run at 0.925 ns (K5); above 0.9411 ns
+the range is derived and not run. At 0.8889 ns it fails six of the twelve
+runs, every one because of the window (K3, K4). A 1.125 GHz grade needs
+WINDOW_CYCLES = 112 and no other change of a count.
 
 ## Open
 
@@ -127,12 +154,21 @@ IR drop) are estimates.
   loss of lock between the bad header and the marker, a lane reset in traffic
   while a flag is set, the exact core cycle of the count (it reads it about
   300 ns later), or a core reset at more than one phase. It runs the false
-  marker one block early on the opening lane at 48 blocks of skew; at 49 the
-  outcome can go either way and is not run. Three errors on one lane within
+  marker one block early on the opening lane at 48 blocks of skew. With up
+  to a block of the lanes' phase that marker comes between 49 and 50 blocks
+  ahead of the last lane's, where the interface lets the outcome go either
+  way, so the case passes because the simulator has no metastability. It
+  failed at 0.925 ns, where release 1.3's window is too short (run K5). Three errors on one lane within
   two marker periods lie outside what the releases survive, and the bench
   checks that alignment is lost once and counted. The core_clk stop in
   traffic is run with equal and unequal losses, and the natural markers
   16,384 blocks after a stop are not.
+* While the block is aligned, a window that expires with the phase kept
+  closes in its expiry cycle, and a marker that the core sees in that cycle
+  is not recorded. The interface says that such a marker opens a new window.
+  This was found by reading the RTL and the counters of runs at 0.8889 ns,
+  and no bench run shows it directly (specification, section Core clock
+  rate).
 * Sign-off's mutant draw counts one survivor, bit 1 of the lane lock's window
   count. `make prove-mutants` proves by sequential equivalence that it
   changes no output from reset. The draw on the sources of release 1.3 finds
@@ -156,26 +192,29 @@ IR drop) are estimates.
   114.6 ps and 17.3 ps of the worst bus in 1.2 and limits of 600 and 150 ps
   (`make check-gray`). The next fix should splice after a flop near the
   island that drives no crossing.
-* `make signoff` has signed off all four releases from commit a9eb9fd, but
-  in two sittings, not in one call. Run S3, `make signoff
-  SIGNOFF_ARGS=--record SIGNOFF_PARALLEL=2` on a clean clone, signed off
-  releases 1.3 and 1.0 and passed the own checks and proofs of all four;
-  its runs of 1.2 and 1.1 were stopped for time. Run S4 ran those two in
-  the same clone by the target's own rules (`make
-  build/signoff/mapusa_htg_release12.exit SIGNOFF_ARGS=--record`, then
-  `..._eco1.exit`): SIGNOFF PASS, 29 and 30 passed, with the rows that they
-  recorded equal to the committed ones. Each run took 1 h 43 min to
-  2 h 16 min with another beside it, so by these figures one call takes
-  about 25 minutes of builds and 4 h 30 min of sign-off at
-  `SIGNOFF_PARALLEL=2`, more than was left of the session when S3 started. Sign-off's release mode passed on
-  releases 1.3 and 1.1 (31 passed each, run S4 on fresh clones of
-  3cfc3b8), and on 1.2 (`runs/024-release-1.2.rst`).
-* One whole sign-off peaked at 19.1 to 20.5 GiB with one other beside it
-  (S4, the proportional set size of its processes) and 21.9 GiB alone (S1),
+* `make signoff` now signs off the current release, 1.3, and builds every
+  layout that it starts from. Run K7 ran it as one call with `--record` on a
+  clean clone of commit 4198057 in 7,368 s (2 h 3 min): 7 min 33 s of builds
+  (release 1.2's layout, the ECO, views and picture), then SIGNOFF PASS, 30
+  passed, with 1.3's own checks and proof beside the run, all passing, and the
+  recorded rows equal to the committed ones (`runs/026-core-clock-rate.rst`).
+  `make signoff-all`, the four releases, has not run as one call. Each release
+  has signed off from commit a9eb9fd (S3 and S4, in two sittings of the old
+  target), each run taking 1 h 43 min to 2 h 16 min with another beside it,
+  so by these figures one call takes about 4 h 30 min of sign-off with two
+  side by side. Sign-off's release mode passed on releases 1.3 and 1.1 (31
+  passed each, run S4 on fresh clones of 3cfc3b8), and on 1.2
+  (`runs/024-release-1.2.rst`). Neither target has run in release mode as
+  one call.
+* One whole sign-off peaked at 21.9 GiB alone (S1) and 20.9 GiB with its own
+  checks beside it (K7), 19.1 to 20.5 GiB with another sign-off beside it (S4),
   two side by side at 35.3 GiB on the machine (S4; 39.5 GiB in S3 with the own
-  checks beside them), and CI alone at 15.4 GiB. With 47 GiB,
-  `SIGNOFF_PARALLEL` is therefore 1 by default, so that a run fits beside CI;
-  S3 ran two with nothing else running.
+  checks), and CI alone at 15.4 GiB. Both targets read the memory available
+  when make starts and set from these peaks how many runs go side by side
+  (22 GiB for the first, 14 GiB more for each further one, 5 GiB for the own
+  checks). On the idle machine that is two for `make signoff-all`, and the
+  own checks beside the run for `make signoff`. A run started with less
+  memory free, or CI started beside it, can still run out.
 * Release 1.0's hand-off check compares each view with the worst-slack path
   to each output only, which failed against a correct view on release 1.2.
   Releases 1.2 and 1.3 read every path to each output; release 1.0's views
@@ -196,8 +235,10 @@ IR drop) are estimates.
 | `make check-floorplan` | holds the placed block to the floorplan and scan targets |
 | `make gds` | the rest of the flow: clock trees, routing, fill, the final database and GDS |
 | `make picture`, `make handoff` | `doc/layout.png`, and the hand-off views with `doc/pin_orders.rst` (see `doc/integration.rst`) |
-| `make signoff` | the four releases from a clean checkout: every layout, view and picture, then the four whole sign-off runs, release 1.3 first, at most `SIGNOFF_PARALLEL` side by side (default 1), with the project's own checks and proofs of every release beside them (add `SIGNOFF_ARGS=--record` to record the figures) |
-| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | one release alone |
+| `make signoff` | the current release, 1.3, from a clean checkout: release 1.2's layout that it starts from, the ECO, views and picture, then the whole sign-off run with the own checks and proof of 1.3 beside it when the memory holds both (add `SIGNOFF_ARGS=--record` to record the figures) |
+| `make signoff-all` | the four releases: every layout, view and picture, then the four sign-off runs, release 1.3 first, as many side by side as the memory holds by the measured peaks (`SIGNOFF_PARALLEL`, two on this machine), with the own checks and proofs of every release beside them |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`, `make signoff-1.3` | one release alone (`signoff-1.3` is `signoff`) |
+| `make core-rate-runs` | release 1.3's bench at other core periods, on its sources and on study copies with another marker window; outside CI and sign-off |
 | `make own-checks` | the project's own checks on the routed block, each with its self-test, and the mutant proof |
 | `make eco-sources`, `make eco`, `make eco-checks`, `make eco-equivalence` | release 1.1: the patched copy of the sources, the ECO on 1.0's final database in `build/eco1/flow`, its own checks and its proof |
 | `make release12-gds`, `make release12-checks`, `make release12-equivalence` | release 1.2: the patched sources laid out again with `flow/mapusa_htg_release12`, in `build/release12/flow`, its own checks and its proof |
@@ -217,7 +258,8 @@ placed DEF and the floorplan check. On an otherwise idle machine it took
 644 s (10.7 minutes) on a clean clone of commit 54bee22, and 756 s at commit
 e1c6751, where it peaked at 15.4 GiB. CI leaves
 out the ECOs, gate-level simulation, coverage and mutants of the patched
-sources, and everything after placement; `make signoff` runs those.
+sources, and everything after placement; `make signoff` runs those for
+release 1.3 and `make signoff-all` for every release.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only its SIGNOFF PASS signs the block off. Synthesis, layout,
