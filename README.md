@@ -93,12 +93,15 @@ it is derived from the period (specification, section Verification). Run K5
 (`make core-rate-runs`, commit 02dfa1f) passed all twelve runs at 0.85, 0.8889
 and 0.92 ns on study copies of release 1.3 with the marker window that each
 period needs, and run K2 passed them at 0.9411 ns on releases 1.0, 1.1 and
-1.3. At 0.9411 ns the bench does what it did before with one exception: 35 of
-the 36 run logs of the three releases are the same, and release 1.0's align
-log counts one lost row fewer in its damaged-fill case, whose lane 1 the bench
-now sets one block earlier so that the next markers come at a skew that the
-interface decides (`runs/026-core-clock-rate.rst`). Mutant verdicts on 1.0 and
-1.3 are the same (K6).
+1.3. At 0.9411 ns the bench does what it did before with one exception, its
+align run's damaged-fill case, whose lane 1 it now sets one block earlier so
+that the next markers come at a skew that the interface decides. From that
+case on the align run drives other lane data on all three releases, so 33 of
+the 36 runs are the same in every signal of the block (port dumps of K2), and
+35 of the 36 run logs are the same. Release 1.0's align log counts one lost
+row fewer in that case, 464 against 465, both counted exactly
+(`runs/026-core-clock-rate.rst`). Mutant verdicts on 1.0 and 1.3 are the same
+(K6).
 
 Release 1.3 itself works from 0.9335 to 0.9443 ns (1.059 to 1.071 GHz), where
 its marker window of 106 cycles keeps 49 blocks of skew accepted and 51
@@ -255,8 +258,8 @@ checks on the sources of release 1.0; the lock, design and bench checks on
 the patched sources of releases 1.1 and 1.3; and for releases 1.0 and 1.2 the
 flow through placement with its equivalence proof, the early sign-off on the
 placed DEF and the floorplan check. On an otherwise idle machine it took
-644 s (10.7 minutes) on a clean clone of commit 54bee22, and 756 s at commit
-e1c6751, where it peaked at 15.4 GiB. CI leaves
+630 s (10.5 minutes) on a clean clone of commit befe65b, where it peaked at
+13.7 GiB, and 756 s and 15.4 GiB at commit e1c6751. CI leaves
 out the ECOs, gate-level simulation, coverage and mutants of the patched
 sources, and everything after placement; `make signoff` runs those for
 release 1.3 and `make signoff-all` for every release.
