@@ -223,12 +223,12 @@ The capture buffer may hold record_ready low:
   histogram is visited at least every 2.5 us, the scan cadence of the
   specification. The bench's workload run, with such stalls, measured a
   longest revisit of 2,042.2 ns.
-* for up to about 25 cycles at the full 48 blocks of lane skew, without loss
-  but with scan visits that may take longer than 2.5 us. This figure is an
-  estimate from the pipeline depths that no run has measured. The bench shows
-  that a 14-cycle stall loses nothing and a 400-cycle stall overflows. Just
-  after a set of markers the room is smaller, and a stall can overflow
-  sooner.
+* for up to about 20 cycles at the full 48 blocks of lane skew, without loss
+  but with scan visits that may take longer than 2.5 us. A single stall of 21
+  cycles can overflow. The figure is derived from the pipeline depths
+  (Mapusa-HTG specification, section Deskew room). The bench shows that a
+  14-cycle stall loses nothing and a 400-cycle stall overflows. Just after a
+  set of markers the room is smaller, and a stall can overflow sooner.
 * for longer only at the cost of a deskew overflow, which drops alignment,
   loses up to one marker period of records and counts them in LOST_RECORDS.
 

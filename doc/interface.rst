@@ -102,12 +102,12 @@ edge after the ring reset ends is taken.
 Lane format
 ===========
 
-rx_dataN[1:0] is the sync header (01 data, 10 control, 00 and 11 bad). The
-payload is rx_dataN[65:2], and payload bit 0 (rx_dataN[2]) is first in time.
-Every block except an alignment marker passes a self-synchronizing
-descrambler, 1 + x^39 + x^58 over the payload bits in time order. Descrambled
-bit i is s[i] ^ s[i-39] ^ s[i-58], where s is the sequence of scrambled bits of
-the blocks that pass the descrambler. Fill and bad blocks are part of that
+rx_dataN[1:0] is the sync header: 2'b01 (rx_dataN[0] = 1) data, 2'b10
+control, 2'b00 and 2'b11 bad. The payload is rx_dataN[65:2], and payload bit
+0 (rx_dataN[2]) is first in time. Every block except an alignment marker
+passes a self-synchronizing descrambler, 1 + x^39 + x^58 over the payload bits
+in time order. Descrambled bit i is s[i] ^ s[i-39] ^ s[i-58], where s is the
+sequence of scrambled bits of the blocks that pass the descrambler. Fill and bad blocks are part of that
 sequence, and alignment markers are not.
 
 A lane classifies each block by the first rule that fits:
@@ -176,18 +176,19 @@ or the core. The flag tells that lane N lost a block in the two-error form
 since its last reset, so its rows from the error block up to that marker left
 one row late. The late rows themselves are not counted. A damaged fill taken
 as the marker with no error block in its period (a single error) counts
-nothing, and neither does a marker taken while the lane is unlocked.
+nothing, and neither does a marker taken while the lane is unlocked or in the
+lane cycle in which a lane reset starts.
 
 The count has a known limit. A period in which a data block with a bad header
 is kept as an error block, and which then ends with a damaged fill taken as
 the marker, is counted as a lost block and sets the flag, although no data
 block was lost and no row is late. That is two errors in one period that do
 not form the two-error form, which lies outside the errors that the block is
-specified to survive (one error per lane between two marker positions, or the
-two-error form). A lane reset that starts in the lane cycle in which the lane
-takes a marker is counted as a lost block as well, when the lane's previous
-marker closed a period with an error block. The late-rows flag then stays
-clear, since the lane is in reset.
+specified to survive. The block survives one error per lane between two marker
+positions, or the two-error form, with two exceptions (see Alignment). A
+displaced marker on one lane (after a kept damaged fill, for example) with a
+missing marker on another drops alignment until the next markers, and a set
+with every marker missing makes the next markers realign the lanes.
 
 The source stripes one record stream over the four lanes at a common row
 rate. Row r holds 8 records, and lane L carries records 2L (payload[31:0]) and
@@ -216,11 +217,13 @@ While the block is not aligned, the blocks between the two markers count as
 lost.
 
 A marker that arrives with no window open opens a new one, also in the cycle
-in which a window expires. So one set of markers with a lane 52 blocks late
-counts two skew errors: the late lane's marker comes after the first window
-has expired, opens a window of its own, and that window expires too.
-Nothing aligns before the histograms have been cleared after a core reset,
-and after a loss of alignment only markers that arrive later count.
+in which a window expires, except in the expiry cycle of an aligned window
+that keeps the phase, where it is not recorded. So one set of markers with a
+lane 52 blocks late counts two skew errors: the late lane's marker comes after
+the first window has expired, opens a window of its own, and that window
+expires too. Nothing aligns before the histograms have been cleared after a
+core reset. Markers that the core sees before then open no window and count
+nothing. After a loss of alignment only markers that arrive later count.
 
 Once aligned, the block releases one row a cycle at most, and never passes a
 marker until that marker's window is resolved. Each later window is a check.
@@ -249,8 +252,16 @@ Aligned, all four recorded, some off the        Realign at once on these markers
 expected address                                AM_CHECK_FAILS and REALIGN_COUNT count one
                                                 each.
 Aligned, expires with a recorded marker off     Alignment dropped. AM_CHECK_FAILS and
-its expected address                            SKEW_ERRORS count one each. The block
+its expected address                            SKEW_ERRORS count one each (a deskew
+                                                overflow instead, where a lane reaches 59
+                                                held blocks before the expiry). The block
                                                 aligns again at the next markers.
+Aligned, no marker of a set arrives             No window opens and nothing counts. The
+                                                expected addresses stay, so the next
+                                                markers realign the lanes at once
+                                                (AM_CHECK_FAILS and REALIGN_COUNT count
+                                                one each, and the skipped blocks are
+                                                counted).
 A lane in reset or unlocked                     Alignment dropped at once. No error counter.
 Deskew overflow                                 Alignment dropped. DESKEW_OVERFLOWS counts
                                                 one.
@@ -310,7 +321,8 @@ Bits     Field   Meaning
 [31:30]  kind    0 empty, 1 sample, 2 start, 3 end
 [29:24]  metric  metric ID
 [23:0]   value   sample value
-[7:0]    tag     transaction tag of a start or end
+[7:0]    tag     transaction tag of a start or end, and
+                 bits [23:8] of a start or end are ignored
 ======== ======= ===========================================
 
 A beat is taken in each cycle in which record_valid and record_ready are both
@@ -318,9 +330,10 @@ A beat is taken in each cycle in which record_valid and record_ready are both
 record_valid is 1, it and record_data hold until the beat is taken. Only a
 core reset takes a beat back. record_valid falls as soon as core_rst_n does,
 so no beat is taken at the first core_clk edge of a core reset, the edge at
-which the histograms reset. While record_valid is 0, record_data holds its last value. The
-histograms count exactly the beats that are taken, and the record stream is
-otherwise passed unchanged.
+which the histograms reset. record_data carries a beat only while
+record_valid is 1, and may change while record_valid is 0. The histograms
+count exactly the beats that are taken, and the record stream is otherwise
+passed unchanged.
 
 The capture buffer may hold record_ready low. Every loss-free and scan-cadence
 figure in the specification holds when record_ready is low for at most 8
@@ -389,7 +402,7 @@ with T zero the bin field reads 0. HIST_STATUS is updated only at the end of
 a visit, and a q written during a visit is used from the next one. A clear
 abandons the visit in progress, which then updates no status or trigger and
 is not counted in HIST_VISITS. With no traffic a visit takes 140 core
-cycles.
+cycles, and a preset during it adds one.
 
 At full load, with the stalls allowed above, the starts of two successive
 visits are at most 2.5 us apart. HIST_MAX_REVISIT holds the longest
@@ -459,17 +472,17 @@ reset abandons the request or the node drops it (see below). A read reply
 carries the value of the register when the core read it. Reads of a
 write-only register return 0. The error reply is sent for an unknown address,
 a write to a read-only register, a refused command, an unknown opcode, and a
-request that meets a core reset. Passing beats are delayed by two ring_clk
-cycles (a register stage at the west input and one at the east output), and
-more while the node inserts a reply.
+request that meets a core reset before the core has answered it. Passing
+beats are delayed by two ring_clk cycles (a register stage at the west input
+and one at the east output), and more while the node inserts a reply.
 
 Registers
 =========
 
 Registers are 32 bits wide and addressed by word. RO is read only, RW read and
-write, WO write only (reads 0) and W1P write 1 for a one-cycle pulse. Every
-register but RING_DROPS takes its reset value on core_rst_n, and the counters
-are 32 bits, saturating. The counters marked clearable are also zeroed by
+write, WO write only (reads 0) and W1P write 1 for a one-cycle pulse (reads
+0). Every register but RING_DROPS takes its reset value on core_rst_n, and the
+counters are 32 bits, saturating. The counters marked clearable are also zeroed by
 CONTROL[0]. Fields not listed read 0. A write takes effect one core cycle
 after the bridge's core stage performs it.
 
@@ -541,7 +554,8 @@ value to the total. It is meant for a cleared histogram, since the old count
 of that bin is not taken off the total. Both commands are refused with an
 error reply while the histogram is enabled, and so is a write with both bits
 set and a preset while the histogram is clearing. A clear while clearing
-starts the clear again. A command write of 0 does nothing.
+starts the clear again. A command write of 0 does nothing, and gets an error
+reply while the histogram is enabled.
 
 A bin is read in three steps. The host writes the bin number to
 HIST_BIN_SELECT, which clears HIST_BIN_STATUS.captured and gets its write
@@ -640,7 +654,9 @@ Passing beats during a reply                       A reply is inserted only betw
                                                    lost, split or reordered. A reply waits for idle cycles in
                                                    the ring to empty the node's buffer.
 Request while the core is in reset                 Error reply.
-Core reset during a held request                   Error reply. A write may or may not have taken effect.
+Core reset during a held request                   Error reply, unless the core has already answered the
+                                                   request, which then gets its real reply. A write with an
+                                                   error reply may or may not have taken effect.
 Ring reset during a held request                   No reply. The core half of the bridge is reset too, so no
                                                    late answer can be taken for a later request. A write may
                                                    or may not have taken effect, and the host reads it back.

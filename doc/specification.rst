@@ -141,6 +141,13 @@ counted, so one damaged marker costs no rows. A window that expires with
 every recorded marker in phase ends the check the same way. Above about 42
 blocks of skew the expiry comes before a late lane's margin is reached.
 
+An aligned window that expires and keeps the phase closes in its expiry
+cycle, and a marker that the core sees in that cycle is not recorded
+(``close_window`` in the release controller). A window opened by that marker
+would find it one marker period off the expected address, which the ending
+check has just moved on, and alignment would drop for a marker period.
+Unrecorded, the marker costs nothing, since the lane keeps its phase.
+
 Loss of lock in any lane, a lane reset, a skew beyond the window and a deskew
 overflow drop alignment. The records thrown away until the next alignment
 are counted in LOST_RECORDS.
@@ -740,19 +747,29 @@ released, so a released row is never overwritten before it is read (59 + 5 =
 64).
 
 With 50 blocks of measured skew, the earliest lane holds about 51 blocks,
-which leaves room for 8 to 9 more. A stall first moves up to four rows into
-the row buffer, and after that no row is released while each lane still
-writes 0.94131 / 2 = 0.47 blocks a core cycle. The capture buffer can
-therefore hold record_ready low for about 25 cycles before the memory
-overflows. This is an estimate from the pipeline depths and has not been
-measured. The bench's backpressure run shows only its two ends at 48 blocks
-of skew: a 14-cycle stall loses nothing, and a 400-cycle stall overflows. A
-longer stall is counted as a deskew overflow and forces realignment.
+which leaves room for 8 to 9 more. A row holds its credit for about six
+cycles, from the release decision until its second beat has moved into the
+output register or the skid entry. At full rate rows are released at
+0.94131 / 2 = 0.47 a cycle, so about three of the four credits are in use
+when a stall starts, and the stall releases only about one more row. After
+that no row is released while each lane still writes 0.47 blocks a core
+cycle. The 9 to 10 blocks of room then last 19 to 21 cycles, so the capture
+buffer can hold record_ready low for about 20 cycles at 48 blocks of skew,
+and a single stall of 21 cycles can overflow the memory in some phases. This
+is derived from the pipeline depths. The bench's backpressure run shows only
+its two ends at 48 blocks of skew: a 14-cycle stall loses nothing, and a
+400-cycle stall overflows. A longer stall is counted as a deskew overflow and
+forces realignment.
 
-The room is smaller just after a set of markers. The release waits at the
-recorded markers until their check ends, at most 8 blocks past the latest
+The room is smaller just after a set of markers, because the release waits
+at the recorded markers until their check ends. When every recorded marker
+is at its expected address, the check ends at most 8 blocks past the latest
 lane's marker, so a lane at 50 blocks of skew can reach 58 of its 59 blocks,
-and a stall in that short time can overflow the memory.
+and a stall in that short time can overflow the memory. When a recorded
+marker is off its expected address and a lane's marker is missing, the check
+can end only at expiry, and the release waits up to 107 cycles. A lane far
+enough ahead then reaches 59 held blocks first. DESKEW_OVERFLOWS counts one
+and alignment is dropped, and AM_CHECK_FAILS and SKEW_ERRORS do not count.
 
 Matcher ages
 ------------
@@ -821,7 +838,7 @@ End of a marker check           expiry in cycle  the window, or a lane that has 
 Deskew overflow, OVERFLOW_FILL  59 blocks        64 rows less the 5 writes that a       no change. The lanes write 0.44
                                                  release can miss in 5 cycles, at       blocks a cycle, so at most 3
                                                  most one write a cycle (Deskew room)   writes are missed
-Deskew room under a stall       about 25 cycles  8 to 9 blocks of room and 4 rows       no change. About 28 cycles (25 ns)
+Deskew room under a stall       about 20 cycles  8 to 9 blocks of room and about 1 row  no change. About 21 cycles (19 ns)
                                                  moved to the row buffer, at 0.47       at 0.44 blocks written a cycle
                                                  blocks written a cycle (Deskew room)
 Stall limit of the record       8 cycles low in  the drain of about 0.94 S + 8 beats    no change. The worst visit takes
@@ -949,12 +966,6 @@ block early. Lane 1's marker then follows 49 blocks and the lanes' phase
 later, which the 106 cycles of 0.925 ns (98.05 ns) no longer accept, so
 AM_CHECK_FAILS reads 4 against 3 (run K5). The slow end beyond 0.9411 ns is
 derived here and not run by the bench.
-
-While the block is aligned, a window that expires with the phase kept closes
-in its expiry cycle, and a marker that the core sees in that cycle is not
-recorded (``close_window`` in the release controller). The interface says
-that such a marker opens a new window. This was found by reading the RTL and
-the counters of the 0.8889 ns runs, and no bench run shows it directly.
 
 Release 1.1
 ===========
@@ -1297,17 +1308,17 @@ kept as an error block, and which then ends with a damaged fill taken as the
 marker, is counted as a lost block and sets the flag, although nothing was
 lost and no row is late. Those are two errors in one period that are not the
 two-error form, and they lie outside the errors that the block is specified
-to survive. When the block taken as the marker in the two-error form is the
-marker that forms the first alignment after a core reset, its loss is
-counted, although the blocks before that alignment are not. A loss of lock or
-a lane reset between the lost block and the real marker means that no repeat
-is dropped, so that loss is not counted and the flag stays clear. While the
-lanes are not aligned, a lost block can also reach the count in the same core
-cycle as a block of the same lane that is counted as written with no marker
-of its own, and the two then count as one block. A dropped marker counts
-only while the lane is locked, so a lane reset that starts in the cycle in
-which the lane takes a marker does not count, although the reset clears
-``block_valid_q`` one edge before the flags.
+to survive (see Decisions and counterexamples). When the block taken as the
+marker in the two-error form is the marker that forms the first alignment
+after a core reset, its loss is counted, although the blocks before that
+alignment are not. A loss of lock or a lane reset between the lost block and
+the real marker means that no repeat is dropped, so that loss is not counted
+and the flag stays clear. While the lanes are not aligned, a lost block can
+also reach the count in the same core cycle as a block of the same lane that
+is counted as written with no marker of its own, and the two then count as
+one block. A dropped marker counts only while the lane is locked, so a lane
+reset that starts in the cycle in which the lane takes a marker does not
+count, although the reset clears ``block_valid_q`` one edge before the flags.
 
 The gates and flops of the change map onto the spare cell types of the
 islands as below, for each lane. The spare flops have only an inverted
@@ -1816,8 +1827,11 @@ ahead, it then misses its marker (more than 4 wrong bits), and a damaged fill
 lands where its next marker is due, one kept block before the real marker.
 That kept block makes the real marker new to the lane, so it opens a window
 of its own. The second lies outside the errors that release 1.1 is specified
-to survive (one error per lane between two marker positions, or the
-two-error form).
+to survive. Those are one error per lane between two marker positions, or
+the two-error form, except that a displaced marker on one lane with a missing
+marker on another drops alignment until the next markers, and a set with
+every marker missing makes the next markers realign the lanes (Mapusa-HTG
+interface, section Alignment).
 
 The align run checks both cases on every release. With lane 0's marker 48
 blocks ahead of lane 1's, a damaged fill where lane 0's marker is due, and

@@ -142,13 +142,12 @@ WINDOW_CYCLES = 112 and no other change of a count.
   show the late rows. Release 1.3 counts and flags it, and has known limits
   (specification, section Release 1.3): a marker period that holds a
   bad-header data block and ends with a damaged fill taken as the marker
-  counts two records and sets the flag although nothing was lost; a lane
-  reset in the cycle in which the lane takes a marker, after a period with an
-  error block, also counts two records; a loss of lock or a lane reset
-  between the lost block and the real marker leaves the loss uncounted; and
-  while the lanes are not aligned, a lost block in the same core cycle as a
-  counted write of its lane counts once with it. The first of these is a
-  refuted variant of the window model and no bench run.
+  counts two records and sets the flag although nothing was lost; a loss of
+  lock or a lane reset between the lost block and the real marker leaves the
+  loss uncounted; and while the lanes are not aligned, a lost block in the
+  same core cycle as a counted write of its lane counts once with it. The
+  first of these is a refuted variant of the window model and no bench run.
+  A lane reset in the cycle in which the lane takes a marker counts nothing.
 * Release 1.3's synchronizer and step register have no reset and follow the
   toggle, which the core reset clears in the lane clock. A core reset with a
   lane clock stopped can therefore leave a step, and so a count and a flag,
@@ -166,12 +165,6 @@ WINDOW_CYCLES = 112 and no other change of a count.
   checks that alignment is lost once and counted. The core_clk stop in
   traffic is run with equal and unequal losses, and the natural markers
   16,384 blocks after a stop are not.
-* While the block is aligned, a window that expires with the phase kept
-  closes in its expiry cycle, and a marker that the core sees in that cycle
-  is not recorded. The interface says that such a marker opens a new window.
-  This was found by reading the RTL and the counters of runs at 0.8889 ns,
-  and no bench run shows it directly (specification, section Core clock
-  rate).
 * Sign-off's mutant draw counts one survivor, bit 1 of the lane lock's window
   count. `make prove-mutants` proves by sequential equivalence that it
   changes no output from reset. The draw on the sources of release 1.3 finds
