@@ -192,8 +192,8 @@ doc/layout.png: $(BUILD)/8_final.def $(BUILD)/8_final.v flow/lib/picture.py
 	test -s $(BUILD)/layout.png
 	cp $(BUILD)/layout.png $@
 
-# Sign-off. `make signoff` signs off the current release, 1.3, with its own checks, and builds every
-# database that it starts from; `make signoff-all` signs off the four releases, release 1.3 first, with
+# Sign-off. `make signoff` signs off the current release, 1.4, with its own checks, and builds every
+# database that it starts from; `make signoff-all` signs off the five releases, release 1.4 first, with
 # the own checks of every release beside them. Every verdict and check must pass.
 #
 # How many go side by side follows from the memory available when make starts and the peaks measured
@@ -222,27 +222,28 @@ SIGNOFF_ARGS ?=
 
 SIGNOFF_INPUTS := $(BUILD)/8_final.gds $(BUILD)/routed.png doc/layout.png handoff
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
-SIGNOFF_CONFIGS := $(DESIGN)_release13 $(DESIGN) $(DESIGN)_release12 $(DESIGN)_eco1
+SIGNOFF_CONFIGS := $(DESIGN)_release14 $(DESIGN)_release13 $(DESIGN) $(DESIGN)_release12 $(DESIGN)_eco1
 SIGNOFF_EXITS := $(SIGNOFF_CONFIGS:%=build/signoff/%.exit)
-OWN_CHECKS := own-checks eco-checks eco-equivalence release12-checks release12-equivalence release13-checks release13-equivalence
-RELEASE13_OWN_CHECKS := release13-checks release13-equivalence
-CURRENT_EXITS := build/signoff/$(DESIGN)_release13.exit build/signoff/own-checks-1.3.exit
+OWN_CHECKS := own-checks eco-checks eco-equivalence release12-checks release12-equivalence release13-checks release13-equivalence \
+  release14-checks release14-equivalence
+RELEASE14_OWN_CHECKS := release14-checks release14-equivalence
+CURRENT_EXITS := build/signoff/$(DESIGN)_release14.exit build/signoff/own-checks-1.4.exit
 
 .PHONY: signoff-all signoff-1.0 signoff-1.1
-signoff: release13-signoff-inputs
+signoff: release14-signoff-inputs
 	mkdir -p build/signoff
 	rm -f $(CURRENT_EXITS)
-	@echo "sign-off of release 1.3: $(SIGNOFF_BESIDE) side by side, $(MEMORY_AVAILABLE_GIB) GiB available"
+	@echo "sign-off of release 1.4: $(SIGNOFF_BESIDE) side by side, $(MEMORY_AVAILABLE_GIB) GiB available"
 	$(MAKE) -j $(SIGNOFF_BESIDE) $(CURRENT_EXITS)
-	tail -n 1 build/signoff/$(DESIGN)_release13.log
-	tail -n 5 build/signoff/own-checks-1.3.log
+	tail -n 1 build/signoff/$(DESIGN)_release14.log
+	tail -n 5 build/signoff/own-checks-1.4.log
 	grep -H . $(CURRENT_EXITS)
 	test $$(cat $(CURRENT_EXITS) | grep -cx 0) -eq 2
 
-build/signoff/own-checks-1.3.exit: FORCE
-	$(MAKE) -k $(RELEASE13_OWN_CHECKS) > build/signoff/own-checks-1.3.log 2>&1; echo $$? > $@
+build/signoff/own-checks-1.4.exit: FORCE
+	$(MAKE) -k $(RELEASE14_OWN_CHECKS) > build/signoff/own-checks-1.4.log 2>&1; echo $$? > $@
 
-signoff-all: $(SIGNOFF_INPUTS) eco-signoff-inputs release12-signoff-inputs release13-signoff-inputs
+signoff-all: $(SIGNOFF_INPUTS) eco-signoff-inputs release12-signoff-inputs release13-signoff-inputs release14-signoff-inputs
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_EXITS) build/signoff/own-checks.exit
 	@echo "sign-off of the four releases: $(SIGNOFF_PARALLEL) side by side, $(MEMORY_AVAILABLE_GIB) GiB available"
@@ -335,16 +336,16 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
 	done
 
-# Continuous integration: sources and bench of releases 1.0, 1.1 and 1.3, and for releases 1.0 and 1.2 the
-# flow to placement, its equivalence, early sign-off and floorplan. The five parts share no files and
+# Continuous integration: sources and bench of releases 1.0, 1.1, 1.3 and 1.4, and for releases 1.0 and 1.2
+# the flow to placement, its equivalence, early sign-off and floorplan. The six parts share no files and
 # run side by side.
 CI_DIR := build/ci
-CI_PARALLEL ?= 5
+CI_PARALLEL ?= 6
 FLOORPLAN_CHECK = openroad -exit -no_splash scripts/check_floorplan.tcl
 
-.PHONY: ci-bench-1.0 ci-bench-1.1 ci-bench-1.3 ci-flow-1.0 ci-flow-1.2
+.PHONY: ci-bench-1.0 ci-bench-1.1 ci-bench-1.3 ci-bench-1.4 ci-flow-1.0 ci-flow-1.2
 ci: check-tools
-	$(MAKE) -j $(CI_PARALLEL) --output-sync=line ci-bench-1.0 ci-bench-1.1 ci-bench-1.3 ci-flow-1.0 ci-flow-1.2
+	$(MAKE) -j $(CI_PARALLEL) --output-sync=line ci-bench-1.0 ci-bench-1.1 ci-bench-1.3 ci-bench-1.4 ci-flow-1.0 ci-flow-1.2
 
 ci-bench-1.0:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
@@ -354,6 +355,9 @@ ci-bench-1.1: eco-sources
 
 ci-bench-1.3: release13-sources
 	signoff run signoff/$(DESIGN)_release13.toml --only lock,design,bench --out $(CI_DIR)/release13
+
+ci-bench-1.4: release14-sources
+	signoff run signoff/$(DESIGN)_release14.toml --only lock,design,bench --out $(CI_DIR)/release14
 
 ci-flow-1.0:
 	$(MAKE) place equivalence-place
@@ -1159,8 +1163,15 @@ release13-timing-reports:
 
 release13-signoff-inputs: release13-synth release13-gds release13-handoff release13-picture
 
-# Release 1.3 alone is the current release
-signoff-1.3: signoff
+# Release 1.3 alone
+signoff-1.3: release13-signoff-inputs
+	mkdir -p build/signoff
+	$(call SIGNOFF_RUN,$(DESIGN)_release13); \
+	  verdict=$$?; \
+	  tail -n 1 build/signoff/$(DESIGN)_release13.log; \
+	  $(MAKE) -k release13-checks release13-equivalence; \
+	  own=$$?; \
+	  test $$verdict -eq 0 && test $$own -eq 0
 
 # The bench at other core_clk periods, on copies of release 1.3's sources (specification, section Core
 # clock rate). A run named PERIOD-wCYCLES sets the marker window of its copy, a study for a faster grade that
@@ -1187,3 +1198,161 @@ core-rate-runs: release13-sources
 	  grep -E '^(PASS|FAIL) +bench|^ +fail run/' $(CORE_RATE)/$$run.log | cut -c1-220; \
 	done | tee $(CORE_RATE)/summary.txt
 	for run in $(CORE_RATE_RUNS); do grep -qE '^(PASS|FAIL) +bench' $(CORE_RATE)/$$run.log || { echo "FAIL $$run: no bench verdict"; exit 1; }; done
+
+# Release 1.4. Its sources are those of release 1.3 with a third patch, laid out again from synthesis
+# with the floorplan and stage scripts of release 1.2, which flow/$(DESIGN)_release14 sources. Its hand-off
+# script is its own. The copies, their synthesis and the layout go under $(RELEASE14).
+RELEASE14 := build/release14
+RELEASE14_FLOW := $(RELEASE14)/flow
+RELEASE14_PATCH := eco/release-1.4.patch
+RELEASE14_PATCHES := $(RELEASE13_PATCHES) $(RELEASE14_PATCH)
+RELEASE14_SRC := $(RELEASE14)/src
+RELEASE14_DIRS := $(sort $(wildcard rtl tb model $(foreach patch,$(wildcard $(RELEASE14_PATCHES)),$(shell sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $(patch)))))
+RELEASE14_INPUTS := $(sort $(shell find $(RELEASE14_DIRS) -type f))
+RELEASE14_MAKE = $(MAKE) BUILD=$(RELEASE14_FLOW) RTL_DIR=$(RELEASE14_SRC)/rtl BLOCK_DIR=flow/$(DESIGN)_release14 \
+  BASE_BLOCK_FILES='$(sort $(wildcard flow/$(DESIGN)/*.tcl flow/$(DESIGN)_release12/*.tcl))' \
+  PIN_ORDERS_FILE=$(RELEASE14_FLOW)/handoff/pin_orders.rst PIN_ORDERS_DIR=$(RELEASE14)/check/pin_orders CI_DIR=$(RELEASE14)/ci \
+  SCAN_DIR=$(RELEASE14)/check/scan RESET_DIR=$(RELEASE14)/check/reset_x CHECKS_DIR=$(RELEASE14)/checks
+
+.PHONY: release14-sources release14-patch-self-test release14-synth release14-place release14-groute release14-final \
+  release14-gds release14-handoff release14-views release14-picture release14-equivalence release14-checks release14-timing \
+  release14-signoff-inputs signoff-1.4
+
+release14-sources: $(RELEASE14)/sources.log
+
+$(RELEASE14)/sources.sum: FORCE
+	$(call content_sum,$(RELEASE14_PATCHES) $(RELEASE14_INPUTS),$(RELEASE14_DIRS))
+
+# Each patch must apply as written, with no offset or fuzz, in the order of the releases.
+$(RELEASE14)/sources.log: $(RELEASE14)/sources.sum
+	rm -rf $(RELEASE14_SRC) $(RELEASE14)/src.part
+	mkdir -p $(RELEASE14)/src.part
+	cp -r $(RELEASE14_DIRS) $(RELEASE14)/src.part/
+	rm -f $@.next
+	for patch in $(RELEASE14_PATCHES); do \
+	  patch -p1 -d $(RELEASE14)/src.part --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch >> $@.next 2>&1 || { cat $@.next; exit 1; }; \
+	done
+	cat $@.next
+	! grep -q -i 'offset\|fuzz\|reject\|FAILED' $@.next
+	test -z "$$(find $(RELEASE14)/src.part -name '*.rej' -o -name '*.orig')"
+	mv $(RELEASE14)/src.part $(RELEASE14_SRC)
+	mv $@.next $@
+
+# The copy must refuse a patch of release 1.4 whose first hunk lands off its line, and one whose
+# context is not in the source.
+RELEASE14_PATCH_TEST := $(RELEASE14)/patch_self_test
+
+release14-patch-self-test:
+	rm -rf $(RELEASE14_PATCH_TEST)
+	mkdir -p $(RELEASE14_PATCH_TEST)
+	sed '0,/^@@ -[0-9]*/s//@@ -1/' $(RELEASE14_PATCH) > $(RELEASE14_PATCH_TEST)/offset.patch
+	sed '0,/^ ./s/^ .*/ a line that is not in the source/' $(RELEASE14_PATCH) > $(RELEASE14_PATCH_TEST)/context.patch
+	! cmp -s $(RELEASE14_PATCH) $(RELEASE14_PATCH_TEST)/offset.patch
+	! cmp -s $(RELEASE14_PATCH) $(RELEASE14_PATCH_TEST)/context.patch
+	! $(MAKE) RELEASE14=$(RELEASE14_PATCH_TEST)/offset RELEASE14_PATCH=$(RELEASE14_PATCH_TEST)/offset.patch release14-sources \
+	  > $(RELEASE14_PATCH_TEST)/offset.log 2>&1
+	grep 'succeeded at .*(offset' $(RELEASE14_PATCH_TEST)/offset.log
+	test ! -e $(RELEASE14_PATCH_TEST)/offset/src
+	! $(MAKE) RELEASE14=$(RELEASE14_PATCH_TEST)/context RELEASE14_PATCH=$(RELEASE14_PATCH_TEST)/context.patch release14-sources \
+	  > $(RELEASE14_PATCH_TEST)/context.log 2>&1
+	grep 'FAILED' $(RELEASE14_PATCH_TEST)/context.log
+	test ! -e $(RELEASE14_PATCH_TEST)/context/src
+
+release14-synth: release14-sources
+	$(RELEASE14_MAKE) synth
+
+release14-place: release14-sources
+	$(RELEASE14_MAKE) place
+
+release14-groute: release14-sources
+	$(RELEASE14_MAKE) groute
+
+release14-final: release14-sources
+	$(RELEASE14_MAKE) final
+
+release14-gds: release14-sources
+	$(RELEASE14_MAKE) gds
+
+release14-handoff: release14-gds
+	$(RELEASE14_MAKE) handoff
+
+release14-equivalence: release14-gds
+	$(RELEASE14_MAKE) equivalence-final
+
+# Timing views of release 1.4, kept apart from those of the earlier releases
+release14-views: release14-handoff
+	mkdir -p views/1.4
+	cp $(RELEASE14_FLOW)/handoff/lib/$(DESIGN)_*.lib views/1.4/
+
+# The layout with a shade for each matcher and the spare cells marked
+RELEASE14_PICTURE := doc/layout_release14.png
+
+release14-picture: release14-gds
+	$(MAKE) $(RELEASE14_PICTURE)
+
+$(RELEASE14_PICTURE): $(RELEASE14_FLOW)/8_final.def $(RELEASE14_FLOW)/8_final.v flow/lib/picture.py
+	rm -f $(RELEASE14)/layout.png
+	$(PYTHON_EXE) flow/lib/picture.py --def $(RELEASE14_FLOW)/8_final.def --netlist $(RELEASE14_FLOW)/8_final.v --lef $(LEF_FILES) \
+	  --matcher-slots --mark 'spare_.*' --mark-label 'spare cells' --out $(RELEASE14)/layout.png > $(RELEASE14)/picture.log 2>&1 \
+	  || { tail -20 $(RELEASE14)/picture.log; exit 1; }
+	cat $(RELEASE14)/picture.log
+	test -s $(RELEASE14)/layout.png
+	cp $(RELEASE14)/layout.png $@
+
+# The own checks on the layout of release 1.4, with the rules of release 1.2's floorplan, and the reset
+# run on its sources
+release14-checks: release14-handoff
+	$(RELEASE14_MAKE) checks checks-self-test check-scan check-reset-x view-reset-arc-self-test
+	$(MAKE) release14-patch-self-test release14-bench-self-test
+
+# The bench of release 1.4 on the RTL of release 1.3 must fail its histogram, matcher and lock runs, each at
+# a rule that release 1.4 mends, and pass the other nine. The copy's design file and configuration are
+# those of release 1.4 with its folder.
+RELEASE14_BENCH_TEST := $(RELEASE14)/bench_on_1.3
+
+.PHONY: release14-bench-self-test
+release14-bench-self-test: release14-sources release13-sources
+	rm -rf $(RELEASE14_BENCH_TEST)
+	mkdir -p $(RELEASE14_BENCH_TEST)/src
+	cp -r $(RELEASE13_SRC)/rtl $(RELEASE14_SRC)/tb $(RELEASE14_SRC)/model $(RELEASE14_BENCH_TEST)/src/
+	sed 's|$(RELEASE14_SRC)/|$(RELEASE14_BENCH_TEST)/src/|' eco/design_release14.json > $(RELEASE14_BENCH_TEST)/design.json
+	sed 's|^design = .*|design = "$(RELEASE14_BENCH_TEST)/design.json"|' signoff/$(DESIGN)_release14.toml > $(RELEASE14_BENCH_TEST)/signoff.toml
+	! grep -q '$(RELEASE14_SRC)' $(RELEASE14_BENCH_TEST)/design.json
+	grep -q '^design = "$(RELEASE14_BENCH_TEST)/design.json"' $(RELEASE14_BENCH_TEST)/signoff.toml
+	! signoff run $(RELEASE14_BENCH_TEST)/signoff.toml -j 3 --only design,bench --out $(RELEASE14_BENCH_TEST)/out \
+	  > $(RELEASE14_BENCH_TEST)/run.log 2>&1
+	grep -E '^(PASS|FAIL) +(design|bench)|fail ' $(RELEASE14_BENCH_TEST)/run.log | cut -c1-200
+	grep -q '^PASS  design' $(RELEASE14_BENCH_TEST)/run.log
+	grep -q 'fail run/test=histogram: BENCH FAIL, after: ERROR: .* TRIG_CONFIG_' $(RELEASE14_BENCH_TEST)/run.log
+	grep -q 'fail run/test=matcher: BENCH FAIL, after: ERROR: .* STALE_' $(RELEASE14_BENCH_TEST)/run.log
+	grep -q 'fail run/test=lock: BENCH FAIL, after: ERROR: .* BAD_HEADERS_' $(RELEASE14_BENCH_TEST)/run.log
+	test $$(grep -c 'fail run/' $(RELEASE14_BENCH_TEST)/run.log) -eq 3
+
+# The view check of release 1.4 must refuse a view without the arc from core_rst_n to record_valid,
+# such as release 1.3's.
+.PHONY: view-reset-arc-self-test
+view-reset-arc-self-test: $(HANDOFF)/SHA256SUMS
+	! env VIEW=check LIBERTY_FILE=views/1.3/$(DESIGN)_slow.lib FLAT_ARRIVALS=$(HANDOFF)/check/flat_slow.txt \
+	  COMPARISON=$(HANDOFF)/check/no_reset_arc.rpt $(LAYOUT) -log $(HANDOFF)/check/no_reset_arc.log $(BLOCK_DIR)/handoff.tcl \
+	  > /dev/null 2>&1
+	grep 'no arc from core_rst_n to record_valid' $(HANDOFF)/check/no_reset_arc.log
+
+# Slack of release 1.4 at each corner in both modes
+RELEASE14_TIMING := $(RELEASE14)/timing
+
+release14-timing: release14-gds
+	rm -rf $(RELEASE14_TIMING)
+	for corner in slow fast; do for sdc in $(FUNC_SDC) $(SHIFT_SDC_FILE); do \
+	  mode=$$(basename $$sdc .sdc); mkdir -p $(RELEASE14_TIMING)/$$mode; \
+	  env BUILD_DIR=$(RELEASE14_FLOW) REPORT_DIR=$(RELEASE14_TIMING)/$$mode CORNER=$$corner SDC_FILE=$$sdc BLOCK_DIR=flow/$(DESIGN)_release14 \
+	    $(LAYOUT) -log $(RELEASE14_TIMING)/$$mode/$$corner.log flow/$(DESIGN)_release14/timing.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(RELEASE14_TIMING)/$$mode/$$corner.log; exit 1; }; \
+	done; done
+	cd $(RELEASE14_TIMING) && for mode in func shift; do for corner in slow fast; do \
+	  for check in setup hold; do echo "$$mode $$corner $$check"; cat $$mode/$${corner}_$$check.rpt; done; \
+	done; done
+
+release14-signoff-inputs: release14-synth release14-gds release14-handoff release14-picture
+
+# Release 1.4 alone is the current release
+signoff-1.4: signoff

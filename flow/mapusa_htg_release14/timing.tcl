@@ -1,0 +1,1 @@
+source $::env(FLOW_DIR)/mapusa_htg_release12/timing.tcl
