@@ -79,7 +79,8 @@ foreach chain {0 1 2 3 4 5 6 7} {
 }
 
 # Reset ports
-# The resets are asynchronous and reach only the reset synchronizers' clear pins here.
+# The resets are asynchronous and reach the reset synchronizers' clear pins. The fall of core_rst_n also passes
+# its synchronizer's clear to record_valid, an asynchronous arc that the timer leaves out and the views carry.
 set_max_delay 600 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n rx_rst_n*}]
 # A synchronized input needs no hold check.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n rx_rst_n*}]

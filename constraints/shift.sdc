@@ -3,7 +3,8 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-# The tester drives every clock port from one 100 MHz source.
+# The tester runs every clock port at 100 MHz. Shift pulses them together, and each capture pulses one
+# clock domain alone, so no edge launches and captures a path between two domains.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name rx_clk0 -period 10000 [get_ports rx_clk0]
 create_clock -name rx_clk1 -period 10000 [get_ports rx_clk1]
@@ -77,49 +78,53 @@ foreach chain {0 1 2 3 4 5 6 7} {
 set_input_delay {*}$core_outside -max 3000 [get_ports {scan_en core_rst_n ring_rst_n rx_rst_n*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en core_rst_n ring_rst_n rx_rst_n*}]
 
-# Lane N to core: write pointer, held buffer words and lane reset state
+# Crossings between domains
+# A capture pulses one domain alone, and in shift scan_en gives every flop its chain's input, so no edge both
+# launches and captures a crossing. The crossings keep the functional bound on setup and have no hold check.
 # The bounds start at registers, because the tester's ports above reach every domain.
-# Each lane clock is asynchronous to the core. The Gray pointer and the words it qualifies get a bounded delay.
+
+# Lane N to core: write pointer, held buffer words and lane reset state
+# The Gray pointer and the words it qualifies keep their functional bound.
 set_max_delay 600 -ignore_clock_latency -from [all_registers -clock rx_clk0] -to [get_clocks core_clk]
-# Synchronized crossing, no hold check
+# One domain a capture, no hold check
 set_false_path -hold -from [all_registers -clock rx_clk0] -to [get_clocks core_clk]
-# Asynchronous lane clock, bounded delay
+# Functional bound kept
 set_max_delay 600 -ignore_clock_latency -from [all_registers -clock rx_clk1] -to [get_clocks core_clk]
-# Synchronized crossing, no hold check
+# One domain a capture, no hold check
 set_false_path -hold -from [all_registers -clock rx_clk1] -to [get_clocks core_clk]
-# Asynchronous lane clock, bounded delay
+# Functional bound kept
 set_max_delay 600 -ignore_clock_latency -from [all_registers -clock rx_clk2] -to [get_clocks core_clk]
-# Synchronized crossing, no hold check
+# One domain a capture, no hold check
 set_false_path -hold -from [all_registers -clock rx_clk2] -to [get_clocks core_clk]
-# Asynchronous lane clock, bounded delay
+# Functional bound kept
 set_max_delay 600 -ignore_clock_latency -from [all_registers -clock rx_clk3] -to [get_clocks core_clk]
-# Synchronized crossing, no hold check
+# One domain a capture, no hold check
 set_false_path -hold -from [all_registers -clock rx_clk3] -to [get_clocks core_clk]
 
 # Core to lane N: read pointer
-# The Gray read pointer goes back to each asynchronous lane clock with a bounded delay.
+# The Gray read pointer keeps its functional bound.
 set_max_delay 600 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks rx_clk0]
-# Synchronized crossing, no hold check
+# One domain a capture, no hold check
 set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks rx_clk0]
-# Gray read pointer, bounded delay
+# Functional bound kept
 set_max_delay 600 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks rx_clk1]
-# Synchronized crossing, no hold check
+# One domain a capture, no hold check
 set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks rx_clk1]
-# Gray read pointer, bounded delay
+# Functional bound kept
 set_max_delay 600 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks rx_clk2]
-# Synchronized crossing, no hold check
+# One domain a capture, no hold check
 set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks rx_clk2]
-# Gray read pointer, bounded delay
+# Functional bound kept
 set_max_delay 600 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks rx_clk3]
-# Synchronized crossing, no hold check
+# One domain a capture, no hold check
 set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks rx_clk3]
 
 # Ring and core bridge
-# Request toggle and held request data into the core, asynchronous to the ring clock
+# Request toggle and held request data into the core keep their functional bound.
 set_max_delay 600 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
-# Synchronized crossing, no hold check
+# One domain a capture, no hold check
 set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
-# Acknowledge toggle and held reply data back to the ring
+# Acknowledge toggle and held reply data back to the ring, functional bound kept
 set_max_delay 600 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
-# Synchronized crossing, no hold check
+# One domain a capture, no hold check
 set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
