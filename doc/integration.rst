@@ -28,7 +28,8 @@ ring_clk     register ring               125 MHz          west edge
 
 The clocks are asynchronous to each other and need no phase relation. The
 block builds its own trees, and each tree starts at a buffer beside its clock
-pin. In scan shift every clock port is driven at 100 MHz from the test clock.
+pin. In scan every clock port is driven at 100 MHz from the test clock, and
+each capture pulse clocks one domain alone (see Scan).
 
 Insertion delay
 ---------------
@@ -236,6 +237,15 @@ Rows always leave whole. Counting the beats taken since core reset, even beats
 carry lanes 0 and 1 and odd beats carry lanes 2 and 3. The block changes no
 bit of the stream.
 
+record_valid falls as soon as core_rst_n falls, without waiting for a core_clk
+edge, because its flop is gated by the block's core reset, which is asserted
+asynchronously. The fall can therefore land in the setup window of the capture
+buffer's valid flop. The capture buffer should clear that flop with the same
+core_rst_n, asserted asynchronously, or synchronize record_valid before using
+it. The timing views of release 1.4 carry
+the fall as a combinational arc from core_rst_n to record_valid, so the
+chip's timing sees the path. Those of the earlier releases do not.
+
 Register ring
 =============
 
@@ -260,8 +270,11 @@ Scan
 
 The block has eight scan chains, each on one clock, with scan_in[i] and
 scan_out[i] for chain i. In shift, test_mode is 1 and scan_en selects shift
-(1) or capture (0). Both are timed at 100 MHz. Under test_mode the reset ports
-reach every flop directly. In function test_mode and scan_en must be tied or
+(1) or capture (0). Both are timed at 100 MHz. Shift pulses every clock
+together. Each capture pulse must clock one domain alone, with the other
+clocks held, because the paths between domains have no hold check in this
+mode and a crossing's first synchronizer stage can take the new value in the
+same edge. Under test_mode the reset ports reach every flop directly. In function test_mode and scan_en must be tied or
 driven to 0. The chains are stitched by location in the layout, so their
 order of flops is given by the netlist of the views.
 

@@ -54,8 +54,9 @@ flop ANDed with the core reset as synchronized in the block, so it falls as
 soon as core_rst_n does. record_valid never depends on record_ready in the
 same cycle.
 
-In scan shift every clock port runs at 100 MHz, test_mode is 1 and scan_en
-selects shift (1) or capture (0). There are eight chains, each clocked by one
+In scan every clock port runs at 100 MHz, test_mode is 1 and scan_en selects
+shift (1) or capture (0). Shift pulses every clock together, and each capture
+pulse clocks one domain alone. There are eight chains, each clocked by one
 clock only:
 
 ========= ==========
@@ -421,13 +422,14 @@ Condition  Trigger bit after each visit of the selected histogram
 3          0
 ========== ===========================================================================
 
-A trigger with bin_lo above bin_hi under condition 2, or with a histogram
-index of HISTOGRAMS or more, is always 0. A trigger that is off or selects an
-absent histogram reads 0 from the cycle after its TRIG_CONFIG_T write takes
-effect. After any other write of TRIG_CONFIG_T the bit keeps its value until
-the end of the first whole visit of the selected histogram that starts after
-the write. A TRIG_THRESHOLD_T write is used at the next end of a visit.
-Condition 1 ignores bin_hi. The trigger pin changes on the second core_clk
+A trigger with a histogram index of HISTOGRAMS or more is always 0, and
+condition 2 with bin_lo above bin_hi gives 0 after every visit. A trigger that
+is off or selects an absent histogram reads 0 from the cycle after its
+TRIG_CONFIG_T write takes effect. After any other write of TRIG_CONFIG_T, one
+with bin_lo above bin_hi included, the bit keeps its value until the end of
+the first whole visit of the selected histogram that starts after the write.
+A TRIG_THRESHOLD_T write is used at the next end of a visit. Condition 1
+ignores bin_hi. The trigger pin changes on the second core_clk
 edge after the visit's HIST_STATUS update, and TRIGGER_STATE reads the pins.
 
 Register ring

@@ -465,6 +465,14 @@ MHz. Clock gates take scan_en on their test enable, and under test_mode the
 reset synchronizer outputs follow the reset ports, so scan controls every
 reset.
 
+Shift pulses every clock together, and each capture pulse clocks one domain
+alone. No edge then launches and captures a path between two domains: in
+shift every flop takes its own chain's input, and in capture the other
+domains stand still. So the crossings keep their functional bound in
+``shift`` and have no hold check there, as in ``func``. Patterns that pulsed
+two domains in one capture would need that hold check, and the layout is not
+built to meet it.
+
 There are eight scan chains, one for each lane clock, one for ring_clk and
 three for core_clk. No chain crosses a clock, so no lockup latch is needed,
 and no chain ends on the first stage of a synchronizer.
@@ -1429,6 +1437,65 @@ bench passes on the 1.3 sources in all 12 runs, and its align run fails on
 release 1.1's RTL at each new check. None of these shows the synchronizer's
 metastability, which the crossing check and its limit cover.
 
+Release 1.4
+===========
+
+Release 1.4 mends three rules of the interface that release 1.3 breaks, and
+is laid out again from synthesis on the floorplan of release 1.2. Its RTL is
+the sources of release 1.3 with the changes below, its pins, pin orders and
+outline are those of the earlier releases, and its registers and their
+meaning are those of release 1.3. Its stage scripts are in
+``flow/mapusa_htg_release14``, which sources those of release 1.2 but for
+placement and the hand-off views, and its build goes to ``build/release14``.
+
+Function
+--------
+
+========================= ================================================= =================================================
+Unit                      Release 1.3                                       Release 1.4
+========================= ================================================= =================================================
+``htg_trigger``           a TRIG_CONFIG_T write that takes effect in the    the pin takes a visit's result only in a cycle
+                          cycle after a visit's end lets that visit's       without a TRIG_CONFIG_T write, so after any write
+                          result, decided on the old configuration, reach   it keeps its value until the end of the first
+                          the pin                                           whole visit that starts after the write
+``htg_matcher``           a start in beat 0 of the row whose step closes    a start in beat 0 that replaces a tag due at the
+                          its tag has rewritten the tag's epoch by the      next step is remembered, and the step of its row
+                          time the step comes with beat 1, so the old       counts one more stale tag, so a start in either
+                          start's stale close is not counted                beat counts in STALE_S and RESTARTS_S
+``htg_lane_receive``      the pin and header registers have no reset, so    a flag, reset by the lane's reset, follows each
+                          the blocks sampled at the two edges before the    block from the pins, and only a block sampled
+                          lane's reset ends count towards lock              after the reset has ended counts as a good header
+========================= ================================================= =================================================
+
+The new registers are ``pin_sampled_q`` in each lane, ``restart_stale_q`` in
+each matcher, and two stages of the extra count in each matcher's popcount.
+A TRIG_CONFIG_T write now holds the pin in the cycle in which its word and its
+write pulse arrive, and clears ``primed_q`` as before, so both the pending
+update and the visit under way are set aside. The block's other functions,
+and the alignment, loss count and late-rows flag of release 1.3, are
+unchanged.
+
+Layout
+------
+
+The sources are synthesized afresh and placed on release 1.2's floorplan,
+with its regions for the matchers and the lanes and its 840 spare cells. Two
+kinds of region are added for global placement, because without them the
+placement of the new netlist broke the rule that each memory faces its logic
+(see Memory placement): the row buffer drifted 14 um west, behind lane 2's
+deskew RAM, and the increment loops of two histogram copies ended behind
+their RAMs' centre lines. The row buffer is held in the channel between the
+deskew RAMs of lanes 2 and 3, whose pins face it, from the bottom of lane 3's
+band downwards. Each increment loop is held in its half of the channel that
+its RAM shares with its facing copy, from the bottom of the RAM upwards. Both
+are sized at the regions' density of 50%, and are taken away before repair
+and legalization like the others.
+
+The hand-off timing views carry the fall of record_valid with core_rst_n as
+a combinational arc, which the earlier releases' views leave out (see the
+integration notes, section Capture buffer). The constraints are those of the
+earlier releases.
+
 Protocol models
 ===============
 
@@ -1918,13 +1985,23 @@ errors          bad headers on data, fill and marker blocks, markers within 4
                 a refused one spoils
 backpressure    random, bursty and cyclic ready, and deskew overflows
 histogram       both mappings, hits on one bin and one word, saturation by
-                preset, refused commands, percentile and triggers
+                preset, refused commands, percentile and triggers; on release
+                1.4, after a second bring-up, TRIG_CONFIG writes that take
+                effect in the cycle after a visit's end (off to on into an
+                empty bin, and from one true range to another) with the pins
+                checked every cycle, and a range with bin_lo above bin_hi,
+                which holds a set pin until it reads 0 two visits on
 matcher         orphans, restarts, stalls inside a latency, wrap, stale tags and
-                the close on resync
+                the close on resync; on release 1.4, after a second bring-up,
+                a start in each slot and beat of the row whose aging step
+                closes its tag
 ring            busy and error replies, drops, passing packets during a reply,
                 ring and core resets during a request
 test_mode       resets reaching the logic directly with test_mode high
-lock            block lock header by header against a model of the rule
+lock            block lock header by header against a model of the rule; on
+                release 1.4, after a second bring-up, a lane reset raised
+                mid-cycle on each lane with a bad header on the 65th, 66th or
+                67th block sampled after it
 =============== ==================================================================
 
 The bench takes the core period from ``+period_ns``, 0.9411 ns unless given,
