@@ -246,7 +246,7 @@ build/signoff/own-checks-1.4.exit: FORCE
 signoff-all: $(SIGNOFF_INPUTS) eco-signoff-inputs release12-signoff-inputs release13-signoff-inputs release14-signoff-inputs
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_EXITS) build/signoff/own-checks.exit
-	@echo "sign-off of the four releases: $(SIGNOFF_PARALLEL) side by side, $(MEMORY_AVAILABLE_GIB) GiB available"
+	@echo "sign-off of the five releases: $(SIGNOFF_PARALLEL) side by side, $(MEMORY_AVAILABLE_GIB) GiB available"
 	{ $(MAKE) -k $(OWN_CHECKS) > build/signoff/own-checks.log 2>&1; echo $$? > build/signoff/own-checks.exit; } & \
 	  $(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_EXITS); \
 	  wait; \

@@ -330,6 +330,14 @@ arrivals of its layout differ from the tables below, which are release
 1.0's. Release 1.2 carries 840 spare gates and flops for metal-only fixes,
 which are tied off and change no function.
 
+Release 1.4 is built by ``make release14-handoff`` into
+``build/release14/flow/handoff`` with the same files, and drops into the chip
+in place of any earlier release in the same way. It is laid out again, so its
+timing views, kept in ``views/1.4/``, are its own, and the clock arrivals of
+its layout differ from the tables below. Its views are the only ones with
+the arc from core_rst_n to record_valid (see Capture buffer). It also carries
+840 spare cells, none of them used.
+
 The kit's memories have typical timing views only and no layout. Several
 figures rest on them and are estimates:
 

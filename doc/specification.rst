@@ -1483,13 +1483,18 @@ with its regions for the matchers and the lanes and its 840 spare cells. Two
 kinds of region are added for global placement, because without them the
 placement of the new netlist broke the rule that each memory faces its logic
 (see Memory placement): the row buffer drifted 14 um west, behind lane 2's
-deskew RAM, and the increment loops of two histogram copies ended behind
-their RAMs' centre lines. The row buffer is held in the channel between the
-deskew RAMs of lanes 2 and 3, whose pins face it, from the bottom of lane 3's
-band downwards. Each increment loop is held in its half of the channel that
-its RAM shares with its facing copy, from the bottom of the RAM upwards. Both
-are sized at the regions' density of 50%, and are taken away before repair
-and legalization like the others.
+deskew RAM, and with the row buffer held, the increment loop of another
+histogram copy ended behind its RAM's centre line. The row buffer is held in
+the channel between the deskew RAMs of lanes 2 and 3, whose pins face it,
+from the bottom of lane 3's band downwards. Each increment loop is held in
+its half of the channel that its RAM shares with its facing copy, from the
+bottom of the RAM upwards. Both are sized at the regions' density of 50%, and
+are taken away before repair and legalization like the others. The loops then
+stand 13.4 to 14.9 um from their pin edges, but the rest of histograms 0 and
+2 spreads north between the deskew RAMs of lanes 0 and 1, and global routing
+ends with 215 and, after repair, 212 edges over capacity, against 107 and 75
+in release 1.2. Detailed routing ends with no violation. The layouts tried
+are in the run record of release 1.4.
 
 The hand-off timing views carry the fall of record_valid with core_rst_n as
 a combinational arc, which the earlier releases' views leave out (see the
