@@ -50,10 +50,17 @@ S4     a9eb9fd      signoff   +33.9      0              +12.1       --          
 S4     3cfc3b8      release   +31.6      0              +12.6       --          0            34,096
 S4     3cfc3b8      release   +33.9      0              +12.1       --          0            34,096
 K7     4198057      signoff   +31.6      0              +12.6       --          0            34,096
+L1     9fffb4d+     final     +31.1      0              +12.5       (60)        0            34,096
+L2     9fffb4d+     groute    +19.0      0              --          56          --           34,096
+L3     9fffb4d      final     +27.5      0              +11.6       212         0            34,096
+L4     9fffb4d+     groute    +24.8      0              --          131         --           34,096
+L5     9fffb4d+     groute    +18.6      0              --          200         --           34,096
+L6     9fffb4d+     final     +26.4      0              +11.2       281         0            34,096
+T1     e8fef45      signoff   +37.2      0              +12.0       212         0            34,096
 =====  ===========  ========  =========  =============  ==========  ==========  ===========  ======================
 
-A commit with + ran with later uncommitted changes of the flow; with - it ran
-the RTL of the commit before. WNS and TNS are core_clk's, the only clock that
+A commit with + ran with later uncommitted changes of the flow (of the RTL for
+L6); with - it ran the RTL of the commit before. WNS and TNS are core_clk's, the only clock that
 was ever short: the lane clocks keep over 600 ps and ring_clk over 3 ns.
 G3 to G7 are global-route trials on F12's trees, and G3T is G3 on the trees
 of F13. E1 is release 1.1, the ECO on F13's final database, whose incremental
@@ -68,7 +75,11 @@ with sign-off's figures of 1.3; its runs of 1.2 and 1.1 were stopped. S4
 ran those two on S3's clone (releases 1.2 and 1.1, in that order), and
 sign-off's release mode on fresh clones of 3cfc3b8 for releases 1.3 and 1.1.
 K7 is ``make signoff`` of release 1.3 alone, as one call from a clean
-checkout. K1 to K6, the bench at other core periods, its logs before and
+checkout. L1 to L6 are layouts of release 1.4 on release 1.2's floorplan with
+regions added for placement (L1's overflow is its congestion report's count,
+its log having been overwritten), L3 is the one kept, and L6 is L3's scripts
+on a netlist that was not kept. T1 is ``make signoff`` of release 1.4 from a
+clean checkout, whose layout equals L3's. K1 to K6, the bench at other core periods, its logs before and
 after its counts were derived from the period, and the mutant draws, measure
 no layout and are in ``026-core-clock-rate.rst``.
 
@@ -101,4 +112,5 @@ Record                                 Decided
 024-release-1.2.rst                    release 1.2 against 1.1, its sign-off
 025-release-1.3-eco.rst                release 1.3 in spare cells, repeaters
 026-core-clock-rate.rst                bench counts from the period, window
+027-release-1.4.rst                    release 1.4, its bench parts, L3 kept
 =====================================  =====================================

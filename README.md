@@ -6,6 +6,7 @@
 | 1.1 | 825e868 | E1, repeated by S4 on a9eb9fd | SIGNOFF PASS, 30 passed, and 31 passed in release mode on 3cfc3b8 | the ECO of the lane receive path on 1.0's routed database, so that a lane no longer passes on a repeated marker (review finding M5) | `runs/022-release-1.1-eco.rst` |
 | 1.2 | 9e0b1ff | N14, repeated by S4 on a9eb9fd | SIGNOFF PASS, 29 passed, and 30 passed in release mode on 6fc6354 | the sources of 1.1 laid out again on a floorplan drawn from the wires between the units, with 840 spare cells | `runs/024-release-1.2.rst` |
 | 1.3 | a9eb9fd | S3, and S4 in release mode | SIGNOFF PASS, 30 passed, and 31 passed in release mode on 3cfc3b8 | a metal-only ECO on 1.2's final database in 152 of its spare cells, which counts the block lost in the two-error form as two records in LOST_RECORDS and flags the lane's late rows in LANE_STATUS[19:16] | `runs/025-release-1.3-eco.rst` |
+| 1.4 | e8fef45 | T1 | no verdict yet: the run had not ended when this commit was made, and all 27 groups that had ended passed (see Open) | the sources of 1.3 with three rules mended (the trigger after a TRIG_CONFIG write at a visit's end, STALE_S for a start in beat 0 of the step's row, block lock after a lane reset), laid out again on 1.2's floorplan; its timing views carry record_valid's fall with core_rst_n | `runs/027-release-1.4.rst` |
 
 Mapusa-HTG is the statistical histogram trigger of one capture port of a
 protocol and performance analyzer. It takes four 33 Gb/s 64b/66b SerDes
@@ -18,69 +19,70 @@ block is built flat in ASAP7 as `mapusa_htg`, with three histograms and 20
 SRAM macros, in an outline of 351.54 x 100.44 um (35,309 um2) that the
 specification's Floorplan section derives from 52% starting utilization.
 
-All four releases have the same pins, pin orders and outline, so each drops
+All five releases have the same pins, pin orders and outline, so each drops
 into the chip in place of another. Release 1.0's RTL is locked; releases 1.1
-to 1.3 change it only through the patches in `eco/`, and 1.3 changes no
-cell and no base layer of 1.2. The function of release 1.3 is in the
-specification's section Release 1.3, and its count and flag in the
-interface's sections Lane format and Registers.
+to 1.4 change it only through the patches in `eco/`. Release 1.3 changes no
+cell and no base layer of 1.2, and release 1.4 is laid out again from
+synthesis on 1.2's floorplan. The current release is 1.4. Its function is
+that of 1.3 with three rules of the interface mended (specification, section
+Release 1.4), and the count and flag of 1.3 are in the interface's sections
+Lane format and Registers.
 
-![Layout of release 1.3, run S3: RAMs, cells by unit, the spare cells that the fix uses and pin rows](doc/layout_release13.png)
+![Layout of release 1.4, run T1: RAMs, cells by unit, spare cells and pin rows](doc/layout_release14.png)
 
-The picture shows release 1.3 from its final DEF (`make release13-picture`,
+The picture shows release 1.4 from its final DEF (`make release14-picture`,
 `flow/lib/picture.py`). The 20 RAMs are outlined and named (H0 C1 is copy 1
 of histogram 0), the standard cells are coloured by unit, and the red squares
-mark the 152 spare cells that the fix uses, of the 840 in 40 islands. The
-bars outside the outline are the pin rows, whose order is in
-`doc/pin_orders.rst`. Release 1.2 is drawn in `doc/layout_release12.png`, and
-releases 1.0 and 1.1, which have another floorplan, in `doc/layout.png`.
+mark the 840 spare cells in 40 islands, none of them used. The bars outside
+the outline are the pin rows, whose order is in `doc/pin_orders.rst`.
+Releases 1.3 and 1.2 are drawn in `doc/layout_release13.png` and
+`doc/layout_release12.png`, and releases 1.0 and 1.1, which have another
+floorplan, in `doc/layout.png`.
 
 ## Targets and results
 
-The figures of release 1.3 come from run S3, `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit a9eb9fd: sign-off items
-from its whole sign-off run, the rest from the project's own checks in the
-same target. Run K7, `make signoff SIGNOFF_ARGS=--record` of release 1.3
-alone on a clean clone of commit 4198057, repeated them with the changed
-bench: SIGNOFF PASS, 30 passed, the same recorded rows, and the same core_clk
-insertion and skew (304.3 and 67.7 ps) in its own checks. Those of release
-1.2 come from run N14 (commit 9e0b1ff), whose
-own-check figures S3 and sign-off figures S4 repeated on a9eb9fd. Release 1.1's are in
+The figures of release 1.4 come from run T1, `make signoff
+SIGNOFF_ARGS=--record` as one call on a clean clone of commit e8fef45:
+sign-off items from the groups of its sign-off run that had ended, all
+passing, when this commit was made (the mutant draw and six last checks were
+still running), the rest from the project's own checks in the same target,
+which all passed. Those of release 1.3 come from run S3 (commit
+a9eb9fd), which run K7 repeated on 4198057 with the changed bench. Those of
+release 1.2 are in `runs/024-release-1.2.rst`, release 1.1's in
 `runs/022-release-1.1-eco.rst` and release 1.0's in
 `runs/020-release-signoff.rst`.
 
-| Target (specification) | Limit | Release 1.3 | Release 1.2 | Source |
+| Target (specification) | Limit | Release 1.4 | Release 1.3 | Source |
 |---|---|---|---|---|
-| Setup, SS, 5% OCV, both modes | met | least slack +31.6 ps | +31.2 ps | sign-off slack |
-| Hold, SS, TT and FF, both modes | met | least slack +12.6 ps (FF) | +14.8 ps | sign-off slack |
+| Setup, SS, 5% OCV, both modes | met | least slack +37.2 ps | +31.6 ps | sign-off slack |
+| Hold, SS, TT and FF, both modes | met | least slack +12.0 ps (FF) | +12.6 ps (FF) | sign-off slack |
 | Lane inputs against rx_clk at the pin | 0.1 to 0.9 ns | met | met | sign-off slack |
 | Record stream, triggers, ring port budgets | 0.38, 0.47, 4.0 ns | met | met | sign-off slack |
-| Every crossing bounded | 0.6 ns | met, 13 crossings listed (the toggles new) | met, 12 listed | sign-off crossings, slack |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 304.3 / 67.7 ps; 196.4 / 44.5 ps | 304.2 / 68.1 ps; 196.3 / 44.8 ps | `make check-clocks` |
-| rx_clk insertion and skew, SS, worst lane | 350 ps, 80 ps | 147.3 ps, 57.4 ps | 147.3 ps, 57.4 ps | `make check-clocks` |
-| Clock-pin slew at TT | 60 ps | 28.0 ps | 27.5 ps | sign-off clocks |
-| Gray buses, delay and bit-to-bit skew | 600 ps, 150 ps | 189.3 ps, 71.8 ps (write1, bit 2; see Open) | 114.6 ps (write1, bit 1), 17.3 ps (read3) | `make check-gray` |
-| SLVT share of cells | 32% | 6.55% | 6.55% | `make check-vt` |
-| Starting utilization | 52% | 51.8% | 51.8% | `make check-floorplan` |
+| Every crossing bounded | 0.6 ns | met, 13 of 13 crossing items | met, 13 crossings listed | sign-off crossings, slack |
+| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 284.3 / 56.2 ps; 182.7 / 37.0 ps | 304.3 / 67.7 ps; 196.4 / 44.5 ps | `make check-clocks` |
+| rx_clk insertion and skew, SS, worst lane | 350 ps, 80 ps | 178.3 ps, 48.7 ps | 147.3 ps, 57.4 ps | `make check-clocks` |
+| Clock-pin slew at TT | 60 ps | met (sign-off clocks, 40 of 40) | 28.0 ps | sign-off clocks |
+| Gray buses, delay and bit-to-bit skew | 600 ps, 150 ps | 119.3 ps (write1, bit 3), 16.1 ps (read2) | 189.3 ps, 71.8 ps (write1, bit 2) | `make check-gray` |
+| SLVT share of cells | 32% | 7.45% | 6.55% | `make check-vt` |
+| Starting utilization | 52% | 52.5% | 51.8% | `make check-floorplan` |
 | Outline | 3.5:1, 35,310 um2 at most | 351.54 x 100.44 um, 35,309 um2 | same | `make check-floorplan`, sign-off goals |
-| Static IR drop per rail | 2.5% | 1.36% VDD, 1.30% VSS | same | sign-off ir |
+| Static IR drop per rail | 2.5% | 1.36% VDD, 1.30% VSS | 1.36% VDD, 1.30% VSS | sign-off ir |
 | Signal layers M1 to M7, power on M8 and M9 |  | met | met | sign-off routing |
-| Scan shift at 100 MHz through 8 chains |  | met, chains of 870 (x4), 329, 4,181, 4,181, 4,184 flops | met, 867 (x4), 329, 4,177, 4,177, 4,176 | sign-off slack (shift), `make check-scan` |
+| Scan shift at 100 MHz through 8 chains |  | met, chains of 871 (x4), 329, 4,186 (x3) flops | met, 870 (x4), 329, 4,181, 4,181, 4,184 | sign-off slack (shift), `make check-scan` |
 | No control output unknown after reset |  | met | met | `make check-reset-x` |
 | Records per core cycle while a backlog drains | at least 4.0 | 4.000 | 4.000 | bench `+test=workload` |
 | Records lost at full rate, 48 blocks of skew, per-lane ppm | 0 | 0 | 0 | bench `+test=workload` |
 | Scan revisit interval at full load | at most 2,500 ns | 2,042.2 ns | 2,042.2 ns | bench `+test=workload` |
-| Size, as the specification corrected it | 73,000 logic cells planned (1.5 x as the bar) | 72,751 logic cells (synthesis of the patched sources) | 72,600 | sign-off size |
+| Size, as the specification corrected it | 73,000 logic cells planned (1.5 x as the bar) | met (sign-off size, 2 of 2) | 72,751 logic cells | sign-off size |
 | SRAM macros | 20 | 20 | 20 | sign-off macros |
-| Bench, gate-level bench, mutants, coverage | pass | 12 runs; both netlists from 3 random starts and all ones; mutants 29 of 30 and 20 of 20; lines 99.0%, branches 97.1% | same | sign-off bench, gatesim, mutants, coverage |
-| Equivalence, routing, LVS, DRC | pass | pass, 0 DRC faults beyond a stock block's | same | sign-off equiv, rtl, routing, lvs, drc |
-| Power on the workload, TT |  | 161.7 mW | 161.7 mW | sign-off power |
-| Global-route overflow, first / after repair | 0 | 1.2's global routes kept; the ECO's incremental route gives no overflow count | **107 / 75 edges** | flow's global route |
-| Routed wire length |  | 747,161 um | 740,950 um | sign-off |
-| Spare cells | about 1% of logic cells | 152 used, 688 left (52 flops) | 840 in 40 islands (1.06% of 78,900 placed logic cells) | `make check-floorplan`, `eco_fix.rpt` |
+| Bench, gate-level bench, mutants, coverage | pass | 12 runs, 20 of 20 bench items; both netlists, 24 of 24 gatesim items; coverage 3 of 3; mutants see Open | 12 runs; both netlists from 3 random starts and all ones; mutants 29 of 30 and 20 of 20; lines 99.0%, branches 97.1% | sign-off bench, gatesim, mutants, coverage |
+| Equivalence, routing, LVS, DRC | pass | pass, 0 DRC faults beyond a stock block's | pass, 0 DRC faults beyond a stock block's | sign-off equiv, rtl, routing, lvs, drc |
+| Power on the workload, TT |  | sign-off power passed, 8 of 8; figure not read | 161.7 mW | sign-off power |
+| Global-route overflow, first / after repair | 0 | **215 / 212 edges** (see Open) | 1.2's global routes kept (107 / 75 in 1.2) | flow's global route |
+| Routed wire length |  | not read | 747,161 um | sign-off |
+| Spare cells | about 1% of logic cells | 840 in 40 islands, none used (1.03% of 81,939 logic cells) | 152 used, 688 left (52 flops) | `make check-floorplan` |
 | Abstract, pin list and pin orders equal release 1.0's | equal | equal | equal | sign-off rebuilt |
-| ECO size, from the specification's estimate | 0 cells added, removed, moved or resized; at most 277 nets rerouted | 0, 0, 0, 0; 271 nets | -- (laid out again) | sign-off goals |
-| Kept from 1.2: base layers, ports, pins, pin order, outline, clock tree, V7 to Pad | unchanged | 0 changes each (28 spare flops joined the clock tree, as listed) | -- | sign-off frozen |
+| Timing views carry record_valid's fall with core_rst_n |  | yes, and equal to `views/1.4` | no | `make release14-handoff`, sign-off rebuilt |
 
 Figures that rest on the RAMs' typical-only views (their timing, power and so
 IR drop) are estimates.
@@ -109,37 +111,43 @@ refused (specification, section Core clock rate). The bench passes it at
 0.935 and 0.9411 ns and fails its align run at 0.925 ns (K5); above 0.9411 ns
 the range is derived and not run. At 0.8889 ns it fails six of the twelve
 runs, every one because of the window (K3, K4). A 1.125 GHz grade needs
-WINDOW_CYCLES = 112 and no other change of a count.
+WINDOW_CYCLES = 112 and no other change of a count. Release 1.4 keeps every
+count of 1.3 and so has the same range, which was not run on it.
 
 ## Open
 
-* Global routing of release 1.2 ends with 107 gcell edges over the adjusted
-  capacity, 75 after the repair on global routes (all with free tracks),
-  against the goal of none before detailed routing; releases 1.0 and 1.1 end
-  with 101 / 80, and release 1.3 keeps 1.2's routing but for its own nets.
-  Detailed routing is clean in all four. Three floorplans and ten changes on
-  the third were judged at global route (`runs/023-release-1.2-floorplans.rst`).
-  What remains is the crowding where the trigger, the register ring and the
-  release controller fill the gaps between the other units' regions.
+* Global routing of release 1.4 ends with 215 gcell edges over the adjusted
+  capacity, 212 after the repair on global routes, against the goal of none
+  before detailed routing. Release 1.2 ends with 107 / 75, releases 1.0 and
+  1.1 with 101 / 80, and release 1.3 keeps 1.2's routing but for its own
+  nets. Detailed routing is clean in all five. Release 1.4 holds each
+  histogram copy's increment loop at its RAM's pins, without which its
+  placement broke the specification's rule that each memory faces its logic
+  (runs L1 and L2). The rest of histograms 0 and 2 then spreads north, and
+  the wires to it crowd between lane 1's deskew RAM and tag 0. Of the six
+  layouts tried, L2 had the least overflow (68 / 56) and broke that rule at
+  one histogram copy (`runs/027-release-1.4.rst`). For release 1.2, three
+  floorplans and ten changes on the third were judged at global route
+  (`runs/023-release-1.2-floorplans.rst`).
 * Release 1.2's wires are 13% longer than release 1.1's (740,950 against
   655,470 um), because the east cluster's scan and configuration wires cross
   the block and lane 2's deskew RAM stands 73 um from its lane.
-* core_clk skew is 67.7 ps at SS in release 1.3 (68.8 ps by sign-off's figure), within the 80 ps limit, against
-  55.8 ps in release 1.0. The worst setup path of 1.2 is an increment loop of
+* core_clk skew is 56.2 ps at SS in release 1.4 and 67.7 ps in release 1.3,
+  within the 80 ps limit, against 55.8 ps in release 1.0. The worst setup path of 1.2 is an increment loop of
   histogram 0 whose RAM is clocked 56 ps after the forward register. Skew is
   judged at one corner without derates, as the specification defines it
   (section Insertion and skew).
-* The block places 88,613 cells in releases 1.2 and 1.3 (86,123 in 1.1), fill,
-  decap and taps aside, against the brief's estimate of about 50,000. The
+* The block places 89,409 cells in release 1.4, 88,613 in releases 1.2 and
+  1.3 and 86,123 in 1.1, fill, decap and taps aside, against the brief's estimate of about 50,000. The
   first synthesis at three histograms gave 76,832 cells, 16,359 flops and
   about 3.4 other cells a flop, and the specification corrected the planned
   size to 73,000 logic cells in synthesis (section Cells).
 * Release 1.0 keeps review finding M5: a damaged fill on the block before the
   last lane's marker is taken as that marker, and alignment is lost for one
   marker period (about 33 us), with every lost record counted. Releases 1.1
-  to 1.3 fix it.
+  to 1.4 fix it.
 * Releases 1.1 and 1.2 do not count the block lost in the two-error form, nor
-  show the late rows. Release 1.3 counts and flags it, and has known limits
+  show the late rows. Releases 1.3 and 1.4 count and flag it, and have known limits
   (specification, section Release 1.3): a marker period that holds a
   bad-header data block and ends with a damaged fill taken as the marker
   counts two records and sets the flag although nothing was lost; a loss of
@@ -148,7 +156,8 @@ WINDOW_CYCLES = 112 and no other change of a count.
   same core cycle as a counted write of its lane counts once with it. The
   first of these is a refuted variant of the window model and no bench run.
   A lane reset in the cycle in which the lane takes a marker counts nothing.
-* Release 1.3's synchronizer and step register have no reset and follow the
+* The loss toggle's synchronizer and step register of releases 1.3 and 1.4
+  have no reset and follow the
   toggle, which the core reset clears in the lane clock. A core reset with a
   lane clock stopped can therefore leave a step, and so a count and a flag,
   for after the reset. The bench always runs the lane clocks through a reset.
@@ -164,11 +173,21 @@ WINDOW_CYCLES = 112 and no other change of a count.
   two marker periods lie outside what the releases survive, and the bench
   checks that alignment is lost once and counted. The core_clk stop in
   traffic is run with equal and unequal losses, and the natural markers
-  16,384 blocks after a stop are not.
+  16,384 blocks after a stop are not. Release 1.4's second parts of the
+  histogram, matcher and lock runs leave out condition 1 after a write, a
+  change of the selected histogram, a TRIG_THRESHOLD write in the same cycle,
+  an end and a start of one tag in the step's row, a step from a TIMESTAMP
+  preset, and a lane reset port rising close to an edge; the trigger part
+  infers the cycle in which a write takes effect from the phase measured by
+  its off writes.
+* In the simulator, not in Verilator, the bench's test_mode run fails on
+  releases 1.3 and 1.4 alike (HIST_CONFIG after core reset in test mode reads
+  00000023). Sign-off runs the bench in Verilator, where it passes; the
+  difference was not traced.
 * Sign-off's mutant draw counts one survivor, bit 1 of the lane lock's window
   count. `make prove-mutants` proves by sequential equivalence that it
   changes no output from reset. The draw on the sources of release 1.3 finds
-  the same survivor and no other (29 of 30).
+  the same survivor and no other (29 of 30), and the draw on the sources of release 1.4 had not ended when this commit was made (run T1).
 * The equivalence runs that must fail end with no answer (exit 2) rather
   than a difference: release 1.1's netlist against the sources of 1.0 (815 s,
   only the four changed registers undecided), and release 1.3's netlist
@@ -188,22 +207,21 @@ WINDOW_CYCLES = 112 and no other change of a count.
   114.6 ps and 17.3 ps of the worst bus in 1.2 and limits of 600 and 150 ps
   (`make check-gray`). The next fix should splice after a flop near the
   island that drives no crossing.
-* `make signoff` now signs off the current release, 1.3, and builds every
-  layout that it starts from. Run K7 ran it as one call with `--record` on a
-  clean clone of commit 4198057 in 7,368 s (2 h 3 min): 7 min 33 s of builds
-  (release 1.2's layout, the ECO, views and picture), then SIGNOFF PASS, 30
-  passed, with 1.3's own checks and proof beside the run, all passing, and the
-  recorded rows equal to the committed ones (`runs/026-core-clock-rate.rst`).
-  `make signoff-all`, the four releases, has not run as one call. Each release
-  has signed off from commit a9eb9fd (S3 and S4, in two sittings of the old
-  target), each run taking 1 h 43 min to 2 h 16 min with another beside it,
-  so by these figures one call takes about 4 h 30 min of sign-off with two
+* `make signoff` now signs off the current release, 1.4, and builds every
+  layout that it starts from. Run T1 ran it as one call with `--record` on a
+  clean clone of commit e8fef45 in a run that had not ended when this commit was made: its builds took about 15 minutes, and by 2 h 29 min of sign-off every group that had ended had passed (lock, rebuilt, size, structure, design, equiv, placement, lvs, grid, rtl, crossings, coverage, power, bench, macros, electrical, parasitics, slack, corners, routing, ir, constrained, clocks, exceptions, sdc, gatesim, drc), with mutants and the last checks still running, so its verdict and recorded rows are not in this commit, with 1.4's own checks and proof
+  beside the run, all passing (`runs/027-release-1.4.rst`). `make signoff-1.3`
+  now runs release 1.3's ECO on 1.2's layout and its sign-off; release 1.3
+  last signed off in one call in run K7 at commit 4198057, and release 1.1's
+  ECO in run S4 at a9eb9fd. Both ECO scripts stay in the tree, outside `make
+  signoff` and CI. `make signoff-all`, now five releases, has not run as one
+  call. By the runs' times it takes about 6 h 30 min of sign-off with two
   side by side. Sign-off's release mode passed on releases 1.3 and 1.1 (31
   passed each, run S4 on fresh clones of 3cfc3b8), and on 1.2
   (`runs/024-release-1.2.rst`). Neither target has run in release mode as
   one call.
-* One whole sign-off peaked at 21.9 GiB alone (S1) and 20.9 GiB with its own
-  checks beside it (K7), 19.1 to 20.5 GiB with another sign-off beside it (S4),
+* One whole sign-off peaked at 21.9 GiB alone (S1) and 18.5 GiB with its own
+  checks beside it (T1, until this commit; 20.9 GiB in K7), 19.1 to 20.5 GiB with another sign-off beside it (S4),
   two side by side at 35.3 GiB on the machine (S4; 39.5 GiB in S3 with the own
   checks), and CI alone at 15.4 GiB. Both targets read the memory available
   when make starts and set from these peaks how many runs go side by side
@@ -213,8 +231,10 @@ WINDOW_CYCLES = 112 and no other change of a count.
   memory free, or CI started beside it, can still run out.
 * Release 1.0's hand-off check compares each view with the worst-slack path
   to each output only, which failed against a correct view on release 1.2.
-  Releases 1.2 and 1.3 read every path to each output; release 1.0's views
-  match its flat timing within 0.4 ps.
+  Releases 1.2 to 1.4 read every path to each output; release 1.0's views
+  match its flat timing within 0.4 ps. Only release 1.4's views carry the
+  arc from core_rst_n to record_valid; those of 1.0 to 1.3 leave it out, so a
+  chip that keeps an earlier release must time that path by hand.
 * The release pipeline model used 249 s of its 300 s on a loaded machine,
   and the window model's must-fail runs vary in trace and state count with
   four threads.
@@ -231,9 +251,9 @@ WINDOW_CYCLES = 112 and no other change of a count.
 | `make check-floorplan` | holds the placed block to the floorplan and scan targets |
 | `make gds` | the rest of the flow: clock trees, routing, fill, the final database and GDS |
 | `make picture`, `make handoff` | `doc/layout.png`, and the hand-off views with `doc/pin_orders.rst` (see `doc/integration.rst`) |
-| `make signoff` | the current release, 1.3, from a clean checkout: release 1.2's layout that it starts from, the ECO, views and picture, then the whole sign-off run with the own checks and proof of 1.3 beside it when the memory holds both (add `SIGNOFF_ARGS=--record` to record the figures) |
-| `make signoff-all` | the four releases: every layout, view and picture, then the four sign-off runs, release 1.3 first, as many side by side as the memory holds by the measured peaks (`SIGNOFF_PARALLEL`, two on this machine), with the own checks and proofs of every release beside them |
-| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`, `make signoff-1.3` | one release alone (`signoff-1.3` is `signoff`) |
+| `make signoff` | the current release, 1.4, from a clean checkout: its synthesis, layout, views and picture, then the whole sign-off run with the own checks and proof of 1.4 beside it when the memory holds both (add `SIGNOFF_ARGS=--record` to record the figures) |
+| `make signoff-all` | the five releases: every layout, view and picture, then the five sign-off runs, release 1.4 first, as many side by side as the memory holds by the measured peaks (`SIGNOFF_PARALLEL`, two on this machine), with the own checks and proofs of every release beside them |
+| `make signoff-1.0` to `make signoff-1.4` | one release alone (`signoff-1.4` is `signoff`) |
 | `make core-rate-runs` | release 1.3's bench at other core periods, on its sources and on study copies with another marker window; outside CI and sign-off |
 | `make own-checks` | the project's own checks on the routed block, each with its self-test, and the mutant proof |
 | `make eco-sources`, `make eco`, `make eco-checks`, `make eco-equivalence` | release 1.1: the patched copy of the sources, the ECO on 1.0's final database in `build/eco1/flow`, its own checks and its proof |
@@ -241,21 +261,25 @@ WINDOW_CYCLES = 112 and no other change of a count.
 | `make release13-sources`, `make release13-eco`, `make release13-gds` | release 1.3: both patches on a copy of the sources, and the ECO of `flow/mapusa_htg_release13` on 1.2's final database, in `build/release13/flow` |
 | `make release13-views`, `make release13-picture`, `make release13-timing` | the views of 1.3 (timing views to `views/1.3`), `doc/layout_release13.png`, and the slack, slew, leaf arrivals and new paths of 1.2 and 1.3 at SS and FF |
 | `make release13-checks`, `make release13-equivalence` | the own checks on the 1.3 layout with the used spares, and its proof against the patched sources (`release13-equivalence-self-test` runs the one against 1.1's sources that must fail) |
+| `make release14-sources`, `make release14-gds`, `make release14-handoff`, `make release14-views`, `make release14-picture` | release 1.4: the three patches on a copy of the sources, its layout with `flow/mapusa_htg_release14` in `build/release14/flow`, its views (timing views to `views/1.4`) and `doc/layout_release14.png` |
+| `make release14-checks`, `make release14-equivalence`, `make release14-timing` | the own checks on the 1.4 layout, with the view check's and the bench's self-tests (`release14-bench-self-test` runs 1.4's bench on 1.3's RTL, which must fail the histogram, matcher and lock runs), its proof, and its slack in both modes |
 | `make unit-wires`, `make integration-tables TABLE_RUN='NAME, commit HASH'` | the unit wire table of `doc/unit_wires.rst`, and the clock, port and scan tables of the integration notes |
 | `make model`, `make model-1.1`, `make model-1.3` | the protocol models, and the window model under the rules of 1.1 and 1.3 with their must-fail variants (need the Debian package rumur; not in CI) |
 | `make ci` | what CI runs (see below) |
 
-The test command is `make ci`, which `.ci/run` calls. It runs five parts
+The test command is `make ci`, which `.ci/run` calls. It runs six parts
 side by side: the sign-off command's lock, design, bench, mutant and coverage
 checks on the sources of release 1.0; the lock, design and bench checks on
-the patched sources of releases 1.1 and 1.3; and for releases 1.0 and 1.2 the
-flow through placement with its equivalence proof, the early sign-off on the
-placed DEF and the floorplan check. On an otherwise idle machine it took
-630 s (10.5 minutes) on a clean clone of commit befe65b, where it peaked at
-13.7 GiB, and 756 s and 15.4 GiB at commit e1c6751. CI leaves
-out the ECOs, gate-level simulation, coverage and mutants of the patched
-sources, and everything after placement; `make signoff` runs those for
-release 1.3 and `make signoff-all` for every release.
+the patched sources of releases 1.1, 1.3 and 1.4; and for releases 1.0 and
+1.2 the flow through placement with its equivalence proof, the early
+sign-off on the placed DEF and the floorplan check. On a clean clone of
+commit e8fef45 it passed in 1,137 s (19 minutes), with run T1's builds and
+sign-off going on beside it, and peaked at 13.2 GiB of its own. On an
+otherwise idle machine it took 630 s with five parts at commit befe65b. CI
+leaves out the layouts of releases 1.1, 1.3 and 1.4, gate-level simulation,
+coverage and mutants of the patched sources, and everything after placement;
+`make signoff` runs those for release 1.4 and `make signoff-all` for every
+release.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only its SIGNOFF PASS signs the block off. Synthesis, layout,
@@ -272,11 +296,11 @@ folder outside the checkout, made by hand.
 | `murphi/` | protocol models of lane alignment, the release pipeline and the aligned window |
 | `formal/` | the mutant edits that `make prove-mutants` proves against the RTL |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | the layout scripts, a library, the block's stages, those of release 1.2 in `flow/mapusa_htg_release12` and the ECO of release 1.3 in `flow/mapusa_htg_release13` |
+| `flow/` | the layout scripts, a library, the block's stages, those of release 1.2 in `flow/mapusa_htg_release12`, the ECO of release 1.3 in `flow/mapusa_htg_release13`, and release 1.4's placement and views in `flow/mapusa_htg_release14` |
 | `tools/` | tool command lines, the synthesis script and tool versions |
 | `scripts/` | the project's own checks, the generators of the pin, integration and unit tables, and a memory sampler |
-| `signoff/` | the locked limits, the sign-off configurations of releases 1.0, 1.1 (`mapusa_htg_eco1.toml`), 1.2 and 1.3, and the open items |
-| `eco/` | the patches of releases 1.1 and 1.3 and the design files of the patched copies |
+| `signoff/` | the locked limits, the sign-off configurations of releases 1.0, 1.1 (`mapusa_htg_eco1.toml`), 1.2, 1.3 and 1.4, and the open items |
+| `eco/` | the patches of releases 1.1, 1.3 and 1.4 and the design files of the patched copies |
 | `doc/` | specification, interface, design review, integration notes and their generated tables |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
-| `views/` | the hand-off abstract, timing views and pin list, as `make handoff` writes them, and the timing views of 1.1 to 1.3 in `views/1.1` to `views/1.3` |
+| `views/` | the hand-off abstract, timing views and pin list, as `make handoff` writes them, and the timing views of 1.1 to 1.4 in `views/1.1` to `views/1.4` |
