@@ -153,30 +153,33 @@ core_clk 284.3 / 56.2 ps at SS and 182.7 / 37.0 ps at FF; worst Gray bus
 cells; the bench of 1.4 on 1.3's RTL failing as above). CI passed on a
 clean clone of the same commit in 1,137 s beside T1, at a peak of 13.2 GiB.
 
-When this record was committed, T1 had run 2 h 30 min of sign-off, and every
-group that had ended had passed::
+T1 ended with SIGNOFF PASS, 29 passed, in 9,966 s (2 h 46 min), at a peak
+of 18.5 GiB, and its figures are in ``signoff.csv``::
 
-   PASS  design       14 of 14 items passed, 212 s
-   PASS  equiv        6 of 6 items passed, 311 s
-   PASS  rtl          7 of 7 items passed, 1657 s
-   PASS  crossings    13 of 13 items passed, 2042 s
-   PASS  coverage     3 of 3 items passed, 3032 s
    PASS  bench        20 of 20 items passed, 3720 s
    PASS  slack        45 of 45 items passed, 4062 s
-   PASS  routing      6 of 6 items passed, 4591 s
-   PASS  ir           2 of 2 items passed, 4880 s
-   PASS  constrained  19 of 19 items passed, 7223 s
    PASS  gatesim      24 of 24 items passed, 8215 s
    PASS  drc          3 of 3 items passed, 8558 s
+   PASS  mutants      2 of 2 items passed, 9009 s
+           note: survivor 12 (all): ...htg_lane_lock.sv:20: bit 1 of the value after 'end else if (!locked_q) begin' inverted, in the logic of u_front.g_lane[3].u_receive.u_lock.window_count_q
+   figures: ... synth_cells=74216 ... wire_length_um=8.2583e+05 power_mw=161.96 period_ns=0.9411 setup_slack_ns=0.037161 hold_slack_ns=0.011986 ...
+   SIGNOFF PASS mapusa_htg_release14: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-and lock, rebuilt, size, structure, placement, lvs, grid, power, macros,
-electrical, parasitics, corners, clocks, exceptions and sdc passed too. The
-mutant draw and the last checks (antenna, levels, goals, faults, frozen,
-record) were still running, so T1 has no verdict here and its figures were
-not recorded in ``signoff.csv``. From its timing reports, the least setup
-slack is +37.2 ps (func, SS) and the least hold slack +12.0 ps (FF, both
-modes). IR drop is 1.36% on VDD and 1.30% on VSS. The bench's workload run
-gives 4.000 records a cycle, no lost record and a revisit of 2,042.2 ns.
+The mutant draw leaves the one survivor of releases 1.0 and 1.3, which ``make
+prove-mutants`` proves harmless. IR drop is 1.36% on VDD and 1.30% on VSS.
+
+============================ ================ ================
+Figure                       Release 1.3      Release 1.4
+============================ ================ ================
+Setup, sign-off, SS          +31.6 ps         +37.2 ps
+Hold, sign-off, FF           +12.6 ps         +12.0 ps
+Cells in synthesis           72,960           74,216
+Wire length                  747,161 um       825,828 um
+Power on the workload, TT    161.7 mW         162.0 mW
+core_clk, SS, insertion/skew 304.3 / 67.7 ps  284.3 / 56.2 ps
+Worst Gray bus, delay / skew 189.3 / 71.8 ps  119.3 / 16.1 ps
+Global route, first / after  1.2's kept       215 / 212 edges
+============================ ================ ================
 
 Not run or open
 ---------------

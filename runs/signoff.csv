@@ -71,3 +71,21 @@ mapusa_htg_release13,setup_slack_ns,0.031563
 mapusa_htg_release13,synth_cells,72960
 mapusa_htg_release13,timed_endpoints,86893
 mapusa_htg_release13,wire_length_um,747161
+mapusa_htg_release14,bench_counted_losses,0
+mapusa_htg_release14,bench_cycles,16025
+mapusa_htg_release14,bench_lost_records,0
+mapusa_htg_release14,bench_records_per_cycle,4
+mapusa_htg_release14,bench_scan_cadence_ns,2042.2
+mapusa_htg_release14,cell_area_um2,13443.4
+mapusa_htg_release14,core_area_um2,34095.6
+mapusa_htg_release14,die_area_um2,35308.7
+mapusa_htg_release14,excepted_endpoints,1652
+mapusa_htg_release14,exceptions,45
+mapusa_htg_release14,hold_slack_ns,0.011986
+mapusa_htg_release14,max_delays_ns,0.6
+mapusa_htg_release14,period_ns,0.9411
+mapusa_htg_release14,power_mw,161.964
+mapusa_htg_release14,setup_slack_ns,0.037161
+mapusa_htg_release14,synth_cells,74216
+mapusa_htg_release14,timed_endpoints,86973
+mapusa_htg_release14,wire_length_um,825828

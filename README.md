@@ -6,7 +6,7 @@
 | 1.1 | 825e868 | E1, repeated by S4 on a9eb9fd | SIGNOFF PASS, 30 passed, and 31 passed in release mode on 3cfc3b8 | the ECO of the lane receive path on 1.0's routed database, so that a lane no longer passes on a repeated marker (review finding M5) | `runs/022-release-1.1-eco.rst` |
 | 1.2 | 9e0b1ff | N14, repeated by S4 on a9eb9fd | SIGNOFF PASS, 29 passed, and 30 passed in release mode on 6fc6354 | the sources of 1.1 laid out again on a floorplan drawn from the wires between the units, with 840 spare cells | `runs/024-release-1.2.rst` |
 | 1.3 | a9eb9fd | S3, and S4 in release mode | SIGNOFF PASS, 30 passed, and 31 passed in release mode on 3cfc3b8 | a metal-only ECO on 1.2's final database in 152 of its spare cells, which counts the block lost in the two-error form as two records in LOST_RECORDS and flags the lane's late rows in LANE_STATUS[19:16] | `runs/025-release-1.3-eco.rst` |
-| 1.4 | e8fef45 | T1 | no verdict yet: the run had not ended when this commit was made, and all 27 groups that had ended passed (see Open) | the sources of 1.3 with three rules mended (the trigger after a TRIG_CONFIG write at a visit's end, STALE_S for a start in beat 0 of the step's row, block lock after a lane reset), laid out again on 1.2's floorplan; its timing views carry record_valid's fall with core_rst_n | `runs/027-release-1.4.rst` |
+| 1.4 | e8fef45 | T1 | SIGNOFF PASS, 29 passed | the sources of 1.3 with three rules mended (the trigger after a TRIG_CONFIG write at a visit's end, STALE_S for a start in beat 0 of the step's row, block lock after a lane reset), laid out again on 1.2's floorplan; its timing views carry record_valid's fall with core_rst_n | `runs/027-release-1.4.rst` |
 
 Mapusa-HTG is the statistical histogram trigger of one capture port of a
 protocol and performance analyzer. It takes four 33 Gb/s 64b/66b SerDes
@@ -43,10 +43,8 @@ floorplan, in `doc/layout.png`.
 
 The figures of release 1.4 come from run T1, `make signoff
 SIGNOFF_ARGS=--record` as one call on a clean clone of commit e8fef45:
-sign-off items from the groups of its sign-off run that had ended, all
-passing, when this commit was made (the mutant draw and six last checks were
-still running), the rest from the project's own checks in the same target,
-which all passed. Those of release 1.3 come from run S3 (commit
+sign-off items from its whole sign-off run (SIGNOFF PASS, 29 passed), the
+rest from the project's own checks in the same target, which all passed. Those of release 1.3 come from run S3 (commit
 a9eb9fd), which run K7 repeated on 4198057 with the changed bench. Those of
 release 1.2 are in `runs/024-release-1.2.rst`, release 1.1's in
 `runs/022-release-1.1-eco.rst` and release 1.0's in
@@ -73,13 +71,13 @@ release 1.2 are in `runs/024-release-1.2.rst`, release 1.1's in
 | Records per core cycle while a backlog drains | at least 4.0 | 4.000 | 4.000 | bench `+test=workload` |
 | Records lost at full rate, 48 blocks of skew, per-lane ppm | 0 | 0 | 0 | bench `+test=workload` |
 | Scan revisit interval at full load | at most 2,500 ns | 2,042.2 ns | 2,042.2 ns | bench `+test=workload` |
-| Size, as the specification corrected it | 73,000 logic cells planned (1.5 x as the bar) | met (sign-off size, 2 of 2) | 72,751 logic cells | sign-off size |
+| Size, as the specification corrected it | 73,000 logic cells planned (1.5 x as the bar) | 74,216 cells in synthesis by sign-off's count (72,960 for 1.3) | 72,751 logic cells | sign-off size |
 | SRAM macros | 20 | 20 | 20 | sign-off macros |
-| Bench, gate-level bench, mutants, coverage | pass | 12 runs, 20 of 20 bench items; both netlists, 24 of 24 gatesim items; coverage 3 of 3; mutants see Open | 12 runs; both netlists from 3 random starts and all ones; mutants 29 of 30 and 20 of 20; lines 99.0%, branches 97.1% | sign-off bench, gatesim, mutants, coverage |
+| Bench, gate-level bench, mutants, coverage | pass | 12 runs, 20 of 20 items; both netlists from 3 random starts and all ones, 24 of 24; mutants 2 of 2 items, the one survivor of 1.0 and 1.3 and no other; coverage 3 of 3 | 12 runs; both netlists from 3 random starts and all ones; mutants 29 of 30 and 20 of 20; lines 99.0%, branches 97.1% | sign-off bench, gatesim, mutants, coverage |
 | Equivalence, routing, LVS, DRC | pass | pass, 0 DRC faults beyond a stock block's | pass, 0 DRC faults beyond a stock block's | sign-off equiv, rtl, routing, lvs, drc |
-| Power on the workload, TT |  | sign-off power passed, 8 of 8; figure not read | 161.7 mW | sign-off power |
+| Power on the workload, TT |  | 162.0 mW | 161.7 mW | sign-off power |
 | Global-route overflow, first / after repair | 0 | **215 / 212 edges** (see Open) | 1.2's global routes kept (107 / 75 in 1.2) | flow's global route |
-| Routed wire length |  | not read | 747,161 um | sign-off |
+| Routed wire length |  | 825,828 um | 747,161 um | sign-off |
 | Spare cells | about 1% of logic cells | 840 in 40 islands, none used (1.03% of 81,939 logic cells) | 152 used, 688 left (52 flops) | `make check-floorplan` |
 | Abstract, pin list and pin orders equal release 1.0's | equal | equal | equal | sign-off rebuilt |
 | Timing views carry record_valid's fall with core_rst_n |  | yes, and equal to `views/1.4` | no | `make release14-handoff`, sign-off rebuilt |
@@ -186,8 +184,8 @@ count of 1.3 and so has the same range, which was not run on it.
   difference was not traced.
 * Sign-off's mutant draw counts one survivor, bit 1 of the lane lock's window
   count. `make prove-mutants` proves by sequential equivalence that it
-  changes no output from reset. The draw on the sources of release 1.3 finds
-  the same survivor and no other (29 of 30), and the draw on the sources of release 1.4 had not ended when this commit was made (run T1).
+  changes no output from reset. The draws on the sources of releases 1.3
+  and 1.4 find the same survivor and no other (runs S3 and T1).
 * The equivalence runs that must fail end with no answer (exit 2) rather
   than a difference: release 1.1's netlist against the sources of 1.0 (815 s,
   only the four changed registers undecided), and release 1.3's netlist
@@ -209,19 +207,17 @@ count of 1.3 and so has the same range, which was not run on it.
   island that drives no crossing.
 * `make signoff` now signs off the current release, 1.4, and builds every
   layout that it starts from. Run T1 ran it as one call with `--record` on a
-  clean clone of commit e8fef45 in a run that had not ended when this commit was made: its builds took about 15 minutes, and by 2 h 29 min of sign-off every group that had ended had passed (lock, rebuilt, size, structure, design, equiv, placement, lvs, grid, rtl, crossings, coverage, power, bench, macros, electrical, parasitics, slack, corners, routing, ir, constrained, clocks, exceptions, sdc, gatesim, drc), with mutants and the last checks still running, so its verdict and recorded rows are not in this commit, with 1.4's own checks and proof
-  beside the run, all passing (`runs/027-release-1.4.rst`). `make signoff-1.3`
-  now runs release 1.3's ECO on 1.2's layout and its sign-off; release 1.3
-  last signed off in one call in run K7 at commit 4198057, and release 1.1's
-  ECO in run S4 at a9eb9fd. Both ECO scripts stay in the tree, outside `make
-  signoff` and CI. `make signoff-all`, now five releases, has not run as one
-  call. By the runs' times it takes about 6 h 30 min of sign-off with two
-  side by side. Sign-off's release mode passed on releases 1.3 and 1.1 (31
-  passed each, run S4 on fresh clones of 3cfc3b8), and on 1.2
-  (`runs/024-release-1.2.rst`). Neither target has run in release mode as
-  one call.
+  clean clone of commit e8fef45 in 9,966 s (2 h 46 min): about 15 minutes of
+  builds (synthesis, layout, views and picture), then SIGNOFF PASS, 29
+  passed, with 1.4's own checks and proof beside the run, all passing
+  (`runs/027-release-1.4.rst`). `make signoff-1.3` now runs release 1.3's
+  ECO on 1.2's layout and its sign-off; release 1.3 last signed off in one
+  call in run K7 at commit 4198057, and release 1.1's ECO in run S4 at
+  a9eb9fd. Both ECO scripts stay in the tree, outside `make signoff` and CI.
+  `make signoff-all`, now five releases, has not run as one call. By the
+  runs' times it takes about 6 h 30 min of sign-off with two side by side.
 * One whole sign-off peaked at 21.9 GiB alone (S1) and 18.5 GiB with its own
-  checks beside it (T1, until this commit; 20.9 GiB in K7), 19.1 to 20.5 GiB with another sign-off beside it (S4),
+  checks beside it (T1; 20.9 GiB in K7), 19.1 to 20.5 GiB with another sign-off beside it (S4),
   two side by side at 35.3 GiB on the machine (S4; 39.5 GiB in S3 with the own
   checks), and CI alone at 15.4 GiB. Both targets read the memory available
   when make starts and set from these peaks how many runs go side by side
